@@ -1,0 +1,340 @@
+Triangle-MTS interface
+======================
+
+Triangle-MTS holds one shard of the switch's MAC table, 1,024 entries in four
+cuckoo ways of 256 buckets, and keeps one copy of it for each of the four packet
+pipes. Each pipe looks up its own copy every cycle. Learn, delete and
+configuration requests from all four pipes go to one insert engine, which
+decides every change and writes it into all four copies. This document gives
+what is seen at the ports and registers, fully enough to verify the block from.
+Internal structure is in the specification.
+
+All ports are synchronous to the rising edge of ``clk`` except the test access
+port, which runs on ``tck``. A transfer on a valid/ready pair happens at a rising
+edge at which both are high. Cycle numbers below count rising edges of ``clk``.
+
+Ports
+-----
+
+Per pipe, p = 0 to 3:
+
+==========================  ===  =====  =====  ==========================================
+port                        dir  width  edge   meaning
+==========================  ===  =====  =====  ==========================================
+``lookup<p>_valid``         in   1      west   a lookup in this cycle
+``lookup<p>_key``           in   60     west   MAC address [59:12], filtering ID [11:0]
+``lookup<p>_tag``           in   8      west   returned with the result
+``result<p>_valid``         out  1      east   a result in this cycle
+``result<p>_hit``           out  1      east   the key was found
+``result<p>_tag``           out  8      east   the lookup's tag
+``result<p>_data``          out  16     east   the entry's result, zero on a miss
+``learn<p>_valid``          in   1      south  a request in this cycle
+``learn<p>_op``             in   2      south  operation, see below
+``learn<p>_key``            in   60     south  key, or command and argument
+``learn<p>_data``           in   16     south  result to store
+``learn<p>_ready``          out  1      south  a request can be taken
+``ack<p>_valid``            out  1      south  a request of this pipe has completed
+``ack<p>_code``             out  3      south  its outcome
+==========================  ===  =====  =====  ==========================================
+
+Shared:
+
+==================  ===  =====  ====================================================
+port                dir  width  meaning
+==================  ===  =====  ====================================================
+``status_valid``    out  1      status word in this cycle
+``status_pipe``     out  2      pipe whose request produced it
+``status_data``     out  32     counter value or aging result
+``clk``             in   1      core clock, 1.0 GHz
+``rst_n``           in   1      core reset, active low, asynchronous
+``tck``             in   1      test clock, 50 MHz, asynchronous to ``clk``
+``tms``             in   1      test mode select
+``tdi``             in   1      test data in
+``tdo``             out  1      test data out
+``trst_n``          in   1      test reset, active low, asynchronous
+``scan_en``         in   1      scan shift enable, low in functional use
+``scan_in``         in   22     one bit a scan chain
+``scan_out``        out  22     one bit a scan chain
+==================  ===  =====  ====================================================
+
+Lookups
+-------
+
+A lookup presented in cycle *c* (``lookup<p>_valid`` high) gets its result in
+cycle *c* + 5, with the same tag. The latency is fixed: lookups are never
+stalled, reordered or dropped in normal operation. ``result<p>_hit`` is high
+when the key is in the table, and ``result<p>_data`` then holds the result
+stored with it. On a miss ``result<p>_data`` is zero. While
+``result<p>_valid`` is low the other result ports carry no meaning.
+
+Each pipe must leave at least one cycle without a lookup in every eight
+consecutive cycles. The replica writes table changes only in such idle cycles.
+A pipe that breaks this rule still gets every result, but changes reach its
+replica late, every later change waits too, and the commit stall counter of
+that pipe counts the cycles in which the engine has a change ready that the
+replica has no room for.
+
+Visibility. A change becomes visible in all four copies before its request is
+acknowledged. A lookup presented in the cycle of the acknowledgement, or later,
+on any pipe, sees the change. A lookup presented before it may see the table as
+it was before the change or after it, and the order is free.
+
+Learn channel
+-------------
+
+``learn<p>_ready`` is driven from a register and does not depend on
+``learn<p>_valid``. Each pipe can hold eight requests that are not yet taken by
+the engine. Requests of one pipe take effect, and are acknowledged, in the
+order in which they were transferred.
+
+=====  ================  =====================================================
+op     name              effect
+=====  ================  =====================================================
+0      learn             insert the key with ``learn<p>_data``, or replace the
+                         result of a dynamic entry with the same key
+1      learn static      insert the key as a static entry, or make an existing
+                         entry static with the new result
+2      delete            remove the key, static or dynamic
+3      configuration     command in ``learn<p>_key[59:56]``, see below
+=====  ================  =====================================================
+
+The key of a configuration request carries the command and its argument. Bits
+that a command does not use must be zero, and ``learn<p>_data`` is ignored.
+
+=======  =========  ====================  ================================================
+command  name       argument              effect
+=======  =========  ====================  ================================================
+1        flush      none                  delete every dynamic entry; static entries stay
+2        age        bucket, key[7:0]      age one bucket in all four ways, see Aging
+3        inject     replica, key[1:0]     plant a parity error in that replica's next
+                                          written list, see Parity repair
+4        read       counter, key[3:0]     return a counter on the status port
+other    (none)     none                  no effect, acknowledged as a bad command
+=======  =========  ====================  ================================================
+
+Acknowledgements
+----------------
+
+Every request gets exactly one acknowledgement, a single cycle with
+``ack<p>_valid`` high on its own pipe, unless a core reset discards it. At most
+one of the four ``ack<p>_valid`` is high in any cycle. The engine serves
+requests one at a time, round robin over the pipes, and acknowledges them in
+the order in which it served them, so the sequence of acknowledgements across
+all pipes is the order in which the requests took effect. A request that
+changes nothing (a refusal, a delete of an absent key, a full table, a counter
+read) still waits for every earlier change to become visible.
+
+====  ===============  ==================================================
+code  name             meaning
+====  ===============  ==================================================
+0     inserted         the key was not in the table and now is
+1     updated          the key was in the table and now holds the new
+                       result (and for op 1 is now static)
+2     refused          op 0 on a static entry; nothing changed
+3     deleted          the key was in the table and is removed
+4     not found        delete of a key that is not in the table
+5     table full       no free place within three moves; nothing changed
+6     done             configuration command completed
+7     bad command      unknown configuration command; nothing changed
+====  ===============  ==================================================
+
+Placement of a key. A key *K* can sit in way *w* only at bucket
+``hash_w(K)``. Way *w* uses CRC-8 with the generator polynomial and seed
+below, not reflected, starting from the seed, taking key bit 59 first, with no
+final inversion. The 8-bit remainder is the bucket.
+
+===  ==========  ====
+way  polynomial  seed
+===  ==========  ====
+0    0x07        0x00
+1    0x1D        0xFF
+2    0x31        0x5A
+3    0x9B        0xA5
+===  ==========  ====
+
+An insert takes the first free place in this search order, breadth first:
+
+1. The four candidates ``(w, hash_w(K))`` in way order 0 to 3. The first empty
+   one takes the key and nothing moves.
+2. Otherwise each candidate's occupant could move to one of its other three
+   ways. The nodes of level 1 are, for candidate way *a* = 0 to 3 and other way
+   *b* in increasing order, the place ``(b, hash_b(occupant of a))``.
+3. Levels 2 and 3 extend each node of the level above, in that level's order,
+   by every way not yet on its path, in increasing order.
+
+A path never touches a way twice, so there are 4, 12, 24 and 24 nodes on
+levels 0 to 3. The first empty node in this order wins: the new key takes its
+candidate place, each occupant on the path moves one step along it, and the last
+one lands in the empty node. When no node of the 64 is empty the learn is
+answered "table full" and nothing changes. Static entries can be moved like
+any other.
+
+Status port
+-----------
+
+``status_valid`` is high for one cycle, in the same cycle as the
+``ack<p>_valid`` of the age or read request that produced it, with
+``status_pipe`` equal to p. No other request drives the status port.
+
+For a counter read, ``status_data`` holds the counter. Counters are 32 bits
+wide, count up from zero after a core reset, and wrap.
+
+=====  ===============  ======================================================
+index  counter          counts
+=====  ===============  ======================================================
+0      entries          valid entries in the table now
+1      inserts          acknowledgements "inserted"
+2      updates          acknowledgements "updated"
+3      refusals         acknowledgements "refused"
+4      deletes          acknowledgements "deleted"
+5      not found        acknowledgements "not found"
+6      table full       acknowledgements "table full"
+7      shadow errors    parity errors found in the engine's own copy
+8-11   replica errors   parity and list order errors reported by replica 0-3
+12-15  commit stalls    cycles in which a change waited for room in replica 0-3
+=====  ===============  ======================================================
+
+For an age request, ``status_data`` holds:
+
+=======  ==================================================================
+bits     meaning
+=======  ==================================================================
+[7:0]    the bucket
+[11:8]   hit mask: bit w set if any pipe hit the entry of way w at this
+         bucket since the bucket was last aged
+[15:12]  deleted mask: bit w set if the entry of way w was deleted
+[31:16]  zero
+=======  ==================================================================
+
+Aging
+-----
+
+Every entry carries one hit bit in each copy. A lookup hit sets the bit of the
+entry it hit in that pipe's copy. An inserted entry starts with its bit set in
+every copy, and a moved entry takes its bit along. An update in place leaves
+the bits as they are.
+
+An age request for bucket *b* reads and clears the hit bits of the four
+entries at *b* (one in each way) in all four copies. The engine then deletes
+every valid dynamic entry at *b* whose bit was clear in all four copies, and
+only then takes its next request. Static entries are never aged out. An entry
+that a lookup hit on any pipe since the last age of its bucket, or that was
+inserted since then, survives.
+
+Which hits count. A hit of a lookup presented before the age request was
+transferred counts for it. A hit of a lookup presented in the cycle of its
+acknowledgement or later counts for the next age of that bucket. Between the
+two the order is free.
+
+Parity repair
+-------------
+
+Each entry is stored with parity. A replica that reads an entry with bad
+parity answers the lookup as a miss, reports the way and bucket to the engine,
+and the engine rewrites that place in all four copies from its own copy. The
+lookup is not retried: the pipe sees a miss for that entry until the repair is
+written. With every pipe keeping the idle-slot rule and no other request
+waiting, the repair is visible to a lookup presented 64 cycles after the
+missed one. Several lookups that meet the bad entry before its repair may each
+report it, and the engine may then rewrite it more than once.
+
+The inject command plants such an error for test. It is acknowledged only
+after every earlier change is visible. The first list written after the
+acknowledgement that writes a key (an insert, move, update or delete) is
+stored in replica r with the key parity of its lowest-numbered written way
+inverted. Only pipe r sees the damaged entry, and only until its repair.
+
+The engine checks parity on every read of its own copy. An entry found bad
+there is deleted from all four copies, the shadow error counter counts it, and
+the request that read it is served again from the start.
+
+Resets
+------
+
+``rst_n`` is the core reset. It may fall at any time, asynchronously to
+``clk``, and must stay low for at least 8 ``clk`` cycles with ``clk``
+running. Its assertion and release are both synchronized, so the whole core
+enters and leaves reset at one rising edge.
+
+======================================  ============================================
+cycle, counting edges after rst_n falls  effect
+======================================  ============================================
+edges 1 to 2                            no change; acknowledgements, status words
+                                        and results in these cycles are complete
+                                        and correct
+edge 3                                  ``learn<p>_ready`` falls; a request taken
+                                        at edge 3 or earlier may still be lost
+edge 4 on                               the core is in reset: no result, ack or
+                                        status is issued, lookups are dropped
+======================================  ============================================
+
+A request that is transferred but not acknowledged before the core enters
+reset is lost, and the collector must treat it as never made. The table, the
+counters and the hit bits are cleared.
+
+After ``rst_n`` rises the core leaves reset at the fourth edge, then clears
+all valid bits in 256 cycles. During this sweep every lookup is answered as a
+miss and ``learn<p>_ready`` stays low. A lookup presented while ``rst_n`` is
+low, or in the first seven cycles after it rises, is either dropped or
+answered as a miss, and which one is free. From the eighth cycle after
+``rst_n`` rises every lookup is answered. ``learn<p>_ready`` rises at the latest 270 cycles
+after ``rst_n`` rises.
+
+``trst_n`` resets only the test access port. It is asynchronous and must stay
+low for at least one ``tck`` period. It clears the instruction register to
+IDCODE and the BIST control register to zero, which ends any BIST session as
+described below. Both resets must be applied at power-up.
+
+Scan leaves the flops and memories in no defined state, so functional use
+after a scan test starts with a core reset.
+
+Test access port
+----------------
+
+The port follows IEEE 1149.1 for its state machine, instruction register and
+bypass, and has no boundary-scan register. ``tdo`` changes on the falling edge
+of ``tck`` and is low outside the Shift-IR and Shift-DR states. The
+instruction register is 4 bits, captures 0001 and resets to IDCODE.
+
+===========  ===========  =====  ==============================================
+instruction  name         width  data register
+===========  ===========  =====  ==============================================
+0001         IDCODE       32     0x1A7C0001
+0100         BIST_CTRL    2      bit 0 select, bit 1 start; captures its value
+0101         BIST_STATUS  42     bit 0 done, bit 1 any fail, bit 2+i fail of
+                                 memory i; read only
+1111         BYPASS       1      captures 0
+other        BYPASS       1      captures 0
+===========  ===========  =====  ==============================================
+
+Memory numbering: replica r's key bank of way w is 8r + w and its result bank
+8r + 4 + w; the engine's key bank of way w is 32 + w and its result bank
+36 + w.
+
+A BIST session:
+
+1. Write BIST_CTRL with select = 1. Once the select reaches the core, the
+   functional logic is held in reset and the memories are given to the BIST
+   controller. A clearing sweep that is pending or running finishes first.
+2. Write BIST_CTRL with select = 1 and start = 1. The controller runs March C-
+   on all 40 memories at once, which takes about 2,600 ``clk`` cycles.
+3. Read BIST_STATUS until done is 1. The fail bits are then valid.
+4. Write BIST_CTRL with zero. The core clears the table as after a reset and
+   resumes, with ``learn<p>_ready`` high again within 270 cycles.
+
+A start is taken only while the select is in effect, and a new run starts only
+after start has been written to 0 and back to 1; done and the fail bits clear
+when a run starts. A start already set when the select takes effect starts a
+run. While the select is high, lookups are dropped and ``learn<p>_ready`` is
+low. A core reset during a session clears done and the fail bits, and the
+session continues once the reset ends.
+
+Scan
+----
+
+``scan_en`` high shifts every scan chain one bit per ``clk`` cycle, at up to
+100 MHz. Chains 0 to 15 lie in the replicas, four each (chain 4r to 4r + 3 in
+replica r), and chains 16 to 21 in the shared logic. No chain holds more than
+1,000 flops. The lengths, and which chains invert, are given in the
+integration notes. The test access port and the reset synchronizer are not on
+any chain.
