@@ -1,0 +1,102 @@
+# Triangle-MTS build. The team's tools are named in tools/tools.mk.
+
+include tools/tools.mk
+
+BUILD := build
+THREADS ?= 4
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Liberty of one flavour and corner, as the kit names its files
+kit_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(1)_$(2)_nldm_211120.lib.gz \
+  INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  OA_$(1)_$(2)_nldm_211120.lib.gz \
+  SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  SEQ_$(1)_$(2)_nldm_220123.lib)
+
+# LVT comes first so that it gives the units, the flops and the clock buffers.
+# The macros have one view and come last.
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+SLOW_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS) $(MACRO_LIBS)
+FAST_LIBS := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF) $(MACRO_LIBS)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+
+# DFFHQx4 and DFFLQx4 have no scan twin, scan flops go in after placement,
+# and the fractional drive strengths are the kit's own bar.
+DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# sources
+RTL_FILES := rtl/mts_pkg.sv $(filter-out rtl/mts_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(wildcard tb/models/*.sv)
+
+.PHONY: all rtl-lint synth synth-replica synth-top eqcheck-replica
+
+all: synth
+
+# lint
+LINT_DIR := $(BUILD)/lint
+
+rtl-lint:
+	@mkdir -p $(LINT_DIR)
+	verilator --lint-only -Wall -Wno-fatal -Mdir $(LINT_DIR) --top-module mts_top $(RTL_FILES) $(MACRO_MODELS) scripts/lint_cells.sv 2>&1 | tee $(LINT_DIR)/mts_top.log
+	@! grep -q '^%Error' $(LINT_DIR)/mts_top.log
+	@echo "lint: $$(grep -c '^%Warning' $(LINT_DIR)/mts_top.log) warnings in $(LINT_DIR)/mts_top.log"
+
+# synthesis
+SYNTH_EFFORT ?= high
+SIGNOFF_DIR := /opt/signoff
+REPLICA_SYNTH := $(BUILD)/mts_replica/synth
+TOP_SYNTH := $(BUILD)/mts_top/synth
+REPLICA_NETLIST := $(REPLICA_SYNTH)/mts_replica.v
+TOP_NETLIST := $(TOP_SYNTH)/mts_top.v
+
+synth: synth-replica synth-top
+
+synth-replica: $(REPLICA_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+# $(1) top, $(2) black boxes, $(3) reset inputs
+define synthesize
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "synthesis of $(1) in $(@D)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_BLACKBOXES="$(2)" SYNTH_RESETS="$(3)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) SIGNOFF_MODE=all \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC_SCRIPT=$(RC_SCRIPT) \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
+endef
+
+$(REPLICA_NETLIST): $(RTL_FILES) constraints/mts_replica.sdc tools/synth.tcl
+	$(call synthesize,mts_replica,,reset)
+
+$(TOP_NETLIST): $(RTL_FILES) constraints/mts_top.sdc tools/synth.tcl
+	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
+
+# equivalence of the partition with its RTL; the layout flow may point these
+# at its placed netlist and set EQCHECK_SCAN once the chains are stitched
+EQCHECK_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
+EQCHECK_REPLICA_STAGES ?= $(REPLICA_SYNTH)/stages
+EQCHECK_SCAN ?= 0
+EQCHECK_WALL ?= 3600
+
+eqcheck-replica: $(EQCHECK_REPLICA_NETLIST)
+	@echo "equivalence of $(EQCHECK_REPLICA_NETLIST) with the RTL"
+	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQCHECK_SCAN) EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \
+	$(EQCHECK_RUN) mts_replica $(EQCHECK_REPLICA_NETLIST) $(EQCHECK_REPLICA_STAGES) $(BUILD)/mts_replica/eqcheck
+
+# reference model
+-include model/model.mk
+
+# layout
+-include flow/layout.mk
