@@ -80,11 +80,19 @@ endef
 $(REPLICA_NETLIST): $(RTL_FILES) constraints/mts_replica.sdc tools/synth.tcl
 	$(call synthesize,mts_replica,,reset)
 
+# The layout places the partition four times, so its instances must survive.
 $(TOP_NETLIST): $(RTL_FILES) constraints/mts_top.sdc tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
+	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
 
-# equivalence of the partition with its RTL; the layout flow may point these
-# at its placed netlist and set EQCHECK_SCAN once the chains are stitched
+# reference model
+-include model/model.mk
+
+# layout, which may point the equivalence check at its own netlist
+-include flow/layout.mk
+
+# equivalence of the partition with its RTL, with scan held off once the
+# netlist has stitched chains
 EQCHECK_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
 EQCHECK_REPLICA_STAGES ?= $(REPLICA_SYNTH)/stages
 EQCHECK_SCAN ?= 0
@@ -94,9 +102,3 @@ eqcheck-replica: $(EQCHECK_REPLICA_NETLIST)
 	@echo "equivalence of $(EQCHECK_REPLICA_NETLIST) with the RTL"
 	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQCHECK_SCAN) EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \
 	$(EQCHECK_RUN) mts_replica $(EQCHECK_REPLICA_NETLIST) $(EQCHECK_REPLICA_STAGES) $(BUILD)/mts_replica/eqcheck
-
-# reference model
--include model/model.mk
-
-# layout
--include flow/layout.mk
