@@ -1,0 +1,70 @@
+# Layout settings of the replica partition, by stage
+
+# outline
+set utilization 54
+set utilization_tolerance 2
+set outline_ratio {2.5 1}
+set aspect_tolerance 0.05
+set core_margin 1.08
+set site asap7sc7p5t
+
+# macro row
+set key_bank_master fakeram_256x64
+set result_bank_master fakeram7_256x32
+set macro_way_pattern {(\d+)}
+set slice_channel 10.0
+set slice_gap 2.0
+set macro_halo 1.5
+set macro_row_west_share 0.4
+set macro_row_edge south
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_regions {
+  {west 0.05 0.95 {lookup_*}}
+  {east 0.05 0.95 {result_*}}
+  {north 0.02 0.2 {scan_*}}
+  {north 0.05 0.95 {list_* age_hits* parity_* bist_* reset}}
+}
+set clock_port clk
+set clock_pin_edge north
+set clock_pin_position 0.5
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m5_strap_offset 1.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 4.32
+set m6_strap_offset 1.0
+set supply_pin_layer M6
+set top_supply_layer M6
+
+# scan
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$}
+set scan_flop_replacement {SDFHx\1_ASAP7_75t_\2}
+set scan_master_pattern {^SDFHx}
+set scan_exclude {u_reset_sync* u_tap*}
+set scan_sync_first_stage {*.first_stage*}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 4
+set scan_chain_limit 1000
+set scan_band_height 5.4
+
+# placement
+set place_density 0.62

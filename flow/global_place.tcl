@@ -1,0 +1,23 @@
+# Global placement stage: a first placement, the scan chains, and placement with them
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage floorplan
+read_constraints
+set_dont_use $::env(LAYOUT_DONT_USE)
+source [file join $platform setRC.tcl]
+set_routing_layers -signal $settings::signal_layers -clock $settings::clock_layers
+
+# first placement, for the chains
+global_placement -density $settings::place_density
+
+# scan chains
+source [file join $flow_dir scan_stitch.tcl]
+
+# placement with the chains
+global_placement -incremental -density $settings::place_density
+
+estimate_parasitics -placement
+report_figures global_place
+write_stage global_place
+write_verilog [file join $stage_dir global_place.v]
