@@ -14,6 +14,7 @@ module mts_init_control
   output logic [BUCKET_BITS-1:0] sweep_address,
   output logic                   enable,
   output logic                   learn_open,
+  output logic                   hold,
   output logic                   hold_next,
   output logic                   bist_active
 );
@@ -82,6 +83,7 @@ module mts_init_control
   assign sweep_address = count;
   assign enable = state == STATE_READY;
   assign learn_open = state_next == STATE_READY && !early_reset;
+  assign hold = state == STATE_BIST || state == STATE_LEAVE;
   assign hold_next = state_next == STATE_BIST || state_next == STATE_LEAVE;
   assign bist_active = state == STATE_BIST;
 

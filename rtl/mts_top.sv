@@ -97,7 +97,8 @@ module mts_top
   logic                         early_reset;
   logic                         core_reset;
   logic                         logic_reset;
-  logic [PIPES-1:0]             replica_reset;
+  logic                         partition_reset;
+  logic                         hold;
   logic                         hold_next;
 
   logic                         sweep;
@@ -158,17 +159,19 @@ module mts_top
     .sweep_address (sweep_address),
     .enable        (enable),
     .learn_open    (learn_open),
+    .hold          (hold),
     .hold_next     (hold_next),
     .bist_active   (bist_active)
   );
 
-  // These registers load in parallel with the core reset register, so the
-  // engine, the queues and every partition see the reset at the same edge.
-  // BIST holds them as well.
-  always_ff @(posedge clk) begin
+  // The engine and queue reset loads in parallel with the core reset register.
+  // A partition registers its reset pin at its own edge, so the pin takes the
+  // synchronizer output unregistered and every partition enters and leaves
+  // reset at the same edge as the core. BIST holds them all.
+  always_ff @(posedge clk)
     logic_reset <= early_reset || hold_next;
-    replica_reset <= {PIPES{early_reset || hold_next}};
-  end
+
+  assign partition_reset = early_reset || hold;
 
   // learn channels
   mts_request_queue u_request_queue0 (
@@ -323,7 +326,7 @@ module mts_top
   // replica partitions
   mts_replica u_replica0 (
     .clk           (clk),
-    .reset         (replica_reset[0]),
+    .reset         (partition_reset),
     .lookup_valid  (lookup0_valid),
     .lookup_key    (lookup0_key),
     .lookup_tag    (lookup0_tag),
@@ -354,7 +357,7 @@ module mts_top
 
   mts_replica u_replica1 (
     .clk           (clk),
-    .reset         (replica_reset[1]),
+    .reset         (partition_reset),
     .lookup_valid  (lookup1_valid),
     .lookup_key    (lookup1_key),
     .lookup_tag    (lookup1_tag),
@@ -385,7 +388,7 @@ module mts_top
 
   mts_replica u_replica2 (
     .clk           (clk),
-    .reset         (replica_reset[2]),
+    .reset         (partition_reset),
     .lookup_valid  (lookup2_valid),
     .lookup_key    (lookup2_key),
     .lookup_tag    (lookup2_tag),
@@ -416,7 +419,7 @@ module mts_top
 
   mts_replica u_replica3 (
     .clk           (clk),
-    .reset         (replica_reset[3]),
+    .reset         (partition_reset),
     .lookup_valid  (lookup3_valid),
     .lookup_key    (lookup3_key),
     .lookup_tag    (lookup3_tag),

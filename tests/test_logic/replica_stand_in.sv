@@ -32,7 +32,7 @@ module mts_replica
   output logic [3:0]             scan_out
 );
 
-  logic                 reset_edge;
+  logic                 in_reset;
   logic                 mode_edge;
   logic                 write_edge;
   logic                 read_edge;
@@ -49,7 +49,7 @@ module mts_replica
 
   // partition edge registers
   always_ff @(posedge clk) begin
-    reset_edge <= reset;
+    in_reset <= reset;
     mode_edge <= bist_mode;
     write_edge <= bist_write;
     read_edge <= bist_read;
@@ -100,7 +100,7 @@ module mts_replica
 
   // lookups, always a miss after five edges
   always_ff @(posedge clk) begin
-    if (reset_edge) begin
+    if (in_reset) begin
       lookup_stage <= '0;
     end else begin
       lookup_stage <= {lookup_stage[3:0], lookup_valid};
@@ -117,7 +117,7 @@ module mts_replica
 
   // lists
   always_ff @(posedge clk) begin
-    if (reset_edge) begin
+    if (in_reset) begin
       list_ack <= 1'b0;
       done_delay <= '0;
       lists_received <= 0;

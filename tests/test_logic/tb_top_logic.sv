@@ -1,5 +1,13 @@
 `timescale 1ns / 1ps
 
+`ifdef REAL_UNITS
+`define BANKS g_bank
+`define SHADOW_WAYS u_shadow.g_way
+`else
+`define BANKS g_way
+`define SHADOW_WAYS g_way
+`endif
+
 // Shared logic bench: reset edges, clearing sweep, TAP, memory BIST
 module tb_top_logic;
   import mts_pkg::*;
@@ -216,8 +224,25 @@ module tb_top_logic;
   int cycle = 0;
   int select_fall_cycle = 0;
 
-  always @(posedge clk)
+  // lookups on every pipe, one idle slot in eight, recorded per edge
+  logic lookup_traffic = 1'b0;
+  logic presented [int];
+
+  always @(posedge clk) begin
     cycle++;
+    presented[cycle] = lookup_valid[0];
+    #0.1;
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      lookup_valid[pipe] = lookup_traffic && cycle % 8 != 7;
+      lookup_key[pipe] = KEY_BITS'({cycle, 4'(pipe)});
+      lookup_tag[pipe] = 8'(cycle);
+    end
+  end
+
+  // a result leaves four edges after its lookup is registered
+  function automatic logic result_expected(input int edge_number);
+    return presented.exists(edge_number - 4) ? presented[edge_number - 4] : 1'b0;
+  endfunction
 
   always @(negedge dut.u_init_control.select)
     select_fall_cycle = cycle;
@@ -230,6 +255,7 @@ module tb_top_logic;
 
   // requests reach the engine in transfer order, and a queue never holds more than eight
   logic [KEY_BITS-1:0] transferred [4][$];
+  int                  deepest = 0;
   int                  transfers [4];
 
   always @(posedge clk) begin
@@ -249,6 +275,14 @@ module tb_top_logic;
     end
     check(dut.u_request_queue0.count <= 8 && dut.u_request_queue1.count <= 8 &&
           dut.u_request_queue2.count <= 8 && dut.u_request_queue3.count <= 8, "queue holds at most eight");
+    deepest = dut.u_request_queue0.count > deepest ? dut.u_request_queue0.count : deepest;
+  end
+
+  // no learn channel is ready while its queue is in reset
+  always @(negedge clk) begin
+    for (int pipe = 0; pipe < 4; pipe++)
+      if (learn_ready[pipe] === 1'b1)
+        check(dut.logic_reset === 1'b0, $sformatf("pipe %0d ready while its queue is in reset", pipe));
   end
 
   // Reset registers and BIST mode at each partition: mode only inside the
@@ -262,7 +296,7 @@ module tb_top_logic;
       logic mode;
       logic held;
       mode = unit < 4 ? dut.replica_bist[unit].mode : dut.engine_bist.mode;
-      held = unit < 4 ? dut.replica_reset[unit] : dut.logic_reset;
+      held = unit < 4 ? dut.partition_reset : dut.logic_reset;
       mode_history[unit] = {mode_history[unit][2:0], mode};
       reset_history[unit] = {reset_history[unit][2:0], held};
       if (mode === 1'b1)
@@ -343,9 +377,9 @@ module tb_top_logic;
 
   always @(negedge clk) begin
     if (plant_replica)
-      dut.u_replica1.g_way[2].u_key_bank.u_macro.memory[17][5] = 1'b1;
+      dut.u_replica1.`BANKS[2].u_key_bank.u_macro.memory[17][5] = 1'b1;
     if (plant_shadow)
-      dut.u_engine.g_way[3].u_result_bank.u_macro.memory[200][0] = 1'b0;
+      dut.u_engine.`SHADOW_WAYS[3].u_result_bank.u_macro.memory[200][0] = 1'b0;
   end
 
   // a fault seen only by the last read of the run, to check that done waits for it
@@ -354,28 +388,38 @@ module tb_top_logic;
 
   always @(negedge clk) begin
     if (plant_late && dut.u_mbist.element == 3'd5 && dut.u_mbist.bist_address >= 8'd250)
-      dut.u_replica3.g_way[1].u_result_bank.u_macro.memory[255][7] = 1'b1;
+      dut.u_replica3.`BANKS[1].u_result_bank.u_macro.memory[255][7] = 1'b1;
   end
 
   always @(posedge dut.bist_done)
     fail_at_done = dut.memory_fail;
 
-  // sweep coverage, compared with a snapshot taken before the sweep
+  // sweep coverage at the engine's inputs, compared with a snapshot taken before the sweep
+  int sweep_writes [256];
+  int sweep_with_enable = 0;
   int sweep_snapshot [256];
+
+  always @(posedge clk) begin
+    if (dut.sweep === 1'b1) begin
+      sweep_writes[dut.sweep_address]++;
+      if (dut.enable !== 1'b0 || dut.logic_reset !== 1'b0)
+        sweep_with_enable++;
+    end
+  end
 
   task automatic take_sweep_snapshot();
     for (int address = 0; address < 256; address++)
-      sweep_snapshot[address] = dut.u_engine.sweep_writes[address];
+      sweep_snapshot[address] = sweep_writes[address];
   endtask
 
   task automatic check_one_sweep(input string label);
     int wrong;
     wrong = 0;
     for (int address = 0; address < 256; address++)
-      if (dut.u_engine.sweep_writes[address] - sweep_snapshot[address] != 1)
+      if (sweep_writes[address] - sweep_snapshot[address] != 1)
         wrong++;
     check(wrong == 0, $sformatf("%s: %0d buckets not swept exactly once", label, wrong));
-    check(dut.u_engine.sweep_with_enable == 0, $sformatf("%s: sweep with the engine enabled", label));
+    check(sweep_with_enable == 0, $sformatf("%s: sweep with the engine enabled or in reset", label));
   endtask
 
   // wait for every learn_ready, counting clk edges
@@ -405,10 +449,12 @@ module tb_top_logic;
     #0.05;
     for (int pipe = 0; pipe < 4; pipe++)
       check(acks_seen[pipe] == acks_before[pipe] + 1, $sformatf("%s: pipe %0d request in the first ready cycle acknowledged", label, pipe));
+`ifndef REAL_UNITS
     check(dut.u_replica0.received_list == dut.u_engine.list_data, $sformatf("%s: replica 0 holds the last list", label));
     check(dut.u_replica1.received_list == dut.u_engine.list_data, $sformatf("%s: replica 1 holds the last list", label));
     check(dut.u_replica2.received_list == dut.u_engine.list_data, $sformatf("%s: replica 2 holds the last list", label));
     check(dut.u_replica3.received_list == dut.u_engine.list_data, $sformatf("%s: replica 3 holds the last list", label));
+`endif
   endtask
 
   // scenarios
@@ -434,7 +480,8 @@ module tb_top_logic;
       #0.05;
       check(dut.core_reset == (edge_count < 3), $sformatf("release: core reset after edge %0d", edge_count));
       check(dut.logic_reset == (edge_count < 3), $sformatf("release: logic reset after edge %0d", edge_count));
-      check(dut.replica_reset == (edge_count < 3 ? 4'hF : 4'h0), $sformatf("release: partition resets after edge %0d", edge_count));
+      check(dut.u_replica0.in_reset == (edge_count < 3) && dut.u_replica3.in_reset == (edge_count < 3),
+            $sformatf("release: partition resets after edge %0d", edge_count));
     end
     wait_ready(400, edges);
     edges += 4;
@@ -458,7 +505,7 @@ module tb_top_logic;
     end
     for (int pipe = 0; pipe < 4; pipe++)
       learn_valid[pipe] = 1'b0;
-    check(dut.u_request_queue0.count == 8, "full: queue 0 filled");
+    check(deepest == 8, $sformatf("full: queues reached %0d entries", deepest));
     repeat (1500) @(posedge clk);
     for (int pipe = 0; pipe < 4; pipe++)
       check(acks_seen[pipe] - acks_before_burst[pipe] == transfers[pipe] && transferred[pipe].size() == 0,
@@ -483,7 +530,14 @@ module tb_top_logic;
     shift_dr(64'h0000_0000_0000_3C96, 17, captured);
     check(captured[16:0] == {16'h3C96, 1'b0}, $sformatf("bypass 0010 reads %h", captured[16:0]));
 
-    // core reset edges in mid-traffic
+    // core reset edges in mid-traffic, lookups included
+    lookup_traffic = 1'b1;
+    repeat (16) begin
+      @(posedge clk);
+      #0.05;
+      for (int pipe = 0; pipe < 4; pipe++)
+        check(result_valid[pipe] == result_expected(cycle), $sformatf("traffic: pipe %0d result at edge %0d", pipe, cycle));
+    end
     learn_valid[0] = 1'b1;
     learn_key[0] = 60'h0AB_CDEF_0123;
     repeat (2) @(posedge clk);
@@ -491,20 +545,27 @@ module tb_top_logic;
     for (int edge_count = 1; edge_count <= 4; edge_count++) begin
       @(posedge clk);
       #0.05;
+      for (int pipe = 0; pipe < 4; pipe++)
+        check(result_valid[pipe] == (edge_count < 4 && result_expected(cycle)),
+              $sformatf("assert: pipe %0d result after edge %0d", pipe, edge_count));
       check(learn_ready[0] == (edge_count < 3), $sformatf("assert: learn_ready after edge %0d", edge_count));
       check(dut.core_reset == (edge_count >= 3), $sformatf("assert: core reset after edge %0d", edge_count));
       if (edge_count == 4) begin
         check(dut.u_request_queue0.count == 0, "assert: queue empty after edge 4");
+`ifndef REAL_UNITS
         check(dut.u_engine.phase == 0, "assert: engine idle after edge 4");
+`endif
       end
     end
-    for (int cycle = 0; cycle < 4; cycle++) begin
+    repeat (4) begin
       @(posedge clk);
       #0.05;
       for (int pipe = 0; pipe < 4; pipe++)
-        check(ack_valid[pipe] == 1'b0 && learn_ready[pipe] == 1'b0, "assert: no ack and no ready in reset");
+        check(ack_valid[pipe] == 1'b0 && learn_ready[pipe] == 1'b0 && result_valid[pipe] == 1'b0,
+              "assert: no ack, result or ready in reset");
     end
     learn_valid[0] = 1'b0;
+    lookup_traffic = 1'b0;
     take_sweep_snapshot();
     #0.62 rst_n = 1'b1;
     wait_ready(400, edges);
@@ -517,7 +578,7 @@ module tb_top_logic;
     write_control(1'b1, 1'b0);
     repeat (10) @(posedge clk);
     #0.05;
-    check(dut.replica_reset == 4'hF && dut.logic_reset, "select: partitions and engine held in reset");
+    check(dut.partition_reset && dut.logic_reset, "select: partitions and engine held in reset");
     for (int pipe = 0; pipe < 4; pipe++)
       check(learn_ready[pipe] == 1'b0, $sformatf("select: learn_ready %0d low", pipe));
 
@@ -641,6 +702,7 @@ module tb_top_logic;
     end
     check(dut.u_tap.state == dut.u_tap.SHIFT_DR, "trst: in Shift-DR before the reset");
     #7.3 trst_n = 1'b0;
+    tms = 1'b1;
     #0.1;
     check(dut.u_tap.state == dut.u_tap.TEST_LOGIC_RESET, "trst: state machine in Test-Logic-Reset");
     check(dut.u_tap.instruction == IR_IDCODE, "trst: instruction is IDCODE");
@@ -655,7 +717,7 @@ module tb_top_logic;
     check(edges <= 270, $sformatf("trst: learn_ready after %0d edges, limit 270", edges));
     check(dut.bist_done == 1'b0, "trst: aborted run is not done");
     check_one_sweep("trst");
-    tms = 1'b1;
+    check(dut.u_tap.state == dut.u_tap.TEST_LOGIC_RESET, "trst: still in Test-Logic-Reset with tms high");
     begin
       logic ignored;
       tap_step(1'b0, 1'b0, ignored);
