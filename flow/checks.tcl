@@ -15,10 +15,10 @@ foreach query $unmatched_queries {
 set unconstrained_file [file join $report_dir ${stage}_${mode}_unconstrained.txt]
 check_setup -verbose -unconstrained_endpoints > $unconstrained_file
 set handle [open $unconstrained_file]
-set unconstrained [string trim [read $handle]]
+set unconstrained [read $handle]
 close $handle
-if {$unconstrained ne ""} {
-  lappend failures "unconstrained endpoints, see $unconstrained_file"
+if {[regexp {There (is|are) (\d+) unconstrained endpoints?} $unconstrained -> verb count]} {
+  lappend failures "$count unconstrained endpoints, see $unconstrained_file"
 }
 
 # macros: fixed, inside the core, on the manufacturing grid, apart

@@ -90,7 +90,9 @@ $(top_dir)/global_place.odb: $(top_dir)/floorplan.odb flow/global_place.tcl flow
 $(top_dir)/place.odb: $(top_dir)/global_place.odb flow/place.tcl
 	$(top_env) $(call layout_run,$(top_dir)/logs/place.log,flow/place.tcl)
 
-$(top_dir)/place.checked: $(top_dir)/place.odb scripts/check_floorplan.py
+$(top_dir)/place.checked: $(top_dir)/place.odb flow/checks.tcl scripts/check_floorplan.py
+	$(foreach mode,$(LAYOUT_CHECK_MODES),$(top_env) SIGNOFF_MODE=$(mode) LAYOUT_CHECK_STAGE=place \
+	  $(call layout_run,$(top_dir)/logs/place_checks_$(mode).log,flow/checks.tcl) && ) true
 	$(top_check) --def $(top_dir)/place.def
 	touch $@
 

@@ -124,8 +124,9 @@ class Lef:
             index += 1
             if not words:
                 continue
-            if words[0] == "PROPERTYDEFINITIONS":
-                while index < len(lines) and lines[index].split()[:2] != ["END", "PROPERTYDEFINITIONS"]:
+            if words[0] in ("PROPERTYDEFINITIONS", "UNITS", "VIA", "VIARULE", "NONDEFAULTRULE", "SPACING"):
+                end = ["END", words[1] if words[0] in ("VIA", "VIARULE", "NONDEFAULTRULE") else words[0]]
+                while index < len(lines) and lines[index].split()[:2] != end:
                     index += 1
                 index += 1
             elif words[0] == "LAYER" and len(words) >= 2:

@@ -19,7 +19,9 @@ set macro_row_west_share 0.4
 set macro_row_edge south
 
 # pins
-set pin_layers_horizontal {M4 M6}
+# M4 alone on the west and east edges, because the top mirrors two of the
+# four copies, and M4 and M6 tracks cannot both map onto tracks in a mirror.
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 set pin_regions {
   {west 0.05 0.95 {lookup_*}}
@@ -41,7 +43,6 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.16
