@@ -64,16 +64,20 @@ synth-replica: $(REPLICA_NETLIST)
 
 synth-top: $(TOP_NETLIST)
 
-# $(1) top, $(2) black boxes, $(3) reset inputs
+# $(1) top, $(2) black boxes, $(3) reset inputs. The run goes to a folder of
+# its own that replaces the old one at the end, so that a layout step reading
+# the netlist never finds it half written.
 define synthesize
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
 	@echo "synthesis of $(1) in $(@D)"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_BLACKBOXES="$(2)" SYNTH_RESETS="$(3)" \
+	@rm -rf $(@D).new
+	@mkdir -p $(@D).new
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D).new SYNTH_BLACKBOXES="$(2)" SYNTH_RESETS="$(3)" \
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) SIGNOFF_MODE=all \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC_SCRIPT=$(RC_SCRIPT) \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	$(SYNTH_RUN) > $(@D).new/synth.log 2>&1 || { tail -40 $(@D).new/synth.log; exit 1; }
+	@rm -rf $(@D)
+	@mv $(@D).new $(@D)
 	@grep -h 'FLOW-04[0-2]' $(@D)/synth.log
 endef
 
