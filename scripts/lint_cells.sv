@@ -1,4 +1,5 @@
 // Kit cells that the RTL instantiates, as plain models for lint
+// verilator lint_off DECLFILENAME
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
