@@ -111,7 +111,9 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 
 # resets
 # rst_n is asynchronous and enters a two-flop synchronizer. We bound its wire
-# to one clk period and drop hold, which has no meaning for it.
+# to one clk period and drop hold, which has no meaning for it. The zero input
+# delay only names a clock, so that the first stage counts as constrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
