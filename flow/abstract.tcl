@@ -1,4 +1,4 @@
-# Abstract of the placed partition for the top: LEF and one corner's timing view
+# Abstract of the placed partition
 
 source [file join [file dirname [info script]] common.tcl]
 

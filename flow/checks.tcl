@@ -1,4 +1,4 @@
-# Checks that stop the flow: open endpoints, constraints that match nothing, illegal macros, open supplies
+# Checks that stop the flow
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,4 +1,4 @@
-# Floorplan stage: outline, macros, taps, power grid, pins and scan flops
+# Floorplan of one level
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,4 +1,4 @@
-# Global placement stage: a first placement, the scan chains, and placement with them
+# Global placement of one level
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -9,57 +9,72 @@ LAYOUT_CHECK_MODES ?= func shift mbist
 # kit views as synthesis reads them, slow corner for placement
 layout_lefs := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 layout_env = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_DONT_USE="$(DONT_USE)" SIGNOFF_MODE=all
+layout_scripts := flow/common.tcl
 
 # A stage runs quietly into its log, which is shown in part when it fails.
-layout_run = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) $(2) > $(1) 2>&1 \
-  || { tail -n 40 $(1); echo "layout stage failed, see $(1)"; exit 1; }
+# $(1) level, $(2) log, $(3) script, $(4) further settings
+define layout_run
+	@echo "layout of $(1): $(notdir $(basename $(2)))"
+	@$($(1)_env) $(4) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) $(3) > $(2) 2>&1 \
+	  || { tail -n 40 $(2); echo "layout stage failed, see $(2)"; exit 1; }
+endef
+
+# The stop checks run in each sign-off mode, since the flow's own mode leaves
+# the test controls free and so leaves their endpoints untimed on purpose.
+# $(1) level, $(2) stage
+define layout_checks
+	@$(foreach mode,$(LAYOUT_CHECK_MODES),echo "layout of $(1): checks of $(2) in $(mode)" && \
+	  $($(1)_env) SIGNOFF_MODE=$(mode) LAYOUT_CHECK_STAGE=$(2) \
+	  $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) flow/checks.tcl > $($(1)_dir)/logs/$(2)_checks_$(mode).log 2>&1 \
+	  || { tail -n 20 $($(1)_dir)/logs/$(2)_checks_$(mode).log; exit 1; } && ) true
+endef
 
 # replica partition
 replica_dir ?= $(BUILD)/mts_replica
 replica_netlist ?= $(REPLICA_NETLIST)
 replica_sdc ?= constraints/mts_replica.sdc
 replica_settings := flow/config/mts_replica.tcl
+replica_inputs := $(replica_settings) $(replica_sdc) $(layout_scripts)
 replica_env = $(layout_env) LAYOUT_LEVEL=mts_replica LAYOUT_DIR=$(replica_dir) LAYOUT_SETTINGS=$(replica_settings) \
-  LAYOUT_NETLIST=$(replica_netlist) LAYOUT_SDC=$(replica_sdc) \
-  LAYOUT_PLAN=$(replica_dir)/plan.tcl LAYOUT_LEFS="$(layout_lefs)" \
-  LAYOUT_LIBS="$(SLOW_LIBS)"
+  LAYOUT_NETLIST=$(replica_netlist) LAYOUT_SDC=$(replica_sdc) LAYOUT_PLAN=$(replica_dir)/plan.tcl \
+  LAYOUT_LEFS="$(layout_lefs)" LAYOUT_LIBS="$(SLOW_LIBS)"
 replica_check = $(LAYOUT_PYTHON) scripts/check_floorplan.py mts_replica --settings $(replica_settings) \
   $(addprefix --lef ,$(layout_lefs))
 
 $(replica_dir)/plan.tcl: $(replica_netlist) $(replica_settings) flow/plan_floorplan.py flow/layout_files.py
-	mkdir -p $(replica_dir)/logs
-	$(LAYOUT_PYTHON) flow/plan_floorplan.py replica --settings $(replica_settings) --netlist $(replica_netlist) \
-	  --module mts_replica $(addprefix --lef ,$(layout_lefs)) --output $@
+	@mkdir -p $(replica_dir)/logs
+	@echo "layout of replica: floorplan plan"
+	@$(LAYOUT_PYTHON) flow/plan_floorplan.py replica --settings $(replica_settings) --netlist $(replica_netlist) \
+	  --module mts_replica $(addprefix --lef ,$(layout_lefs)) --output $@ > $(replica_dir)/logs/plan.log
 
-$(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_sdc) flow/floorplan.tcl flow/common.tcl \
+$(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_inputs) flow/floorplan.tcl \
   flow/pdn_mts_replica.tcl flow/scan_swap.tcl
-	$(replica_env) $(call layout_run,$(replica_dir)/logs/floorplan.log,flow/floorplan.tcl)
+	$(call layout_run,replica,$(replica_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
-$(replica_dir)/global_place.odb: $(replica_dir)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
-	$(replica_env) $(call layout_run,$(replica_dir)/logs/global_place.log,flow/global_place.tcl)
+$(replica_dir)/global_place.odb: $(replica_dir)/floorplan.odb $(replica_inputs) flow/global_place.tcl \
+  flow/scan_stitch.tcl
+	$(call layout_run,replica,$(replica_dir)/logs/global_place.log,flow/global_place.tcl)
 
-# The stop checks run in each sign-off mode, since the flow's own mode leaves
-# the test controls free and so leaves their endpoints untimed on purpose.
 $(replica_dir)/global_place.checked: $(replica_dir)/global_place.odb flow/checks.tcl scripts/check_floorplan.py
-	$(foreach mode,$(LAYOUT_CHECK_MODES),$(replica_env) SIGNOFF_MODE=$(mode) LAYOUT_CHECK_STAGE=global_place \
-	  $(call layout_run,$(replica_dir)/logs/global_place_checks_$(mode).log,flow/checks.tcl) && ) true
-	$(replica_check) --def $(replica_dir)/global_place.def --global-placement
-	touch $@
+	$(call layout_checks,replica,global_place)
+	@$(replica_check) --def $(replica_dir)/global_place.def --global-placement
+	@touch $@
 
-$(replica_dir)/place.odb: $(replica_dir)/global_place.odb flow/place.tcl
-	$(replica_env) $(call layout_run,$(replica_dir)/logs/place.log,flow/place.tcl)
+$(replica_dir)/place.odb: $(replica_dir)/global_place.odb $(replica_inputs) flow/place.tcl
+	$(call layout_run,replica,$(replica_dir)/logs/place.log,flow/place.tcl)
 
 $(replica_dir)/place.checked: $(replica_dir)/place.odb flow/checks.tcl scripts/check_floorplan.py
-	$(foreach mode,$(LAYOUT_CHECK_MODES),$(replica_env) SIGNOFF_MODE=$(mode) LAYOUT_CHECK_STAGE=place \
-	  $(call layout_run,$(replica_dir)/logs/place_checks_$(mode).log,flow/checks.tcl) && ) true
-	$(replica_check) --def $(replica_dir)/place.def
-	touch $@
+	$(call layout_checks,replica,place)
+	@$(replica_check) --def $(replica_dir)/place.def
+	@touch $@
 
-$(replica_dir)/abstract/mts_replica.lef: $(replica_dir)/place.odb flow/abstract.tcl
-	mkdir -p $(replica_dir)/abstract
-	$(replica_env) TIMING_VIEW=1 LAYOUT_CORNER=slow $(call layout_run,$(replica_dir)/logs/abstract_slow.log,flow/abstract.tcl)
-	$(replica_env) TIMING_VIEW=1 LAYOUT_CORNER=fast LAYOUT_LIBS="$(FAST_LIBS)" \
-	  $(call layout_run,$(replica_dir)/logs/abstract_fast.log,flow/abstract.tcl)
+# One timing view a session, since a session with both corners gives the
+# fast view the slow clock to output. TIMING_VIEW drops the SDC's drivers.
+$(replica_dir)/abstract/mts_replica.lef: $(replica_dir)/place.odb $(replica_inputs) flow/abstract.tcl
+	@mkdir -p $(replica_dir)/abstract
+	$(call layout_run,replica,$(replica_dir)/logs/abstract_slow.log,flow/abstract.tcl,TIMING_VIEW=1 LAYOUT_CORNER=slow)
+	$(call layout_run,replica,$(replica_dir)/logs/abstract_fast.log,flow/abstract.tcl,\
+	  TIMING_VIEW=1 LAYOUT_CORNER=fast LAYOUT_LIBS="$(FAST_LIBS)")
 
 # top level
 top_dir ?= $(BUILD)/mts_top
@@ -67,46 +82,47 @@ top_netlist ?= $(TOP_NETLIST)
 top_sdc ?= constraints/mts_top.sdc
 top_settings := flow/config/mts_top.tcl
 top_lefs := $(layout_lefs) $(replica_dir)/abstract/mts_replica.lef
+top_inputs := $(top_settings) $(top_sdc) $(layout_scripts) $(replica_dir)/abstract/mts_replica.lef
 top_env = $(layout_env) LAYOUT_LEVEL=mts_top LAYOUT_DIR=$(top_dir) LAYOUT_SETTINGS=$(top_settings) \
-  LAYOUT_NETLIST=$(top_netlist) LAYOUT_SDC=$(top_sdc) \
-  LAYOUT_PLAN=$(top_dir)/plan.tcl LAYOUT_LEFS="$(top_lefs)" \
-  LAYOUT_LIBS="$(SLOW_LIBS) $(replica_dir)/abstract/mts_replica_slow.lib"
+  LAYOUT_NETLIST=$(top_netlist) LAYOUT_SDC=$(top_sdc) LAYOUT_PLAN=$(top_dir)/plan.tcl \
+  LAYOUT_LEFS="$(top_lefs)" LAYOUT_LIBS="$(SLOW_LIBS) $(replica_dir)/abstract/mts_replica_slow.lib"
 top_check = $(LAYOUT_PYTHON) scripts/check_floorplan.py mts_top --settings $(top_settings) \
   $(addprefix --lef ,$(top_lefs))
 
 $(top_dir)/plan.tcl: $(top_netlist) $(top_settings) $(replica_dir)/abstract/mts_replica.lef \
   flow/plan_floorplan.py flow/layout_files.py
-	mkdir -p $(top_dir)/logs
-	$(LAYOUT_PYTHON) flow/plan_floorplan.py top --settings $(top_settings) --netlist $(top_netlist) \
-	  --module mts_top $(addprefix --lef ,$(top_lefs)) --output $@
+	@mkdir -p $(top_dir)/logs
+	@echo "layout of top: floorplan plan"
+	@$(LAYOUT_PYTHON) flow/plan_floorplan.py top --settings $(top_settings) --netlist $(top_netlist) \
+	  --module mts_top $(addprefix --lef ,$(top_lefs)) --output $@ > $(top_dir)/logs/plan.log
 
-$(top_dir)/floorplan.odb: $(top_dir)/plan.tcl $(top_sdc) flow/floorplan.tcl flow/common.tcl \
-  flow/pdn_mts_top.tcl flow/scan_swap.tcl
-	$(top_env) $(call layout_run,$(top_dir)/logs/floorplan.log,flow/floorplan.tcl)
+$(top_dir)/floorplan.odb: $(top_dir)/plan.tcl $(top_inputs) flow/floorplan.tcl flow/pdn_mts_top.tcl \
+  flow/scan_swap.tcl
+	$(call layout_run,top,$(top_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
-$(top_dir)/global_place.odb: $(top_dir)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
-	$(top_env) $(call layout_run,$(top_dir)/logs/global_place.log,flow/global_place.tcl)
+$(top_dir)/global_place.odb: $(top_dir)/floorplan.odb $(top_inputs) flow/global_place.tcl flow/scan_stitch.tcl
+	$(call layout_run,top,$(top_dir)/logs/global_place.log,flow/global_place.tcl)
 
-$(top_dir)/place.odb: $(top_dir)/global_place.odb flow/place.tcl
-	$(top_env) $(call layout_run,$(top_dir)/logs/place.log,flow/place.tcl)
+$(top_dir)/place.odb: $(top_dir)/global_place.odb $(top_inputs) flow/place.tcl
+	$(call layout_run,top,$(top_dir)/logs/place.log,flow/place.tcl)
 
 $(top_dir)/place.checked: $(top_dir)/place.odb flow/checks.tcl scripts/check_floorplan.py
-	$(foreach mode,$(LAYOUT_CHECK_MODES),$(top_env) SIGNOFF_MODE=$(mode) LAYOUT_CHECK_STAGE=place \
-	  $(call layout_run,$(top_dir)/logs/place_checks_$(mode).log,flow/checks.tcl) && ) true
-	$(top_check) --def $(top_dir)/place.def
-	touch $@
+	$(call layout_checks,top,place)
+	@$(top_check) --def $(top_dir)/place.def
+	@touch $@
 
 # pictures, drawn by the open viewer from the DEF
 %.png: %.odb flow/picture.tcl
-	LAYOUT_LEFS="$(if $(findstring mts_top,$@),$(top_lefs),$(layout_lefs))" LAYOUT_DEF=$*.def LAYOUT_IMAGE=$@ \
+	@echo "picture $@"
+	@LAYOUT_LEFS="$(if $(findstring mts_top,$@),$(top_lefs),$(layout_lefs))" LAYOUT_DEF=$*.def LAYOUT_IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $*_picture.log 2>&1 \
 	  || { tail -n 20 $*_picture.log; exit 1; }
 
 .PHONY: floorplan-replica place-replica abstract-replica ci-place-replica floorplan-top place-top
 
 floorplan-replica: $(replica_dir)/floorplan.odb $(replica_dir)/floorplan.png
-place-replica: $(replica_dir)/place.checked $(replica_dir)/place.png
+place-replica: $(replica_dir)/place.png $(replica_dir)/place.checked
 abstract-replica: $(replica_dir)/abstract/mts_replica.lef
 ci-place-replica: $(replica_dir)/global_place.checked
 floorplan-top: $(top_dir)/floorplan.odb $(top_dir)/floorplan.png
-place-top: $(top_dir)/place.checked $(top_dir)/place.png
+place-top: $(top_dir)/place.png $(top_dir)/place.checked

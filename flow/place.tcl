@@ -1,4 +1,4 @@
-# Placement stage: design repair, timing-driven placement and legal placement at the slow corner
+# Placement of one level at the slow corner
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -19,11 +19,13 @@ global_placement -timing_driven -incremental -density $settings::place_density
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir place_illegal.txt]
 
-# reports
+# worst paths
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end \
+  > [file join $report_dir place_setup_endpoints.txt]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
   > [file join $report_dir place_setup_paths.txt]
-report_checks -path_delay min -group_path_count 10 \
+report_checks -path_delay min -group_path_count 5 \
   > [file join $report_dir place_hold_paths.txt]
 report_figures place
 write_stage place

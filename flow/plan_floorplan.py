@@ -77,8 +77,9 @@ def strap_spans(settings, layer, low, high):
     spacing = setting_float(settings, f"{layer}_strap_spacing")
     pitch = setting_float(settings, f"{layer}_strap_pitch")
     offset = setting_float(settings, f"{layer}_strap_offset")
+    # the grid builder places a strap's centre at the offset
     spans = []
-    start = low + offset
+    start = low + offset - width / 2
     while start < high:
         spans.append((start, start + width))
         spans.append((start + width + spacing, start + 2 * width + spacing))

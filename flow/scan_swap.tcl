@@ -1,8 +1,4 @@
-# Scan flops in place of plain flops, with their enable on the scan enable port
-#
-# The kit's scan flop has the pins of the plain one plus SE and SI, so each
-# flop is rebuilt under its own name with the same connections. SI stays open
-# until the chains are stitched after the first placement.
+# Scan flops in place of plain flops
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,6 +31,8 @@ foreach inst [$block getInsts] {
     error "scan flop $scan_name for $name is not in the libraries"
   }
 
+  # The scan flop has two pins more than the plain one, so the instance is
+  # rebuilt under its own name. SI stays open until the chains are stitched.
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

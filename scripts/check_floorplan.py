@@ -158,8 +158,8 @@ class Checker:
             for block, (bx0, by0, bx1, by1) in halos:
                 if x0 < bx1 - TOLERANCE and bx0 < x1 - TOLERANCE and y0 < by1 - TOLERANCE and by0 < y1 - TOLERANCE:
                     failures.append(f"{self.plain(name)} lies within the keep-out of {self.plain(block)}")
-        figure = f"{len(halos)} keep-outs blocked" + (f", {len(cells)} cells clear of them" if legal else
-                                                       ", cells not legalized yet")
+        figure = f"{len(halos)} macro keep-outs" + (f", {len(cells)} cells" if legal else
+                                                     ", cells not legalized yet")
         self.result("keep-outs", failures, figure)
 
     # pins
