@@ -50,6 +50,18 @@ module tb_top_logic;
   int errors = 0;
   int checks = 0;
 
+  // Flops start random, so the monitors wait until the power-up reset has
+  // reached the core, four edges after rst_n is seen low.
+  logic initialized = 1'b0;
+  int   power_up_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      power_up_edges++;
+    if (power_up_edges >= 5)
+      initialized <= 1'b1;
+  end
+
   mts_top dut (
     .lookup0_valid   (lookup_valid[0]),
     .lookup0_key     (lookup_key[0]),
@@ -134,7 +146,7 @@ module tb_top_logic;
     checks++;
     if (!condition) begin
       errors++;
-      $display("%0t ns FAIL %s", $realtime, message);
+      $display("%0.1f ns FAIL %s", $realtime, message);
     end
   endtask
 
@@ -262,7 +274,7 @@ module tb_top_logic;
     for (int pipe = 0; pipe < 4; pipe++) begin
       if (dut.logic_reset)
         transferred[pipe].delete();
-      if (dut.request_take[pipe] === 1'b1) begin
+      if (initialized && dut.request_take[pipe] === 1'b1) begin
         if (transferred[pipe].size() == 0)
           check(1'b0, $sformatf("pipe %0d request taken from an empty queue", pipe));
         else
@@ -273,15 +285,17 @@ module tb_top_logic;
         transfers[pipe]++;
       end
     end
-    check(dut.u_request_queue0.count <= 8 && dut.u_request_queue1.count <= 8 &&
-          dut.u_request_queue2.count <= 8 && dut.u_request_queue3.count <= 8, "queue holds at most eight");
-    deepest = dut.u_request_queue0.count > deepest ? dut.u_request_queue0.count : deepest;
+    if (initialized)
+      check(dut.u_request_queue0.count <= 8 && dut.u_request_queue1.count <= 8 &&
+            dut.u_request_queue2.count <= 8 && dut.u_request_queue3.count <= 8, "queue holds at most eight");
+    if (initialized && dut.u_request_queue0.count > deepest)
+      deepest = dut.u_request_queue0.count;
   end
 
   // no learn channel is ready while its queue is in reset
   always @(negedge clk) begin
     for (int pipe = 0; pipe < 4; pipe++)
-      if (learn_ready[pipe] === 1'b1)
+      if (initialized && learn_ready[pipe] === 1'b1)
         check(dut.logic_reset === 1'b0, $sformatf("pipe %0d ready while its queue is in reset", pipe));
   end
 
@@ -299,9 +313,9 @@ module tb_top_logic;
       held = unit < 4 ? dut.partition_reset : dut.logic_reset;
       mode_history[unit] = {mode_history[unit][2:0], mode};
       reset_history[unit] = {reset_history[unit][2:0], held};
-      if (mode === 1'b1)
+      if (initialized && mode === 1'b1)
         check(held === 1'b1, $sformatf("unit %0d has BIST mode outside its reset", unit));
-      if (reset_history[unit][1:0] == 2'b10)
+      if (initialized && reset_history[unit][1:0] == 2'b10)
         check(mode_history[unit][2:0] == 3'b000, $sformatf("unit %0d leaves reset within two cycles of BIST mode", unit));
     end
   end
@@ -349,7 +363,9 @@ module tb_top_logic;
   endtask
 
   always @(negedge clk) begin
-    if (dut.u_mbist.launch === 1'b1) begin
+    if (!initialized) begin
+      expected_ops.delete();
+    end else if (dut.u_mbist.launch === 1'b1) begin
       check(dut.bist_command.clear === 1'b1, "bist_clear at the start of a run");
       build_march();
       ops_checked = 0;
@@ -400,7 +416,7 @@ module tb_top_logic;
   int sweep_snapshot [256];
 
   always @(posedge clk) begin
-    if (dut.sweep === 1'b1) begin
+    if (initialized && dut.sweep === 1'b1) begin
       sweep_writes[dut.sweep_address]++;
       if (dut.enable !== 1'b0 || dut.logic_reset !== 1'b0)
         sweep_with_enable++;
@@ -491,6 +507,7 @@ module tb_top_logic;
     first_cycle_requests("release");
 
     // every pipe sends for 200 cycles, so the queues fill and learn_ready backs off
+    deepest = 0;
     for (int pipe = 0; pipe < 4; pipe++) begin
       transfers[pipe] = 0;
       acks_before_burst[pipe] = acks_seen[pipe];
