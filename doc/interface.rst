@@ -283,7 +283,8 @@ after ``rst_n`` rises.
 ``trst_n`` resets only the test access port. It is asynchronous and must stay
 low for at least one ``tck`` period. It clears the instruction register to
 IDCODE and the BIST control register to zero, which ends any BIST session as
-described below. Both resets must be applied at power-up.
+described below. Reaching Test-Logic-Reset with ``tms`` held high does the
+same. Both resets must be applied at power-up.
 
 Scan leaves the flops and memories in no defined state, so functional use
 after a scan test starts with a core reset.
@@ -325,9 +326,16 @@ A BIST session:
 A start is taken only while the select is in effect, and a new run starts only
 after start has been written to 0 and back to 1; done and the fail bits clear
 when a run starts. A start already set when the select takes effect starts a
-run. While the select is high, lookups are dropped and ``learn<p>_ready`` is
-low. A core reset during a session clears done and the fail bits, and the
-session continues once the reset ends.
+run. A start dropped and raised during a run begins a new run when the current
+one finishes. A core reset during a session clears done and the fail bits, and
+the session continues once the reset ends.
+
+While the select is in effect, lookups are dropped and ``learn<p>_ready`` is
+low. Requests that are queued, or transferred at the edge where the select
+takes effect, are dropped without an acknowledgement, as at a core reset, so
+the collector must let every pipe's requests complete before a BIST session.
+After the select falls the core stays held for four more cycles, until every
+memory has left the BIST bus, and then clears the table.
 
 Scan
 ----

@@ -1,0 +1,119 @@
+# Top level: shared logic, shadow and test logic, with the four replica partitions
+include = "signoff/mts_top.limits.toml"
+design = "designs/mts_top.json"
+patience = 3
+
+[files]
+synth = "build/mts_top/synth/mts_top.v"
+def = "build/mts_top/final/mts_top.def"
+gds = "build/mts_top/final/mts_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "mts_replica"
+lef = "build/mts_replica/final/mts_replica.lef"
+gds = "build/mts_replica/final/mts_replica.gds"
+lib = { slow = "build/mts_replica/final/mts_replica_slow.lib", typical = "build/mts_replica/final/mts_replica_typical.lib", fast = "build/mts_replica/final/mts_replica_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mts_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mts_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mts_top.sdc"]
+
+# Test clock in shift. Nothing is clocked by tck while the chains shift, but
+# the TAP's registers must have a clock in every mode, so the SDC keeps it.
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+# Functional ports in the test modes keep their functional budgets.
+[[timing.port]]
+name = "lookup*"
+modes = ["shift", "mbist"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "result*"
+modes = ["shift", "mbist"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "learn*"
+modes = ["shift", "mbist"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ack*"
+modes = ["shift", "mbist"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "status*"
+modes = ["shift", "mbist"]
+output_ns = [0.0, 0.500]
+
+# Scan ends: 3 ns of each 10 ns shift cycle for the tester at either end.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.500]
+
+# Test access port, against tck: 4 ns of each 20 ns period at either end.
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 4.0]
+
+# Every port is driven by a four-times buffer and loaded with 10 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the core reset pin is asynchronous and enters a two-flop synchronizer for assertion and release"
+
+# Peak workload: every macro read or written in every cycle, at the
+# specification's power per macro; the shadow is counted the same way, which
+# bounds it from above.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_256x32 = 2.0
