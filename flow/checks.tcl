@@ -19,6 +19,8 @@ set unconstrained [read $handle]
 close $handle
 if {[regexp {There (is|are) (\d+) unconstrained endpoints?} $unconstrained -> verb count]} {
   lappend failures "$count unconstrained endpoints, see $unconstrained_file"
+} elseif {[string match -nocase *unconstrained* $unconstrained]} {
+  lappend failures "unread report of unconstrained endpoints, see $unconstrained_file"
 }
 
 # macros: fixed, inside the core, on the manufacturing grid, apart
