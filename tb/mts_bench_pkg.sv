@@ -514,6 +514,7 @@ package mts_bench_pkg;
 
     // run settings
     string test_name = "basic";
+    bit trace = 0;
     int seed = 1;
     real period_ns = 1.0;
     int cycle = 0;
@@ -576,7 +577,8 @@ package mts_bench_pkg;
 
     // counter expectations: 0 to 7 exact, 8 to 15 within a range
     longint counter_expect [16];
-    bit counter_alt_zero [16];
+    bit counter_alternative_valid [16];
+    longint counter_alternative [16];
     longint counter_minimum [16];
     longint counter_maximum [16];
     bit entries_maybe_cleared = 0;
@@ -710,14 +712,15 @@ package mts_bench_pkg;
     function void counters_clear(bit maybe_kept);
       for (int i = 0; i < 16; i++) begin
         if (maybe_kept && i < 8) begin
-          counter_alt_zero[i] = 1;
+          counter_alternative_valid[i] = 1;
+          counter_alternative[i] = 0;
         end
         else if (maybe_kept) begin
           counter_minimum[i] = 0;
         end
         else begin
           counter_expect[i] = 0;
-          counter_alt_zero[i] = 0;
+          counter_alternative_valid[i] = 0;
           counter_minimum[i] = 0;
           counter_maximum[i] = (i >= COUNTER_COMMIT_STALLS) ? -1 : 0;
         end
@@ -774,16 +777,16 @@ package mts_bench_pkg;
       if (index < 8) begin
         expected = counter_expect[index] & 64'hFFFF_FFFF;
         if (value === 32'(expected)) begin
-          counter_alt_zero[index] = 0;
+          counter_alternative_valid[index] = 0;
           return;
         end
-        if (counter_alt_zero[index] && value === 32'd0) begin
-          counter_expect[index] = 0;
-          counter_alt_zero[index] = 0;
+        if (counter_alternative_valid[index] && value === 32'(counter_alternative[index])) begin
+          counter_expect[index] = counter_alternative[index];
+          counter_alternative_valid[index] = 0;
           return;
         end
         fail($sformatf("status port, counter %0d", index),
-             $sformatf("counter reads %0d, expected %0d from the acknowledgements so far", value, expected));
+             $sformatf("counter reads %0d, expected %0d from the acknowledgements so far%s", value, expected, counter_alternative_valid[index] ? $sformatf(" or %0d if BIST cleared it", counter_alternative[index]) : ""));
         return;
       end
       if ($isunknown(value) || value < counter_minimum[index] ||
@@ -837,11 +840,13 @@ package mts_bench_pkg;
       end
     endfunction
 
-    function void apply_ack(int pipe, Request request, logic [2:0] code, int n);
+    // returns whether the request owns a status word
+    function bit apply_ack(int pipe, Request request, logic [2:0] code, int n);
       Entry entry;
       logic [2:0] expected;
       bit wants_status;
       bit changed;
+      int counted;
       int path_way [$];
       int path_bucket [$];
       key_t remove_keys [$];
@@ -940,15 +945,20 @@ package mts_bench_pkg;
       end
 
       // counters follow the codes
+      counted = -1;
       case (expected)
-        CODE_INSERTED: counter_expect[COUNTER_INSERTS]++;
-        CODE_UPDATED: counter_expect[COUNTER_UPDATES]++;
-        CODE_REFUSED: counter_expect[COUNTER_REFUSALS]++;
-        CODE_DELETED: counter_expect[COUNTER_DELETES]++;
-        CODE_NOT_FOUND: counter_expect[COUNTER_NOT_FOUND]++;
-        CODE_TABLE_FULL: counter_expect[COUNTER_TABLE_FULL]++;
+        CODE_INSERTED: counted = COUNTER_INSERTS;
+        CODE_UPDATED: counted = COUNTER_UPDATES;
+        CODE_REFUSED: counted = COUNTER_REFUSALS;
+        CODE_DELETED: counted = COUNTER_DELETES;
+        CODE_NOT_FOUND: counted = COUNTER_NOT_FOUND;
+        CODE_TABLE_FULL: counted = COUNTER_TABLE_FULL;
         default: ;
       endcase
+      if (counted >= 0) begin
+        counter_expect[counted]++;
+        counter_alternative[counted]++;
+      end
       code_count[expected]++;
       if (n >= window_start && n < window_end) begin
         window_codes[code]++;
@@ -968,6 +978,7 @@ package mts_bench_pkg;
           end
       if (request.react)
         lookup_queue[request.react_pipe].push_front(request.react_key);
+      return wants_status;
     endfunction
 
     function void process_acks(int n);
@@ -976,6 +987,9 @@ package mts_bench_pkg;
       Request request;
       count = 0;
       status_claimed = 0;
+      if (trace && (ack_valid != 4'b0000 || status_valid === 1'b1))
+        $display("trace: cycle %0d ack_valid %b codes %0d %0d %0d %0d status %b pipe %0d data %08h", cycle, ack_valid,
+                 ack_code[0], ack_code[1], ack_code[2], ack_code[3], status_valid, status_pipe, status_data);
       for (int p = 0; p < 4; p++)
         if (ack_valid[p] === 1'b1)
           count++;
@@ -990,9 +1004,10 @@ package mts_bench_pkg;
           continue;
         end
         request = pending[p].pop_front();
-        if (request.op == OP_CONFIG && (request.key[59:56] == COMMAND_AGE || request.key[59:56] == COMMAND_READ))
+        if (trace)
+          $display("trace: pipe %0d request %0d op %0d key %s data %04h", p, request.id, request.op, hex_key(request.key), request.data);
+        if (apply_ack(p, request, ack_code[p], n))
           status_claimed = 1;
-        apply_ack(p, request, ack_code[p], n);
       end
       if (status_valid === 1'b1 && !status_claimed)
         fail("status port", "status_valid without the acknowledgement of an age or read on that pipe");
@@ -1208,9 +1223,9 @@ package mts_bench_pkg;
 
     function key_t fresh_key();
       key_t key;
-      do
+      key = random.key();
+      while (model.find(key) != null || projected.contains(key) || busy.exists(key))
         key = random.key();
-      while (model.find(key) != null || projected.contains(key) || busy.exists(key));
       return key;
     endfunction
 
@@ -1563,6 +1578,19 @@ package mts_bench_pkg;
       tap_step(1'b0, 1'b0, out);
     endtask
 
+    // tck never stops, so a scan waits in Pause-DR with tms low
+    task tap_pause();
+      logic out;
+      tap_step(1'b0, 1'b0, out);
+    endtask
+
+    task tap_update_from_pause();
+      logic out;
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+    endtask
+
     task tap_update();
       logic out;
       tap_step(1'b1, 1'b0, out);
@@ -1677,13 +1705,14 @@ package mts_bench_pkg;
       int start;
       bit busy_now;
       start = cycle;
-      do begin
+      busy_now = 1;
+      while (busy_now && cycle - start < limit) begin
         @(posedge vif.clk);
         busy_now = 0;
         for (int p = 0; p < 4; p++)
           if (learn_queue[p].size() > 0 || pending[p].size() > 0)
             busy_now = 1;
-      end while (busy_now && cycle - start < limit);
+      end
       if (busy_now)
         fail("acknowledgements", $sformatf("requests still outstanding %0d cycles after the generators stopped", limit));
     endtask
@@ -1712,12 +1741,16 @@ package mts_bench_pkg;
       return 0;
     endfunction
 
-    // a bucket number not yet in used, which is then added to it
+    // A bucket number not yet in used, which is then added to it. The
+    // polynomials of ways 0, 2 and 3 share the factor x + 1 and their seed
+    // terms have even parity, so a key's buckets in those ways always have
+    // equal parity. We pick even buckets only, and any tuple of them is
+    // reachable by some key.
     function int new_bucket(ref int used [$]);
       int bucket;
-      do
+      bucket = random.below(256);
+      while (bucket_used(bucket, used) || ^bucket[7:0])
         bucket = random.below(256);
-      while (bucket_used(bucket, used));
       used.push_back(bucket);
       return bucket;
     endfunction
@@ -1729,16 +1762,15 @@ package mts_bench_pkg;
       target[1] = b1;
       target[2] = b2;
       target[3] = b3;
-      do begin
+      key = '0;
+      while (key == '0 || model.find(key) != null || projected.contains(key) || busy.exists(key))
         if (!Hash::find_key(target, random.key(), key)) begin
-          $display("BENCH FAIL: no key lands in buckets %0d %0d %0d %0d", b0, b1, b2, b3);
-          $finish;
+          fail("bench", $sformatf("no key lands in buckets %0d %0d %0d %0d", b0, b1, b2, b3));
+          return key;
         end
-      end while (model.find(key) != null || projected.contains(key) || busy.exists(key));
       for (int w = 0; w < 4; w++)
         if (target[w] >= 0 && Hash::bucket(w, key) != target[w]) begin
-          $display("BENCH FAIL: key solver gave bucket %0d in way %0d, wanted %0d", Hash::bucket(w, key), w, target[w]);
-          $finish;
+          fail("bench", $sformatf("key solver gave bucket %0d in way %0d, wanted %0d", Hash::bucket(w, key), w, target[w]));
         end
       return key;
     endfunction
@@ -1779,6 +1811,8 @@ package mts_bench_pkg;
 
     function void note_reset_fall();
       reset_fall = cycle;
+      if (trace)
+        $display("trace: rst_n falls in cycle %0d at %0t", cycle, $realtime);
       reset_rise = NEVER;
       reset_cleared = 0;
       for (int p = 0; p < 4; p++)
@@ -1791,6 +1825,8 @@ package mts_bench_pkg;
 
     function void note_reset_rise();
       reset_rise = cycle;
+      if (trace)
+        $display("trace: rst_n rises in cycle %0d at %0t", cycle, $realtime);
       ready_earliest = reset_rise + 258;
       ready_deadline = reset_rise + 270;
     endfunction
@@ -1861,12 +1897,13 @@ package mts_bench_pkg;
       int polls;
       start = cycle;
       polls = 0;
-      do begin
+      status = '0;
+      while (status[0] !== 1'b1 && cycle - start < limit) begin
         bist_status(status);
         polls++;
         if (polls == 1 && status[0] !== 1'b0)
           fail("BIST, done clears when a run starts", $sformatf("%s: first poll after the start reads done", label));
-      end while (status[0] !== 1'b1 && cycle - start < limit);
+      end
       tap_checks++;
       if (status[0] !== 1'b1)
         fail("BIST session", $sformatf("%s: done not set %0d cycles after the start", label, limit));
@@ -2303,6 +2340,7 @@ package mts_bench_pkg;
       bit seen_first;
       logic [31:0] value;
       longint earlier_count [4];
+      longint reported;
       Entry entry;
 
       for (int r = 0; r < 4; r++)
@@ -2398,11 +2436,13 @@ package mts_bench_pkg;
         counter_maximum[COUNTER_REPLICA_ERRORS + r] = earlier_count[r] + (r == replica ? misses : 0);
         read_counter(r, COUNTER_REPLICA_ERRORS + r, value);
         counter_maximum[COUNTER_REPLICA_ERRORS + r] = value;
+        if (r == replica)
+          reported = value - earlier_count[r];
       end
       read_counter(0, COUNTER_SHADOW_ERRORS, value);
-      $display("  replica %0d, %s: first miss in cycle %0d, %0d misses, hits from %0d cycles on, error counter %0d",
+      $display("  replica %0d, %s: first miss in cycle %0d, %0d misses, %0d hits from 64 cycles on, %0d errors counted",
                replica, kind == 0 ? "insert" : kind == 1 ? "update" : kind == 2 ? "move" : "static insert",
-               first_miss, misses, 64, value);
+               first_miss, misses, hits_after, reported);
       if (kind == 2) begin
         foreach (holder[w])
           if (w > 0)
@@ -2722,11 +2762,14 @@ package mts_bench_pkg;
         tap_instruction(IR_BIST_CTRL);
       fork
         core_reset(8, 0.5);
-        tap_shift(2, 64'd1, out);
+        begin
+          tap_shift(2, 64'd1, out);
+          tap_pause();
+        end
       join
       hold_ready_low();
       wait_cycles(40);
-      tap_update();
+      tap_update_from_pause();
       bist_control_model = 2'b01;
       if (update_dr_cycle < reset_rise + 4 || update_dr_cycle > reset_rise + 256)
         fail("bench", $sformatf("select update in cycle %0d is outside the sweep after cycle %0d", update_dr_cycle, reset_rise));
@@ -2781,6 +2824,7 @@ package mts_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", period_ns));
+      trace = $test$plusargs("trace");
       random = new(seed);
       model = new();
       projected = new();

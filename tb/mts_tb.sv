@@ -200,10 +200,12 @@ module mts_tb;
     if (bench != null)
       bench.tap_reset_seen();
 
-  // resets that the bench asks for
+  // Resets that the bench asks for. The small extra delay keeps every edge
+  // of rst_n off the falling clk edge, where the bench judges outputs:
+  // in Verilator that falling edge is lost when both land in one time step.
   always @(posedge clk)
     if (bench != null && bench.core_reset_pending) begin
-      #(bench.core_reset_fraction * period_ns);
+      #((bench.core_reset_fraction + 0.0137) * period_ns);
       rst_n = 1'b0;
       bench.note_reset_fall();
       repeat (bench.core_reset_length)
