@@ -601,6 +601,8 @@ package mts_bench_pkg;
     int max_latency = 0;
     int probes = 0;
     int deferred_resolved = 0;
+    int lost_requests = 0;
+    int lost_late = 0;
     int ages_checked = 0;
     int reads_checked = 0;
     int window_start = NEVER;
@@ -732,6 +734,9 @@ package mts_bench_pkg;
       for (int p = 0; p < 4; p++) begin
         foreach (pending[p][i]) begin
           pending[p][i].lost = 1;
+          lost_requests++;
+          if (pending[p][i].transfer_cycle >= reset_fall)
+            lost_late++;
           release_key(pending[p][i]);
         end
         pending[p].delete();
@@ -1891,6 +1896,20 @@ package mts_bench_pkg;
       ready_unchecked = 0;
     endtask
 
+    // the select fell by other means than a BIST_CTRL write
+    task release_ready(int limit);
+      for (int p = 0; p < 4; p++)
+        ready_hold[p] = 1;
+      ready_hold_from = cycle;
+      ready_earliest = cycle;
+      ready_deadline = cycle + limit;
+      ready_deadline_reported = 0;
+      ready_unchecked = 0;
+      wait_ready();
+      wait_cycles(12);
+      lenient_lookups = 0;
+    endtask
+
     task bist_wait_done(string label, int limit = 12000);
       logic [41:0] status;
       int start;
@@ -2527,7 +2546,7 @@ package mts_bench_pkg;
         lookup_phase[p] = 2 * p + 1;
       probe_on_ack = 1;
       occupancy_target = 150;
-      generator_percent = 30;
+      generator_percent = 3;
       generators(GENERATE_STEADY);
       iteration = 0;
       foreach (fractions[i]) begin
@@ -2535,6 +2554,10 @@ package mts_bench_pkg;
         earlier_keys.delete();
         for (int k = 0; k < 8 && k < model.count(); k++)
           earlier_keys.push_back(model.random_key(random));
+        // every channel holds learns through the reset edges and after them
+        for (int p = 0; p < 4; p++)
+          while (learn_queue[p].size() < 3)
+            learn_queue[p].push_back(make_request(p, OP_LEARN, fresh_key(), 16'(random.next())));
         core_reset(8, fractions[i]);
         wait_cycles(8);
         foreach (earlier_keys[k])
@@ -2554,6 +2577,8 @@ package mts_bench_pkg;
       wait_drained();
       read_all_counters();
       $display("reset_core: %0d resets of 8 cycles in mid-traffic at different phases, one of 30 and one in the sweep;", iteration);
+      $display("  %0d requests were lost in the resets, %0d of them taken in the three edges before the core entered reset",
+               lost_requests, lost_late);
       $display("  learns presented through every reset edge, lookups and learns in the first cycle after each, no false ack");
     endtask
 
@@ -2680,6 +2705,8 @@ package mts_bench_pkg;
       logic [41:0] status;
       logic [63:0] out;
       Request request;
+      int start;
+      int single_run;
       lookups(LOOKUP_RANDOM, 60);
       probe_on_ack = 1;
 
@@ -2699,8 +2726,10 @@ package mts_bench_pkg;
 
       // plain session
       bist_enter(2'b01);
+      start = cycle;
       bist_control(2'b11);
       bist_wait_done("plain session");
+      single_run = cycle - start;
       bist_status(status);
       if (status[0] !== 1'b1 || status[41:1] !== '0)
         fail("BIST_STATUS read only", $sformatf("status %h after shifting ones through it", status));
@@ -2780,6 +2809,30 @@ package mts_bench_pkg;
       bist_leave();
       functional_check("after the sweep session");
 
+      // start dropped and raised in a run queues a second run
+      wait_drained();
+      bist_enter(2'b01);
+      start = cycle;
+      bist_control(2'b11);
+      wait_cycles(300);
+      bist_control(2'b01);
+      bist_control(2'b11);
+      bist_wait_done("start raised again in a run");
+      if (cycle - start < single_run + 1000)
+        fail("BIST, start raised in a run", $sformatf("done %0d cycles after the first start, a single run takes %0d",
+                                                     cycle - start, single_run));
+      bist_leave();
+      functional_check("after the double run");
+
+      // Test-Logic-Reset reached through tms clears the select
+      wait_drained();
+      bist_enter(2'b01);
+      quiet_expected = 0;
+      tap_to_idle();
+      release_ready(300);
+      check_idcode();
+      functional_check("after Test-Logic-Reset");
+
       // test reset in mid-run drops the select
       wait_drained();
       bist_enter(2'b01);
@@ -2787,16 +2840,7 @@ package mts_bench_pkg;
       wait_cycles(900);
       quiet_expected = 0;
       tap_reset(30.0);
-      for (int p = 0; p < 4; p++)
-        ready_hold[p] = 1;
-      ready_hold_from = cycle;
-      ready_earliest = cycle;
-      ready_deadline = cycle + 300;
-      ready_deadline_reported = 0;
-      ready_unchecked = 0;
-      wait_ready();
-      wait_cycles(12);
-      lenient_lookups = 0;
+      release_ready(300);
       check_idcode();
       functional_check("after a test reset in mid-run");
 
@@ -2812,8 +2856,9 @@ package mts_bench_pkg;
       generators(GENERATE_NONE);
       wait_drained();
       read_all_counters();
-      $display("bist: IDCODE, bypass, six sessions with all 40 memories passing (plain, start before select, core reset");
-      $display("  mid-run, select during rst_n low, select during the sweep, after a test reset), traffic after each");
+      $display("bist: IDCODE, bypass, seven runs with all 40 memories passing (plain, start before select, core reset");
+      $display("  mid-run, select during rst_n low, select during the sweep, start raised again mid-run, after a test");
+      $display("  reset), select dropped by a test reset and by Test-Logic-Reset; traffic works after each");
     endtask
 
     // ------------------------------------------------------------------
