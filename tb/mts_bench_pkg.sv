@@ -469,7 +469,6 @@ package mts_bench_pkg;
     int pipe;
     bit hit;
     data_t data;
-    int result_cycle;
   } deferred_t;
 
   typedef struct {
@@ -477,7 +476,6 @@ package mts_bench_pkg;
     bit hit;
     data_t data;
   } exempt_result_t;
-
 
   class Bench;
     virtual mts_bench_if vif;
@@ -536,7 +534,6 @@ package mts_bench_pkg;
     int ready_earliest = NEVER;
     int ready_deadline = NEVER;
     bit ready_deadline_reported = 0;
-    int ready_rise_cycle [4];
     bit ready_unchecked = 0;
 
     // test-controlled windows of BIST transitions
@@ -546,7 +543,6 @@ package mts_bench_pkg;
     // learn channel state
     Request learn_queue [4][$];
     Request pending [4][$];
-    bit presenting [4];
     int request_count = 0;
 
     // lookup state
@@ -1106,7 +1102,6 @@ package mts_bench_pkg;
         waiting.pipe = pipe;
         waiting.hit = hit;
         waiting.data = data;
-        waiting.result_cycle = n;
         deferred.push_back(waiting);
         return;
       end
@@ -1181,7 +1176,6 @@ package mts_bench_pkg;
                    $sformatf("learn%0d_ready high in cycle %0d, before the clearing sweep can have ended (cycle %0d)",
                              p, n, ready_earliest));
             ready_hold[p] = 0;
-            ready_rise_cycle[p] = n;
           end
           else if (n > ready_deadline && !ready_deadline_reported) begin
             fail("learn channel, reset and sweep",
@@ -1366,14 +1360,12 @@ package mts_bench_pkg;
           continue;
         end
         request = learn_queue[p][0];
-        presenting[p] = 1;
         learn_valid[p] = 1'b1;
         learn_op[p] = request.op;
         learn_key[p] = request.key;
         learn_data[p] = request.data;
         if (learn_ready[p] === 1'b1) begin
           void'(learn_queue[p].pop_front());
-          presenting[p] = 0;
           request.transferred = 1;
           request.transfer_cycle = n;
           pending[p].push_back(request);
@@ -1720,10 +1712,6 @@ package mts_bench_pkg;
       end
       if (busy_now)
         fail("acknowledgements", $sformatf("requests still outstanding %0d cycles after the generators stopped", limit));
-    endtask
-
-    task wait_lookups_done();
-      wait_cycles(8);
     endtask
 
     task generators(int mode);
@@ -2337,7 +2325,49 @@ package mts_bench_pkg;
         moved_hit_trial(offset, (offset + 4) % 4);
         trials++;
       end
-      $display("aging: status words, deleted masks and %0d moved-hit trials (lookups from 3 cycles before to 24 after an insert that moves the hit entry)", trials);
+      $display("  %0d moved-hit trials, lookups from 3 cycles before to 24 after an insert that moves the hit entry", trials);
+
+      aging_sweep();
+      $display("aging: status words and deleted masks of every case above, and of every bucket in the sweep");
+    endtask
+
+    task age_every_bucket();
+      Request request;
+      for (int b = 0; b < 256; b++)
+        learn(b % 4, OP_CONFIG, config_key(COMMAND_AGE, 8'(b)), '0, request);
+      wait_drained();
+    endtask
+
+    // Every hit bit of every copy: with the table nearly full, each entry is
+    // hit on one pipe only, rotating the pipe over four rounds, and all
+    // buckets are aged around each round.
+    task aging_sweep();
+      key_t keys [$];
+      int start;
+      lookups(LOOKUP_DIRECTED, 0, 1);
+      occupancy_target = 860;
+      generators(GENERATE_STEADY);
+      start = cycle;
+      while (model.count() < occupancy_target - 20 && cycle - start < 40000)
+        @(posedge vif.clk);
+      generators(GENERATE_NONE);
+      wait_drained();
+      keys = model.present_keys;
+      start = cycle;
+      age_every_bucket();
+      for (int round = 0; round < 4; round++) begin
+        foreach (keys[i])
+          lookup_queue[(i + round) % 4].push_back(keys[i]);
+        while (lookup_queue[0].size() + lookup_queue[1].size() + lookup_queue[2].size() + lookup_queue[3].size() > 0)
+          @(posedge vif.clk);
+        wait_cycles(8);
+        age_every_bucket();
+      end
+      age_every_bucket();
+      if (model.count() != 0)
+        fail("bench", $sformatf("%0d entries left after the sweep, all were dynamic", model.count()));
+      $display("  sweep: %0d entries, each hit on one pipe per round over four rounds, %0d ages in %0d cycles",
+               keys.size(), 6 * 256, cycle - start);
     endtask
 
     task parity_case(int replica, int kind);
@@ -2584,7 +2614,6 @@ package mts_bench_pkg;
 
     // select lands in the core while a reset of one side hits its transfer
     task transfer_trial_core(int offset);
-      int trigger;
       lenient_lookups = 1;
       ready_unchecked = 1;
       fork
@@ -2592,7 +2621,6 @@ package mts_bench_pkg;
         begin
           while (tap_state != UPDATE_DR)
             @(posedge vif.clk);
-          trigger = cycle;
           repeat (9 + offset)
             @(posedge vif.clk);
           core_reset(8, 0.3);
@@ -2607,7 +2635,6 @@ package mts_bench_pkg;
     endtask
 
     task transfer_trial_tap(int offset);
-      int trigger;
       logic [31:0] value;
       Request request;
       lenient_lookups = 1;
@@ -2617,7 +2644,6 @@ package mts_bench_pkg;
         begin
           while (tap_state != UPDATE_DR)
             @(posedge vif.clk);
-          trigger = cycle;
           repeat (9 + offset)
             @(posedge vif.clk);
           tap_reset(25.0);
@@ -2889,7 +2915,6 @@ package mts_bench_pkg;
         keep_idle_rule[p] = 1;
         next_tag[p] = 8'(p * 64);
         generator[p] = GENERATE_NONE;
-        presenting[p] = 0;
         ready_hold[p] = 1;
       end
       ready_hold_from = 3;
