@@ -2917,6 +2917,16 @@ package mts_bench_pkg;
         generator[p] = GENERATE_NONE;
         ready_hold[p] = 1;
       end
+      for (int p = 0; p < 4; p++) begin
+        lookups_presented[p] = 0;
+        results_seen[p] = 0;
+        acks_seen[p] = 0;
+        window_results[p] = 0;
+      end
+      for (int code = 0; code < 8; code++) begin
+        code_count[code] = 0;
+        window_codes[code] = 0;
+      end
       ready_hold_from = 3;
       counters_clear(0);
       for (int b = 0; b < 256; b++)
