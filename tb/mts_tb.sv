@@ -210,7 +210,7 @@ module mts_tb;
       bench.note_reset_fall();
       repeat (bench.core_reset_length)
         @(posedge clk);
-      #((1.0 - bench.core_reset_fraction) * 0.8 * period_ns);
+      #(((1.0 - bench.core_reset_fraction) * 0.8 + 0.0137) * period_ns);
       rst_n = 1'b1;
       bench.note_reset_rise();
       bench.core_reset_pending = 0;
