@@ -37,7 +37,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7
 RTL_FILES := rtl/mts_pkg.sv $(filter-out rtl/mts_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(wildcard tb/models/*.sv)
 
-.PHONY: all rtl-lint synth synth-replica synth-top eqcheck-replica
+.PHONY: all rtl-lint synth synth-replica synth-top eqcheck-replica ci
 
 all: synth
 
@@ -106,3 +106,7 @@ eqcheck-replica: $(EQCHECK_REPLICA_NETLIST)
 	@echo "equivalence of $(EQCHECK_REPLICA_NETLIST) with the RTL"
 	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQCHECK_SCAN) EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \
 	$(EQCHECK_RUN) mts_replica $(EQCHECK_REPLICA_NETLIST) $(EQCHECK_REPLICA_STAGES) $(BUILD)/mts_replica/eqcheck
+
+# continuous integration: the test command of the README
+ci:
+	bash scripts/ci.sh

@@ -82,7 +82,8 @@
   "model": "model/mts_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "mts_replica"
   ],
   "platform": "asap7",
   "lineage": {

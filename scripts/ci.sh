@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Steps of the continuous integration run, each counted as passed or failed.
+set -uo pipefail
+
+out=build/signoff/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "$out/$name.log"
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 30 "$out/$name.log"
+    echo "--- $name FAILED, log in $out/$name.log"
+  fi
+}
+
+# sources: lock, design, bench and mutants at both levels
+step replica_function signoff run signoff/mts_replica.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out "$out/replica_function"
+step top_function signoff run signoff/mts_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out "$out/top_function"
+
+# partition through global placement, with the flow's stop checks and the floorplan check
+step replica_place make ci-place-replica
+
+# equivalence of the placed partition netlist with the RTL
+step replica_equivalence make eqcheck-replica EQCHECK_REPLICA_NETLIST=build/mts_replica/global_place.v EQCHECK_SCAN=1
+
+# constraints and taps of each level
+step replica_early signoff run signoff/mts_replica.toml --early build/mts_replica/global_place.def --out "$out/replica_early"
+step top_synthesis make synth-top
+step top_early signoff run signoff/mts_top.toml --early build/mts_top/synth/mts_top.v --out "$out/top_early"
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
