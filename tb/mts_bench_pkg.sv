@@ -1192,6 +1192,12 @@ package mts_bench_pkg;
       end
     endfunction
 
+    function void check_ready_held(logic [3:0] ready_now);
+      if (cycle >= judge_from && ready_now !== learn_ready)
+        fail("learn channel, ready from a register",
+             $sformatf("learn_ready went from %b to %b between clock edges, after the learn inputs changed", learn_ready, ready_now));
+    endfunction
+
     // ------------------------------------------------------------------
     // one clock cycle, at the falling edge: judge the cycle's outputs, then
     // drive the inputs that the next rising edge takes

@@ -177,6 +177,13 @@ module mts_tb;
       end
     end
 
+  // learn_ready comes from a register, so it holds while valid changes
+  always @(negedge clk)
+    if (bench != null) begin
+      #(0.25 * period_ns);
+      bench.check_ready_held(learn_ready);
+    end
+
   // watchdog
   always @(posedge clk)
     if (bench != null && bench.cycle > bench.watchdog_cycles && !bench.finished) begin
