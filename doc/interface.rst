@@ -229,9 +229,11 @@ two the order is free.
 Parity repair
 -------------
 
-Each entry is stored with parity. A replica that reads an entry with bad
-parity answers the lookup as a miss, reports the way and bucket to the engine,
-and the engine rewrites that place in all four copies from its own copy. The
+Each entry is stored with parity. An entry with bad parity never matches, so a
+lookup of its key is answered as a miss, while a lookup of another key that
+passes over it is answered as usual. Either way the replica reports the way
+and bucket to the engine, which rewrites that place in all four copies from
+its own copy. The
 lookup is not retried: the pipe sees a miss for that entry until the repair is
 written. With every pipe keeping the idle-slot rule and no other request
 waiting, the repair is visible to a lookup presented 64 cycles after the
@@ -320,8 +322,12 @@ A BIST session:
 2. Write BIST_CTRL with select = 1 and start = 1. The controller runs March C-
    on all 40 memories at once, which takes about 2,600 ``clk`` cycles.
 3. Read BIST_STATUS until done is 1. The fail bits are then valid.
-4. Write BIST_CTRL with zero. The core clears the table as after a reset and
-   resumes, with ``learn<p>_ready`` high again within 270 cycles.
+4. Write BIST_CTRL with zero. The core clears the table, the counters and the
+   hit bits as after a reset and resumes, with ``learn<p>_ready`` high again
+   within 280 ``clk`` cycles of the update.
+
+A BIST_CTRL update takes effect in the core at most 4 ``clk`` cycles after
+the falling edge of ``tck`` in Update-DR.
 
 A start is taken only while the select is in effect, and a new run starts only
 after start has been written to 0 and back to 1; done and the fail bits clear
