@@ -146,11 +146,15 @@ final inversion. The 8-bit remainder is the bucket.
 ===  ==========  ====
 way  polynomial  seed
 ===  ==========  ====
-0    0x07        0x00
+0    0x2B        0x00
 1    0x1D        0xFF
-2    0x31        0x5A
-3    0x9B        0xA5
+2    0x4D        0x5A
+3    0x63        0xA5
 ===  ==========  ====
+
+The generator polynomials (x^8 plus the terms shown) are distinct and
+irreducible, so a key's four buckets are independent: any four buckets are
+the candidates of some key.
 
 An insert takes the first free place in this search order, breadth first:
 

@@ -81,7 +81,7 @@ package mts_pkg;
   localparam int MACROS = 40;
 
   // per-way CRC-8 generator polynomials and seeds
-  localparam logic [7:0] HASH_POLY [WAYS] = '{8'h07, 8'h1D, 8'h31, 8'h9B};
+  localparam logic [7:0] HASH_POLY [WAYS] = '{8'h2B, 8'h1D, 8'h4D, 8'h63};
   localparam logic [7:0] HASH_SEED [WAYS] = '{8'h00, 8'hFF, 8'h5A, 8'hA5};
 
   // CRC-8, not reflected, key bit 59 first, no final inversion

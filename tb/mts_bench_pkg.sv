@@ -54,7 +54,7 @@ package mts_model_pkg;
   localparam int COUNTER_COMMIT_STALLS = 12;
 
   // hash generators
-  localparam logic [7:0] HASH_POLYNOMIAL [4] = '{8'h07, 8'h1D, 8'h31, 8'h9B};
+  localparam logic [7:0] HASH_POLYNOMIAL [4] = '{8'h2B, 8'h1D, 8'h4D, 8'h63};
   localparam logic [7:0] HASH_SEED [4] = '{8'h00, 8'hFF, 8'h5A, 8'hA5};
 
   // The CRC is affine in the key, so a bucket is the seed term plus one
@@ -1740,15 +1740,13 @@ package mts_bench_pkg;
       return 0;
     endfunction
 
-    // A bucket number not yet in used, which is then added to it. The
-    // polynomials of ways 0, 2 and 3 share the factor x + 1 and their seed
-    // terms have even parity, so a key's buckets in those ways always have
-    // equal parity. We pick even buckets only, and any tuple of them is
-    // reachable by some key.
+    // A bucket number not yet in used, which is then added to it. The four
+    // polynomials are distinct and irreducible, so the key maps onto all 32
+    // bucket bits and any tuple of buckets is reachable by some key.
     function int new_bucket(ref int used [$]);
       int bucket;
       bucket = random.below(256);
-      while (bucket_used(bucket, used) || ^bucket[7:0])
+      while (bucket_used(bucket, used))
         bucket = random.below(256);
       used.push_back(bucket);
       return bucket;

@@ -42,7 +42,7 @@ module replica_tb;
 
   // independent references for the hash and the chain codes
 
-  localparam logic [7:0] POLY [4] = '{8'h07, 8'h1D, 8'h31, 8'h9B};
+  localparam logic [7:0] POLY [4] = '{8'h2B, 8'h1D, 8'h4D, 8'h63};
   localparam logic [7:0] SEED [4] = '{8'h00, 8'hFF, 8'h5A, 8'hA5};
 
   function automatic logic [7:0] crc_bucket(int way, logic [59:0] key);
