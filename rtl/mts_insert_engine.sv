@@ -116,7 +116,7 @@ module mts_insert_engine
   logic                        inject_now;
   logic                        repair_done;
 
-  // round robin over the pipes, starting after the last one served
+  // round robin over the pipes, starting after the last one taken
   logic [1:0] last_pipe;
   logic [1:0] take_pipe;
 
@@ -134,22 +134,58 @@ module mts_insert_engine
     end
   end
 
-  assign request_take = take ? PIPES'(1 << take_pipe) : '0;
+  // The queues sit by the south pins, far from the engine. A request moves
+  // into the stage whenever the stage is empty, a decision on registers alone,
+  // so that the queue wires meet neither the hash nor the late end of a
+  // request. The stage refills while the one before it is being served.
+  logic                   stage_load;
+  logic                   stage_clock;
+  logic                   staged_valid;
+  logic [1:0]             staged_pipe;
+  logic [1:0]             staged_op;
+  logic [KEY_BITS-1:0]    staged_key;
+  logic [RESULT_BITS-1:0] staged_data;
 
-  // The candidate buckets are hashed from the queue head in the cycle of the
-  // take and stored with the request, so that the candidate read starts from
-  // a register.
-  logic [KEY_BITS-1:0]              head_key;
-  logic [WAYS-1:0][BUCKET_BITS-1:0] head_bucket;
+  assign stage_load = enable && !staged_valid && |request_valid;
+  assign request_take = stage_load ? PIPES'(1 << take_pipe) : '0;
 
-  assign head_key = request_key[KEY_BITS * take_pipe +: KEY_BITS];
+  mts_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    staged_pipe <= take_pipe;
+    staged_op <= request_op[2 * take_pipe +: 2];
+    staged_key <= request_key[KEY_BITS * take_pipe +: KEY_BITS];
+    staged_data <= request_data[RESULT_BITS * take_pipe +: RESULT_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= 1'b0;
+      last_pipe <= 2'd3;
+    end else begin
+      if (stage_load) begin
+        staged_valid <= 1'b1;
+        last_pipe <= take_pipe;
+      end else if (take) begin
+        staged_valid <= 1'b0;
+      end
+    end
+  end
+
+  // candidate buckets, hashed on the way out of the stage
+  logic [WAYS-1:0][BUCKET_BITS-1:0] staged_bucket;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_candidate_hash
     mts_hash #(
       .WAY (way)
     ) u_hash (
-      .key    (head_key),
-      .bucket (head_bucket[way])
+      .key    (staged_key),
+      .bucket (staged_bucket[way])
     );
   end
 
@@ -169,18 +205,11 @@ module mts_insert_engine
   );
 
   always_ff @(posedge request_clock) begin
-    current_pipe <= take_pipe;
-    current_op <= request_op[2 * take_pipe +: 2];
-    current_key <= head_key;
-    current_data <= request_data[RESULT_BITS * take_pipe +: RESULT_BITS];
-    candidate_bucket <= head_bucket;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      last_pipe <= 2'd3;
-    else if (take)
-      last_pipe <= take_pipe;
+    current_pipe <= staged_pipe;
+    current_op <= staged_op;
+    current_key <= staged_key;
+    current_data <= staged_data;
+    candidate_bucket <= staged_bucket;
   end
 
   // words of the entry that the current request writes
@@ -779,9 +808,9 @@ module mts_insert_engine
       if (enable && |repair_waiting) begin
         start_repair = 1'b1;
         next_state = REPAIR_READ;
-      end else if (enable && |request_valid && room) begin
+      end else if (enable && staged_valid && room) begin
         take = 1'b1;
-        next_state = request_op[2 * take_pipe +: 2] == OP_CONFIG ? COMMAND : SEARCH;
+        next_state = staged_op == OP_CONFIG ? COMMAND : SEARCH;
       end
     end
   end

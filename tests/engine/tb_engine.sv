@@ -405,6 +405,9 @@ module tb_engine;
   int             list_count;
   int             last_list_of [int];
   int unsigned    take_cycle [int];
+  int unsigned    queue_take_cycle [int];
+  int             staged_requests [$];
+  int             stage_cycles [$];
   int             ack_counts [8];
   int             shadow_errors;
   int             replica_errors [4];
@@ -421,6 +424,19 @@ module tb_engine;
   int             chain_length_of [int];
   int             search_cycles [4][$];
   int             full_cycles [$];
+
+  // A request waits in the engine's stage between its take from the queue
+  // and the start of its service, which is where the list costs count from.
+  always @(posedge clk)
+    if (dut.take) begin
+      if (staged_requests.size() == 0) begin
+        fail("the engine started a request that it never took");
+      end else begin
+        take_cycle[staged_requests[0]] = cycle;
+        stage_cycles.push_back(int'(cycle - queue_take_cycle[staged_requests[0]]));
+        void'(staged_requests.pop_front());
+      end
+    end
 
   // breadth-first reference search; returns the chain code or -1
   function automatic int reference_search(input logic [59:0] key, output logic [7:0] place [4]);
@@ -495,7 +511,8 @@ module tb_engine;
     logic [7:0]     bucket;
 
     request_count++;
-    take_cycle[request_count] = cycle;
+    queue_take_cycle[request_count] = cycle;
+    staged_requests.push_back(request_count);
     after_report[request_count] = repairs_due > 0 && report_seen_cycle < cycle;
     last_list_of[request_count] = list_count + expected_lists.size() - 1;
     ack = '0;
@@ -920,6 +937,8 @@ module tb_engine;
     int          attempts;
     int          start_lists;
     int unsigned start_cycle;
+    longint      stage_total;
+    int          stage_least;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -1215,11 +1234,21 @@ module tb_engine;
     end
     check_copies("full table", 1'b1);
 
-    $display("cycles from take to list load, search width %0d:", WIDTH);
+    $display("cycles from the start of service to list load, search width %0d:", WIDTH);
     for (int index = 0; index < 4; index++)
       $display("  %0d move(s): %s", index, cycles_summary(index));
     if (full_cycles.size() != 0)
-      $display("  table full: take to acknowledgement %0d cycles", full_cycles[0]);
+      $display("  table full: start of service to acknowledgement %0d cycles", full_cycles[0]);
+    stage_total = 0;
+    stage_least = 0;
+    foreach (stage_cycles[index]) begin
+      stage_total += stage_cycles[index];
+      if (index == 0 || stage_cycles[index] < stage_least)
+        stage_least = stage_cycles[index];
+    end
+    if (stage_cycles.size() != 0)
+      $display("  queue take to start of service: %0d requests, min %0d, mean %0.1f cycles", stage_cycles.size(),
+               stage_least, real'(stage_total) / stage_cycles.size());
 
     for (int code = 0; code < 8; code++) begin
       $display("  acknowledgements with code %0d: %0d", code, ack_counts[code]);
