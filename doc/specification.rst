@@ -1,15 +1,64 @@
 Triangle-MTS specification
 ==========================
 
-.. This draft holds the internal contracts between the units. The ports and
-   behaviour seen from outside are in the interface document.
+Triangle-MTS holds one shard of the switch's MAC table: 1,024 entries in four
+cuckoo ways of 256 buckets. Each of the four packet pipes looks up the table
+every cycle, so we keep four copies of it, one in each replica partition
+(``mts_replica``, placed four times as ``u_replica0`` to ``u_replica3``). The
+shared logic (``mts_top``) holds the fifth copy, the shadow, and one insert
+engine that decides every change. The engine sends each change to the four
+replicas as a move list, and a replica writes a whole list in one cycle in
+which its pipe has no lookup (an idle slot). A lookup therefore sees the table
+either before or after a list, never halfway through a move.
 
-Replica partition ports
------------------------
+What is seen at the ports is in the interface document. This document gives
+the internal contracts between the units, the reasons behind them, and the
+floorplan, clocking and budgets. Figures marked as estimates rest on the plan's
+cell counts or on the kit's abstract SRAM views and are redone from the first
+synthesis and layout.
 
-``mts_replica`` is hardened and placed four times (``u_replica0`` to
-``u_replica3``). Every input except ``clk`` is registered at the partition edge
-before any logic uses it, and every output comes straight from a register.
+Table format
+------------
+
+A key is a 48-bit MAC address with a 12-bit filtering ID (60 bits), and its
+result is 16 bits of destination and flags. Each way has a key bank
+(``fakeram_256x64``) and a result bank (``fakeram7_256x32``), read at the same
+bucket in the same cycle, behind the wrappers ``mts_key_bank`` and
+``mts_result_bank`` that also hold the BIST collar.
+
+Word formats
+~~~~~~~~~~~~
+
+Key bank word (64 bits): key [59:0], valid [60], static [61], key parity [62]
+(even parity of key), flag parity [63] (even parity of valid and static).
+Result bank word (32 bits): result [15:0], parity [16] (even parity of result),
+[31:17] zero. An all-zero pair is an empty entry with good parity.
+
+An entry is bad when its key parity or flag parity is wrong, or when it is
+valid and its result parity is wrong. A bad entry never matches.
+
+Hashes
+~~~~~~
+
+Way *w* takes the bucket from a CRC-8 of the key with its own generator
+polynomial and seed (the interface gives the values). We need four different
+polynomials, and four seeds with one polynomial will not do. A CRC is linear,
+so the remainder with seed *s* is the remainder with seed zero plus a constant
+that depends only on *s* and the key length. Two keys that meet in one way
+would then meet in all four, the table would behave as 256 separate groups of
+four places, and a cuckoo move could never make room. The reference model
+shows it: with 0x2B in every way the first insert fails at a mean load of 23%
+(200 seeds, 3% at worst), against 90% with the four polynomials.
+
+The four polynomials are also irreducible, so being distinct they share no
+factor. By the Chinese remainder theorem the 60-bit key then reaches every
+combination of four buckets, and no pair of ways is tied together.
+
+Replica partition
+-----------------
+
+Ports
+~~~~~
 
 ======================  ===  =====  ===================================================
 port                    dir  width  meaning
@@ -47,61 +96,12 @@ port                    dir  width  meaning
 ``scan_out``            out  4
 ======================  ===  =====  ===================================================
 
-Move list layout
-----------------
+Pipeline
+~~~~~~~~
 
-========  ====================  =============================================
-bits      field                 meaning
-========  ====================  =============================================
-[1:0]     number                list number modulo 4, first list after a
-                                reset is 0
-[3:2]     kind                  0 chain, 1 update, 2 delete, 3 age
-[9:4]     chain                 kind 0: chain code; kinds 1 and 2: way mask in
-                                [7:4]; kind 3: zero
-[94:10]   record of way 0       85 bits, fields below
-[179:95]  record of way 1
-[264:180] record of way 2
-[349:265] record of way 3
-========  ====================  =============================================
-
-Record fields: bucket [7:0], key [67:8], static [68], result [84:69].
-
-A chain code is a node of the breadth-first search in the interface's order:
-codes 0-3 are the paths of one way (way = code), 4-15 the paths of two ways
-(first way a, second way b, in increasing a then b), 16-39 of three and 40-63
-of four, each level in the order of its parent level and then of the added
-way. ``mts_pkg::chain_ways`` gives the ways, two bits a position, position 0
-in bits [1:0].
-
-What a replica does with each kind:
-
-======  ===============================  ===============================================
-kind    macro write                      hit bits, at the slot's E5 edge
-======  ===============================  ===============================================
-chain   every way on the path, at its    position 0's bit set; position i takes the old
-        record's bucket, from its record bit of position i-1
-update  the one way in the mask          unchanged
-delete  every way in the mask, with a    cleared
-        zero word
-age     none                             the four bits of record 0's bucket are put on
-                                         ``age_hits`` and cleared
-======  ===============================  ===============================================
-
-Word formats
-------------
-
-Key bank word (64 bits): key [59:0], valid [60], static [61], key parity [62]
-(even parity of key), flag parity [63] (even parity of valid and static).
-Result bank word (32 bits): result [15:0], parity [16] (even parity of result),
-[31:17] zero. An all-zero pair is an empty entry with good parity.
-
-An entry is bad when its key parity or flag parity is wrong, or when it is
-valid and its result parity is wrong. A bad entry never matches.
-
-Replica pipeline
-----------------
-
-Edges E1 to E5 follow a lookup presented in cycle c: E1 at the end of cycle c.
+A lookup is registered at the partition's west edge, hashed, read from all
+eight macros, compared and selected. Edges E1 to E5 follow a lookup presented
+in cycle c: E1 at the end of cycle c.
 
 ====  ==================  ==============================================================
 edge  register            work before it
@@ -113,12 +113,38 @@ E4    match               four key compares, valid and parity checks, result sel
 E5    result              one of four results, hit-bit set, result and error outputs
 ====  ==================  ==============================================================
 
+The result leaves five cycles after the lookup, so one cycle of the six
+allowed stays in reserve for the floorplan. A lookup is never stalled,
+reordered or dropped in normal operation. A bad entry reads as a miss for its
+own key, and the replica reports its way and bucket on ``parity_error``.
+
+Commit port
+~~~~~~~~~~~
+
 The commit queue holds four lists. ``list_ack`` pulses when a list enters it.
 At E3 the head list is written when the hash register holds no lookup (the
 idle slot) and the sweep has finished. The slot then travels down the pipe
 empty, and its hit-bit work is done at its own E5 edge, where ``list_done``
 (and ``age_hits`` for an age list) is registered. From the list input register
 to the macro write takes three edges with an empty queue and an idle slot.
+
+Every record of a list goes to a different way, so the whole list is written
+to its key and result banks in the one slot. A pipe that keeps one idle cycle
+in eight sees its queue drained at one list per idle slot, which is the rate
+the engine is built for.
+
+Hit bits
+~~~~~~~~
+
+The 1,024 hit bits are flops, set by a lookup hit at E5. A list writes the
+macros at its slot's E3 edge (W) but moves the bits at the same slot's E5 edge
+(W + 2). The two lookups that read the macros at W - 2 and W - 1 set their bits
+at W and W + 1, before the move, and no lookup sets a bit at W + 2 because the
+slot holds none. The bits therefore follow their entries with no bypass. Had
+the bits moved at W, the lookup that read entry X at W - 1 would set its bit at
+W + 1 on the key that had replaced X, and X would age out while in use (review
+finding R1). An age list reads and clears its bucket's four bits at the same
+E5 edge, after every hit of a lookup presented before it.
 
 After ``reset`` falls the replica writes zero words to all eight macros,
 bucket 0 to 255, in 256 cycles. A lookup whose E3 falls in the sweep is
@@ -128,16 +154,245 @@ A list whose number is not the one expected is still written, and raises
 ``parity_error`` with way and bucket of its lowest written record (bucket 0,
 way 0 for an age list).
 
+Move lists
+----------
+
+The engine broadcasts one list at a time to all four replicas on a 350-bit bus
+with ``list_valid``.
+
+=========  ====================  =============================================
+bits       field                 meaning
+=========  ====================  =============================================
+[1:0]      number                list number modulo 4, first list after a
+                                 reset is 0
+[3:2]      kind                  0 chain, 1 update, 2 delete, 3 age
+[9:4]      chain                 kind 0: chain code; kinds 1 and 2: way mask in
+                                 [7:4]; kind 3: zero
+[94:10]    record of way 0       85 bits, fields below
+[179:95]   record of way 1
+[264:180]  record of way 2
+[349:265]  record of way 3
+=========  ====================  =============================================
+
+Record fields: bucket [7:0], key [67:8], static [68], result [84:69].
+
+A chain code is a node of the breadth-first search in the interface's order:
+codes 0-3 are the paths of one way (way = code), 4-15 the paths of two ways
+(first way a, second way b, in increasing a then b), 16-39 of three and 40-63
+of four, each level in the order of its parent level and then of the added
+way. ``mts_pkg::chain_ways`` gives the ways, two bits a position, position 0
+in bits [1:0].
+
+For example, code 5 is the path (way 0, way 2): the new key goes into its way 0
+candidate, and the entry it displaces moves to its own way 2 bucket, which was
+empty. Code 40 is (0, 1, 2, 3), a chain of three displacements.
+
+What a replica does with each kind:
+
+======  ==================================  ===============================================
+kind    macro write                         hit bits, at the slot's E5 edge
+======  ==================================  ===============================================
+chain   every way on the path, at its       position 0's bit set; position i takes the old
+        record's bucket, from its record    bit of position i-1
+update  the one way in the mask             unchanged
+delete  every way in the mask, with a       cleared
+        zero word
+age     none                                the four bits of record 0's bucket are put on
+                                            ``age_hits`` and cleared
+======  ==================================  ===============================================
+
+List numbers count modulo 4, which is safe because no replica ever holds more
+than four lists that are broadcast and not yet done (see the broadcast rule
+below). A fifth list would carry the same number as the oldest one still in
+the queue.
+
+Insert engine
+-------------
+
+The engine takes one request at a time, round robin over the pipes, and serves
+parity repairs in between. It hashes the key and reads the four candidate
+buckets in one cycle. A match means an update or a refusal (a learn of op 0
+never changes a static entry). An empty candidate takes the key with no move.
+Otherwise the engine searches breadth first for an empty place, up to three
+displacements deep, never touching a way twice on one path: 4, 12, 24 and 24
+nodes on levels 0 to 3, 64 in all, in the interface's order. Static entries
+move like any other.
+
+Each shadow macro is single ported, so the engine reads at most one bucket per
+way per cycle. ``SEARCH_WIDTH`` (planned 4, accepted 2 to 4) is the number of
+buckets examined per cycle, and with it the number of hash units that map each
+displaced key to its remaining ways. The search keeps only the bucket and the
+parent of each node, then rereads the winning path in one cycle (its ways are
+distinct) to build the records. The engine writes the shadow at the same edge
+as it loads the broadcast register and starts the next request only after
+that, so no search reads a stale shadow. A search that finds nothing answers
+"table full" and changes nothing. Deletes, updates and repairs are one-record
+lists.
+
+List cost
+~~~~~~~~~
+
+The plan costs a list as one cycle for the hash and candidate read, one cycle
+per ``SEARCH_WIDTH`` nodes of each level searched, one reread and one write and
+broadcast cycle. A failed search reads all 60 nodes beyond the candidates and
+writes nothing. These are the plan's costs. The RTL's schedule differs in
+detail (it decides each level two cycles after its last read), and the
+figures measured on the RTL will replace these.
+
+=============  ==========  =======  =======  =======
+displacements  nodes read  width 2  width 3  width 4
+=============  ==========  =======  =======  =======
+0              4           3        3        3
+1              16          9        7        6
+2              40          21       15       12
+3              64          33       23       18
+table full     64          31       21       16
+=============  ==========  =======  =======  =======
+
+The replicas commit at most one list per idle slot, one in eight cycles, so
+the engine must average one list per 8 cycles. Long searches are rare until the
+table is well filled, and the reference model gives the depth distribution.
+For each load it fills the table with random keys and then runs 80,000
+requests (four seeds) that hold the load level: learns of new keys and deletes
+alternate around the target, and 20% of requests are learns of keys already
+present (updates). The mix is therefore 40% new-key learns, 20% updates and 40%
+deletes. Deletes and updates are costed at 3 cycles.
+
+Share of new-key learns by the number of displacements:
+
+=====  ======  ======  ======  ======  ==========
+load   0       1       2       3       table full
+=====  ======  ======  ======  ======  ==========
+25%    0.9994  0.0006  0       0       0
+50%    0.9518  0.0482  0       0       0
+75%    0.6890  0.2871  0.0237  0.0002  0
+90%    0.3503  0.3487  0.2242  0.0562  0.0206
+=====  ======  ======  ======  ======  ==========
+
+Mean engine cycles, for a new-key learn alone and per list over the mix:
+
+=====  =========  =========  =========  =======  =======  =======
+load   learn, w2  learn, w3  learn, w4  mix, w2  mix, w3  mix, w4
+=====  =========  =========  =========  =======  =======  =======
+25%    3.00       3.00       3.00       3.00     3.00     3.00
+50%    3.29       3.19       3.14       3.12     3.08     3.06
+75%    5.15       4.44       4.08       3.86     3.57     3.43
+85%    7.88       6.26       5.44       4.95     4.30     3.98
+90%    11.39      8.58       7.17       6.44     5.30     4.73
+=====  =========  =========  =========  =======  =======  =======
+
+One list per 8 cycles therefore holds for a stream of new-key learns up to
+about 85% occupancy at width 2, 89% at width 3 and 91% at width 4, and for the
+mix up to about 92% at width 2 and 95% at width 3. At width 4 the mix holds to
+the highest load the model reaches (95%, 6.98 cycles). The bench's workload
+holds the table near 512 entries (50%), where every width needs about 3.1
+cycles per list. Note that the acknowledgement loop alone (broadcast register,
+partition input register, queue and ``list_ack``, engine register) takes about
+four cycles, so a run of one-record lists is limited by it rather than by the
+search.
+
+Random keys reach a mean load of 90.2% before the first insert fails (200
+seeds, standard deviation 2.2%, lowest 80.5%, highest 94.6%). A table held
+level by deletes can run fuller, since a refused key is simply dropped.
+
+Completion order
+~~~~~~~~~~~~~~~~
+
+The engine keeps one completion order for all requests (review finding R2).
+Each served request enters an eight-entry completion queue with the number of
+lists broadcast up to and including its own, and leaves once every replica has
+reported that many lists done, at most one a cycle. A refusal, a "not found" or
+a "table full" therefore waits behind every earlier list, acknowledgements
+leave in serving order, and an acknowledged change is in every replica. The
+engine takes no request while the completion queue is full.
+
+Broadcast. The engine's list register drives two copies of the 350-bit bus
+register, one for the south pair of partitions and one for the north pair. The
+engine broadcasts a new list only when all four replicas acknowledged the
+previous one and each has fewer than four lists broadcast and not yet done.
+
+Aging
+~~~~~
+
+The engine finishes aging itself (review finding R3), because the requester
+cannot tell which keys four hit bits belong to. An age request broadcasts an
+age list for one bucket. Once all four replicas have returned its hit bits
+with ``list_done``, the engine deletes, in one list, every valid dynamic entry
+of that bucket that no replica hit, and reports both masks on the status port.
+It takes no other request and no repair in between, so the bucket cannot have
+changed.
+
+Parity
+~~~~~~
+
+A replica that reads a bad entry reports its way and bucket, and the engine
+rewrites that place in all four copies from the shadow with a one-record list
+(review finding R4). Without this a flipped bit would make one pipe miss the
+entry until the next reset, and a static entry would never age out. The inject
+command plants the error in one replica's next written list, so that the
+repair can be tested.
+
+The shadow has no second copy to repair from. The engine checks parity on
+every shadow read, and an entry found bad is deleted from all four copies with
+a one-record list, counted in the shadow error counter, and the request that
+read it is served again from the start. Without the check a flipped key bit
+could leave two matches for one key, or broadcast a wrong key to every replica
+(second review, S2).
+
 Shared logic
 ------------
 
-Reset structure. ``rst_n`` enters a two-flop synchronizer with no asynchronous
-clear, so assertion is synchronous too. Its output clears the
-``learn<p>_ready`` registers one edge later, and one edge after that the
-registered core reset clears the rest of the core. Partitions get their reset
-from a register of the core reset, one per partition.
+=======================  ===============================================================
+unit                     job
+=======================  ===============================================================
+``mts_request_queue``    one per pipe: an eight-entry FIFO of requests, valid/ready
+``mts_config``           decodes the configuration requests of op 3
+``mts_insert_engine``    search, shadow write, broadcast, repairs, aging, completion order
+``mts_shadow``           the engine's copy, eight macros
+``mts_init_control``     clearing sweep and the BIST hold
+``mts_tap``              IEEE 1149.1 port on ``tck`` with the BIST registers
+``mts_mbist``            March C- on all 40 macros in parallel on ``clk``
+``mts_reset_sync``       synchronizer and registered core reset
+=======================  ===============================================================
 
-Initialization and BIST state, kept by the shared logic:
+The request queue is one FIFO per pipe rather than separate learn and delete
+queues, because a pipe's requests must take effect in arrival order whatever
+their operation. A static learn has its own op (1) rather than being a
+configuration command, so that it is ordered with the pipe's other learns.
+
+Reset
+~~~~~
+
+``rst_n`` enters a two-flop synchronizer with no asynchronous clear, so
+assertion is synchronous too. Its output clears the ``learn<p>_ready``
+registers one edge later, and at that same edge the registered core reset
+clears the rest of the shared logic. The partition reset pins are driven from
+the synchronizer output and each partition registers its pin at its edge, so
+the replicas enter and leave reset at the same edge as the core.
+
+We synchronize the assertion as well as the release (second review, S1). An
+asynchronous assertion reaches the request queues, the engine and the ready
+outputs at no defined time, so an acknowledgement could leave half reset and a
+queue could take a learn at the edge that clears it. With the synchronized
+assertion ``learn<p>_ready`` falls one cycle before the reset reaches the
+queues, so no request is taken at the edge that clears them (review finding
+R6). Requests and lookups in flight are dropped, and the collector treats them
+as lost.
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles. A low pulse of two cycles
+is already sampled cleanly by the synchronizer, whatever its phase. We ask for
+eight so that the core stays in reset for at least eight edges, more than the
+five lookup stages, the three-edge list path and the completion and
+acknowledge registers that reset clears. ``trst_n`` needs one ``tck`` period,
+because every TAP register is cleared at once by it.
+
+Initialization and BIST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset the engine and every replica clear all valid bits in 256
+cycles, writing all 40 macros at once. During the sweep lookups answer misses
+without reading, and ``learn<p>_ready`` stays low. Initialization and BIST
+state, kept by the shared logic:
 
 =======  =========================================  ===================================
 state    entered                                    left
@@ -154,7 +409,228 @@ In bist the functional logic (engine, queues, configuration, replicas through
 their ``reset``) is held in reset and every macro is on the BIST bus. The state
 register itself is cleared only by the core reset.
 
-Broadcast. The engine's list register drives two copies of the 350-bit bus
-register, one for the south pair of partitions and one for the north pair. The
-engine broadcasts a new list only when all four replicas acknowledged the
-previous one and each has fewer than four lists broadcast and not yet done.
+The select is looked at only between sweeps, so a pending or running sweep
+finishes before the select takes effect, and a BIST start is taken only in
+bist. This closes two loops. With select and start loaded while ``rst_n`` was
+low, the sweep used to wait for the select to fall and the start for the sweep
+to end (second review, S3). A core reset while the select was high used to run
+the sweep with the macros on the BIST bus, and a start during a sweep gave
+false fails (review finding R5). On the way from bist to sweep the hold lasts
+four more cycles, until every macro has left the BIST bus, so that no sweep
+write meets a BIST access. Both resets are applied at power-up, so the select
+is never unknown.
+
+Clocks, modes and scan
+----------------------
+
+Everything runs on ``clk`` except the TAP on ``tck``, which is asynchronous.
+The BIST select, start and status cross between them through ``mts_sync``
+two-flop synchronizers.
+
+=========  ====================  ===========  ======================================
+mode       ``clk``               ``tck``      held by case analysis
+=========  ====================  ===========  ======================================
+``func``   1.0 ns                20 ns        ``scan_en`` = 0, BIST select = 0
+``shift``  10 ns (100 MHz)       not timed    ``scan_en`` = 1
+``mbist``  1.0 ns                20 ns        ``scan_en`` = 0, BIST select = 1
+=========  ====================  ===========  ======================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5% OCV.
+The macros have only a typical view, so they are derated by 10% either way.
+
+Scan flops replace every flop except those of the reset synchronizer and the
+TAP. No chain holds more than 1,000 flops. Each partition has four chains, and
+the top has as many as its flop count needs (review finding R10): the named
+registers alone came to about 3,800 flops, so the plan's four top chains would
+each pass 1,000. We planned six for an estimate of about 4,400 flops. ASAP7's
+scan flop has only QN, so a chain with an odd number of flops inverts, and no
+chain ends on a synchronizer's first stage. Every chain runs straight to top
+ports.
+
+Floorplan
+---------
+
+The sizes below are estimates from the plan's cell counts (24,000 cells a
+partition and 17,000 at the top, at about 0.14 um2 a cell) and the macros' LEF
+sizes. The floorplan script sizes each level from its own netlist.
+
+====================  ===============================================================
+item                  estimate
+====================  ===============================================================
+key bank              16.72 x 42.0 um = 702 um2
+result bank           8.36 x 42.0 um = 351 um2
+partition macros      4 x 702 + 4 x 351 = 4,213 um2
+partition cells       24,000 x 0.14 = about 3,400 um2
+partition at 54%      (4,213 + 3,400) / 0.54 = about 14,000 um2, 186 x 75 um (2.5:1)
+middle strip          206 x 115 um, shadow 4,213 um2 and 2,400 um2 of cells (28%)
+block                 206 x 455 um (1:2.2), about 94,000 um2
+====================  ===============================================================
+
+From south to north the block holds: a 12 um channel, ``u_replica0`` (R0), a
+12 um channel, ``u_replica1`` (R0), the middle strip, ``u_replica2`` (MX), a
+12 um channel, ``u_replica3`` (MX), and a north margin of about 4 um. That is
+4 x 75 + 115 + 3 x 12 + 4 = 455 um. West and east channels of about 10 um carry
+the port buffers, so the width is 186 + 2 x 10 = 206 um.
+
+The partition's broadcast pins are on its north edge in R0. After mirroring,
+``u_replica1`` and ``u_replica2`` face the strip directly, while ``u_replica0``
+and ``u_replica3`` take the bus on M7 over their neighbour and down a 12 um
+channel. The strip holds the shadow, the engine, the queues and the test
+logic, with the two broadcast registers in its centre. No buffer can sit over a
+partition, so long nets are buffered in the channels and the strip. Clock,
+reset, test and scan pins sit on the west edge of the strip.
+
+Inside a partition the lookup enters west and the result leaves east. All of a
+macro's pins are on one vertical edge (M4), and the macros block M1 to M4, so
+over a macro only M6 runs west to east, about 650 tracks over its 42 um. The
+eight macros stand in one row of four way slices (review finding R9). In each
+slice the key bank and the result bank are mirrored to face one shared channel
+of about 10 um, which holds that way's address mux, write drivers, BIST
+collar, 60-bit compare and parity checks. Only the lookup key and tag, the
+bucket indices and each way's match and 16-bit result cross the row, about 160
+M6 tracks, and never the 96-bit read buses. A row facing one way would have put
+three ways' read buses over 25 to 75 um of macros, about 70% of the M6 tracks.
+The four slices take 4 x (16.72 + 8.36 + 10) = 140 um of the 186 um width.
+The input registers and hashes sit west of the row, select, result registers
+and hit bits east of it, and the commit queue along the broadcast edge.
+
+Layers: partitions use M1 to M6 with pins on M4 to M6, the top's signals go up
+to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+Bumps sit on a 50 um grid over the block in columns that alternate VDD and VSS
+(review finding R11), so each rail has a bump every 50 um along columns 100 um
+apart. A checkerboard would put a VSS bump on every VDD M9 strap every 100 um.
+On 206 x 455 um that is four columns of nine bumps, 18 on each rail. The top's
+grid has bundles of M9 straps under each bump column, M8 straps crossing both
+rails, M7 straps, and connections to each partition's M6 straps. Sign-off feeds
+the grid at the bump positions, not over every strap.
+
+Static drop is linear in current. The limit of 3% of 0.63 V at 1.25 times peak
+power is therefore 2.4% at peak. Because the drops of the two levels add, we
+give 1.4% at peak to the top and 1.0% to each partition, which is 1.75%
+(11.0 mV) and 1.25% (7.9 mV) at 1.25 times peak.
+
+Peak power is every pipe at seven lookups in eight cycles with a list
+committed in every idle slot, so every replica macro is accessed every cycle.
+At 3.0 mW a key bank and 2.0 mW a result bank, the 32 replica macros take
+80 mW. The shadow takes up to 20 mW and the logic an estimated 60 to 100 mW,
+160 to 200 mW in all, about 2 W/mm2. At 1.25 times peak that is up to 400 mA,
+about 22 mA a VDD bump (estimates).
+
+Timing budgets
+--------------
+
+Budgets are at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and count from
+the mean clock arrival at the port registers, so insertion delay cancels as
+long as those registers stay within 30 ps of the mean (review finding R7).
+
+=====================================  =======  ========================================
+path                                   budget   made of
+=====================================  =======  ========================================
+lookup pin to input register           570 ps   1000 - 400 outside - 30 uncertainty
+result register to pin                 520 ps   1000 - 450 - 30
+learn pin (south) to strip register    420 ps   1000 - 550 - 30, about 200 um in channels
+strip register to south outputs        470 ps   1000 - 500 - 30, about 230 ps needed
+broadcast register to partition input  970 ps   less skew, about 250 um to the far pair
+macro read to match register           1 cycle  clock to output plus 10% derate, compare
+=====================================  =======  ========================================
+
+The partition budgets are derived from the top's. The top keeps 100 ps for the
+port buffer and the channel wire on each lookup and result pin, and the
+broadcast and acknowledge paths are split between a top register, up to
+250 um of buffered M7 wire and the partition register at its edge.
+
+=============================  ===================  =========================================
+partition ports                delay outside        left inside the partition
+=============================  ===================  =========================================
+``lookup_*`` in                500 ps (400 + 100)   470 ps to the input register
+``result_*`` out               550 ps (450 + 100)   420 ps from the result register
+list, reset and ``bist_*`` in  600 ps               370 ps to the input register
+list, parity and BIST out      550 ps               420 ps for clock to output and a buffer
+=============================  ===================  =========================================
+
+The south outputs need about 230 ps of their 470 ps. They are checked at the
+first clock tree, and if they miss they are registered again near the south
+edge with ``learn<p>_ready`` computed one cycle ahead. Cells are LVT, with
+SLVT on critical paths up to 28% of cells.
+
+Protocol models
+---------------
+
+The list protocol and the replica pipeline were model-checked with Rumur
+before the RTL. ``make model`` runs both, with the reference model's
+self-test, outside CI. Each model is cut to the smallest size at which
+requests collide, and each finishes well inside five minutes on three threads.
+
+=====================  ==========  ======  ====================================================
+model                  states      time    checks
+=====================  ==========  ======  ====================================================
+``list_protocol``      11,651,904  88 s    acknowledgement order per pipe and overall, every
+                                           replica done with a change before its
+                                           acknowledgement, commit queue never overflows, list
+                                           numbers in sequence, no unexpected ``list_ack``,
+                                           ``list_done`` or hit bits, no deadlock
+``replica_pipeline``   3,964,800   141 s   a hit bit set only on the entry that was read (R1),
+                                           every hit bit equal to its entry's hit history,
+                                           age reads exact, replica in step with its lists,
+                                           commit queue never overflows
+=====================  ==========  ======  ====================================================
+
+The list protocol model has two pipes with one queued request each, the
+engine with a five-entry completion queue, and two replicas with four-entry
+commit queues. Two replicas stand for four, because every rule treats the
+replicas alike and one replica can already lag the other by the whole credit.
+The table is one key, which every request meets, and a list carries only its
+number and whether it is an age list. Time is free, so every order of
+broadcasts, idle slots and done pulses is explored. ``list_ack`` and
+``list_done`` reach the engine in the step that sends them. A later delivery
+would only delay the engine's view, which makes its credit more conservative.
+The model has no cycle of rules that leaves every request unacknowledged, so
+the checker's deadlock search (a state with no rule enabled) stands for the
+progress check. It leaves out repairs, static entries, resets and fairness
+between the pipes: a mutant without round robin passes.
+
+The replica pipeline model fires one rule per clock edge with a free choice of
+lookup and broadcast list. The table is two ways of two buckets and three keys
+that share buckets, so that a move always lands where another key's lookup
+reads. Key identities, the view of which entry each hit bit stands for, and
+each key's hit history are ghost state. The commit queue and the credit are
+cut to two, which still lets lists write in back-to-back idle slots, and the
+engine is quicker than the real one. It leaves out the sweep, BIST, parity
+errors and updates in place. An age read counts every hit presented before it
+because lookups never stall, so a lookup presented earlier always passes E5
+earlier.
+
+Both models pass on the protocol and the pipeline as specified above. We
+also checked that their properties can fail, by running each model with one
+change at a time, and learned the following:
+
+* With the hit-bit work moved to the write edge, the pipeline model fails at
+  once with the R1 case: a lookup of key A reads A in the cycle before an idle
+  slot whose list moves A to its other way and puts key B in its place, and at
+  its E5 edge sets B's bit.
+* The completion queue's order alone makes a request without a list wait for
+  every earlier list, since each earlier list belongs to an entry ahead of it.
+  A request's own list is what its count must cover: with the count one short,
+  the model acknowledges before the slow replica has the change.
+* With a completion queue of four or fewer, at most four lists are ever
+  outstanding and the credit never binds. The RTL's queue holds eight, so the
+  model uses five, and without the credit it finds a fifth list arriving at a
+  full commit queue.
+* Without waiting for every ``list_ack``, the engine overwrites a replica's
+  input register. With the age list's position miscounted, it takes hit bits
+  from the wrong done pulse. Serving a request during aging does the same.
+
+Writing the models forced a few decisions. The engine takes no request while
+its completion queue is full, and it counts a list as outstanding for a
+replica from its broadcast to that replica's ``list_done``. The model finds
+the age list's hit bits by counting ``list_done`` pulses per replica and
+treats hit bits on any other pulse as an error. The RTL instead waits until
+every list is done and ORs the hit bits of every ``list_done`` since the age
+list's broadcast, which comes to the same because a replica returns zero hit
+bits with any other list. A chain takes each position's bit from the old bit
+of the position before it, so a hit set at W + 1 on the moved entry's old
+place is carried along at W + 2.
