@@ -11,9 +11,20 @@ namespace eval settings {
   source $::env(LAYOUT_SETTINGS)
 }
 
+# With LAYOUT_FAST_LIBS the session times the slow and the fast corner together.
 proc read_libraries {} {
   foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
+  }
+  if {[info exists ::env(LAYOUT_FAST_LIBS)] && $::env(LAYOUT_FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach liberty $::env(LAYOUT_LIBS) {
+      read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(LAYOUT_FAST_LIBS) {
+      read_liberty -corner fast $liberty
+    }
+    return
   }
   foreach liberty $::env(LAYOUT_LIBS) {
     read_liberty $liberty

@@ -5,6 +5,12 @@ LAYOUT_THREADS ?= 8
 LAYOUT_PYTHON ?= python3
 LAYOUT_VIEWER ?= openroad
 LAYOUT_CHECK_MODES ?= func shift mbist
+TYPICAL_LIBS ?= $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(MACRO_LIBS)
+
+# GDS merge: the kit's cell layouts, and the SRAMs, which the kit ships without one
+LAYOUT_TECHNOLOGY ?= $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+LAYOUT_CELL_GDS ?= $(addprefix $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds)
+LAYOUT_EMPTY_CELLS ?= fakeram*
 
 # kit views as synthesis reads them, slow corner for placement
 layout_lefs := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -68,28 +74,66 @@ $(replica_dir)/place.checked: $(replica_dir)/place.odb flow/checks.tcl scripts/c
 	@$(replica_check) --def $(replica_dir)/place.def
 	@touch $@
 
+$(replica_dir)/clock_tree.odb: $(replica_dir)/place.odb $(replica_inputs) flow/clock_tree.tcl
+	$(call layout_run,replica,$(replica_dir)/logs/clock_tree.log,flow/clock_tree.tcl,LAYOUT_FAST_LIBS="$(FAST_LIBS)")
+
+$(replica_dir)/route.odb: $(replica_dir)/clock_tree.odb $(replica_inputs) flow/route.tcl
+	$(call layout_run,replica,$(replica_dir)/logs/route.log,flow/route.tcl,LAYOUT_FAST_LIBS="$(FAST_LIBS)")
+
+$(replica_dir)/final/mts_replica.odb: $(replica_dir)/route.odb $(replica_inputs) flow/final.tcl
+	$(call layout_run,replica,$(replica_dir)/logs/final.log,flow/final.tcl,LAYOUT_FAST_LIBS="$(FAST_LIBS)")
+
 # One timing view a session, since a session with both corners gives the
 # fast view the slow clock to output. TIMING_VIEW drops the SDC's drivers.
+# $(1) stage, $(2) folder, $(3) corners
+define partition_views
+	@mkdir -p $(replica_dir)/$(2)
+	$(foreach corner,$(3),$(call layout_run,replica,$(replica_dir)/logs/$(2)_$(corner).log,flow/abstract.tcl,\
+	  TIMING_VIEW=1 LAYOUT_CORNER=$(corner) LAYOUT_LIBS="$($(corner)_libs)" LAYOUT_VIEW_STAGE=$(1) LAYOUT_VIEW_FOLDER=$(2))
+	)
+endef
+slow_libs = $(SLOW_LIBS)
+typical_libs = $(TYPICAL_LIBS)
+fast_libs = $(FAST_LIBS)
+
 $(replica_dir)/abstract/mts_replica.lef: $(replica_dir)/place.odb $(replica_inputs) flow/abstract.tcl
-	@mkdir -p $(replica_dir)/abstract
-	$(call layout_run,replica,$(replica_dir)/logs/abstract_slow.log,flow/abstract.tcl,TIMING_VIEW=1 LAYOUT_CORNER=slow)
-	$(call layout_run,replica,$(replica_dir)/logs/abstract_fast.log,flow/abstract.tcl,\
-	  TIMING_VIEW=1 LAYOUT_CORNER=fast LAYOUT_LIBS="$(FAST_LIBS)")
+	$(call partition_views,place,abstract,slow fast)
+
+# the routed partition's views, which the top takes once they exist
+$(replica_dir)/final/mts_replica.lef: $(replica_dir)/final/mts_replica.odb $(replica_inputs) flow/abstract.tcl
+	$(call partition_views,final,final,slow typical fast)
+
+# $(1) level, $(2) LEF views, $(3) hardened blocks as NAME=GDS
+define layout_gds
+	@echo "layout of $(1): GDS"
+	@$(LAYOUT_PYTHON) flow/merge_gds.py --def $(basename $@).def --design $(1) --technology $(LAYOUT_TECHNOLOGY) \
+	  $(addprefix --lef ,$(2)) $(addprefix --gds ,$(LAYOUT_CELL_GDS)) $(addprefix --block ,$(3)) \
+	  $(addprefix --allow-empty ,$(LAYOUT_EMPTY_CELLS)) --output $@ > $(dir $@)../logs/gds.log 2>&1 \
+	  || { tail -n 20 $(dir $@)../logs/gds.log; exit 1; }
+endef
+
+$(replica_dir)/final/mts_replica.gds: $(replica_dir)/final/mts_replica.odb flow/merge_gds.py
+	$(call layout_gds,mts_replica,$(layout_lefs))
 
 # top level
+# The top takes the routed partition's views once they exist, and the placed
+# abstract until then. make signoff builds the partition first, in a make of
+# its own, so that the top sees the final views.
 top_dir ?= $(BUILD)/mts_top
 top_netlist ?= $(TOP_NETLIST)
 top_sdc ?= constraints/mts_top.sdc
 top_settings := flow/config/mts_top.tcl
-top_lefs := $(layout_lefs) $(replica_dir)/abstract/mts_replica.lef
-top_inputs := $(top_settings) $(top_sdc) $(layout_scripts) $(replica_dir)/abstract/mts_replica.lef
+replica_views ?= $(if $(wildcard $(replica_dir)/final/mts_replica.lef),$(replica_dir)/final,$(replica_dir)/abstract)
+top_lefs := $(layout_lefs) $(replica_views)/mts_replica.lef
+top_inputs := $(top_settings) $(top_sdc) $(layout_scripts) $(replica_views)/mts_replica.lef
 top_env = $(layout_env) LAYOUT_LEVEL=mts_top LAYOUT_DIR=$(top_dir) LAYOUT_SETTINGS=$(top_settings) \
   LAYOUT_NETLIST=$(top_netlist) LAYOUT_SDC=$(top_sdc) LAYOUT_PLAN=$(top_dir)/plan.tcl \
-  LAYOUT_LEFS="$(top_lefs)" LAYOUT_LIBS="$(SLOW_LIBS) $(replica_dir)/abstract/mts_replica_slow.lib"
+  LAYOUT_LEFS="$(top_lefs)" LAYOUT_LIBS="$(SLOW_LIBS) $(replica_views)/mts_replica_slow.lib"
+top_fast_libs := LAYOUT_FAST_LIBS="$(FAST_LIBS) $(replica_views)/mts_replica_fast.lib"
 top_check = $(LAYOUT_PYTHON) scripts/check_floorplan.py mts_top --settings $(top_settings) \
   $(addprefix --lef ,$(top_lefs))
 
-$(top_dir)/plan.tcl: $(top_netlist) $(top_settings) $(replica_dir)/abstract/mts_replica.lef \
+$(top_dir)/plan.tcl: $(top_netlist) $(top_settings) $(replica_views)/mts_replica.lef \
   flow/plan_floorplan.py flow/layout_files.py
 	@mkdir -p $(top_dir)/logs
 	@echo "layout of top: floorplan plan"
@@ -111,6 +155,18 @@ $(top_dir)/place.checked: $(top_dir)/place.odb flow/checks.tcl scripts/check_flo
 	@$(top_check) --def $(top_dir)/place.def
 	@touch $@
 
+$(top_dir)/clock_tree.odb: $(top_dir)/place.odb $(top_inputs) flow/clock_tree.tcl
+	$(call layout_run,top,$(top_dir)/logs/clock_tree.log,flow/clock_tree.tcl,$(top_fast_libs))
+
+$(top_dir)/route.odb: $(top_dir)/clock_tree.odb $(top_inputs) flow/route.tcl
+	$(call layout_run,top,$(top_dir)/logs/route.log,flow/route.tcl,$(top_fast_libs))
+
+$(top_dir)/final/mts_top.odb: $(top_dir)/route.odb $(top_inputs) flow/final.tcl
+	$(call layout_run,top,$(top_dir)/logs/final.log,flow/final.tcl,$(top_fast_libs))
+
+$(top_dir)/final/mts_top.gds: $(top_dir)/final/mts_top.odb $(replica_dir)/final/mts_replica.gds flow/merge_gds.py
+	$(call layout_gds,mts_top,$(top_lefs),mts_replica=$(replica_dir)/final/mts_replica.gds)
+
 # pictures, drawn by the open viewer from the DEF
 %.png: %.odb flow/picture.tcl
 	@echo "picture $@"
@@ -118,11 +174,33 @@ $(top_dir)/place.checked: $(top_dir)/place.odb flow/checks.tcl scripts/check_flo
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $*_picture.log 2>&1 \
 	  || { tail -n 20 $*_picture.log; exit 1; }
 
-.PHONY: floorplan-replica place-replica abstract-replica ci-place-replica floorplan-top place-top
+.PHONY: floorplan-replica place-replica abstract-replica ci-place-replica route-replica final-replica views-replica
+.PHONY: floorplan-top place-top route-top final-top signoff
 
 floorplan-replica: $(replica_dir)/floorplan.odb $(replica_dir)/floorplan.png
 place-replica: $(replica_dir)/place.png $(replica_dir)/place.checked
 abstract-replica: $(replica_dir)/abstract/mts_replica.lef
 ci-place-replica: $(replica_dir)/global_place.checked
+route-replica: $(replica_dir)/route.png
+final-replica: $(replica_dir)/final/mts_replica.gds $(replica_dir)/final/mts_replica.png
+views-replica: $(replica_dir)/final/mts_replica.lef
 floorplan-top: $(top_dir)/floorplan.odb $(top_dir)/floorplan.png
 place-top: $(top_dir)/place.png $(top_dir)/place.checked
+route-top: $(top_dir)/route.png
+final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
+
+# Sign-off of both levels from the sources. Each level is built in a make of
+# its own, so that the top is laid out on the routed partition's views. Every
+# run and script goes ahead when an earlier one fails, and the target fails
+# at the end. SIGNOFF_SCRIPTS lists executable scripts that run from the root.
+SIGNOFF ?= signoff
+SIGNOFF_SCRIPTS ?=
+
+signoff:
+	$(MAKE) final-replica views-replica
+	$(MAKE) final-top
+	@failed=""; \
+	$(SIGNOFF) run signoff/mts_replica.toml || failed="$$failed mts_replica"; \
+	$(SIGNOFF) run signoff/mts_top.toml || failed="$$failed mts_top"; \
+	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

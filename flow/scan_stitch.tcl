@@ -136,6 +136,8 @@ proc output_net {inst} {
 
 # stitching
 set report [open [file join $report_dir scan_chains.txt] w]
+set buffer_master [[ord::get_db] findMaster $settings::scan_out_buffer]
+set chain 0
 foreach members $chains input $inputs output $outputs {
   set net [$input getNet]
   if {$net eq "NULL"} {
@@ -147,15 +149,26 @@ foreach members $chains input $inputs output $outputs {
     set net [output_net $inst]
   }
 
-  # the output port leaves its constant driver for the last flop
+  # The output port leaves its constant driver for a buffer behind the last
+  # flop, whose output also feeds logic.
   set old [$output getNet]
   if {$old ne "NULL"} {
     $output disconnect
     remove_dead_cone $old
   }
-  $output connect $net
+  set last [lindex $members end]
+  set buffer [odb::dbInst_create $block $buffer_master "${settings::scan_out_port}_buffer_$chain"]
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "${settings::scan_out_port}_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  incr chain
   puts $report [format "%s %s %d [expr {[llength $members] % 2 ? {inverting} : {not inverting}}]" \
     [$input getName] [$output getName] [llength $members]]
 }
 close $report
+global_connect
 puts [exec cat [file join $report_dir scan_chains.txt]]

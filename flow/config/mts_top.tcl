@@ -93,9 +93,29 @@ set scan_sync_first_stage {*.first_stage*}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_out_buffer BUFx4f_ASAP7_75t_L
 set scan_chain_count 6
 set scan_chain_limit 1000
 set scan_band_height 5.4
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_buffer_pattern {^BUFx}
+set clock_max_skew 30
+set clock_estimate_layer M5
+set memory_clock_pin clk
+
+# timing repair after the tree
+set setup_margin 0
+set hold_margin 10
+set hold_buffers {HB*_ASAP7_75t_*}
+set hold_buffer_percent 40
+
+# global route: layer ranges and the share of their tracks held back
+set route_layer_adjustment {}
+
+# fill
+set fill_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
