@@ -262,17 +262,17 @@ Resets
 running. Its assertion and release are both synchronized, so the whole core
 enters and leaves reset at one rising edge.
 
-======================================  ============================================
-cycle, counting edges after rst_n falls  effect
-======================================  ============================================
-edges 1 to 2                            no change; acknowledgements, status words
-                                        and results in these cycles are complete
-                                        and correct
-edge 3                                  ``learn<p>_ready`` falls; a request taken
-                                        at edge 3 or earlier may still be lost
-edge 4 on                               the core is in reset: no result, ack or
-                                        status is issued, lookups are dropped
-======================================  ============================================
+=======================================  ============================================
+edges after rst_n falls                  effect
+=======================================  ============================================
+edges 1 to 2                             no change; acknowledgements, status words
+                                         and results in these cycles are complete
+                                         and correct
+edge 3                                   ``learn<p>_ready`` falls; a request taken
+                                         at edge 3 or earlier may still be lost
+edge 4 on                                the core is in reset: no result, ack or
+                                         status is issued, lookups are dropped
+=======================================  ============================================
 
 A request that is transferred but not acknowledged before the core enters
 reset is lost, and the collector must treat it as never made. The table, the

@@ -234,29 +234,36 @@ List cost
 
 The plan costs a list as one cycle for the hash and candidate read, one cycle
 per ``SEARCH_WIDTH`` nodes of each level searched, one reread and one write and
-broadcast cycle. A failed search reads all 60 nodes beyond the candidates and
-writes nothing. These are the plan's costs. The RTL's schedule differs in
-detail (it decides each level two cycles after its last read), and the
-figures measured on the RTL will replace these.
+broadcast cycle. The RTL registers the compare, parity and child hashes after
+every shadow read, which adds a bubble before the first level-1 read and one
+cycle between a level's last read and its decision; widths 2 and 3 also reread
+the candidates, since they have fewer hash units. The table gives both, in
+cycles from the start of service to the list load (for table full, to the
+acknowledgement). The RTL's figures were measured by the engine's unit bench.
 
-=============  ==========  =======  =======  =======
-displacements  nodes read  width 2  width 3  width 4
-=============  ==========  =======  =======  =======
-0              4           3        3        3
-1              16          9        7        6
-2              40          21       15       12
-3              64          33       23       18
-table full     64          31       21       16
-=============  ==========  =======  =======  =======
+=============  ==========  ===============  ===============  ===============
+displacements  nodes read  width 2          width 3          width 4
+                           plan / RTL       plan / RTL       plan / RTL
+=============  ==========  ===============  ===============  ===============
+0              4           3 / 3            3 / 3            3 / 3
+1              16          9 / 12           7 / 9            6 / 8
+2              40          21 / 24          15 / 17          12 / 14
+3              64          33 / 36          23 / 25          18 / 20
+table full     64          31 / 37          21 / 26          16 / 21
+=============  ==========  ===============  ===============  ===============
+
+A request also waits at least one cycle in the engine's stage register before
+service, but that wait overlaps the service of the request before it.
 
 The replicas commit at most one list per idle slot, one in eight cycles, so
 the engine must average one list per 8 cycles. Long searches are rare until the
-table is well filled, and the reference model gives the depth distribution.
-For each load it fills the table with random keys and then runs 80,000
-requests (four seeds) that hold the load level: learns of new keys and deletes
-alternate around the target, and 20% of requests are learns of keys already
-present (updates). The mix is therefore 40% new-key learns, 20% updates and 40%
-deletes. Deletes and updates are costed at 3 cycles.
+table is well filled, and the reference model gives the depth distribution,
+costed with the RTL's figures. For each load it fills the table with random
+keys and then runs 80,000 requests (four seeds) that hold the load level:
+learns of new keys and deletes alternate around the target, and 20% of
+requests are learns of keys already present (updates). The mix is therefore
+40% new-key learns, 20% updates and 40% deletes. Deletes and updates cost 3
+cycles.
 
 Share of new-key learns by the number of displacements:
 
@@ -274,22 +281,28 @@ Mean engine cycles, for a new-key learn alone and per list over the mix:
 =====  =========  =========  =========  =======  =======  =======
 load   learn, w2  learn, w3  learn, w4  mix, w2  mix, w3  mix, w4
 =====  =========  =========  =========  =======  =======  =======
-25%    3.00       3.00       3.00       3.00     3.00     3.00
-50%    3.29       3.19       3.14       3.12     3.08     3.06
-75%    5.15       4.44       4.08       3.86     3.57     3.43
-85%    7.88       6.26       5.44       4.95     4.30     3.98
-90%    11.39      8.58       7.17       6.44     5.30     4.73
+25%    3.01       3.00       3.00       3.00     3.00     3.00
+50%    3.43       3.29       3.24       3.17     3.12     3.10
+75%    6.09       5.06       4.70       4.24     3.82     3.68
+85%    9.44       7.30       6.48       5.58     4.72     4.39
+90%    13.40      9.94       8.54       7.26     5.85     5.28
+95%    21.53      15.42      12.77      12.35    9.37     8.07
 =====  =========  =========  =========  =======  =======  =======
 
 One list per 8 cycles therefore holds for a stream of new-key learns up to
-about 85% occupancy at width 2, 89% at width 3 and 91% at width 4, and for the
-mix up to about 92% at width 2 and 95% at width 3. At width 4 the mix holds to
-the highest load the model reaches (95%, 6.98 cycles). The bench's workload
-holds the table near 512 entries (50%), where every width needs about 3.1
-cycles per list. Note that the acknowledgement loop alone (broadcast register,
-partition input register, queue and ``list_ack``, engine register) takes about
-four cycles, so a run of one-record lists is limited by it rather than by the
-search.
+about 82% occupancy at width 2, 86% at width 3 and 89% at width 4, and for the
+mix up to about 91%, 93% and 95%. The bench's workload holds the table near
+512 entries (50%), where every width needs about 3.1 cycles per list, so the
+workload measures the replicas' commit rate rather than the search. Note that
+the acknowledgement loop alone (broadcast register, partition input register,
+queue and ``list_ack``, engine register) takes about four cycles, so a run of
+one-record lists is limited by it rather than by the search.
+
+We chose ``SEARCH_WIDTH`` = 4. The engine synthesizes to about the same size
+at every width (about 16,500 generic cells at widths 2 and 4, 18,400 at width
+3), because fewer hash units need a wider source mux, and width 4 is the
+fastest. The whole design is nonetheless well below the plan's 113,000 placed
+cells (see the README's figures), so no width in the range brings it near.
 
 Random keys reach a mean load of 90.2% before the first insert fails (200
 seeds, standard deviation 2.2%, lowest 80.5%, highest 94.6%). A table held

@@ -61,7 +61,7 @@ def chain_paths():
 CHAIN_CODES = {tuple(path): code for code, path in enumerate(chain_paths())}
 
 
-def search_cycles(level, width):
+def plan_search_cycles(level, width):
     """Engine cycles for an insert that ends on the given level, as the plan costs it.
 
     One cycle hashes and reads the candidates, whole levels are then read
@@ -73,6 +73,24 @@ def search_cycles(level, width):
         return 1 + math.ceil(sum(LEVEL_NODES[1:]) / width)
     reads = math.ceil(sum(LEVEL_NODES[1:level + 1]) / width)
     return 1 + reads + 2
+
+
+# Cycles from the start of service to the list load, measured on the RTL by
+# the engine's unit bench for zero to three moves, then a failed search (to
+# its acknowledgement). Registers after each shadow read add a bubble before
+# level 1 and one cycle before each level's decision.
+MEASURED_CYCLES = {
+    2: (3, 12, 24, 36, 37),
+    3: (3, 9, 17, 25, 26),
+    4: (3, 8, 14, 20, 21),
+}
+
+
+def search_cycles(level, width):
+    """Engine cycles for an insert that ends on the given level, as the RTL measures."""
+    if level is None:
+        return MEASURED_CYCLES[width][4]
+    return MEASURED_CYCLES[width][level]
 
 
 # one-record lists (update, delete) and answers without a list
@@ -327,7 +345,7 @@ def highest_holding(sweep, limit=8.0):
 
 def report(seeds, requests):
     widths = (2, 3, 4)
-    print("Engine cycles by insert depth, as planned")
+    print("Engine cycles by insert depth, as measured on the RTL")
     print("  width  depth 0  depth 1  depth 2  depth 3  table full")
     for width in widths:
         row = [search_cycles(level, width) for level in range(WAYS)] + [search_cycles(None, width)]
