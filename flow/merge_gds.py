@@ -45,7 +45,7 @@ def def_options(technology_file, lefs):
 
 
 def prepared_block(path, name, kit_cells, scratch):
-    """Copy of a block's GDS whose kit cells are emptied and whose own cells carry the block's name."""
+    """Copy of a block's GDS whose kit cells and LEF masters are emptied and whose own cells carry the block's name."""
     layout = db.Layout()
     layout.read(path)
     top = layout.cell(name)
@@ -55,7 +55,7 @@ def prepared_block(path, name, kit_cells, scratch):
         if cell.name == name:
             continue
         if cell.name in kit_cells:
-            # The level's own copy of the kit cell stays, so its shapes come in once.
+            # The level's own copy of the cell stays, so its shapes come in once.
             cell.clear_shapes()
             cell.clear_insts()
         else:
@@ -102,7 +102,7 @@ def main():
         for name, path in blocks.items():
             if name not in masters:
                 fail(f"block {name} is not placed in {arguments.design}")
-            layout.read(prepared_block(path, name, kit_cells, scratch))
+            layout.read(prepared_block(path, name, kit_cells | masters, scratch))
 
     # only the design's own tree is written
     merged = db.Layout()

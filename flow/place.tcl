@@ -8,6 +8,12 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 source [file join $platform setRC.tcl]
 set_routing_layers -signal $settings::signal_layers -clock $settings::clock_layers
 
+# port buffers
+# Sign-off wants a buffer between every switching port and its logic, and
+# repair would otherwise take away a buffer that does not pay for itself.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
