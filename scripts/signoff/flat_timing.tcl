@@ -37,8 +37,34 @@ if {$::env(FLAT_TREE)} {
   set_propagated_clock [all_clocks]
 }
 
-# Nets without parasitics would be timed as ideal wires.
-report_parasitic_annotation > [file join $report_dir annotation.txt]
+# Nets without parasitics would be timed as ideal wires. A driver whose net
+# has no load is left unrouted by the router and needs none, so those are
+# counted apart.
+set annotation [file join $report_dir annotation.txt]
+report_parasitic_annotation -report_unannotated > $annotation
+set loaded 0
+set unloaded 0
+foreach line [lrange [split [exec cat $annotation] \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "cannot find the unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $outputs] > 0} {
+    incr loaded
+  } else {
+    incr unloaded
+  }
+}
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
   > [file join $report_dir setup_paths.txt]
@@ -55,5 +81,7 @@ puts $figures "instances [llength [get_cells -hierarchical *]]"
 puts $figures "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $figures "hold_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $figures "unannotated_loaded $loaded"
+puts $figures "unannotated_unloaded $unloaded"
 close $figures
 puts [exec cat [file join $report_dir figures.txt]]

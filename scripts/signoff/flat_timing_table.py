@@ -6,7 +6,13 @@ import re
 import sys
 from pathlib import Path
 
-FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_worst_ps", "instances")
+FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_worst_ps", "instances", "unannotated_loaded",
+           "unannotated_unloaded")
+NOTES = {
+    "signoff": "routed netlists with the parasitics that the sign-off command extracted, one set for each corner",
+    "extracted": "routed netlists with parasitics extracted here from the final DEFs, one set for both corners",
+    "estimated": "placed netlists with parasitics estimated from placement and ideal clocks, not the final layout",
+}
 UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.$", re.M)
 
 
@@ -33,7 +39,8 @@ def read_session(folder):
     match = UNANNOTATED.search(annotation_path.read_text())
     if not match:
         return None, f"no count of unannotated drivers in {annotation_path}"
-    figures["unannotated"] = int(match.group(1))
+    if int(match.group(1)) != figures["unannotated_loaded"] + figures["unannotated_unloaded"]:
+        return None, f"the unannotated drivers of {annotation_path} were not all sorted"
     return figures, None
 
 
@@ -42,8 +49,7 @@ def main():
     parser.add_argument("reports")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--estimated", action="store_true",
-                        help="parasitics estimated from placement, where clock nets and some cell outputs have none")
+    parser.add_argument("--parasitics", choices=sorted(NOTES), required=True)
     arguments = parser.parse_args()
 
     failures = []
@@ -63,15 +69,15 @@ def main():
                 problems.append("setup")
             if figures["hold_worst_ps"] < 0:
                 problems.append("hold")
-            if figures["unannotated"] > 0 and not arguments.estimated:
+            # Placement estimates leave clock nets and some cell outputs without parasitics.
+            if figures["unannotated_loaded"] > 0 and arguments.parasitics != "estimated":
                 problems.append("nets without parasitics")
             verdict = "FAIL " + ", ".join(problems) if problems else "pass"
             print(f"{mode:6} {corner:6} {figures['setup_wns_ps']:>12.1f} {figures['setup_tns_ps']:>13.1f} "
-                  f"{figures['hold_worst_ps']:>9.1f} {figures['unannotated']:>6}  {verdict}")
+                  f"{figures['hold_worst_ps']:>9.1f} {figures['unannotated_loaded']:>6.0f}  {verdict}")
             failures.extend(f"{mode} {corner}: {problem}" for problem in problems)
 
-    if arguments.estimated:
-        print("note: placed netlists with parasitics estimated from placement and ideal clocks, not the final layout")
+    print(f"note: {NOTES[arguments.parasitics]}")
     if failures:
         print(f"flat timing: FAIL: {'; '.join(failures)}")
         sys.exit(1)

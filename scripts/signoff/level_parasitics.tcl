@@ -1,4 +1,4 @@
-# Netlist and placement-estimated parasitics of one placed level, for flat timing before routing
+# Netlist and parasitics of one level for flat timing: estimated from a placed DEF, or extracted from a routed one
 
 set out_dir $::env(FLAT_OUT)
 file mkdir $out_dir
@@ -17,5 +17,12 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLAT_SDC)
 source [file join $::env(FLAT_PLATFORM) setRC.tcl]
 
-estimate_parasitics -placement -spef_file [file join $out_dir $::env(FLAT_LEVEL).spef]
+set spef [file join $out_dir $::env(FLAT_LEVEL).spef]
+if {$::env(FLAT_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::env(FLAT_PLATFORM) rcx_patterns.rules]
+  write_spef $spef
+} else {
+  estimate_parasitics -placement -spef_file $spef
+}
 write_verilog [file join $out_dir $::env(FLAT_LEVEL).v]

@@ -84,7 +84,8 @@ signoff-four-state: $(OWN_MODELS)
 
 # Flat timing of the top with each partition under its instance path. The
 # final views are those that the sign-off command writes, with its extracted
-# parasitics. The placed stage estimates parasitics from placement.
+# parasitics. FLAT_PARASITICS=extracted extracts the final DEFs here instead,
+# and the placed stage estimates parasitics from placement.
 OWN_FLAT := $(OWN_SIGNOFF)/flat_timing
 FLAT_MODES ?= func shift mbist
 flat_corners := SS FF
@@ -92,29 +93,33 @@ flat_libs_SS = $(SLOW_LIBS)
 flat_libs_FF = $(FAST_LIBS)
 
 ifeq ($(SIGNOFF_STAGE),final)
+FLAT_PARASITICS ?= signoff
+else
+FLAT_PARASITICS ?= estimated
+endif
+
+ifeq ($(FLAT_PARASITICS),signoff)
 flat_top_netlist := $(BUILD)/signoff/mts_top/layout/final.v
 flat_partition_netlist := $(BUILD)/signoff/mts_replica/layout/final.v
 flat_top_spef = $(BUILD)/signoff/mts_top/parasitics/$(1).spef
 flat_partition_spef = $(BUILD)/signoff/mts_replica/parasitics/$(1).spef
 flat_tree := 1
-flat_estimated :=
 else
-flat_top_netlist := $(OWN_FLAT)/estimated/mts_top.v
-flat_partition_netlist := $(OWN_FLAT)/estimated/mts_replica.v
-flat_top_spef = $(OWN_FLAT)/estimated/mts_top.spef
-flat_partition_spef = $(OWN_FLAT)/estimated/mts_replica.spef
-flat_tree := 0
-flat_estimated := --estimated
+flat_top_netlist := $(OWN_FLAT)/levels/mts_top.v
+flat_partition_netlist := $(OWN_FLAT)/levels/mts_replica.v
+flat_top_spef = $(OWN_FLAT)/levels/mts_top.spef
+flat_partition_spef = $(OWN_FLAT)/levels/mts_replica.spef
+flat_tree := $(if $(filter extracted,$(FLAT_PARASITICS)),1,0)
 endif
 
 # $(1) level, $(2) DEF, $(3) LEFs, $(4) Liberty
-define flat_estimate
-	@echo "flat timing: parasitics of $(1) estimated from $(2)"
-	@FLAT_OUT=$(OWN_FLAT)/estimated FLAT_LEVEL=$(1) FLAT_DEF=$(2) FLAT_LEFS="$(3)" FLAT_LIBS="$(4)" \
-	  FLAT_SDC=constraints/$(1).sdc FLAT_PLATFORM=$(PLATFORM_DIR) \
-	  openroad -threads $(OWN_THREADS) -exit -no_splash scripts/signoff/estimate_parasitics.tcl \
-	  > $(OWN_FLAT)/estimated/$(1).log 2>&1 \
-	  || { tail -n 20 $(OWN_FLAT)/estimated/$(1).log; echo "flat timing: FAIL: no parasitics for $(1)"; exit 1; }
+define flat_level
+	@echo "flat timing: parasitics of $(1) $(FLAT_PARASITICS) from $(2)"
+	@FLAT_OUT=$(OWN_FLAT)/levels FLAT_LEVEL=$(1) FLAT_DEF=$(2) FLAT_LEFS="$(3)" FLAT_LIBS="$(4)" \
+	  FLAT_SDC=constraints/$(1).sdc FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_EXTRACT=$(flat_tree) \
+	  openroad -threads $(OWN_THREADS) -exit -no_splash scripts/signoff/level_parasitics.tcl \
+	  > $(OWN_FLAT)/levels/$(1).log 2>&1 \
+	  || { tail -n 20 $(OWN_FLAT)/levels/$(1).log; echo "flat timing: FAIL: no parasitics for $(1)"; exit 1; }
 endef
 
 # $(1) mode, $(2) corner
@@ -132,12 +137,12 @@ endef
 
 signoff-flat-timing:
 	@rm -rf $(OWN_FLAT)
-	@mkdir -p $(OWN_FLAT)/estimated
-	$(if $(flat_estimated),$(call flat_estimate,mts_replica,$(OWN_REPLICA_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLOW_LIBS)))
-	$(if $(flat_estimated),$(call flat_estimate,mts_top,$(OWN_TOP_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF),$(SLOW_LIBS)))
+	@mkdir -p $(OWN_FLAT)/levels
+	$(if $(filter-out signoff,$(FLAT_PARASITICS)),$(call flat_level,mts_replica,$(OWN_REPLICA_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLOW_LIBS)))
+	$(if $(filter-out signoff,$(FLAT_PARASITICS)),$(call flat_level,mts_top,$(OWN_TOP_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF),$(SLOW_LIBS)))
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(flat_corners),$(call flat_session,$(mode),$(corner))))
 	@$(OWN_PYTHON) scripts/signoff/flat_timing_table.py $(OWN_FLAT) --modes $(FLAT_MODES) --corners $(flat_corners) \
-	  $(flat_estimated) > $(OWN_FLAT)/table.txt; status=$$?; cat $(OWN_FLAT)/table.txt; exit $$status
+	  --parasitics $(FLAT_PARASITICS) > $(OWN_FLAT)/table.txt; status=$$?; cat $(OWN_FLAT)/table.txt; exit $$status
 
 # targets that the sign-off command does not judge
 signoff-targets:
