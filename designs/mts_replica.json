@@ -46,7 +46,15 @@
     "seconds": 40,
     "instance": "dut.u_replica0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=full",
+      "+test=aging",
+      "+test=parity",
+      "+test=order",
+      "+test=reset_core",
+      "+test=reset_random",
+      "+test=bist"
     ]
   },
   "flow": {
