@@ -15,8 +15,8 @@ estimate_parasitics -placement
 
 # SRAM clock pins off the net
 # The tree builder would put the SRAMs on a tree of their own and clock them
-# well ahead of the flops. We take their pins off here and hang each on the
-# nearest leaf of the register tree once that is built.
+# well ahead of the flops. We take their pins off here and hang them on the
+# register tree once that is built.
 set block [ord::get_db_block]
 set memory_masters [list $settings::key_bank_master $settings::result_bank_master]
 set memory_pins {}
@@ -123,9 +123,10 @@ report_figures clock_tree_unrepaired
 repair_design
 repair_timing -setup -setup_margin $settings::setup_margin
 
-# Every input register needs about 40 ps of hold, because the inputs arrive at
-# the mean clock with no delay. The kit's bar on fractional drive strengths
-# also bars its hold buffers, which we free for hold repair alone.
+# Input registers need about 40 ps of hold, because the inputs arrive at the
+# mean clock with no delay, and shift paths need some behind the tree. The
+# kit's bar on fractional drive strengths also bars its hold buffers, which
+# we free for hold repair alone.
 unset_dont_use $settings::hold_buffers
 repair_timing -hold -hold_margin $settings::hold_margin -max_buffer_percent $settings::hold_buffer_percent
 set_dont_use $settings::hold_buffers
