@@ -44,10 +44,29 @@ set annotation [file join $report_dir annotation.txt]
 report_parasitic_annotation -report_unannotated > $annotation
 set loaded 0
 set unloaded 0
-foreach line [lrange [split [exec cat $annotation] \n] 1 end] {
+set partial 0
+set section ""
+foreach line [split [exec cat $annotation] \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
+  if {[string match "Found * partially unannotated drivers." $name]} {
+    set section partial
     continue
+  }
+  if {[string match "Found * unannotated drivers." $name]} {
+    set section unannotated
+    continue
+  }
+  # A partially annotated driver is followed by its unannotated loads,
+  # one space further in.
+  if {$name eq "" || [string match "  *" $line]} {
+    continue
+  }
+  if {$section eq "partial"} {
+    incr partial
+    continue
+  }
+  if {$section ne "unannotated"} {
+    error "cannot read '$line' in $annotation"
   }
   set driver [get_pins -quiet $name]
   if {$driver eq ""} {
@@ -83,5 +102,6 @@ puts $figures "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_
 puts $figures "hold_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $figures "unannotated_loaded $loaded"
 puts $figures "unannotated_unloaded $unloaded"
+puts $figures "partially_annotated $partial"
 close $figures
 puts [exec cat [file join $report_dir figures.txt]]

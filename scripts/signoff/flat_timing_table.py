@@ -7,13 +7,14 @@ import sys
 from pathlib import Path
 
 FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_worst_ps", "instances", "unannotated_loaded",
-           "unannotated_unloaded")
+           "unannotated_unloaded", "partially_annotated")
 NOTES = {
     "signoff": "routed netlists with the parasitics that the sign-off command extracted, one set for each corner",
     "extracted": "routed netlists with parasitics extracted here from the final DEFs, one set for both corners",
     "estimated": "placed netlists with parasitics estimated from placement and ideal clocks, not the final layout",
 }
 UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.$", re.M)
+PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers\.$", re.M)
 
 
 def read_session(folder):
@@ -36,11 +37,16 @@ def read_session(folder):
             figures[name] = float(figures[name])
         except ValueError:
             return None, f"{name} is {figures[name]!r} in {figures_path}"
-    match = UNANNOTATED.search(annotation_path.read_text())
-    if not match:
+    text = annotation_path.read_text()
+    whole = UNANNOTATED.search(text)
+    partial = PARTIAL.search(text)
+    if not whole or not partial:
         return None, f"no count of unannotated drivers in {annotation_path}"
-    if int(match.group(1)) != figures["unannotated_loaded"] + figures["unannotated_unloaded"]:
+    if int(whole.group(1)) != figures["unannotated_loaded"] + figures["unannotated_unloaded"]:
         return None, f"the unannotated drivers of {annotation_path} were not all sorted"
+    if int(partial.group(1)) != figures["partially_annotated"]:
+        return None, f"the partially annotated drivers of {annotation_path} were not all counted"
+    figures["without_parasitics"] = figures["unannotated_loaded"] + figures["partially_annotated"]
     return figures, None
 
 
@@ -70,11 +76,11 @@ def main():
             if figures["hold_worst_ps"] < 0:
                 problems.append("hold")
             # Placement estimates leave clock nets and some cell outputs without parasitics.
-            if figures["unannotated_loaded"] > 0 and arguments.parasitics != "estimated":
+            if figures["without_parasitics"] > 0 and arguments.parasitics != "estimated":
                 problems.append("nets without parasitics")
             verdict = "FAIL " + ", ".join(problems) if problems else "pass"
             print(f"{mode:6} {corner:6} {figures['setup_wns_ps']:>12.1f} {figures['setup_tns_ps']:>13.1f} "
-                  f"{figures['hold_worst_ps']:>9.1f} {figures['unannotated_loaded']:>6.0f}  {verdict}")
+                  f"{figures['hold_worst_ps']:>9.1f} {figures['without_parasitics']:>6.0f}  {verdict}")
             failures.extend(f"{mode} {corner}: {problem}" for problem in problems)
 
     print(f"note: {NOTES[arguments.parasitics]}")
