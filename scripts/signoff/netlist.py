@@ -217,7 +217,7 @@ def read(path):
     return modules
 
 
-def pin_bits(module_ports, module_ranges, pin, bits):
+def pin_bits(module_ranges, pin, bits):
     """Pairs each bit of a connection with the bit of the port it meets."""
     if pin not in module_ranges:
         return [(pin, bits[0])] if bits else []

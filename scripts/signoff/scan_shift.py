@@ -130,7 +130,7 @@ class Level:
             if len(bits) == 1:
                 return [(pin, bits[0])]
             return [(f"{pin}[{index}]", bit) for index, bit in enumerate(reversed(bits))]
-        return netlist.pin_bits(child.module.ports, child.module.ranges, pin, bits)
+        return netlist.pin_bits(child.module.ranges, pin, bits)
 
     def find(self, net):
         while net in self.alias:
@@ -256,7 +256,7 @@ def trace(arguments):
 
     ports = modules[arguments.top].bits_of(arguments.scan_in)
     table = []
-    for index, port in enumerate(sorted(ports, key=bit_index)):
+    for port in sorted(ports, key=bit_index):
         chain = chains[port]
         table.append({"chain": bit_index(port), "in": port, "out": chain["out"], "length": chain["length"],
                       "inverting": chain["inverting"]})
