@@ -617,6 +617,7 @@ package mts_bench_pkg;
     logic [1:0] bist_control_model = 2'b00;
     bit bist_control_known = 1;
     int update_dr_cycle = 0;
+    int capture_dr_cycle = 0;
     int tap_checks = 0;
 
     // ------------------------------------------------------------------
@@ -1496,6 +1497,8 @@ package mts_bench_pkg;
 
     // rising tck edge: judge tdo, then follow tms
     function void tap_rising(logic tms, logic tdo);
+      if (tap_state == CAPTURE_DR)
+        capture_dr_cycle = cycle;
       if (tap_judging && tap_state != SHIFT_DR && tap_state != SHIFT_IR) begin
         tap_checks++;
         if (tdo !== 1'b0)
@@ -1902,18 +1905,41 @@ package mts_bench_pkg;
       lenient_lookups = 0;
     endtask
 
-    task bist_wait_done(string label, int limit = 12000);
+    // March C- makes ten accesses to each of the 256 words, and a macro
+    // takes one access a cycle, so no run is done sooner than this after the
+    // BIST_CTRL update that started it. With early set, the first poll is
+    // held back until just before that point.
+    localparam int MARCH_CYCLES = 10 * 256;
+
+    task bist_wait_done(string label, int limit = 12000, bit early = 0);
       logic [41:0] status;
       int start;
+      int run_update;
       int polls;
       start = cycle;
+      run_update = update_dr_cycle;
       polls = 0;
       status = '0;
+      if (early) begin
+        if (ir_model != IR_BIST_STATUS)
+          tap_instruction(IR_BIST_STATUS);
+        while (cycle < run_update + MARCH_CYCLES - 300)
+          tap_idle(1);
+      end
       while (status[0] !== 1'b1 && cycle - start < limit) begin
         bist_status(status);
         polls++;
         if (polls == 1 && status[0] !== 1'b0)
           fail("BIST, done clears when a run starts", $sformatf("%s: first poll after the start reads done", label));
+        if (status[0] === 1'b1 && capture_dr_cycle < run_update + MARCH_CYCLES)
+          fail("BIST, length of a March C- run",
+               $sformatf("%s: done captured %0d cycles after the start was updated, a run needs at least %0d",
+                         label, capture_dr_cycle - run_update, MARCH_CYCLES));
+        if (early && polls == 1) begin
+          tap_checks++;
+          if (capture_dr_cycle >= run_update + MARCH_CYCLES)
+            fail("bench", $sformatf("%s: the early poll captured %0d cycles after the start", label, capture_dr_cycle - run_update));
+        end
       end
       tap_checks++;
       if (status[0] !== 1'b1)
@@ -2092,56 +2118,115 @@ package mts_bench_pkg;
       $display("FIGURE lookup_latency_cycles %0d", max_latency);
     endtask
 
-    // Builds a chain of the given increasing ways from static entries and
-    // inserts a key that must move along it, then confirms every place.
-    task chain_case(int ways [$]);
+    // A node of the search tree, named by its ways in base 5
+    function int node_name(int ways [$], int length);
+      int name;
+      name = 0;
+      for (int i = 0; i < length; i++)
+        name = 5 * name + ways[i] + 1;
+      return name;
+    endfunction
+
+    // Builds the tree that a newcomer's search will walk, with the places
+    // at the ends of the given paths free and every other node taken by a
+    // static entry, then inserts the newcomer and confirms every place.
+    // The first path must win, and a second one, if given, is a later free
+    // node in the search order. A key takes the first free candidate in way
+    // order, so each entry goes in while its own place is its only free
+    // candidate: the free ends are held by stand-ins while the tree is
+    // built from its leaves up.
+    task search_case(int first [$], int second [$]);
       int used [$];
       int z [4];
-      int extra [4];
-      key_t helper [4];
-      key_t chain [$];
-      key_t newcomer;
-      Request request;
-      int depth;
       int target [4];
-      depth = ways.size() - 1;
+      int place_way [int];
+      int place_bucket [int];
+      int level_of [int];
+      bit free_end [int];
+      key_t holder [int];
+      key_t stand_in [$];
+      key_t placed [$];
+      key_t newcomer;
+      key_t key;
+      int path [$];
+      int path_way [$];
+      int path_bucket [$];
+      int name;
+      int child;
+      Request request;
+
+      // places of every node on the two paths
       for (int w = 0; w < 4; w++)
         z[w] = new_bucket(used);
-      for (int i = 1; i <= depth; i++)
-        extra[i] = new_bucket(used);
+      for (int p = 0; p < 2; p++) begin
+        path = (p == 0) ? first : second;
+        for (int length = 1; length <= path.size(); length++) begin
+          name = node_name(path, length);
+          if (place_way.exists(name))
+            continue;
+          place_way[name] = path[length-1];
+          place_bucket[name] = (length == 1) ? z[path[0]] : new_bucket(used);
+          level_of[name] = length;
+        end
+        free_end[node_name(path, path.size())] = 1;
+      end
 
-      // candidates of the newcomer, the first one pointing down the chain
+      // candidates held by keys whose other places are candidates too
       for (int w = 0; w < 4; w++) begin
-        target = z;
-        if (w == ways[0] && depth >= 1)
-          target[ways[1]] = extra[1];
-        helper[w] = key_for(target[0], target[1], target[2], target[3]);
-        run_request(w, OP_STATIC, helper[w], 16'(16'hA000 + w), CODE_INSERTED, request, "chain candidate");
+        key = key_for(z[0], z[1], z[2], z[3]);
+        run_request(w, OP_STATIC, key, 16'(16'hA000 + w), CODE_INSERTED, request, "search tree candidate");
+        holder[w + 1] = key;
       end
-      chain.push_back(helper[ways[0]]);
 
-      // each further link sits at the previous link's free way
-      for (int i = 1; i < depth; i++) begin
+      // free ends held for now
+      foreach (free_end[end_name]) begin
         target = z;
-        target[ways[i]] = extra[i];
-        target[ways[i+1]] = extra[i+1];
-        newcomer = key_for(target[0], target[1], target[2], target[3]);
-        run_request(i % 4, OP_STATIC, newcomer, 16'(16'hB000 + i), CODE_INSERTED, request, "chain link");
-        chain.push_back(newcomer);
+        target[place_way[end_name]] = place_bucket[end_name];
+        key = key_for(target[0], target[1], target[2], target[3]);
+        run_request(1, OP_STATIC, key, 16'hB0FF, CODE_INSERTED, request, "search tree end held");
+        stand_in.push_back(key);
       end
+
+      // every other node from the leaves up, each key pointing at its children
+      for (int level = 4; level >= 1; level--)
+        foreach (place_way[node])
+          if (level_of[node] == level && !free_end.exists(node)) begin
+            target = z;
+            target[place_way[node]] = place_bucket[node];
+            for (int w = 0; w < 4; w++) begin
+              child = 5 * node + w + 1;
+              if (place_way.exists(child))
+                target[w] = place_bucket[child];
+            end
+            key = key_for(target[0], target[1], target[2], target[3]);
+            if (level == 1)
+              run_request(2, OP_DELETE, holder[node], '0, CODE_DELETED, request, "search tree candidate");
+            run_request(level % 4, OP_STATIC, key, 16'(16'hB000 + node), CODE_INSERTED, request, "search tree node");
+            holder[node] = key;
+          end
+      foreach (stand_in[i])
+        run_request(3, OP_DELETE, stand_in[i], '0, CODE_DELETED, request, "search tree end freed");
 
       newcomer = key_for(z[0], z[1], z[2], z[3]);
-      run_request(depth % 4, OP_STATIC, newcomer, 16'hC0DE, CODE_INSERTED, request, "chain insert");
-      if (request.depth != depth)
-        fail("bench", $sformatf("chain built for %0d moves, the model moved %0d", depth, request.depth));
-      probe_place(newcomer, 0);
-      foreach (chain[i])
-        probe_place(chain[i], (i + 1) % 4);
-      foreach (helper[w])
-        run_request(w, OP_DELETE, helper[w], '0, CODE_DELETED, request, "chain clean-up");
-      for (int i = 1; i < chain.size(); i++)
-        run_request(i % 4, OP_DELETE, chain[i], '0, CODE_DELETED, request, "chain clean-up");
-      run_request(1, OP_DELETE, newcomer, '0, CODE_DELETED, request, "chain clean-up");
+      if (!model.find_place(newcomer, path_way, path_bucket) || path_way != first)
+        fail("bench", $sformatf("search tree built for path %p, the model's search takes %p", first, path_way));
+      run_request(first.size() % 4, OP_STATIC, newcomer, 16'hC0DE, CODE_INSERTED, request, "search tree insert");
+      if (request.depth != first.size() - 1)
+        fail("bench", $sformatf("search tree built for %0d moves, the model moved %0d", first.size() - 1, request.depth));
+
+      // every entry where the search order puts it
+      placed.push_back(newcomer);
+      foreach (holder[node])
+        placed.push_back(holder[node]);
+      foreach (placed[i])
+        probe_place(placed[i], i % 4);
+      foreach (placed[i])
+        run_request(i % 4, OP_DELETE, placed[i], '0, CODE_DELETED, request, "search tree clean-up");
+    endtask
+
+    task chain_case(int ways [$]);
+      int none [$];
+      search_case(ways, none);
     endtask
 
     task test_full();
@@ -2152,6 +2237,7 @@ package mts_bench_pkg;
       int start;
       int full_seen;
       int chains [$];
+      int later [$];
 
       lookups(LOOKUP_DIRECTED, 0);
       probe_on_ack = 1;
@@ -2187,7 +2273,32 @@ package mts_bench_pkg;
       chain_case(chains);
       chains = '{0, 1, 2, 3};
       chain_case(chains);
-      $display("  placement: shared buckets and chains of 1, 2 and 3 moves confirmed by aging probes");
+
+      // chains that turn back to a lower way, codes 13, 39, 42 and 63
+      chains = '{3, 0};
+      chain_case(chains);
+      chains = '{3, 2, 1};
+      chain_case(chains);
+      chains = '{0, 2, 1, 3};
+      chain_case(chains);
+      chains = '{3, 2, 1, 0};
+      chain_case(chains);
+
+      // two free nodes on one level: codes 22 and 23 before 24, 29 before
+      // 30 and 48 before 49
+      chains = '{1, 0, 3};
+      later = '{1, 2, 0};
+      search_case(chains, later);
+      chains = '{1, 0, 2};
+      search_case(chains, later);
+      chains = '{2, 0, 3};
+      later = '{2, 1, 0};
+      search_case(chains, later);
+      chains = '{1, 2, 0, 3};
+      later = '{1, 2, 3, 0};
+      search_case(chains, later);
+      $display("  placement: shared buckets, chains of 1, 2 and 3 moves in rising and falling way order, and pairs of free");
+      $display("  nodes on one level, confirmed by aging probes");
 
       // random keys until the table is full, then a mix near full
       lookups(LOOKUP_RANDOM, 30);
@@ -2758,7 +2869,7 @@ package mts_bench_pkg;
       bist_enter(2'b01);
       start = cycle;
       bist_control(2'b11);
-      bist_wait_done("plain session");
+      bist_wait_done("plain session", 12000, 1);
       single_run = cycle - start;
       bist_status(status);
       if (status[0] !== 1'b1 || status[41:1] !== '0)
