@@ -104,10 +104,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # test access port
 # tms and tdi are sampled on the rising edge of tck and tdo changes on the
 # falling edge, so the tester gets 4 ns of each 20 ns period at either end.
-set_input_delay -clock tck -max 4000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 4000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tester [at_mean_arrival tck]
+set_input_delay {*}$tester -max 4000 [get_ports {tms tdi}]
+set_input_delay {*}$tester -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tester -max 4000 [get_ports tdo]
+set_output_delay {*}$tester -min 0 [get_ports tdo]
 
 # resets
 # rst_n is asynchronous and enters a two-flop synchronizer. We bound its wire

@@ -286,8 +286,9 @@ answered as a miss, and which one is free. From the eighth cycle after
 ``rst_n`` rises every lookup is answered. ``learn<p>_ready`` rises at the latest 270 cycles
 after ``rst_n`` rises.
 
-``trst_n`` resets only the test access port. It is asynchronous and must stay
-low for at least one ``tck`` period. It clears the instruction register to
+``trst_n`` resets only the test access port. It is asynchronous, must stay
+low for at least one ``tck`` period, and must be released with ``tms`` high,
+so that the port stays in Test-Logic-Reset whatever the release edge meets. It clears the instruction register to
 IDCODE and the BIST control register to zero, which ends any BIST session as
 described below. Reaching Test-Logic-Reset with ``tms`` held high does the
 same. Both resets must be applied at power-up.

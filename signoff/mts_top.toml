@@ -110,6 +110,17 @@ scheme = "synchroniser"
 from = ["rst_n"]
 reason = "the core reset pin is asynchronous and enters a two-flop synchronizer for assertion and release"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select", "u_tap.bist_start", "u_mbist.done", "u_replica*.bist_fail", "u_engine.u_shadow.g_way[*].u_key_bank.bist_fail", "u_engine.u_shadow.g_way[*].u_result_bank.bist_fail"]
+reason = "BIST control from the TAP into clk, and BIST done and the fail bits back into tck, each bit through its own two-flop synchronizer; the fail bits are read only once done has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.bist_select", "u_tap.bist_start", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
+reason = "the IEEE 1149.1 test reset clears the TAP asynchronously; the tester releases it with tms high, which holds the state machine in Test-Logic-Reset through the release, so no register of the TAP changes on that edge"
+
 # Peak workload: every macro read or written in every cycle, at the
 # specification's power per macro; the shadow is counted the same way, which
 # bounds it from above.
