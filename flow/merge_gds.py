@@ -121,7 +121,11 @@ def main():
     if errors:
         fail(f"{errors} cells without layout")
 
-    merged.write(arguments.output)
+    # Without timestamps the same inputs give the same file, which sign-off
+    # compares with the GDS that an earlier run of a block judged.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.output, options)
     print(f"merge_gds: wrote {arguments.output} with {merged.cells()} cells")
 
 

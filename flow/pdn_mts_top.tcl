@@ -32,8 +32,9 @@ set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($units)}]
 set die_height [expr {[$die dy] / double($units)}]
 set pitch $settings::bump_pitch
-set columns [expr {int($die_width / $pitch)}]
-set rows [expr {int($die_height / $pitch)}]
+set margin $settings::bump_edge_margin
+set columns [expr {int(($die_width - 2 * $margin) / $pitch) + 1}]
+set rows [expr {int(($die_height - 2 * $margin) / $pitch) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set first_row [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 set width $settings::m9_strap_width

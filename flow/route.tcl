@@ -41,10 +41,21 @@ puts "antenna violations on the global routes: $antennas"
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -bottom_routing_layer [lindex [split $settings::signal_layers -] 0] \
   -top_routing_layer [lindex [split $settings::signal_layers -] 1]
+
+# repair on the extracted routing
+# A leaf net that the router led round can open tens of ps of skew that the
+# global routes did not show. We even out the tree first and then repair
+# setup and hold on the extracted wires, each round routed again.
+set extraction [list -ext_model_file [file join $platform rcx_patterns.rules]]
+repair_clock_tree -max_skew $settings::clock_max_skew -extract_args $extraction
+unset_dont_use $settings::hold_buffers
+repair_routed_timing -setup_margin $settings::setup_margin -hold_margin $settings::hold_margin \
+  -extract_args $extraction -hold_args [list -max_buffer_percent $settings::hold_buffer_percent]
+set_dont_use $settings::hold_buffers
 set violations [detailed_route -check_only]
-puts "detailed route: [llength $violations] $violations"
+puts "detailed route: [llength $violations] violations"
 set antennas [check_antennas -report_file [file join $report_dir route_antennas.txt]]
-puts "detailed route: $violations violations, $antennas antenna violations"
+puts "detailed route: $antennas antenna violations"
 
 write_stage route
 

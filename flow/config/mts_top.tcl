@@ -71,17 +71,22 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m6_strap_offset 1.0
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set m7_strap_offset 2.0
 set m6_m7_cut_pitch 0.078
+# M8 carries the current across from the bump columns, so its straps stand as
+# close as the LEF's 1.0 um spacing of wide metal allows.
 set m8_strap_width 1.6
-set m8_strap_pitch 10.0
+set m8_strap_pitch 5.4
 set m8_strap_offset 2.0
 set m8_m9_cut_pitch 0.114
+# Bump columns and rows stand on the bump pitch, with each bump's pad at
+# least its own half width inside the die.
 set bump_pitch 50.0
+set bump_edge_margin 10.0
 set m9_strap_width 1.6
 set m9_strap_spacing 4.0
-set m9_straps_per_bump 4
+set m9_straps_per_bump 7
 set supply_pin_layer M9
 
 # scan
