@@ -192,7 +192,8 @@ final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 # Sign-off of both levels from the sources. Each level is built in a make of
 # its own, so that the top is laid out on the routed partition's views. Every
 # run and script goes ahead when an earlier one fails, and the target fails
-# at the end. SIGNOFF_SCRIPTS lists executable scripts that run from the root.
+# at the end. SIGNOFF_SCRIPTS lists the make targets of the project's own
+# sign-off scripts, which run after both sign-off runs.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
 
@@ -202,5 +203,5 @@ signoff:
 	@failed=""; \
 	$(SIGNOFF) run signoff/mts_replica.toml || failed="$$failed mts_replica"; \
 	$(SIGNOFF) run signoff/mts_top.toml || failed="$$failed mts_top"; \
-	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
