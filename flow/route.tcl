@@ -33,6 +33,12 @@ report_checks -path_delay min -group_path_count 5 \
   > [file join $report_dir global_route_hold_paths.txt]
 report_figures global_route_repaired
 
+# Detailed routing starts only when timing on the global routes is close.
+set worst_setup [sta::worst_slack -max]
+if {$worst_setup < $settings::route_least_setup_slack} {
+  error [format "setup misses by %.1f ps on the global routes, more than detailed routing can recover" [expr {-$worst_setup}]]
+}
+
 # ASAP7 states no antenna rules, so this only confirms that nothing is found.
 set antennas [check_antennas -report_file [file join $report_dir route_antennas.txt]]
 puts "antenna violations on the global routes: $antennas"

@@ -84,8 +84,10 @@ set hold_margin 10
 set hold_buffers {HB*_ASAP7_75t_*}
 set hold_buffer_percent 40
 
-# global route: layer ranges and the share of their tracks held back
+# global route: layer ranges and the share of their tracks held back, and the
+# worst setup slack in ps from which detailed routing may start
 set route_layer_adjustment {}
+set route_least_setup_slack -30
 
 # fill
 set fill_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
