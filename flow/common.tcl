@@ -97,6 +97,21 @@ proc glob_match_any {patterns name} {
   return 0
 }
 
+# Router violations of the design as it stands, counted in the router's own
+# report, since the check returns no count when it finds nothing.
+proc router_violations {name} {
+  set file [file join $::report_dir $name.drc]
+  file delete $file
+  detailed_route -check_only -output_drc $file
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
 # Figures that the run records take from each stage
 proc report_figures {name} {
   set block [ord::get_db_block]

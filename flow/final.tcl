@@ -11,8 +11,11 @@ source [file join $platform setRC.tcl]
 filler_placement $settings::fill_cells
 global_connect
 check_placement -verbose -report_file_name [file join $report_dir final_illegal.txt]
-set violations [detailed_route -check_only]
-puts "final: [llength $violations] router violations after fill"
+set violations [router_violations final]
+puts "final: $violations router violations after fill"
+if {$violations > 0} {
+  error "fill leaves $violations router violations"
+}
 
 # Database, DEF and netlist come before extraction, which drops the
 # router's patches. The netlist leaves out the fill cells, which have no logic.

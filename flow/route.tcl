@@ -58,10 +58,12 @@ unset_dont_use $settings::hold_buffers
 repair_routed_timing -setup_margin $settings::setup_margin -hold_margin $settings::hold_margin \
   -extract_args $extraction -hold_args [list -max_buffer_percent $settings::hold_buffer_percent]
 set_dont_use $settings::hold_buffers
-set violations [detailed_route -check_only]
-puts "detailed route: [llength $violations] violations"
+set violations [router_violations route]
 set antennas [check_antennas -report_file [file join $report_dir route_antennas.txt]]
-puts "detailed route: $antennas antenna violations"
+puts "detailed route: $violations violations, $antennas antenna violations"
+if {$violations > 0 || $antennas > 0} {
+  error "detailed route leaves $violations violations and $antennas antenna violations"
+}
 
 write_stage route
 
