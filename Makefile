@@ -92,6 +92,9 @@ $(TOP_NETLIST): $(RTL_FILES) constraints/mts_top.sdc tools/synth.tcl
 # reference model
 -include model/model.mk
 
+# the project's own sign-off scripts, run by make signoff after the sign-off command
+include scripts/signoff/signoff.mk
+
 # layout, which may point the equivalence check at its own netlist
 -include flow/layout.mk
 

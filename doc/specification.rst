@@ -647,3 +647,12 @@ list's broadcast, which comes to the same because a replica returns zero hit
 bits with any other list. A chain takes each position's bit from the old bit
 of the position before it, so a hit set at W + 1 on the moved entry's old
 place is carried along at W + 2.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, after the first whole
+sign-off of both levels (runs 05 and 06 in the run records). From here on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message, and the testbench's coverage (90% of lines and branches)
+runs in continuous integration beside the mutant check.

@@ -25,8 +25,8 @@ step() {
 }
 
 # sources: lock, design, bench and mutants at both levels
-step replica_function signoff run signoff/mts_replica.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j 3 --out "$out/replica_function"
-step top_function signoff run signoff/mts_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j 3 --out "$out/top_function"
+step replica_function signoff run signoff/mts_replica.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 3 --out "$out/replica_function"
+step top_function signoff run signoff/mts_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 3 --out "$out/top_function"
 
 # partition through global placement, with the flow's stop checks and the floorplan check
 step replica_place make ci-place-replica

@@ -126,5 +126,10 @@ reason = "the IEEE 1149.1 test reset clears the TAP asynchronously; the tester r
 # bounds it from above.
 [power]
 workload = "test=workload"
+# The bumps, 50 um apart in columns that alternate VDD and VSS, each fed at
+# the centre of its column's M9 straps. The points are those that the power
+# grid script writes to build/mts_top/reports/bumps.txt from the bump pitch.
+sources.VDD = [["M9", 21.930, 13.300], ["M9", 21.930, 63.300], ["M9", 21.930, 113.300], ["M9", 21.930, 163.300], ["M9", 21.930, 213.300], ["M9", 21.930, 263.300], ["M9", 21.930, 313.300], ["M9", 21.930, 363.300], ["M9", 21.930, 413.300], ["M9", 121.930, 13.300], ["M9", 121.930, 63.300], ["M9", 121.930, 113.300], ["M9", 121.930, 163.300], ["M9", 121.930, 213.300], ["M9", 121.930, 263.300], ["M9", 121.930, 313.300], ["M9", 121.930, 363.300], ["M9", 121.930, 413.300]]
+sources.VSS = [["M9", 71.930, 13.300], ["M9", 71.930, 63.300], ["M9", 71.930, 113.300], ["M9", 71.930, 163.300], ["M9", 71.930, 213.300], ["M9", 71.930, 263.300], ["M9", 71.930, 313.300], ["M9", 71.930, 363.300], ["M9", 71.930, 413.300], ["M9", 171.930, 13.300], ["M9", 171.930, 63.300], ["M9", 171.930, 113.300], ["M9", 171.930, 163.300], ["M9", 171.930, 213.300], ["M9", 171.930, 263.300], ["M9", 171.930, 313.300], ["M9", 171.930, 363.300], ["M9", 171.930, 413.300]]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
