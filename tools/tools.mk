@@ -10,6 +10,6 @@ EQCHECK := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # equivalence of one level with its RTL: TOP NETLIST STAGES FOLDER
-EQCHECK_RUN = bash tools/equivalence.sh
+EQUIV_RUN = bash tools/equivalence.sh
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM_TOOL) --version; $(EQCHECK) --version
