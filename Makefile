@@ -37,7 +37,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7
 RTL_FILES := rtl/mts_pkg.sv $(filter-out rtl/mts_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(wildcard tb/models/*.sv)
 
-.PHONY: all rtl-lint synth synth-replica synth-top eqcheck-replica ci
+.PHONY: all rtl-lint synth synth-replica synth-top equivalence-replica ci
 
 all: synth
 
@@ -100,15 +100,15 @@ include scripts/signoff/signoff.mk
 
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
-EQCHECK_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
-EQCHECK_REPLICA_STAGES ?= $(REPLICA_SYNTH)/stages
-EQCHECK_SCAN ?= 0
-EQCHECK_WALL ?= 3600
+EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
+EQUIV_REPLICA_STAGES ?= $(REPLICA_SYNTH)/stages
+EQUIV_SCAN ?= 0
+EQUIV_WALL ?= 3600
 
-eqcheck-replica: $(EQCHECK_REPLICA_NETLIST)
-	@echo "equivalence of $(EQCHECK_REPLICA_NETLIST) with the RTL"
-	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQCHECK_SCAN) EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \
-	$(EQCHECK_RUN) mts_replica $(EQCHECK_REPLICA_NETLIST) $(EQCHECK_REPLICA_STAGES) $(BUILD)/mts_replica/eqcheck
+equivalence-replica: $(EQUIV_REPLICA_NETLIST)
+	@echo "equivalence of $(EQUIV_REPLICA_NETLIST) with the RTL"
+	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQUIV_SCAN) EQ_WALL=$(EQUIV_WALL) EQ_THREADS=$(THREADS) \
+	$(EQUIV_RUN) mts_replica $(EQUIV_REPLICA_NETLIST) $(EQUIV_REPLICA_STAGES) $(BUILD)/mts_replica/equivalence
 
 # continuous integration: the test command of the README
 ci:

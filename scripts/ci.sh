@@ -32,7 +32,7 @@ step top_function signoff run signoff/mts_top.toml --only "${CI_FUNCTION_CHECKS:
 step replica_place make ci-place-replica
 
 # equivalence of the placed partition netlist with the RTL
-step replica_equivalence make eqcheck-replica EQCHECK_REPLICA_NETLIST=build/mts_replica/global_place.v EQCHECK_SCAN=1
+step replica_equivalence make equivalence-replica EQUIV_REPLICA_NETLIST=build/mts_replica/global_place.v EQUIV_SCAN=1
 
 # constraints and taps of each level
 step replica_early signoff run signoff/mts_replica.toml --early build/mts_replica/global_place.def --out "$out/replica_early"
