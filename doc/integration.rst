@@ -160,10 +160,21 @@ each. Chains 0 to 15 lie in the partitions (chains 4r to 4r + 3 in
 ``u_replica<r>``) and chains 16 to 21 in the shared logic. No chain holds more
 than 1,000 flops, and the TAP and the reset synchronizer are on no chain.
 ASAP7's scan flop has only an inverted output, so a chain with an odd number
-of flops inverts. Each chain's length and whether it inverts are listed in the
-scan chain report of the layout run that stitches it, and the chip's test
-program must take them from the final layout's report. Shift runs at up to
-100 MHz on ``clk`` with ``scan_en`` high.
+of flops inverts. The final layout of the first whole sign-off (run 05 of the
+run records) has these chains, as traced and shifted by the scan shift
+script; the test program must take them from the final layout's scan report,
+since a new layout can restitch them.
+
+===========================  ======  ========
+chains                       flops   inverts
+===========================  ======  ========
+0, 2, 4, ..., 14             857     yes
+1, 3, 5, ..., 15             858     no
+16, 17, 19, 20               911     yes
+18, 21                       912     no
+===========================  ======  ========
+
+Shift runs at up to 100 MHz on ``clk`` with ``scan_en`` high.
 
 Hand-off views
 --------------
