@@ -50,7 +50,8 @@ The RTL is frozen (see the specification's last section).
   estimate of 24,000 cells a partition was high.
 
 `signoff/pending` lists each open item with its figure, and `runs/` records
-how each was reached.
+how each was reached. `make ci` passed in a fresh clone of commit ca6847b
+(7 steps passed, 0 failed, about 12 minutes).
 
 ## Targets and results
 
