@@ -26,3 +26,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 54% utilization, set at RTL freeze: the
+# frozen partition's final cell and macro area (about 6,650 um2) at 52% to 54%
+# utilization, with the die's margin around the core.
+[[goal]]
+figure = "die_area_um2"
+max = 13400

@@ -62,8 +62,16 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
 
 # Peak workload: every macro of the replica is read or written in every cycle
-# (seven lookups and one list in eight), at the specification's power per macro.
+# (seven lookups and one list in eight), each macro at no less than the
+# specification's power.
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_256x32 = 2.0
+# Each macro counts its own Liberty power (the kit's SRAM views charge
+# 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
+# leakage) and the addition below. In the power check's instance table of the
+# peak workload the least key bank took 2.841 mW and the least result bank
+# 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
+# and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
+# least) and a result bank nothing, its Liberty power being above 2.0 mW.
+macro_mw.fakeram_256x64 = 0.16
+macro_mw.fakeram7_256x32 = 0.0

@@ -79,3 +79,10 @@ min = 875
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 6
+
+# Outline, set at RTL freeze: four partitions of at most 13,400 um2 each
+# (54% utilization), stacked with the middle strip at about 1:2.2 and channels
+# of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 93000

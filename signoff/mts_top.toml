@@ -121,8 +121,8 @@ from = ["trst_n"]
 to = ["u_tap.bist_select", "u_tap.bist_start", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
 reason = "the IEEE 1149.1 test reset clears the TAP asynchronously; the tester releases it with tms high, which holds the state machine in Test-Logic-Reset through the release, so no register of the TAP changes on that edge"
 
-# Peak workload: every macro read or written in every cycle, at the
-# specification's power per macro; the shadow is counted the same way, which
+# Peak workload: every macro read or written in every cycle, each at no less
+# than the specification's power; the shadow is counted the same way, which
 # bounds it from above.
 [power]
 workload = "test=workload"
@@ -131,5 +131,12 @@ workload = "test=workload"
 # grid script writes to build/mts_top/reports/bumps.txt from the bump pitch.
 sources.VDD = [["M9", 21.930, 13.300], ["M9", 21.930, 63.300], ["M9", 21.930, 113.300], ["M9", 21.930, 163.300], ["M9", 21.930, 213.300], ["M9", 21.930, 263.300], ["M9", 21.930, 313.300], ["M9", 21.930, 363.300], ["M9", 21.930, 413.300], ["M9", 121.930, 13.300], ["M9", 121.930, 63.300], ["M9", 121.930, 113.300], ["M9", 121.930, 163.300], ["M9", 121.930, 213.300], ["M9", 121.930, 263.300], ["M9", 121.930, 313.300], ["M9", 121.930, 363.300], ["M9", 121.930, 413.300]]
 sources.VSS = [["M9", 71.930, 13.300], ["M9", 71.930, 63.300], ["M9", 71.930, 113.300], ["M9", 71.930, 163.300], ["M9", 71.930, 213.300], ["M9", 71.930, 263.300], ["M9", 71.930, 313.300], ["M9", 71.930, 363.300], ["M9", 71.930, 413.300], ["M9", 171.930, 13.300], ["M9", 171.930, 63.300], ["M9", 171.930, 113.300], ["M9", 171.930, 163.300], ["M9", 171.930, 213.300], ["M9", 171.930, 263.300], ["M9", 171.930, 313.300], ["M9", 171.930, 363.300], ["M9", 171.930, 413.300]]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_256x32 = 2.0
+# Each macro counts its own Liberty power (the kit's SRAM views charge
+# 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
+# leakage) and the addition below. In the power check's instance table of the
+# peak workload the least key bank took 2.841 mW and the least result bank
+# 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
+# and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
+# least) and a result bank nothing, its Liberty power being above 2.0 mW.
+macro_mw.fakeram_256x64 = 0.16
+macro_mw.fakeram7_256x32 = 0.0
