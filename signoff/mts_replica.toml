@@ -72,6 +72,5 @@ workload = "test=workload"
 # peak workload the least key bank took 2.841 mW and the least result bank
 # 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
 # and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
-# least) and a result bank nothing, its Liberty power being above 2.0 mW.
+# least) and a result bank no entry, its Liberty power being above 2.0 mW.
 macro_mw.fakeram_256x64 = 0.16
-macro_mw.fakeram7_256x32 = 0.0
