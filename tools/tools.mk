@@ -9,6 +9,9 @@ EQCHECK := eqcheck
 # synthesis of one level, settings in the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# repair on the extracted routing, sourced by the route stage
+ROUTE_REPAIR = tools/route_repair.tcl
+
 # equivalence of one level with its RTL: TOP NETLIST STAGES FOLDER
 EQUIV_RUN = bash tools/equivalence.sh
 
