@@ -14,7 +14,8 @@ LAYOUT_EMPTY_CELLS ?= fakeram*
 
 # kit views as synthesis reads them, slow corner for placement
 layout_lefs := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-layout_env = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_DONT_USE="$(DONT_USE)" SIGNOFF_MODE=all
+layout_env = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_DONT_USE="$(DONT_USE)" SIGNOFF_MODE=all \
+  LAYOUT_ROUTE_REPAIR=$(ROUTE_REPAIR)
 layout_scripts := flow/common.tcl
 
 # A stage runs quietly into its log, which is shown in part when it fails.
@@ -74,10 +75,10 @@ $(replica_dir)/place.checked: $(replica_dir)/place.odb flow/checks.tcl scripts/c
 	@$(replica_check) --def $(replica_dir)/place.def
 	@touch $@
 
-$(replica_dir)/clock_tree.odb: $(replica_dir)/place.odb $(replica_inputs) flow/clock_tree.tcl
+$(replica_dir)/clock_tree.odb: $(replica_dir)/place.odb $(replica_inputs) flow/clock_tree.tcl flow/scan_reorder.tcl
 	$(call layout_run,replica,$(replica_dir)/logs/clock_tree.log,flow/clock_tree.tcl,LAYOUT_FAST_LIBS="$(FAST_LIBS)")
 
-$(replica_dir)/route.odb: $(replica_dir)/clock_tree.odb $(replica_inputs) flow/route.tcl
+$(replica_dir)/route.odb: $(replica_dir)/clock_tree.odb $(replica_inputs) flow/route.tcl $(ROUTE_REPAIR)
 	$(call layout_run,replica,$(replica_dir)/logs/route.log,flow/route.tcl,LAYOUT_FAST_LIBS="$(FAST_LIBS)")
 
 $(replica_dir)/final/mts_replica.odb: $(replica_dir)/route.odb $(replica_inputs) flow/final.tcl
@@ -155,10 +156,10 @@ $(top_dir)/place.checked: $(top_dir)/place.odb flow/checks.tcl scripts/check_flo
 	@$(top_check) --def $(top_dir)/place.def
 	@touch $@
 
-$(top_dir)/clock_tree.odb: $(top_dir)/place.odb $(top_inputs) flow/clock_tree.tcl
+$(top_dir)/clock_tree.odb: $(top_dir)/place.odb $(top_inputs) flow/clock_tree.tcl flow/scan_reorder.tcl
 	$(call layout_run,top,$(top_dir)/logs/clock_tree.log,flow/clock_tree.tcl,$(top_fast_libs))
 
-$(top_dir)/route.odb: $(top_dir)/clock_tree.odb $(top_inputs) flow/route.tcl
+$(top_dir)/route.odb: $(top_dir)/clock_tree.odb $(top_inputs) flow/route.tcl $(ROUTE_REPAIR)
 	$(call layout_run,top,$(top_dir)/logs/route.log,flow/route.tcl,$(top_fast_libs))
 
 $(top_dir)/final/mts_top.odb: $(top_dir)/route.odb $(top_inputs) flow/final.tcl

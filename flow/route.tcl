@@ -49,15 +49,9 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -top_routing_layer [lindex [split $settings::signal_layers -] 1]
 
 # repair on the extracted routing
-# A leaf net that the router led round can open tens of ps of skew that the
-# global routes did not show. We even out the tree first and then repair
-# setup and hold on the extracted wires, each round routed again.
-set extraction [list -ext_model_file [file join $platform rcx_patterns.rules]]
-repair_clock_tree -max_skew $settings::clock_max_skew -extract_args $extraction
-unset_dont_use $settings::hold_buffers
-repair_routed_timing -setup_margin $settings::setup_margin -hold_margin $settings::hold_margin \
-  -extract_args $extraction -hold_args [list -max_buffer_percent $settings::hold_buffer_percent]
-set_dont_use $settings::hold_buffers
+# The tree's skew is evened out and setup and hold are repaired on the
+# extracted wires, each round routed again, by the layout tool's own hook.
+source $::env(LAYOUT_ROUTE_REPAIR)
 set violations [router_violations route]
 set antennas [check_antennas -report_file [file join $report_dir route_antennas.txt]]
 puts "detailed route: $violations violations, $antennas antenna violations"
