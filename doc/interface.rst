@@ -179,6 +179,9 @@ Status port
 ``status_valid`` is high for one cycle, in the same cycle as the
 ``ack<p>_valid`` of the age or read request that produced it, with
 ``status_pipe`` equal to p. No other request drives the status port.
+Between status words ``status_data`` holds the last word, and neither a core
+reset nor a BIST session changes it. Before the first status word after
+power-up its value is not defined.
 
 For a counter read, ``status_data`` holds the counter. Counters are 32 bits
 wide, count up from zero after a core reset, and wrap.

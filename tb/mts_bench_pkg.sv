@@ -601,6 +601,7 @@ package mts_bench_pkg;
     int lost_late = 0;
     int ages_checked = 0;
     int reads_checked = 0;
+    int status_holds_checked = 0;
     int window_start = NEVER;
     int window_end = NEVER;
     int window_lists = 0;
@@ -609,6 +610,10 @@ package mts_bench_pkg;
     longint window_occupancy_sum = 0;
     int window_occupancy_minimum = NEVER;
     int window_occupancy_maximum = 0;
+
+    // last status word
+    bit status_word_seen = 0;
+    logic [31:0] status_word_last;
 
     // test access port
     tap_state_t tap_state = TEST_LOGIC_RESET;
@@ -1015,6 +1020,21 @@ package mts_bench_pkg;
         fail("status port", "status_valid without the acknowledgement of an age or read on that pipe");
     endfunction
 
+    // Between status words status_data keeps the last word, through core
+    // resets and BIST sessions too. Before the first word it is undefined.
+    function void check_status_held();
+      if (status_valid === 1'b1) begin
+        status_word_last = status_data;
+        status_word_seen = 1;
+      end
+      else if (status_word_seen) begin
+        status_holds_checked++;
+        if (status_data !== status_word_last)
+          fail("status port, data between words",
+               $sformatf("status_data %08h with status_valid low, the last status word was %08h", status_data, status_word_last));
+      end
+    endfunction
+
     // ------------------------------------------------------------------
     // results
 
@@ -1222,6 +1242,7 @@ package mts_bench_pkg;
       end
       else
         process_acks(n);
+      check_status_held();
       process_results(n);
       check_ready(n);
       recheck_deferred();
@@ -3092,8 +3113,8 @@ package mts_bench_pkg;
       $display("codes: %0d inserted, %0d updated, %0d refused, %0d deleted, %0d not found, %0d table full, %0d done, %0d bad command",
                code_count[0], code_count[1], code_count[2], code_count[3], code_count[4], code_count[5],
                code_count[6], code_count[7]);
-      $display("checked %0d ages, %0d counter reads, %0d test port checks; longest lookup latency %0d cycles; %0d lookups waited for a later ack",
-               ages_checked, reads_checked, tap_checks, max_latency, deferred_resolved);
+      $display("checked %0d ages, %0d counter reads, %0d cycles of a held status word, %0d test port checks; longest lookup latency %0d cycles; %0d lookups waited for a later ack",
+               ages_checked, reads_checked, status_holds_checked, tap_checks, max_latency, deferred_resolved);
       $display("FIGURE cycles %0d", cycle);
       finished = 1;
       if (errors == 0)
