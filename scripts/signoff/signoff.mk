@@ -24,7 +24,7 @@ OWN_TOP_DEF ?= $(BUILD)/mts_top/place.def
 OWN_REPLICA_LEF ?= $(BUILD)/mts_replica/abstract/mts_replica.lef
 endif
 
-.PHONY: signoff-scripts $(SIGNOFF_SCRIPTS) signoff-scan-replica signoff-scan-top
+.PHONY: signoff-scripts $(SIGNOFF_SCRIPTS) signoff-scan-replica signoff-scan-top signoff-flat-levels
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
@@ -105,22 +105,39 @@ flat_top_spef = $(BUILD)/signoff/mts_top/parasitics/$(1).spef
 flat_partition_spef = $(BUILD)/signoff/mts_replica/parasitics/$(1).spef
 flat_tree := 1
 else
-flat_top_netlist := $(OWN_FLAT)/levels/mts_top.v
-flat_partition_netlist := $(OWN_FLAT)/levels/mts_replica.v
-flat_top_spef = $(OWN_FLAT)/levels/mts_top.spef
-flat_partition_spef = $(OWN_FLAT)/levels/mts_replica.spef
+# Levels made here are kept apart from the reports and made again only when
+# a DEF or the script is newer, so that a later session reads them as they
+# were left.
+OWN_FLAT_LEVELS := $(OWN_SIGNOFF)/flat_levels/$(SIGNOFF_STAGE)_$(FLAT_PARASITICS)
+flat_top_netlist := $(OWN_FLAT_LEVELS)/mts_top.v
+flat_partition_netlist := $(OWN_FLAT_LEVELS)/mts_replica.v
+flat_top_spef = $(OWN_FLAT_LEVELS)/mts_top.spef
+flat_partition_spef = $(OWN_FLAT_LEVELS)/mts_replica.spef
 flat_tree := $(if $(filter extracted,$(FLAT_PARASITICS)),1,0)
+flat_levels := $(OWN_FLAT_LEVELS)/mts_replica.spef $(OWN_FLAT_LEVELS)/mts_top.spef
 endif
 
 # $(1) level, $(2) DEF, $(3) LEFs, $(4) Liberty
 define flat_level
+	@mkdir -p $(@D)
 	@echo "flat timing: parasitics of $(1) $(FLAT_PARASITICS) from $(2)"
-	@FLAT_OUT=$(OWN_FLAT)/levels FLAT_LEVEL=$(1) FLAT_DEF=$(2) FLAT_LEFS="$(3)" FLAT_LIBS="$(4)" \
+	@FLAT_OUT=$(@D) FLAT_LEVEL=$(1) FLAT_DEF=$(2) FLAT_LEFS="$(3)" FLAT_LIBS="$(4)" \
 	  FLAT_SDC=constraints/$(1).sdc FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_EXTRACT=$(flat_tree) \
 	  openroad -threads $(OWN_THREADS) -exit -no_splash scripts/signoff/level_parasitics.tcl \
-	  > $(OWN_FLAT)/levels/$(1).log 2>&1 \
-	  || { tail -n 20 $(OWN_FLAT)/levels/$(1).log; echo "flat timing: FAIL: no parasitics for $(1)"; exit 1; }
+	  > $(@D)/$(1).log 2>&1 \
+	  || { tail -n 20 $(@D)/$(1).log; rm -f $(@D)/$(1).spef $(@D)/$(1).v; \
+	  echo "flat timing: FAIL: no parasitics for $(1)"; exit 1; }
 endef
+
+# The DEFs have no rule of their own. The partition's LEF is read but is no
+# prerequisite, because its rule would take the whole layout as out of date.
+ifneq ($(FLAT_PARASITICS),signoff)
+$(OWN_FLAT_LEVELS)/mts_replica.spef: $(OWN_REPLICA_DEF) scripts/signoff/level_parasitics.tcl
+	$(call flat_level,mts_replica,$(OWN_REPLICA_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLOW_LIBS))
+
+$(OWN_FLAT_LEVELS)/mts_top.spef: $(OWN_TOP_DEF) scripts/signoff/level_parasitics.tcl
+	$(call flat_level,mts_top,$(OWN_TOP_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF),$(SLOW_LIBS))
+endif
 
 # $(1) mode, $(2) corner
 define flat_session
@@ -135,11 +152,11 @@ define flat_session
 
 endef
 
-signoff-flat-timing:
+signoff-flat-levels: $(flat_levels)
+
+signoff-flat-timing: $(flat_levels)
 	@rm -rf $(OWN_FLAT)
-	@mkdir -p $(OWN_FLAT)/levels
-	$(if $(filter-out signoff,$(FLAT_PARASITICS)),$(call flat_level,mts_replica,$(OWN_REPLICA_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLOW_LIBS)))
-	$(if $(filter-out signoff,$(FLAT_PARASITICS)),$(call flat_level,mts_top,$(OWN_TOP_DEF),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF),$(SLOW_LIBS)))
+	@mkdir -p $(OWN_FLAT)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(flat_corners),$(call flat_session,$(mode),$(corner))))
 	@$(OWN_PYTHON) scripts/signoff/flat_timing_table.py $(OWN_FLAT) --modes $(FLAT_MODES) --corners $(flat_corners) \
 	  --parasitics $(FLAT_PARASITICS) > $(OWN_FLAT)/table.txt; status=$$?; cat $(OWN_FLAT)/table.txt; exit $$status
