@@ -139,3 +139,26 @@ sources.VSS = [["M9", 71.930, 13.300], ["M9", 71.930, 63.300], ["M9", 71.930, 11
 # and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
 # least) and a result bank no entry, its Liberty power being above 2.0 mW.
 macro_mw.fakeram_256x64 = 0.16
+
+# bad inputs for the project's own sign-off scripts
+[[fault]]
+name = "tdo_without_reset"
+patch = "tests/faults/tdo_without_reset.patch"
+command = "make signoff-four-state"
+says = "RESET FAIL: control outputs unknown after reset"
+
+# The sign-off command's parasitics stay in its run folder, of which a copy
+# holds only the report, so the fault goes into the levels extracted here.
+[[fault]]
+name = "empty_partition_parasitics"
+build = "make signoff-flat-levels FLAT_PARASITICS=extracted && python3 tests/faults/empty_partition_parasitics.py build/own_signoff/flat_levels/final_extracted/mts_replica.spef"
+command = "make signoff-flat-timing FLAT_MODES=func FLAT_PARASITICS=extracted"
+says = "nets without parasitics"
+needs = ["build/mts_replica/final/mts_replica.def"]
+
+[[fault]]
+name = "wide_south_channel"
+build = "python3 tests/faults/wide_south_channel.py build/mts_top/final/mts_top.def"
+command = "make signoff-targets"
+says = "targets: FAIL: widest channel"
+needs = ["build/mts_replica/final/mts_replica.def", "build/mts_replica/final/mts_replica.v", "build/mts_top/final/mts_top.v"]
