@@ -73,34 +73,68 @@ proc tree_leaves {root} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
-# nearest leaf buffer, so that it is clocked with the flops around it. On the
-# leaf net itself its pin came about 45 ps later than the flops.
+# Each SRAM gets a leaf buffer of its own near its pin. Fed at the depth of
+# the flops' leaf buffers, it was clocked with the flops or up to 15 ps after
+# them, so that its 50 ps of hold on every input took hundreds of hold
+# buffers. We feed it memory_clock_levels tree levels higher, from the
+# nearest net of that depth, which clocks it earlier by as many buffer
+# delays, out of the setup margin that the macros' paths have.
 set clock_net [[$block findBTerm $settings::clock_port] getNet]
 set leaves [tree_leaves $clock_net]
 set units [$block getDbUnitsPerMicron]
+
+set depth [dict create [$clock_net getName] 0]
+set by_depth [dict create 0 [list $clock_net]]
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp $settings::clock_buffer_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set level [expr {[dict get $depth [$net getName]] + 1}]
+      dict set depth [[$output getNet] getName] $level
+      dict lappend by_depth $level [$output getNet]
+      lappend nets [$output getNet]
+    }
+  }
+}
+set leaf_depth 0
+foreach leaf $leaves {
+  set leaf_depth [expr {max($leaf_depth, [dict get $depth [[lindex $leaf 0] getName]])}]
+}
+set feed_depth [expr {max(0, $leaf_depth - 1 - $settings::memory_clock_levels)}]
+puts "clock tree: leaves at depth $leaf_depth, SRAM clocks fed at depth $feed_depth"
+
+proc net_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "net [$net getName] has no driver"
+}
+
 foreach iterm $memory_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance ""
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]"
-  }
   set feed ""
-  foreach input [$best getITerms] {
-    if {[$input isInputSignal]} {
-      set feed [$input getNet]
+  set best_distance ""
+  foreach net [dict get $by_depth $feed_depth] {
+    lassign [net_location $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$feed eq "" || $distance < $best_distance} {
+      set feed $net
+      set best_distance $distance
     }
   }
   $iterm connect $feed
@@ -110,6 +144,8 @@ foreach iterm $memory_pins {
     -buffer_name clkbuf_memory -net_name clknet_memory]
   puts [format "clock tree: %s behind %s, fed from %s" $memory [get_full_name $buffer] [$feed getName]]
 }
+
+source [file join $flow_dir scan_reorder.tcl]
 
 # Port budgets count from the mean arrival once the tree stands.
 set ::clock_tree_built 1

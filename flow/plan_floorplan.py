@@ -217,9 +217,10 @@ def plan_replica(settings, lef, instances, site):
     width_share, height_share = (float(word) for word in setting_list(settings, "outline_ratio"))
     aspect = width_share / height_share
     margin = setting_float(settings, "core_margin")
+    later = setting_float(settings, "layout_growth") * (standard + growth)
 
-    # outline from the area at the target utilization
-    core_area = (standard + growth + blocks) / target
+    # outline from the area at the target utilization, once layout has added its cells
+    core_area = (standard + growth + later + blocks) / target
     core_width = math.sqrt(core_area * aspect)
     core_height = core_area / core_width
     sites = round(core_width / site_width)
@@ -241,12 +242,14 @@ def plan_replica(settings, lef, instances, site):
     figures = {
         "standard_cell_area": standard,
         "scan_growth": growth,
+        "layout_growth": later,
         "scan_flops": scan_flops,
         "macro_area": blocks,
         "core_area": (core[2] - core[0]) * (core[3] - core[1]),
         "macro_row_width": row_width,
     }
-    figures["expected_utilization"] = 100 * (standard + growth + blocks) / figures["core_area"]
+    figures["expected_placed_utilization"] = 100 * (standard + growth + blocks) / figures["core_area"]
+    figures["expected_utilization"] = 100 * (standard + growth + later + blocks) / figures["core_area"]
     return {
         "die": die,
         "core": core,

@@ -69,25 +69,37 @@ class Checker:
         return x0, y0, x1, y1
 
     # utilization of the core by cells, taps and macros
-    def check_utilization(self):
+    # The target holds for the final layout. Before placement repair, the
+    # cells are those of the scan netlist, so their area is projected by the
+    # share that layout adds.
+    def check_utilization(self, projected=False):
         if "utilization" not in self.settings:
             self.lines.append(f"N/A   {'utilization':14} no target at this level")
             return
         core = self.core()
-        area = 0.0
+        cells = 0.0
+        blocks = 0.0
         for name, component in self.layout.components.items():
             macro = self.lef.macros[component.master]
             if macro.kind.startswith("CORE SPACER"):
                 continue
-            area += macro.width * macro.height
+            if macro.kind.startswith("BLOCK"):
+                blocks += macro.width * macro.height
+            else:
+                cells += macro.width * macro.height
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        utilization = 100 * area / core_area
+        utilization = 100 * (cells + blocks) / core_area
+        shown = f"{utilization:.2f}% of {core_area:.0f} um2"
+        if projected:
+            growth = setting_float(self.settings, "layout_growth")
+            utilization = 100 * (cells * (1 + growth) + blocks) / core_area
+            shown += f", {utilization:.2f}% with the {100 * growth:g}% of cell area that layout adds"
         target = setting_float(self.settings, "utilization")
         tolerance = setting_float(self.settings, "utilization_tolerance")
         failures = []
         if abs(utilization - target) > tolerance:
             failures.append(f"utilization {utilization:.2f}% is outside {target:g} +- {tolerance:g}%")
-        self.result("utilization", failures, f"{utilization:.2f}% of {core_area:.0f} um2 (target {target:g} +- {tolerance:g})")
+        self.result("utilization", failures, f"{shown} (target {target:g} +- {tolerance:g})")
 
     def check_aspect(self):
         width_share, height_share = (float(word) for word in setting_list(self.settings, "outline_ratio"))
@@ -408,7 +420,7 @@ def main():
     try:
         settings = read_settings(args.settings)
         checker = Checker(args.level, settings, Lef(args.lef), Def(args.layout))
-        for check in (checker.check_utilization, checker.check_aspect, checker.check_channels,
+        for check in (lambda: checker.check_utilization(args.global_placement), checker.check_aspect, checker.check_channels,
                       lambda: checker.check_keep_outs(not args.global_placement), checker.check_pins, checker.check_orientations,
                       checker.check_chains, checker.check_layers):
             check()

@@ -3,6 +3,10 @@
 # outline
 set utilization 54
 set utilization_tolerance 2
+# Cell area that layout adds to the scan netlist (port buffers, repair, the
+# tree and the hold buffers), as a share of it, so that the final layout
+# lands on the utilization above. 14% in the run of the scan reorder.
+set layout_growth 0.14
 set outline_ratio {2.5 1}
 set aspect_tolerance 0.05
 set core_margin 1.08
@@ -77,6 +81,7 @@ set clock_buffer_pattern {^BUFx}
 set clock_max_skew 30
 set clock_estimate_layer M5
 set memory_clock_pin clk
+set memory_clock_levels 2
 
 # timing repair after the tree
 set setup_margin 0
