@@ -74,3 +74,11 @@ workload = "test=workload"
 # and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
 # least) and a result bank no entry, its Liberty power being above 2.0 mW.
 macro_mw.fakeram_256x64 = 0.16
+
+# bad inputs for the project's own sign-off scripts
+[[fault]]
+name = "clock_gate_test_off"
+build = "python3 tests/faults/clock_gate_test_off.py build/mts_replica/final/mts_replica.v"
+command = "make signoff-scan-replica"
+says = "no delay fits"
+needs = ["build/mts_replica/final/mts_replica.v"]
