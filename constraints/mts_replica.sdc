@@ -80,6 +80,15 @@ set outside [at_mean_arrival clk]
 # the skew between the two trees. We keep 370 from our pin to the input
 # register, which sits at the edge.
 #
+# list min 30, reset and bist min 20: each is launched by a top register,
+# whose clock to output alone is at least 30 at the fast corner, and then
+# crosses the channel through the top's buffers. In flat timing of the
+# earlier layout at the fast corner the earliest list bit reached our pin
+# 48 after the mean arrival of our input registers, and the earliest BIST
+# bit 38 (reset 154). We keep about 18 of that in hand. Flat timing across
+# the levels checks the hold paths that this leaves. The lookup and scan
+# inputs come from the top's own pins and keep 0.
+#
 # list_ack, list_done, age_hits, parity and bist_fail out 550: up to 250 um of
 # buffered wire to a top register, its setup and the skew. We keep 420 for
 # clock to output and our own output buffer.
@@ -96,9 +105,13 @@ set result_outputs [get_ports {result_valid result_hit result_tag* result_data*}
 set_output_delay {*}$outside -max 550 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
-set top_inputs [get_ports {reset list_valid list_data* bist_mode bist_write bist_read bist_addr* bist_data bist_clear bist_inject}]
-set_input_delay {*}$outside -max 600 $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
+set list_inputs [get_ports {list_valid list_data*}]
+set_input_delay {*}$outside -max 600 $list_inputs
+set_input_delay {*}$outside -min 30 $list_inputs
+
+set control_inputs [get_ports {reset bist_mode bist_write bist_read bist_addr* bist_data bist_clear bist_inject}]
+set_input_delay {*}$outside -max 600 $control_inputs
+set_input_delay {*}$outside -min 20 $control_inputs
 
 set top_outputs [get_ports {list_ack list_done age_hits* parity_error parity_way* parity_bucket* bist_fail*}]
 set_output_delay {*}$outside -max 550 $top_outputs

@@ -49,8 +49,12 @@ input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
+name = "list_*"
+input_ns = [0.030, 0.600]
+
+[[timing.port]]
 name = "*"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
