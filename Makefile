@@ -97,6 +97,7 @@ include scripts/signoff/signoff.mk
 
 # layout, which may point the equivalence check at its own netlist
 -include flow/layout.mk
+include flow/views.mk
 
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains

@@ -112,6 +112,7 @@ set clock_buffer_pattern {^BUFx}
 set clock_max_skew 30
 set clock_estimate_layer M5
 set memory_clock_pin clk
+set memory_clock_levels 2
 
 # timing repair after the tree
 set setup_margin 0
