@@ -648,6 +648,72 @@ bits with any other list. A chain takes each position's bit from the old bit
 of the position before it, so a hit set at W + 1 on the moved entry's old
 place is carried along at W + 2.
 
+Verification
+------------
+
+The top-level testbench is written from the interface document and judges
+the outputs against its own model of the table. The sign-off command
+runs its nine tests on the RTL and on both netlists, for coverage and for the
+mutant check. What no port can reach is left to the engine's unit bench
+(``tests/engine``), which plants parity errors in the shadow (second review,
+S2).
+
+Two mutants of the top's mutant check survive every test, and no test at the
+ports can catch them, so we prove them instead. ``make proofs`` runs the
+proofs in ``tests/proofs`` with Yosys (slang frontend) and SymbiYosys.
+
+======  ==============================================  ==========================================
+mutant  change                                          proof
+======  ==============================================  ==========================================
+13      bit 1 of ``done_count[pipe] - head_sequence``   equivalent to the RTL, because the compare
+        held at 0 in ``mts_engine_completion``          with 16 reads bit 4 alone. For each of the
+                                                        four subtractions the mutated queue has
+                                                        the RTL's next state, clock enables and
+                                                        outputs in every state (``head_done.sh``).
+25      bit 1 of the ``BAD_WAIT`` case constant         equal to the RTL in every state reachable
+        inverted, in the logic of ``repair_done``       from the ports (``repair_reach.sh`` and
+                                                        ``repair_done.sh``)
+======  ==============================================  ==========================================
+
+Mutant 25 turns the test for ``BAD_WAIT`` into one for ``FLUSH_CHECK`` in the
+logic of ``repair_done`` alone, so it changes the engine only while a repair
+is served in one of those two states. ``repair_reach.sh`` proves by induction
+that, after the power-up reset, the engine never enters ``BAD_WAIT``, and that
+while it serves a repair it is in ``IDLE``, ``REPAIR_READ`` or
+``REPAIR_COMMIT``. ``repair_done.sh`` then shows that in those states the
+mutant has the RTL's next state and outputs for every input. ``BAD_WAIT``
+needs a shadow entry with bad parity, and no such entry is ever written: the
+sweep clears every bucket after a reset or a BIST session before the engine
+reads, every new word gets its parity, and a copied word is checked as it is
+read. Only a faulty memory bit leads there, and the unit bench's planted
+shadow errors do not reach this path either, since that bench passes on the
+mutant too.
+
+The reachability proof covers functional use as the interface describes it,
+with ``scan_en`` low and every core reset at least 8 cycles long. The
+partitions, the request queues and the test access port are replaced by free
+outputs, so any behaviour of theirs is allowed. Each shadow macro keeps one
+word, at a bucket that the solver picks, and any other read that the engine
+checks is taken to return a good entry. This is sound because the bucket is
+free: the first bad read of any bucket would be found with that bucket
+tracked. The induction has a depth of 12 solver steps (six clock cycles), with
+the helper invariants in ``repair_harness.sv``.
+
+Each proof was seen to fail on a bad input:
+
+======================  =============================================  ==================================
+target                  bad input                                      result
+======================  =============================================  ==================================
+``proof-head-done``     ``HEAD_DONE_BIT=4``                            fails for all four subtractions
+``proof-repair-reach``  ``PROOF_RTL`` a copy of the RTL in which a     fails in the induction step, at
+                        new key word has its flag parity inverted      the invariant that the tracked
+                                                                       entry is good
+``proof-repair-reach``  ``PROOF_RTL`` a copy of the RTL in which a     fails in the induction step, at
+                        take never clears ``repairing``                the states allowed while repairing
+``proof-repair-done``   ``REPAIR_LINE=783 REPAIR_BIT=0``, the          fails in three of its four cases
+                        ``REPAIR_COMMIT`` compare
+======================  =============================================  ==================================
+
 RTL freeze
 ----------
 
