@@ -99,6 +99,9 @@ include scripts/signoff/signoff.mk
 -include flow/layout.mk
 include flow/views.mk
 
+# formal proofs behind the mutant survivors
+include tests/proofs/proofs.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
