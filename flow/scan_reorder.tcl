@@ -59,7 +59,9 @@ proc next_in_chain {net {inverted 0}} {
     set output [$inst getFirstOutput]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       set found [next_in_chain [$output getNet] $parity]
-      if {[lindex $found 0] eq "end" && [lindex $found 1 0] eq "bterm" && !$inverted} {
+      # A port buffer that drives nothing but the port is the chain's end.
+      if {[lindex $found 0] eq "end" && [lindex $found 1 0] eq "bterm" && !$inverted
+          && [llength [[$output getNet] getITerms]] == 1} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             return [list end [list iterm $iterm] $net]
@@ -185,13 +187,8 @@ foreach length $lengths {
 set old_nets {}
 foreach inst $ordered {
   set iterm [$inst findITerm SI]
-  lappend old_nets [$iterm getNet]
+  lappend old_nets [[$iterm getNet] getName]
   $iterm disconnect
-}
-foreach chain $chains {
-  set tail [lindex $chain 3 1]
-  lappend old_nets [$tail getNet]
-  $tail disconnect
 }
 
 proc output_net {inst} {
@@ -215,19 +212,29 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 set report [open [file join $report_dir scan_chains.txt] w]
+set index 0
 foreach chain $chains members $cut {
-  lassign $chain name bterm head tail
+  incr index
+  lassign $chain name bterm head
   set net $head
   foreach inst $members {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
-  lassign $tail kind pin
-  $pin connect $net
-  if {$kind eq "iterm" && [string match "${settings::scan_out_port}_buffer_*" [[$pin getInst] getName]]} {
-    [$pin getInst] setLocation {*}[location [lindex $members end]]
-    [$pin getInst] setPlacementStatus PLACED
-  }
+  # Repair may have hung logic on the old scan-out buffer, which carries the
+  # old last flop's output, so the port gets a buffer of its own.
+  set port [$block findBTerm $output_port($name)]
+  lappend old_nets [[$port getNet] getName]
+  $port disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $settings::scan_out_buffer] \
+    "${settings::scan_out_port}_reorder_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "${settings::scan_out_port}_reorder_net_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   puts $report [format "%s %s %d [expr {[llength $members] % 2 ? {inverting} : {not inverting}}]" \
     $name $output_port($name) [llength $members]]
 }
@@ -236,7 +243,8 @@ close $report
 # Buffers and inverters that only fed the old shift wires, and nets left
 # without loads, go.
 set removed 0
-foreach net [lsort -unique $old_nets] {
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$net getITerms] {
