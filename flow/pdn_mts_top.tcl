@@ -16,8 +16,24 @@ add_pdn_stripe -grid core -layer M5 \
 add_pdn_stripe -grid core -layer M6 \
   -width $settings::m6_strap_width -spacing $settings::m6_strap_spacing \
   -pitch $settings::m6_strap_pitch -offset $settings::m6_strap_offset
+
+# The drop analysis joins each partition's supply current to its M6 pins on
+# the partition's centre line, so the M7 pairs are phased to put a VDD and a
+# VSS strap on either side of that line. The partitions share one column.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] eq $settings::partition_master} {
+    set partition $inst
+  }
+}
+set box [$partition getBBox]
+set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+set first_vdd [expr {$centre - $settings::m7_strap_pitch / 4.0 - [$core xMin] / double($units)}]
+set m7_offset [expr {$first_vdd - floor($first_vdd / $settings::m7_strap_pitch) * $settings::m7_strap_pitch}]
 add_pdn_stripe -grid core -layer M7 \
-  -width $settings::m7_strap_width -pitch $settings::m7_strap_pitch -offset $settings::m7_strap_offset
+  -width $settings::m7_strap_width -pitch $settings::m7_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 \
   -width $settings::m8_strap_width -pitch $settings::m8_strap_pitch -offset $settings::m8_strap_offset
 
@@ -25,10 +41,7 @@ add_pdn_stripe -grid core -layer M8 \
 # between VDD and VSS by column. Each column gets a bundle of M9 straps,
 # because the kit allows no M9 wire wider than 2 um. The router's grid
 # builder drops straps of a bundle that stand closer than about 4 um.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($units)}]
 set die_height [expr {[$die dy] / double($units)}]
 set pitch $settings::bump_pitch

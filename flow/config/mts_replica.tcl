@@ -51,7 +51,9 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.16
 set m5_strap_offset 1.0
-set m6_strap_width 0.288
+# The M6 pairs are the partition's supply pins and also carry the top's
+# current across it, so they take the widest M6 the LEF allows.
+set m6_strap_width 0.544
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m6_strap_offset 1.0
@@ -86,6 +88,7 @@ set memory_clock_levels 2
 # timing repair after the tree
 set setup_margin 0
 set hold_margin 10
+set clock_tree_hold_repair 1
 set hold_buffers {HB*_ASAP7_75t_*}
 set hold_buffer_percent 40
 

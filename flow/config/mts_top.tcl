@@ -70,20 +70,26 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m6_strap_offset 1.0
+# M7 carries each partition's current down to its M6 pins. At 2.7 um a pair
+# no point of a pin is more than 1.35 um from a strap of its net.
 set m7_strap_width 0.544
-set m7_strap_pitch 5.4
-set m7_strap_offset 2.0
+set m7_strap_pitch 2.7
 set m6_m7_cut_pitch 0.078
-# M8 carries the current across from the bump columns, so its straps stand as
-# close as the LEF's 1.0 um spacing of wide metal allows.
-set m8_strap_width 1.6
-set m8_strap_pitch 5.4
+# M8 carries the current across from the bump columns, so its straps are as
+# wide as the LEF allows (2.0 um) and stand at its 1.0 um spacing of wide
+# metal.
+set m8_strap_width 2.0
+set m8_strap_pitch 6.0
 set m8_strap_offset 2.0
 set m8_m9_cut_pitch 0.114
 # Bump columns and rows stand on the bump pitch, with each bump's pad at
 # least its own half width inside the die.
 set bump_pitch 50.0
 set bump_edge_margin 10.0
+# A bump's pad, and the distance between its feed points along each strap
+# in the drop analysis
+set bump_pad 16.0
+set bump_pad_points 6.4
 set m9_strap_width 1.6
 set m9_strap_spacing 4.0
 set m9_straps_per_bump 7
@@ -117,6 +123,11 @@ set memory_clock_levels 2
 # timing repair after the tree
 set setup_margin 0
 set hold_margin 10
+# The placement estimate of the top's tree, eleven levels deep, set its
+# registers up to twice as far apart as extraction does, and hold repair
+# after the tree then put up to 100 ps too much on the port paths, out of
+# their setup margin. Hold is repaired on the global routes instead.
+set clock_tree_hold_repair 0
 set hold_buffers {HB*_ASAP7_75t_*}
 set hold_buffer_percent 40
 
