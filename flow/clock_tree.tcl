@@ -163,9 +163,11 @@ repair_timing -setup -setup_margin $settings::setup_margin
 # mean clock with no delay, and shift paths need some behind the tree. The
 # kit's bar on fractional drive strengths also bars its hold buffers, which
 # we free for hold repair alone.
-unset_dont_use $settings::hold_buffers
-repair_timing -hold -hold_margin $settings::hold_margin -max_buffer_percent $settings::hold_buffer_percent
-set_dont_use $settings::hold_buffers
+if {$settings::clock_tree_hold_repair} {
+  unset_dont_use $settings::hold_buffers
+  repair_timing -hold -hold_margin $settings::hold_margin -max_buffer_percent $settings::hold_buffer_percent
+  set_dont_use $settings::hold_buffers
+}
 
 # legal placement
 detailed_placement

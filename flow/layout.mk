@@ -197,12 +197,22 @@ final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 # sign-off scripts, which run after both sign-off runs.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
+SIGNOFF_FLAGS ?=
+
+# The top's drop analysis is fed at its bumps, whose places follow the die.
+BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
+  --settings $(top_settings) --config signoff/mts_top.toml
+
+.PHONY: bump-sources
+bump-sources: $(top_dir)/floorplan.odb
+	@$(BUMP_SOURCES)
 
 signoff:
 	$(MAKE) final-replica views-replica
 	$(MAKE) final-top
+	@$(BUMP_SOURCES) --check
 	@failed=""; \
-	$(SIGNOFF) run signoff/mts_replica.toml || failed="$$failed mts_replica"; \
-	$(SIGNOFF) run signoff/mts_top.toml || failed="$$failed mts_top"; \
+	$(SIGNOFF) run signoff/mts_replica.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica"; \
+	$(SIGNOFF) run signoff/mts_top.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top"; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -126,11 +126,13 @@ reason = "the IEEE 1149.1 test reset clears the TAP asynchronously; the tester r
 # bounds it from above.
 [power]
 workload = "test=workload"
-# The bumps, 50 um apart in columns that alternate VDD and VSS, each fed at
-# the centre of its column's M9 straps. The points are those that the power
-# grid script writes to build/mts_top/reports/bumps.txt from the bump pitch.
-sources.VDD = [["M9", 21.930, 13.300], ["M9", 21.930, 63.300], ["M9", 21.930, 113.300], ["M9", 21.930, 163.300], ["M9", 21.930, 213.300], ["M9", 21.930, 263.300], ["M9", 21.930, 313.300], ["M9", 21.930, 363.300], ["M9", 21.930, 413.300], ["M9", 121.930, 13.300], ["M9", 121.930, 63.300], ["M9", 121.930, 113.300], ["M9", 121.930, 163.300], ["M9", 121.930, 213.300], ["M9", 121.930, 263.300], ["M9", 121.930, 313.300], ["M9", 121.930, 363.300], ["M9", 121.930, 413.300]]
-sources.VSS = [["M9", 71.930, 13.300], ["M9", 71.930, 63.300], ["M9", 71.930, 113.300], ["M9", 71.930, 163.300], ["M9", 71.930, 213.300], ["M9", 71.930, 263.300], ["M9", 71.930, 313.300], ["M9", 71.930, 363.300], ["M9", 71.930, 413.300], ["M9", 171.930, 13.300], ["M9", 171.930, 63.300], ["M9", 171.930, 113.300], ["M9", 171.930, 163.300], ["M9", 171.930, 213.300], ["M9", 171.930, 263.300], ["M9", 171.930, 313.300], ["M9", 171.930, 363.300], ["M9", 171.930, 413.300]]
+# The bumps, 50 um apart in columns that alternate VDD and VSS. Each bump's
+# 16 um pad lands on the three M9 straps of its column under it, and each of
+# those straps is fed at three points along the pad.
+# bump feed points, written by scripts/bump_sources.py from the power grid's bump places
+sources.VDD = [["M9", 18.220, 11.220], ["M9", 18.220, 17.620], ["M9", 18.220, 24.020], ["M9", 23.820, 11.220], ["M9", 23.820, 17.620], ["M9", 23.820, 24.020], ["M9", 29.420, 11.220], ["M9", 29.420, 17.620], ["M9", 29.420, 24.020], ["M9", 18.220, 61.220], ["M9", 18.220, 67.620], ["M9", 18.220, 74.020], ["M9", 23.820, 61.220], ["M9", 23.820, 67.620], ["M9", 23.820, 74.020], ["M9", 29.420, 61.220], ["M9", 29.420, 67.620], ["M9", 29.420, 74.020], ["M9", 18.220, 111.220], ["M9", 18.220, 117.620], ["M9", 18.220, 124.020], ["M9", 23.820, 111.220], ["M9", 23.820, 117.620], ["M9", 23.820, 124.020], ["M9", 29.420, 111.220], ["M9", 29.420, 117.620], ["M9", 29.420, 124.020], ["M9", 18.220, 161.220], ["M9", 18.220, 167.620], ["M9", 18.220, 174.020], ["M9", 23.820, 161.220], ["M9", 23.820, 167.620], ["M9", 23.820, 174.020], ["M9", 29.420, 161.220], ["M9", 29.420, 167.620], ["M9", 29.420, 174.020], ["M9", 18.220, 211.220], ["M9", 18.220, 217.620], ["M9", 18.220, 224.020], ["M9", 23.820, 211.220], ["M9", 23.820, 217.620], ["M9", 23.820, 224.020], ["M9", 29.420, 211.220], ["M9", 29.420, 217.620], ["M9", 29.420, 224.020], ["M9", 18.220, 261.220], ["M9", 18.220, 267.620], ["M9", 18.220, 274.020], ["M9", 23.820, 261.220], ["M9", 23.820, 267.620], ["M9", 23.820, 274.020], ["M9", 29.420, 261.220], ["M9", 29.420, 267.620], ["M9", 29.420, 274.020], ["M9", 18.220, 311.220], ["M9", 18.220, 317.620], ["M9", 18.220, 324.020], ["M9", 23.820, 311.220], ["M9", 23.820, 317.620], ["M9", 23.820, 324.020], ["M9", 29.420, 311.220], ["M9", 29.420, 317.620], ["M9", 29.420, 324.020], ["M9", 18.220, 361.220], ["M9", 18.220, 367.620], ["M9", 18.220, 374.020], ["M9", 23.820, 361.220], ["M9", 23.820, 367.620], ["M9", 23.820, 374.020], ["M9", 29.420, 361.220], ["M9", 29.420, 367.620], ["M9", 29.420, 374.020], ["M9", 18.220, 411.220], ["M9", 18.220, 417.620], ["M9", 18.220, 424.020], ["M9", 23.820, 411.220], ["M9", 23.820, 417.620], ["M9", 23.820, 424.020], ["M9", 29.420, 411.220], ["M9", 29.420, 417.620], ["M9", 29.420, 424.020], ["M9", 118.220, 11.220], ["M9", 118.220, 17.620], ["M9", 118.220, 24.020], ["M9", 123.820, 11.220], ["M9", 123.820, 17.620], ["M9", 123.820, 24.020], ["M9", 129.420, 11.220], ["M9", 129.420, 17.620], ["M9", 129.420, 24.020], ["M9", 118.220, 61.220], ["M9", 118.220, 67.620], ["M9", 118.220, 74.020], ["M9", 123.820, 61.220], ["M9", 123.820, 67.620], ["M9", 123.820, 74.020], ["M9", 129.420, 61.220], ["M9", 129.420, 67.620], ["M9", 129.420, 74.020], ["M9", 118.220, 111.220], ["M9", 118.220, 117.620], ["M9", 118.220, 124.020], ["M9", 123.820, 111.220], ["M9", 123.820, 117.620], ["M9", 123.820, 124.020], ["M9", 129.420, 111.220], ["M9", 129.420, 117.620], ["M9", 129.420, 124.020], ["M9", 118.220, 161.220], ["M9", 118.220, 167.620], ["M9", 118.220, 174.020], ["M9", 123.820, 161.220], ["M9", 123.820, 167.620], ["M9", 123.820, 174.020], ["M9", 129.420, 161.220], ["M9", 129.420, 167.620], ["M9", 129.420, 174.020], ["M9", 118.220, 211.220], ["M9", 118.220, 217.620], ["M9", 118.220, 224.020], ["M9", 123.820, 211.220], ["M9", 123.820, 217.620], ["M9", 123.820, 224.020], ["M9", 129.420, 211.220], ["M9", 129.420, 217.620], ["M9", 129.420, 224.020], ["M9", 118.220, 261.220], ["M9", 118.220, 267.620], ["M9", 118.220, 274.020], ["M9", 123.820, 261.220], ["M9", 123.820, 267.620], ["M9", 123.820, 274.020], ["M9", 129.420, 261.220], ["M9", 129.420, 267.620], ["M9", 129.420, 274.020], ["M9", 118.220, 311.220], ["M9", 118.220, 317.620], ["M9", 118.220, 324.020], ["M9", 123.820, 311.220], ["M9", 123.820, 317.620], ["M9", 123.820, 324.020], ["M9", 129.420, 311.220], ["M9", 129.420, 317.620], ["M9", 129.420, 324.020], ["M9", 118.220, 361.220], ["M9", 118.220, 367.620], ["M9", 118.220, 374.020], ["M9", 123.820, 361.220], ["M9", 123.820, 367.620], ["M9", 123.820, 374.020], ["M9", 129.420, 361.220], ["M9", 129.420, 367.620], ["M9", 129.420, 374.020], ["M9", 118.220, 411.220], ["M9", 118.220, 417.620], ["M9", 118.220, 424.020], ["M9", 123.820, 411.220], ["M9", 123.820, 417.620], ["M9", 123.820, 424.020], ["M9", 129.420, 411.220], ["M9", 129.420, 417.620], ["M9", 129.420, 424.020]]
+sources.VSS = [["M9", 68.220, 11.220], ["M9", 68.220, 17.620], ["M9", 68.220, 24.020], ["M9", 73.820, 11.220], ["M9", 73.820, 17.620], ["M9", 73.820, 24.020], ["M9", 79.420, 11.220], ["M9", 79.420, 17.620], ["M9", 79.420, 24.020], ["M9", 68.220, 61.220], ["M9", 68.220, 67.620], ["M9", 68.220, 74.020], ["M9", 73.820, 61.220], ["M9", 73.820, 67.620], ["M9", 73.820, 74.020], ["M9", 79.420, 61.220], ["M9", 79.420, 67.620], ["M9", 79.420, 74.020], ["M9", 68.220, 111.220], ["M9", 68.220, 117.620], ["M9", 68.220, 124.020], ["M9", 73.820, 111.220], ["M9", 73.820, 117.620], ["M9", 73.820, 124.020], ["M9", 79.420, 111.220], ["M9", 79.420, 117.620], ["M9", 79.420, 124.020], ["M9", 68.220, 161.220], ["M9", 68.220, 167.620], ["M9", 68.220, 174.020], ["M9", 73.820, 161.220], ["M9", 73.820, 167.620], ["M9", 73.820, 174.020], ["M9", 79.420, 161.220], ["M9", 79.420, 167.620], ["M9", 79.420, 174.020], ["M9", 68.220, 211.220], ["M9", 68.220, 217.620], ["M9", 68.220, 224.020], ["M9", 73.820, 211.220], ["M9", 73.820, 217.620], ["M9", 73.820, 224.020], ["M9", 79.420, 211.220], ["M9", 79.420, 217.620], ["M9", 79.420, 224.020], ["M9", 68.220, 261.220], ["M9", 68.220, 267.620], ["M9", 68.220, 274.020], ["M9", 73.820, 261.220], ["M9", 73.820, 267.620], ["M9", 73.820, 274.020], ["M9", 79.420, 261.220], ["M9", 79.420, 267.620], ["M9", 79.420, 274.020], ["M9", 68.220, 311.220], ["M9", 68.220, 317.620], ["M9", 68.220, 324.020], ["M9", 73.820, 311.220], ["M9", 73.820, 317.620], ["M9", 73.820, 324.020], ["M9", 79.420, 311.220], ["M9", 79.420, 317.620], ["M9", 79.420, 324.020], ["M9", 68.220, 361.220], ["M9", 68.220, 367.620], ["M9", 68.220, 374.020], ["M9", 73.820, 361.220], ["M9", 73.820, 367.620], ["M9", 73.820, 374.020], ["M9", 79.420, 361.220], ["M9", 79.420, 367.620], ["M9", 79.420, 374.020], ["M9", 68.220, 411.220], ["M9", 68.220, 417.620], ["M9", 68.220, 424.020], ["M9", 73.820, 411.220], ["M9", 73.820, 417.620], ["M9", 73.820, 424.020], ["M9", 79.420, 411.220], ["M9", 79.420, 417.620], ["M9", 79.420, 424.020], ["M9", 168.220, 11.220], ["M9", 168.220, 17.620], ["M9", 168.220, 24.020], ["M9", 173.820, 11.220], ["M9", 173.820, 17.620], ["M9", 173.820, 24.020], ["M9", 179.420, 11.220], ["M9", 179.420, 17.620], ["M9", 179.420, 24.020], ["M9", 168.220, 61.220], ["M9", 168.220, 67.620], ["M9", 168.220, 74.020], ["M9", 173.820, 61.220], ["M9", 173.820, 67.620], ["M9", 173.820, 74.020], ["M9", 179.420, 61.220], ["M9", 179.420, 67.620], ["M9", 179.420, 74.020], ["M9", 168.220, 111.220], ["M9", 168.220, 117.620], ["M9", 168.220, 124.020], ["M9", 173.820, 111.220], ["M9", 173.820, 117.620], ["M9", 173.820, 124.020], ["M9", 179.420, 111.220], ["M9", 179.420, 117.620], ["M9", 179.420, 124.020], ["M9", 168.220, 161.220], ["M9", 168.220, 167.620], ["M9", 168.220, 174.020], ["M9", 173.820, 161.220], ["M9", 173.820, 167.620], ["M9", 173.820, 174.020], ["M9", 179.420, 161.220], ["M9", 179.420, 167.620], ["M9", 179.420, 174.020], ["M9", 168.220, 211.220], ["M9", 168.220, 217.620], ["M9", 168.220, 224.020], ["M9", 173.820, 211.220], ["M9", 173.820, 217.620], ["M9", 173.820, 224.020], ["M9", 179.420, 211.220], ["M9", 179.420, 217.620], ["M9", 179.420, 224.020], ["M9", 168.220, 261.220], ["M9", 168.220, 267.620], ["M9", 168.220, 274.020], ["M9", 173.820, 261.220], ["M9", 173.820, 267.620], ["M9", 173.820, 274.020], ["M9", 179.420, 261.220], ["M9", 179.420, 267.620], ["M9", 179.420, 274.020], ["M9", 168.220, 311.220], ["M9", 168.220, 317.620], ["M9", 168.220, 324.020], ["M9", 173.820, 311.220], ["M9", 173.820, 317.620], ["M9", 173.820, 324.020], ["M9", 179.420, 311.220], ["M9", 179.420, 317.620], ["M9", 179.420, 324.020], ["M9", 168.220, 361.220], ["M9", 168.220, 367.620], ["M9", 168.220, 374.020], ["M9", 173.820, 361.220], ["M9", 173.820, 367.620], ["M9", 173.820, 374.020], ["M9", 179.420, 361.220], ["M9", 179.420, 367.620], ["M9", 179.420, 374.020], ["M9", 168.220, 411.220], ["M9", 168.220, 417.620], ["M9", 168.220, 424.020], ["M9", 173.820, 411.220], ["M9", 173.820, 417.620], ["M9", 173.820, 424.020], ["M9", 179.420, 411.220], ["M9", 179.420, 417.620], ["M9", 179.420, 424.020]]
+# end of bump feed points
 # Each macro counts its own Liberty power (the kit's SRAM views charge
 # 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
 # leakage) and the addition below. In the power check's instance table of the
