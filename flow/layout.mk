@@ -168,6 +168,19 @@ $(top_dir)/final/mts_top.odb: $(top_dir)/route.odb $(top_inputs) flow/final.tcl
 $(top_dir)/final/mts_top.gds: $(top_dir)/final/mts_top.odb $(replica_dir)/final/mts_replica.gds flow/merge_gds.py
 	$(call layout_gds,mts_top,$(top_lefs),mts_replica=$(replica_dir)/final/mts_replica.gds)
 
+# hold buffers of a final database by endpoint class
+$(replica_dir)/reports/hold_buffers.txt: $(replica_dir)/final/mts_replica.odb flow/hold_buffers.tcl
+	@LAYOUT_DB=$< LAYOUT_REPORT=$@ $(PNR) -exit -no_splash -threads 1 flow/hold_buffers.tcl > $(replica_dir)/logs/hold_buffers.log 2>&1 \
+	  || { tail -n 20 $(replica_dir)/logs/hold_buffers.log; exit 1; }
+
+$(top_dir)/reports/hold_buffers.txt: $(top_dir)/final/mts_top.odb flow/hold_buffers.tcl
+	@LAYOUT_DB=$< LAYOUT_REPORT=$@ $(PNR) -exit -no_splash -threads 1 flow/hold_buffers.tcl > $(top_dir)/logs/hold_buffers.log 2>&1 \
+	  || { tail -n 20 $(top_dir)/logs/hold_buffers.log; exit 1; }
+
+.PHONY: hold-buffers
+hold-buffers: $(replica_dir)/reports/hold_buffers.txt $(top_dir)/reports/hold_buffers.txt
+	@head -n 8 $^
+
 # pictures, drawn by the open viewer from the DEF
 %.png: %.odb flow/picture.tcl
 	@echo "picture $@"
