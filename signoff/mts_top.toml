@@ -158,9 +158,12 @@ command = "make signoff-flat-timing FLAT_MODES=func FLAT_PARASITICS=extracted"
 says = "nets without parasitics"
 needs = ["build/mts_replica/final/mts_replica.def"]
 
+# The targets script also reads the top's own sign-off report, which the run
+# that plants this fault is still writing, so the fault's runs judge the
+# channel widths alone.
 [[fault]]
 name = "wide_south_channel"
 build = "python3 tests/faults/wide_south_channel.py build/mts_top/final/mts_top.def"
-command = "make signoff-targets"
+command = "make signoff-targets TARGETS_ONLY='widest channel'"
 says = "targets: FAIL: widest channel"
 needs = ["build/mts_replica/final/mts_replica.def", "build/mts_replica/final/mts_replica.v", "build/mts_top/final/mts_top.v"]

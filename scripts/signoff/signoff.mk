@@ -170,4 +170,4 @@ signoff-targets:
 	  --partition-settings flow/config/mts_replica.tcl --top-settings flow/config/mts_top.tcl \
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
 	  --signoff-report $(BUILD)/signoff/mts_top/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
-	  > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
+	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status

@@ -110,9 +110,11 @@ def flavour_counts(path, top):
 
 
 class Table:
-    def __init__(self):
+    def __init__(self, only=None):
         self.rows = []
         self.failures = []
+        self.only = only
+        self.skipped = []
 
     def add(self, target, figure, bar, verdict):
         self.rows.append((target, figure, bar, verdict))
@@ -120,6 +122,9 @@ class Table:
             self.failures.append(target)
 
     def judge(self, target, measure):
+        if self.only is not None and target not in self.only:
+            self.skipped.append(target)
+            return
         try:
             measure()
         except NotMeasured as reason:
@@ -151,12 +156,13 @@ def main():
     parser.add_argument("--signoff-report", help="report.json of the top's sign-off run")
     parser.add_argument("--four-state-log", help="log of the four-state run, which measures broadcast to write")
     parser.add_argument("--stage", default="final", help="the layout stage read, printed with the table")
+    parser.add_argument("--only", help="comma-separated targets to judge, the others are left out and listed")
     arguments = parser.parse_args()
 
     partition_settings = read_settings(arguments.partition_settings)
     top_settings = read_settings(arguments.top_settings)
     lef = Lef([need(path) for path in arguments.lef])
-    table = Table()
+    table = Table(None if arguments.only is None else [name.strip() for name in arguments.only.split(",")])
     layouts = {}
 
     def partition_layout():
@@ -257,6 +263,11 @@ def main():
 
     print(f"layout stage read: {arguments.stage}")
     table.show()
+    if table.skipped:
+        print(f"note: not judged in this run: {', '.join(table.skipped)}")
+    if table.only is not None and not table.rows:
+        print("targets: FAIL: --only names no target")
+        sys.exit(1)
     if table.failures:
         print(f"targets: FAIL: {', '.join(table.failures)}")
         sys.exit(1)
