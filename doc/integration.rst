@@ -2,103 +2,142 @@ Triangle-MTS integration notes
 ==============================
 
 Triangle-MTS is one shard of the MAC table, hardened as a single block
-(``mts_top``) about 206 x 455 um (an estimate until the final layout), and the
-chip carries 16 of them. The block sits between the pipes' parsers and their
-forwarding stage: lookups enter on the west edge and results leave on the
-east edge, while learn requests and their acknowledgements use the south edge.
-Inside, four copies of the replica partition (``mts_replica``) are stacked
+(``mts_top``) of 197.64 x 435.24 um, and the chip carries 16 of them. The
+block sits between the pipes' parsers and their forwarding stage: lookups
+enter on the west edge and results leave on the east edge, while learn
+requests and their acknowledgements use the south edge. Inside, four copies
+of the replica partition (``mts_replica``, 174.69 x 71.28 um) are stacked
 with the shared logic in a strip across the middle. The integrator sees only
-the block's own pins and views.
-
-This note covers what the chip needs from the block and what the block needs
-from the chip. The port behaviour is specified in the interface document.
+the block's own pins and views. The port behaviour is specified in the
+interface document, and the figures below are those of the released layout
+(run 09 of the run records) unless stated otherwise.
 
 Block and partitions
 --------------------
 
-============================  ==========  ============================================
-instance                      placement   serves
-============================  ==========  ============================================
-``u_replica0``                R0, south   pipe 0 lookups and results
-``u_replica1``                R0          pipe 1
-shared logic (middle strip)   in place    learn channels, engine, shadow, TAP, BIST
-``u_replica2``                MX          pipe 2
-``u_replica3``                MX, north   pipe 3
-============================  ==========  ============================================
+==============  ===========  =====================  ==========================================
+instance        orientation  lower left, um         serves
+==============  ===========  =====================  ==========================================
+``u_replica0``  R0           (11.34, 10.80)         pipe 0 lookups and results
+``u_replica1``  R0           (11.34, 92.88)         pipe 1
+middle strip                 y = 164.16 to 276.48   learn channels, engine, shadow, TAP, BIST
+``u_replica2``  MX           (11.34, 276.48)        pipe 2
+``u_replica3``  MX           (11.34, 358.56)        pipe 3
+==============  ===========  =====================  ==========================================
+
+The channels are 10.8 um to the south and between the partitions of each
+pair, 11.34 um to the west, 11.61 um to the east and 5.4 um to the north.
 
 Pins
 ----
 
-Every signal pin is on M4 to M7 at the block edge. Clock, reset, test and scan
-pins sit on the west edge of the middle strip, so that the clock tree starts
-in the middle of the block.
+Every signal pin is at the block edge, on M4 and M6 on the west and east
+edges and on M5 and M7 on the south edge. The supply pins are the M9 straps
+under the bump columns (see Power). A pipe's lookup and result pins sit
+beside that pipe's partition, and the clock, reset, test and scan pins beside
+the middle strip, so that the clock tree starts in the middle of the block.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 10 40
+==================================  =====  ========================  =====
+pins                                edge   span, um                  count
+==================================  =====  ========================  =====
+``lookup0_*``                       west   y = 10.80 to 82.08        69
+``lookup1_*``                       west   y = 92.88 to 164.16       69
+``lookup2_*``                       west   y = 276.48 to 347.76      69
+``lookup3_*``                       west   y = 358.56 to 429.84      69
+``clk``                             west   y = 220.32, on M4         1
+``rst_n``, TAP, ``scan_*``          west   y = 164.16 to 276.48      51
+``result<p>_*``                     east   as ``lookup<p>_*``        104
+``learn<p>_*``, ``ack<p>_*``        south  x = 3.95 to 193.69        336
+``status_*``                        south  x = 3.95 to 193.69        35
+==================================  =====  ========================  =====
 
-   * - pins
-     - edge
-     - count
-     - notes
-   * - ``lookup<p>_valid``, ``_key``, ``_tag``
-     - west
-     - 276
-     - 69 a pipe, beside that pipe's partition
-   * - ``clk``, ``rst_n``
-     - west
-     - 2
-     - middle strip
-   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - west
-     - 5
-     - middle strip
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - 45
-     - middle strip, 22 chains
-   * - ``result<p>_valid``, ``_hit``, ``_tag``, ``_data``
-     - east
-     - 104
-     - 26 a pipe, beside that pipe's partition
-   * - ``learn<p>_*``, ``ack<p>_*``
-     - south
-     - 336
-     - 84 a pipe
-   * - ``status_valid``, ``_pipe``, ``_data``
-     - south
-     - 35
-     -
+A pipe's lookup pins are ``lookup<p>_valid``, ``_key`` and ``_tag`` (69), and
+its result pins ``result<p>_valid``, ``_hit``, ``_tag`` and ``_data`` (26).
 
-The chip's drivers and loads should sit close to the block. The block's
-budgets assume 400 ps outside its pin for a lookup, 450 ps for a result, 550
-ps for a learn request and 500 ps for an acknowledgement, status or
-``learn<p>_ready``, all at 1.0 GHz at the slow corner and counted from the
-mean clock arrival at the block's registers. The SDC of each mode states them.
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are at the slow corner (SS, 0.63 V, 100 C) and count from the mean
+clock arrival at the block's port registers. "Outside" is the time that the
+chip may take beyond the pin, from that arrival: the driver's clock to output
+and wire for an input, the wire and the capturing register's setup for an
+output. The block closes hold with an earliest outside delay of 0, so the
+chip must not change an input before the mean arrival, and must not need an
+output held past it. The two resets are bounded only inside the block, from
+the pin to their first registers.
+
+=========================================  ===  =====  ===================  ================================
+ports                                      dir  clock  outside, max         notes
+=========================================  ===  =====  ===================  ================================
+``lookup<p>_*``                            in   clk    400 ps               from the pipe's parser
+``result<p>_*``                            out  clk    450 ps               to the forwarding stage
+``learn<p>_*`` inputs                      in   clk    550 ps               from the collector
+``learn<p>_ready``, ``ack*``, ``status*``  out  clk    500 ps               to the collector
+``scan_in``, ``scan_out``                  i/o  clk    3,000 ps             in shift (10 ns cycle)
+``scan_in``, ``scan_out``                  i/o  clk    550 ps in, 500 out   in func and mbist
+``tms``, ``tdi``, ``tdo``                  i/o  tck    4,000 ps             ``tdo`` changes on the falling
+                                                                            edge of ``tck``
+``rst_n``                                  in          1,000 ps inside      asynchronous, no hold check
+``trst_n``                                 in          5,000 ps inside      asynchronous, no hold check
+``scan_en``                                in          not timed            held by case analysis in every
+                                                                            mode
+=========================================  ===  =====  ===================  ================================
+
+The functional ports keep their budgets in the shift and mbist modes. The
+limits that sign-off holds the block to are in ``signoff/mts_top.limits.toml``
+and the constraints in ``constraints/mts_top.sdc``. Because ``scan_en`` is
+held constant in every mode, the tester must let it settle before the next
+``clk`` edge after it changes.
 
 Clocks and resets
 -----------------
 
-==========  =========  ==========================================================
-pin         frequency  notes
-==========  =========  ==========================================================
-``clk``     1.0 GHz    core clock; also the scan shift clock at up to 100 MHz
-``tck``     50 MHz     test clock, asynchronous to ``clk``
-``rst_n``   none       core reset, active low, asynchronous assertion allowed
-``trst_n``  none       test reset, active low, asynchronous
-==========  =========  ==========================================================
+==========  ==========================  ==========================================================
+pin         period                      notes
+==========  ==========================  ==========================================================
+``clk``     1.0 ns, 10 ns in shift      core clock, also the scan shift clock
+``tck``     20 ns                       test clock, asynchronous to ``clk``
+``rst_n``                               core reset, active low, may be asserted asynchronously
+``trst_n``                              test reset, active low, asynchronous
+==========  ==========================  ==========================================================
 
-The block's clock tree starts at ``clk`` and is balanced inside the block. The
-chip delivers ``clk`` with its own skew budget to the pin only.
+The block's clock trees start at ``clk`` and ``tck`` and are balanced inside
+the block. Because the budgets count from the mean arrival at the port
+registers, the chip's clock tree must treat each pin as a sink with the
+insertion delay below, so that the chip's registers that talk to the block
+are clocked with that mean. Any skew that is left between them comes out of
+the outside budget for setup, and out of the chip's own margin for hold.
+Sign-off figures (run 09 of the run records):
+
+=======  ======================================  =================================
+clock    mean arrival at port registers          port registers from the mean,
+         (SS / TT / FF)                          at most (SS)
+=======  ======================================  =================================
+``clk``  344 / 260 / 214 ps (2,586 registers)    45.7 ps (sign-off limit 50 ps)
+``tck``  231 / 176 / 146 ps (10 registers)       14.6 ps
+=======  ======================================  =================================
+
+The sign-off's clock skew figure is 57.4 ps across the top's own registers and
+23.2 ps across a partition's.
+
+Resets:
+
+==========  ================================  ==================================================
+reset       minimum low time                  notes
+==========  ================================  ==================================================
+``rst_n``   8 ``clk`` cycles, ``clk``         assertion and release both synchronized
+            running
+``trst_n``  one ``tck`` period                must be released with ``tms`` high
+==========  ================================  ==================================================
 
 At power-up:
 
-1. Hold ``rst_n`` and ``trst_n`` low with ``clk`` and ``tck`` running, with
-   ``scan_en`` low. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
-   ``trst_n`` for at least one ``tck`` period. Both are needed, because the
-   BIST select lives in the ``tck`` domain and would otherwise be unknown.
-2. Release both. The block clears its table in the next 256 cycles, and
-   ``learn<p>_ready`` rises within 270 ``clk`` cycles of ``rst_n`` rising.
+1. Hold ``rst_n`` and ``trst_n`` low with ``clk`` and ``tck`` running and
+   ``scan_en`` low, for at least the times above. Both are needed, because
+   the BIST select lives in the ``tck`` domain and would otherwise be unknown.
+2. Release both, ``trst_n`` with ``tms`` high. The block clears its table in
+   the next 256 cycles, and ``learn<p>_ready`` rises within 270 ``clk`` cycles
+   of ``rst_n`` rising.
 3. Lookups may be sent from the eighth cycle after ``rst_n`` rises. Before
    that they are dropped or answered as misses.
 
@@ -131,6 +170,26 @@ The learn collector and each pipe must keep these rules.
   deletes the stale entries itself and reports the hit and deleted masks on
   the status port with the acknowledgement.
 
+Neighbours
+----------
+
+What the block needs from the chip around it:
+
+* Each pipe's parser drives its lookup pins on the west edge, beside that
+  pipe's partition, within the 400 ps budget, and its forwarding stage takes
+  the results on the east edge within 450 ps.
+* The learn collector sits across the die, so its 550 ps in and 500 ps out
+  on the south edge include the long wires.
+* The block was timed with a ``BUFx4_ASAP7_75t_L`` driving each input and
+  10 fF on each output. A weaker driver or a larger load must be timed again
+  with the block's Liberty view.
+* ``clk`` and ``tck`` are clocked as described above, and ``tck``,
+  ``tms``, ``tdi``, ``tdo`` and ``trst_n`` join the chip's TAP chain.
+* M1 to M7 over the block belong to it, and M8 and M9 carry its power, so
+  the chip routes no signal over the block.
+* The chip places the 36 bumps at the positions below, over the block's M9
+  bundles.
+
 Test access port and BIST
 -------------------------
 
@@ -139,77 +198,98 @@ bypass, with IDCODE 0x1A7C0001 and no boundary-scan register. It can be put on
 the chip's TAP chain like any other 1149.1 device, with a 4-bit instruction
 register. A memory BIST session runs March C- on all 40 macros at once:
 
-1. Write BIST_CTRL with select set. The core drops lookups, lowers every
+1. Write BIST_CTRL (0100) with select set. Within 4 ``clk`` cycles of the
+   falling edge of ``tck`` in Update-DR the core drops lookups, lowers every
    ``learn<p>_ready`` and hands the memories to the BIST controller once any
    clearing sweep has finished.
 2. Write BIST_CTRL with select and start set.
-3. Poll BIST_STATUS until done is set (about 2,600 ``clk`` cycles), then read
-   the 40 fail bits.
+3. Poll BIST_STATUS (0101) until done is set (about 2,600 ``clk`` cycles),
+   then read the 40 fail bits.
 4. Write BIST_CTRL with zero. The core clears the table, the counters and the
-   hit bits and resumes.
+   hit bits and resumes, with ``learn<p>_ready`` high again within 280 ``clk``
+   cycles.
 
 ``clk`` must run throughout, since the BIST controller runs on it. The
-instruction codes, register layouts and memory numbering are in the
-interface document.
+register layouts and the memory numbering are in the interface document.
 
 Scan
 ----
 
 The block has 22 scan chains with one ``scan_in`` and one ``scan_out`` pin
-each. Chains 0 to 15 lie in the partitions (chains 4r to 4r + 3 in
-``u_replica<r>``) and chains 16 to 21 in the shared logic. No chain holds more
-than 1,000 flops, and the TAP and the reset synchronizer are on no chain.
-ASAP7's scan flop has only an inverted output, so a chain with an odd number
-of flops inverts. The final layout of the first whole sign-off (run 05 of the
-run records) has these chains, as traced and shifted by the scan shift
-script; the test program must take them from the final layout's scan report,
-since a new layout can restitch them.
+each, 19,188 flops in all. Chains 0 to 15 lie in the partitions (chains 4r to
+4r + 3 in ``u_replica<r>``) and chains 16 to 21 in the shared logic. The TAP
+and the reset synchronizer are on no chain. ASAP7's scan flop has only an
+inverted output, so a chain with an odd number of flops inverts. The chains of
+the released layout are below, from the scan reports of both levels. In run 09
+the scan shift script traced and shifted all 22 through the final netlist of
+the block, with these lengths and inversions.
 
-===========================  ======  ========
-chains                       flops   inverts
-===========================  ======  ========
-0, 2, 4, ..., 14             857     yes
-1, 3, 5, ..., 15             858     no
-16, 17, 19, 20               911     yes
-18, 21                       912     no
-===========================  ======  ========
+=============================  =======  ========
+chains                         flops    inverts
+=============================  =======  ========
+4r and 4r + 2, r = 0 to 3      857      yes
+4r + 1 and 4r + 3, r = 0 to 3  858      no
+16, 17, 19, 20                 911      yes
+18, 21                         912      no
+=============================  =======  ========
 
-Shift runs at up to 100 MHz on ``clk`` with ``scan_en`` high.
+``scan_en`` high shifts every chain one bit per ``clk`` cycle at up to
+100 MHz, with 3 ns at each end of the 10 ns cycle for the tester. The layout
+cuts the chains again after the clock tree, so the test program must take the
+chains from the scan reports of the layout it tests
+(``build/mts_replica/reports/scan_chains.txt`` and
+``build/mts_top/reports/scan_chains.txt``).
+
+Power
+-----
+
+The block takes its supply from bumps directly above it, 50 um apart in
+columns that alternate between VDD and VSS. Each bump is centred over a
+bundle of seven 1.6 um M9 straps, which are the block's supply pins.
+
+======  ======  =====================================================
+rail    bumps   centres, um
+======  ======  =====================================================
+VDD     18      x = 23.82 and 123.82, y = 17.62 to 417.62 every 50
+VSS     18      x = 73.82 and 173.82, y = 17.62 to 417.62 every 50
+======  ======  =====================================================
+
+Peak power is every pipe looking up in seven cycles of eight with a list
+committed in every idle slot. At the typical corner it is 139.3 mW, of which
+each partition takes 27.8 mW, and at 0.70 V that is 199 mA a rail, or 11 mA
+a bump. The macros' share rests on the kit's typical-only SRAM views and is
+an estimate.
+
+The block's static drop limit is 3% per rail at 1.25 times peak power,
+measured from the bumps. The two levels together drop at most 1.73% (VSS)
+and 1.71% (VDD) at 1.25 times peak, 1.27% below the limit. Drop in the
+package and the chip's bump network is not in these figures. Where the chip
+counts one 3% from the package down, 1.27% is left for them. The
+`Triangle-MTS peak-workload IR report <ir_report.rst>`_ gives the power by
+level and the drop of each level.
 
 Hand-off views
 --------------
 
-The Makefile builds each level from the repository to routed layout and writes
-these views of the block:
+``make views`` builds these views of both levels from their final databases
+into ``build/views/mts_replica`` and ``build/views/mts_top``, and checks them:
 
 =========  ===================================================================
 view       content
 =========  ===================================================================
-GDS        the block with the four partitions merged in, kit cells included
+GDS        the block with the four partitions and the kit's cells merged in
+           (the SRAMs stay empty cells, since the kit has no layout for them)
 LEF        the block's outline, pins and obstructions
-Liberty    timing models at the slow, typical and fast corners
+Liberty    timing models at the slow, typical and fast corners, with no
+           driving cell counted at the ports
 netlist    the final Verilog netlist, with the partition as its own module
-SPEF       extracted parasitics of the top and of the partition, per corner
-SDC        constraints for each mode: func, shift and mbist
+SPEF       extracted parasitics of the top and of the partition for each
+           corner, with the same values, because the kit has one set of
+           extraction rules
+SDC        constraints for each mode: ``func``, ``shift`` and ``mbist``
 =========  ===================================================================
 
 The three modes differ only in case analysis: ``func`` holds ``scan_en`` and
 the BIST select low, ``shift`` holds ``scan_en`` high and clocks ``clk`` at
 10 ns, and ``mbist`` holds the BIST select high. Timing at the chip level
 should use the SDC of each mode against the same views.
-
-Power
------
-
-The block takes its supply from bumps directly above it. Bumps stand on a
-50 um grid in columns that alternate between VDD and VSS, which gives four
-columns of nine bumps on the block, 18 for each rail, each over a bundle of
-M9 straps. M8 and M9 carry power only, so the chip cannot route signals over
-the block, and M1 to M7 belong to the block.
-
-The block's static IR-drop limit is 3% of the supply at 1.25 times peak power,
-measured from the bumps. Peak power is every pipe looking up in seven cycles
-of eight with a list committed in every idle slot, estimated at 160 to
-200 mW, about 2 W/mm2 and up to 22 mA a VDD bump at 1.25 times peak. Drop in
-the package and the chip's bump network comes on top of that. The IR report
-of the final layout states the power that it used.

@@ -451,64 +451,182 @@ mode       ``clk``               ``tck``      held by case analysis
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5% OCV.
 The macros have only a typical view, so they are derated by 10% either way.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree from its ``clk`` pin, of ``BUFx12f`` buffers
+with no inverters, aiming at 30 ps of skew. In the released layout the
+partition's tree is five buffers deep to 137 leaf nets, and the top's twelve
+deep to 367. The top's tree clocks each partition's ``clk`` pin early, because
+the partition adds its own insertion delay behind the pin. Port budgets count
+from the mean clock arrival at the port registers (see Timing budgets), which
+sign-off puts at 151 ps after the pin in the partition and 344 ps at the top,
+at the slow corner (run 09 of the run records).
+
+An SRAM needs 50 ps of hold on every input. Fed from the flops' leaf nets, an
+SRAM was clocked with the flops or up to 15 ps after them, and hold repair
+put 455 buffers on the partition's SRAM address and write data in run 05. Each
+SRAM now has a clock buffer of its own beside its pin, fed two tree levels
+above the flops' leaf buffers (``memory_clock_levels``), from the nearest net
+at depth 2 of 5 in the partition and 9 of 12 at the top. That clocks it about
+25 ps earlier at the fast corner, out of the setup margin of the SRAM paths,
+which was 441 ps on the address and 362 ps on the write data at the slow
+corner in the trial layout of runs 07 and 08.
+
+Hold
+~~~~
+
+Hold is repaired with a 10 ps margin, in the partition once the tree stands
+and at the top on the global routes only. The placement estimate of the top's
+tree set its registers up to twice as far apart as extraction does, so repair
+after the tree put up to 100 ps of hold delay on the top's port paths, out of
+their setup margin.
+
+A partition's inputs that a top register launches have a hold budget, the
+earliest arrival after the mean clock arrival at the partition's input
+registers: 30 ps for ``list_valid`` and ``list_data``, 20 ps for ``reset`` and
+the ``bist_*`` inputs. A top register's clock to output alone is at least
+30 ps at the fast corner, and in flat timing of run 05's layout at the fast
+corner the earliest list bit reached its partition pin 48 ps after that mean,
+the earliest BIST bit 38 ps and the reset 154 ps. With a budget of 0 about
+520 hold buffers stood behind these inputs in run 05, and with the budgets
+about 410 in the trial layout of runs 07 and 08. The lookup and scan inputs
+come from the top's own pins and keep 0. Flat timing across the levels checks
+the hold paths that the budgets leave out.
+
+Scan
+~~~~
+
 Scan flops replace every flop except those of the reset synchronizer and the
-TAP. No chain holds more than 1,000 flops. Each partition has four chains, and
-the top has as many as its flop count needs (review finding R10): the named
-registers alone came to about 3,800 flops, so the plan's four top chains would
-each pass 1,000. We planned six for an estimate of about 4,400 flops. ASAP7's
-scan flop has only QN, so a chain with an odd number of flops inverts, and no
-chain ends on a synchronizer's first stage. Every chain runs straight to top
-ports.
+TAP. No chain holds more than 1,000 flops. Each partition has four chains,
+and the top has as many as its flop count needs (review finding R10): the
+named registers alone came to about 3,800 flops, so the plan's four top chains
+would each pass 1,000, and the top has six. ASAP7's scan flop has only QN, so
+a chain with an odd number of flops inverts, and no chain ends on a
+synchronizer's first stage. Every chain runs straight to top ports.
+
+The chains are stitched by location after the first placement and cut again
+in clock-leaf order once the tree stands (``flow/scan_reorder.tcl``). Flops
+are taken leaf by leaf, nearest first, and each chain keeps its length, so its
+inversion does not change. A shift path inside one leaf has about 20 ps of
+hold slack (clock to output 36 ps at the fast corner, against 8 ps of
+uncertainty and 6 ps of hold), and a chain stitched by location alone crossed
+between leaves at random, where 15 to 20 ps of skew used that up. Each scan
+output has a buffer of its own, because repair had hung logic on the old
+scan-out buffers.
+
+=========  =====  ======  =========================  =================================
+level      flops  leaves  chain lengths              hold buffers on shift paths
+=========  =====  ======  =========================  =================================
+partition  3,430  137     857, 858, 857, 858         160 (2,640 in run 05)
+top        5,468  367     911, 911, 912, 911, 911,   420 (6,682 in run 05)
+                          912
+=========  =====  ======  =========================  =================================
+
+The lengths are those of the released layout (run 09). The hold buffer counts
+are of the trial layout of runs 07 and 08.
 
 Floorplan
 ---------
 
-The sizes below are estimates from the plan's cell counts (24,000 cells a
-partition and 17,000 at the top, at about 0.14 um2 a cell) and the macros' LEF
-sizes. The floorplan script sizes each level from its own netlist.
+The floorplan script (``flow/plan_floorplan.py``) sizes each level from its
+own netlist, the LEF views and the layout settings (``flow/config/``), and
+writes the plan to ``build/<level>/plan.tcl``. The figures below are those of
+the released layout (run 09 of the run records).
 
-====================  ===============================================================
-item                  estimate
-====================  ===============================================================
-key bank              16.72 x 42.0 um = 702 um2
-result bank           8.36 x 42.0 um = 351 um2
-partition macros      4 x 702 + 4 x 351 = 4,213 um2
-partition cells       24,000 x 0.14 = about 3,400 um2
-partition at 54%      (4,213 + 3,400) / 0.54 = about 14,000 um2, 186 x 75 um (2.5:1)
-middle strip          206 x 115 um, shadow 4,213 um2 and 2,400 um2 of cells (28%)
-block                 206 x 455 um (1:2.2), about 94,000 um2
-====================  ===============================================================
+The partition is sized for 54% utilization in the final layout. Layout adds
+port buffers, timing repair, the clock tree, taps and hold buffers to the
+scan netlist, so the script adds that growth (``layout_growth``, 14% of the
+scan netlist's cell area) before it divides by the target. Sized at the scan
+netlist alone, the partition of run 05 ended at 58.3%.
 
-From south to north the block holds: a 12 um channel, ``u_replica0`` (R0), a
-12 um channel, ``u_replica1`` (R0), the middle strip, ``u_replica2`` (MX), a
-12 um channel, ``u_replica3`` (MX), and a north margin of about 4 um. That is
-4 x 75 + 115 + 3 x 12 + 4 = 455 um. West and east channels of about 10 um carry
-the port buffers, so the width is 186 + 2 x 10 = 206 um.
+=================================  ==================================================
+item                               size
+=================================  ==================================================
+key bank (``fakeram_256x64``)      16.72 x 42.0 um = 702.2 um2
+result bank (``fakeram7_256x32``)  8.36 x 42.0 um = 351.1 um2
+macros                             4 x 702.2 + 4 x 351.1 = 4,213.4 um2
+synthesized cells, by LEF size     1,695.4 um2
+scan flops swapped in (3,430)      250.1 um2, 1,945.4 um2 of scan netlist
+layout growth                      0.14 x 1,945.4 = 272.4 um2
+core at 54%                        (1,945.4 + 272.4 + 4,213.4) / 0.54 = 11,910 um2
+core at 2.5:1                      3,195 sites x 256 rows = 172.53 x 69.12 um = 11,925 um2
+die, 1.08 um margin                174.69 x 71.28 um = 12,452 um2, 2.45:1
+final cells                        2,238.5 um2, 54.1% with the macros
+=================================  ==================================================
+
+The final layout has 15% more cell area than the scan netlist, against the
+14% allowed for. The die stays below the goal of 13,400 um2.
+
+The top is as wide as a partition and its side channels, and 2.2 times as
+high, each snapped up to the 0.54 um grid of the partitions. From south to
+north it holds a 10.8 um channel, ``u_replica0`` (R0), a 10.8 um channel,
+``u_replica1`` (R0), the middle strip, ``u_replica2`` (MX), a 10.8 um channel,
+``u_replica3`` (MX) and a 5.4 um north margin. The strip takes the height that
+is left.
+
+=================  =================================================================
+item               size
+=================  =================================================================
+width              174.69 + 2 x 11.34 = 197.37, snapped up to 197.64 um (east 11.61)
+height             197.64 x 2.2 = 434.81, snapped up to 435.24 um (1:2.20)
+middle strip       435.24 - 4 x 71.28 - 3 x 10.8 - 5.4 = 112.32 um high
+strip contents     shadow 4,213.4 um2 and the top's scan netlist 3,193.7 um2, 33.7% of
+                   its 195.48 x 112.32 um of core
+die                197.64 x 435.24 um = 86,021 um2
+final cells        4,923.7 um2 in the strip and channels, 69.6% with the partitions
+=================  =================================================================
+
+The die stays below the goal of 93,000 um2, and every channel is within
+12 um.
 
 The partition's broadcast pins are on its north edge in R0. After mirroring,
 ``u_replica1`` and ``u_replica2`` face the strip directly, while ``u_replica0``
-and ``u_replica3`` take the bus on M7 over their neighbour and down a 12 um
+and ``u_replica3`` take the bus on M7 over their neighbour and down a 10.8 um
 channel. The strip holds the shadow, the engine, the queues and the test
-logic, with the two broadcast registers in its centre. No buffer can sit over a
-partition, so long nets are buffered in the channels and the strip. Clock,
-reset, test and scan pins sit on the west edge of the strip.
+logic, with the two broadcast registers in its centre and the shadow's row of
+way slices across its middle. No buffer can sit over a partition, so long nets
+are buffered in the channels and the strip.
 
 Inside a partition the lookup enters west and the result leaves east. All of a
 macro's pins are on one vertical edge (M4), and the macros block M1 to M4, so
 over a macro only M6 runs west to east, about 650 tracks over its 42 um. The
-eight macros stand in one row of four way slices (review finding R9). In each
-slice the key bank and the result bank are mirrored to face one shared channel
-of about 10 um, which holds that way's address mux, write drivers, BIST
-collar, 60-bit compare and parity checks. Only the lookup key and tag, the
-bucket indices and each way's match and 16-bit result cross the row, about 160
-M6 tracks, and never the 96-bit read buses. A row facing one way would have put
-three ways' read buses over 25 to 75 um of macros, about 70% of the M6 tracks.
-The four slices take 4 x (16.72 + 8.36 + 10) = 140 um of the 186 um width.
-The input registers and hashes sit west of the row, select, result registers
-and hit bits east of it, and the commit queue along the broadcast edge.
+eight macros stand in one row of four way slices along the south edge of the
+core (review finding R9). In each slice the key bank and the result bank are
+mirrored to face one shared 10 um channel, which holds that way's address mux,
+write drivers, BIST collar, 60-bit compare and parity checks. Only the lookup
+key and tag, the bucket indices and each way's match and 16-bit result cross
+the row, about 160 M6 tracks, and never the 96-bit read buses. A row facing
+one way would have put three ways' read buses over 25 to 75 um of macros,
+about 70% of the M6 tracks.
 
-Layers: partitions use M1 to M6 with pins on M4 to M6, the top's signals go up
-to M7, and M8 and M9 carry power only.
+The row is at least 4 x (16.72 + 10.0 + 8.36) + 3 x 2.0 = 146.32 um wide. The
+script puts 40% of the spare width to its west and then moves each slice by
+whole sites until no macro edge lies under an M5 strap, since a strap that
+straddles an edge gets no vias. In the released layout the row runs from x =
+11.66 to 163.38 um. The lookup key's input registers stand at the west edge
+and the result registers at the east end of the row, and the commit queue, the
+list input registers and the hit bits fill the 27 um of rows between the row
+and the broadcast edge.
+
+===========  ========  ==========================  =================================================
+level        edge      pins                        span and layer
+===========  ========  ==========================  =================================================
+partition    west      ``lookup_*``                y = 3.56 to 67.72 um, M4
+partition    east      ``result_*``                y = 3.56 to 67.72 um, M4
+partition    north     ``scan_*``                  x = 3.49 to 34.94 um, M5
+partition    north     list, parity, BIST, reset   x = 8.74 to 165.96 um, M5
+partition    north     ``clk``                     x = 87.35 um, M5
+top          west      ``lookup<p>_*``             beside partition p, M4 and M6
+top          east      ``result<p>_*``             beside partition p, M4 and M6
+top          west      ``clk``, reset, TAP, scan   beside the strip, M4 and M6 (``clk`` at y = 220.32)
+top          south     learn, ack and status       x = 3.95 to 193.69 um, M5 and M7
+===========  ========  ==========================  =================================================
+
+The partition has its west and east pins on M4 alone, because the top mirrors
+two of the four copies, and M4 and M6 tracks cannot both map onto tracks in a
+mirror. Layers: partitions route signals on M2 to M6 and clocks on M4 to M6,
+the top's signals go up to M7, and M8 and M9 carry power only.
 
 Power grid
 ----------
@@ -516,22 +634,56 @@ Power grid
 Bumps sit on a 50 um grid over the block in columns that alternate VDD and VSS
 (review finding R11), so each rail has a bump every 50 um along columns 100 um
 apart. A checkerboard would put a VSS bump on every VDD M9 strap every 100 um.
-On 206 x 455 um that is four columns of nine bumps, 18 on each rail. The top's
-grid has bundles of M9 straps under each bump column, M8 straps crossing both
-rails, M7 straps, and connections to each partition's M6 straps. Sign-off feeds
-the grid at the bump positions, not over every strap.
+Columns and rows are centred on the die, with every bump centre at least 10 um
+inside the edge so that a 16 um pad stays on the die. On 197.64 x 435.24 um
+that is (197.64 - 20) / 50 rounded down, plus one, or four columns, and
+(435.24 - 20) / 50 likewise, nine rows: 18 bumps on each rail, the columns at
+x = 23.82 (VDD), 73.82 (VSS), 123.82 (VDD) and 173.82 um (VSS), the rows from
+y = 17.62 to 417.62 um.
 
-Static drop is linear in current. The limit of 3% of 0.63 V at 1.25 times peak
+=========  ======  ================  ==========  =================================================
+level      layer   width, spacing    pair pitch  role
+=========  ======  ================  ==========  =================================================
+both       M1, M2  0.018 um rails    rows        the cells' rails
+both       M5      0.12, 0.072 um    2.16 um     rails to M6, and the macros' M4 pins
+partition  M6      0.544, 0.096 um   4.32 um     the partition's supply pins
+top        M6      0.288, 0.096 um   4.32 um     where the top's own cells stand
+top        M7      0.544 um          2.7 um      down to the partitions' M6 pins
+top        M8      2.0 um            6.0 um      across from the bump columns
+top        M9      7 x 1.6, 4.0 um   per column  one 35.2 um bundle under each bump column
+=========  ======  ================  ==========  =================================================
+
+The partition's M6 pairs carry the top's current across the partition as well
+as its own, so they take the widest M6 that the LEF allows. The analysis joins
+each partition's current to its M6 pins on its centre line (x = 98.7 um at
+the top), so the M7 pairs are phased to put a VDD and a VSS strap on either
+side of that line. At 2.7 um a pair no point of a partition's M6 pin is more
+than 1.35 um from an M7 strap of its rail. M8 carries the current across from
+the bump columns to that line, 25 um from the nearest column of either rail,
+so its straps are 2.0 um, the widest the LEF allows, at its 1.0 um spacing for
+wide metal. The kit allows no M9 wire wider than 2 um, so each bump column
+gets a bundle of seven 1.6 um straps at a 5.6 um step, and the grid builder
+drops straps of a bundle that stand closer than about 4 um. Sign-off feeds
+the grid at each bump's 16 um pad, on the three straps of its bundle under
+the pad.
+
+Static drop is linear in current. The limit of 3% per rail at 1.25 times peak
 power is therefore 2.4% at peak. Because the drops of the two levels add, we
-give 1.4% at peak to the top and 1.0% to each partition, which is 1.75%
-(11.0 mV) and 1.25% (7.9 mV) at 1.25 times peak.
+give 1.4% at peak to the top and 1.0% to each partition, which is 1.75% and
+1.25% at 1.25 times peak (9.8 mV and 7.0 mV at peak at the analysis's
+0.70 V).
 
 Peak power is every pipe at seven lookups in eight cycles with a list
 committed in every idle slot, so every replica macro is accessed every cycle.
-At 3.0 mW a key bank and 2.0 mW a result bank, the 32 replica macros take
-80 mW. The shadow takes up to 20 mW and the logic an estimated 60 to 100 mW,
-160 to 200 mW in all, about 2 W/mm2. At 1.25 times peak that is up to 400 mA,
-about 22 mA a VDD bump (estimates).
+Each macro counts at its Liberty power, and a key bank 0.16 mW more so that it
+reaches 3.0 mW, while a result bank is above 2.0 mW already. At the typical
+corner the released layout (run 09) takes 27.8 mW a partition and 139.3 mW
+in all, 1.62 W/mm2 over the die. That is 199 mA a rail, or 11 mA a bump at
+peak and 14 mA at 1.25 times peak. The static drop at peak is 0.13% in a
+partition and 1.26% at the top, 1.73% together at 1.25 times peak. The
+macros' power rests on the kit's typical-only SRAM views and is an estimate.
+The peak-workload IR report gives the power by part and the drop of each
+level and rail.
 
 Timing budgets
 --------------
