@@ -223,13 +223,16 @@ foreach chain $chains members $cut {
   }
   # Repair may have hung logic on the old scan-out buffer, which carries the
   # old last flop's output, so the port gets a buffer of its own.
+  # The new port net takes the port's name, as the netlist writer names it.
   set port [$block findBTerm $output_port($name)]
-  lappend old_nets [[$port getNet] getName]
+  set old_net [$port getNet]
   $port disconnect
+  $old_net rename "${settings::scan_out_port}_old_net_$index"
+  lappend old_nets [$old_net getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $settings::scan_out_buffer] \
     "${settings::scan_out_port}_reorder_buffer_$index"]
   [$buffer findITerm A] connect $net
-  set port_net [odb::dbNet_create $block "${settings::scan_out_port}_reorder_net_$index"]
+  set port_net [odb::dbNet_create $block [$port getName]]
   [$buffer findITerm Y] connect $port_net
   $port connect $port_net
   set box [[lindex [$port getBPins] 0] getBBox]
