@@ -188,6 +188,15 @@ hold-buffers: $(replica_dir)/reports/hold_buffers.txt $(top_dir)/reports/hold_bu
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $*_picture.log 2>&1 \
 	  || { tail -n 20 $*_picture.log; exit 1; }
 
+# the README's and the documents' small pictures of the final layouts
+.PHONY: doc-pictures
+doc-pictures: $(replica_dir)/final/mts_replica.odb $(top_dir)/final/mts_top.odb
+	@LAYOUT_LEFS="$(layout_lefs)" LAYOUT_DEF=$(replica_dir)/final/mts_replica.def LAYOUT_IMAGE=doc/images/mts_replica.png \
+	  LAYOUT_IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $(replica_dir)/logs/doc_picture.log 2>&1
+	@LAYOUT_LEFS="$(top_lefs)" LAYOUT_DEF=$(top_dir)/final/mts_top.def LAYOUT_IMAGE=doc/images/mts_top.png \
+	  LAYOUT_IMAGE_WIDTH=260 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $(top_dir)/logs/doc_picture.log 2>&1
+	@echo "doc/images/mts_replica.png and doc/images/mts_top.png drawn from the final DEFs"
+
 .PHONY: floorplan-replica place-replica abstract-replica ci-place-replica route-replica final-replica views-replica
 .PHONY: floorplan-top place-top route-top final-top signoff
 

@@ -10,4 +10,8 @@ set options {}
 foreach control {Nets/Power Nets/Ground Tracks/Pref {Tracks/Non Pref} Misc/Instances/Names {Instances/Physical/Fill cell}} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(LAYOUT_IMAGE)
+set width 1600
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+  set width $::env(LAYOUT_IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(LAYOUT_IMAGE)
