@@ -73,7 +73,9 @@ and the table gives the test or run that covers each one.
      - Checked at the first clock tree. If missed, the outputs are registered
        again near the south edge with ``learn_ready`` computed a cycle ahead.
      - top placement and clock tree, timing of ``ack*``, ``status*`` and
-       ``learn*_ready``
+       ``learn*_ready``; in run 09 the port registers lie up to 45.7 ps from
+       the mean (sign-off bar 50 ps) and the outputs still meet setup, so
+       they are not registered again
    * - R8
      - A list takes about 3, 6, 12 and 18 cycles for zero to three
        displacements at width 4 and 3, 9, 21 and 33 at width 2, so one list

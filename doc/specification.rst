@@ -690,7 +690,10 @@ Timing budgets
 
 Budgets are at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and count from
 the mean clock arrival at the port registers, so insertion delay cancels as
-long as those registers stay within 30 ps of the mean (review finding R7).
+long as those registers stay near the mean (review finding R7 assumed 30 ps).
+In run 09 the top's port registers lie up to 45.7 ps from the mean at the slow
+corner, against the sign-off bar of 50 ps, and every port path still meets
+setup (the top's worst path has 28.5 ps to spare).
 
 =====================================  =======  ========================================
 path                                   budget   made of

@@ -84,9 +84,11 @@ Outline
 
 The floorplan planner used to size the core for 54% with the scan netlist, so
 layout's additions landed on top. It now adds the share of cell area that
-layout puts on the scan netlist (``layout_growth``, 14% in the trial above:
-2,238 um2 final against 1,945 um2 of scan netlist), and the floorplan check
-projects that share at global placement. The partition is now
+layout puts on the scan netlist (``layout_growth``, 14%, measured on the
+first trial with the old outline: 2,218.7 um2 final against 1,945.4 um2 of
+scan netlist), and the floorplan check projects that share at global
+placement. On the new outline layout added 15.1% (2,238.5 um2), and the
+final utilization is 54.1%. The partition is now
 174.69 x 71.28 um (12,452 um2 against the goal of at most 13,400), 2.45:1,
 and the top 197.64 x 435.24 um (86,021 um2 against 93,000), 1:2.20, with
 channels of 10.8 to 11.6 um. The way slices, pin sides and the mirrored upper
