@@ -1,8 +1,8 @@
 Run table
 =========
 
-Slow corner, 1.0 GHz. Setup and hold in ps. Figures up to run 04 are the
-flow's own timing; runs 05 and 06 are the sign-off command's. Cells are the
+Slow corner, 1.0 GHz. Setup and hold in ps. Figures up to run 04 and of run 07 are the
+flow's own timing; runs 05, 06, 08 and 09 are the sign-off command's. Cells are the
 placed cells of one level (the top's count leaves out the partitions' cells).
 
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
@@ -16,6 +16,10 @@ run  level and stage               WNS          TNS              hold    overflo
 05   partition, sign-off           +166         0                +11.9   0         0    14,294, 58.3%
 05   top, sign-off                 +9           0                +12.7   0         0    36,770, 70.1%
 06   top, IR fed at the bumps      --           --               --      --        --   VDD 2.03%
+07   partition, routed, trial      +192.2       0                +13.3   0         0    14,617, 54.1%
+08   top, IR, trial                --           --               --      --        --   VDD 1.24%, VSS 1.26%
+09   partition, release sign-off   +187.5       0                +12.9   0         0    11,225, 54.1%
+09   top, release sign-off         +28.5        0                +13.4   0         0    30,678, 69.6%
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -24,5 +28,9 @@ counts the macros; at the top the four partitions count as macros.
 
 Records: ``01_partition_first_placement.rst``, ``02_top_first_placement.rst``,
 ``03_hash_and_request_stage.rst``, ``04_back_end_and_hold.rst``,
-``05_first_signoff.rst``, ``06_ir_at_the_bumps.rst``. The sign-off command's
+``05_first_signoff.rst``, ``06_ir_at_the_bumps.rst``,
+``07_hold_buffers_and_outline.rst``, ``08_top_ir_drop.rst``,
+``09_release_signoff.rst``. Run 06 counted
+the partitions with no power (see run 08), so its drop understates the
+top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.

@@ -3,23 +3,32 @@ mts_replica,bench_cycles,14487
 mts_replica,bench_lists_per_kcycle,125
 mts_replica,bench_lookup_latency_cycles,5
 mts_replica,bench_lookups_per_kcycle,875
-mts_replica,cell_area_um2,2338.49
-mts_replica,core_area_um2,11397.9
-mts_replica,die_area_um2,11913.1
+mts_replica,cell_area_um2,2139.61
+mts_replica,core_area_um2,11925.3
+mts_replica,die_area_um2,12451.9
 mts_replica,excepted_endpoints,0
 mts_replica,exceptions,4
-mts_replica,hold_slack_ns,0.01191
+mts_replica,hold_slack_ns,0.012869
 mts_replica,period_ns,1
-mts_replica,power_mw,47.1384
-mts_replica,setup_slack_ns,0.165978
+mts_replica,power_mw,27.7549
+mts_replica,setup_slack_ns,0.187457
 mts_replica,synth_cells,9459
 mts_replica,timed_endpoints,22271
-mts_replica,wire_length_um,94618.8
-mts_top,cell_area_um2,4942.93
-mts_top,core_area_um2,81365.1
-mts_top,die_area_um2,82700.7
-mts_top,hold_slack_ns,0.012664
+mts_replica,wire_length_um,95994.3
+mts_top,bench_cycles,14487
+mts_top,bench_lists_per_kcycle,125
+mts_top,bench_lookup_latency_cycles,5
+mts_top,bench_lookups_per_kcycle,875
+mts_top,cell_area_um2,4652.29
+mts_top,core_area_um2,84658.5
+mts_top,die_area_um2,86020.8
+mts_top,excepted_endpoints,336
+mts_top,exceptions,12
+mts_top,hold_slack_ns,0.013375
+mts_top,max_delays_ns,6
 mts_top,period_ns,1
-mts_top,power_mw,235.903
-mts_top,setup_slack_ns,0.008997
+mts_top,power_mw,139.338
+mts_top,setup_slack_ns,0.028474
 mts_top,synth_cells,16184
+mts_top,timed_endpoints,40831
+mts_top,wire_length_um,385145
