@@ -53,6 +53,9 @@ scan output nets, which the netlist named after their ports and the SPEF
 after the router's names (4 in the partition, 6 at the top). Commit 50366c6
 names those nets after their ports, and the run above was repeated on it.
 
-Not run here: the hand-off views (``make views``) and ``signoff run
---release`` ran afterwards on the same build; see the README's release
-section.
+On the same build, ``make views`` then built every hand-off view of both
+levels and its check passed (14 of 14 at each level), and ``signoff run
+--release`` passed on both levels (``reports/release.txt``)::
+
+  SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt

@@ -85,6 +85,27 @@ Figures of run 09 (commit 50366c6) unless the row says otherwise.
 | DRC and LVS | clean | clean at both levels | met |
 | placed cells | about 113,000 | 75,578 | reported |
 
+## Release 1.0
+
+Release 1.0 is the design, flow and sign-off configuration of commit 50366c6;
+the later commits up to the release record touch only the README, `runs/`
+and the pictures. On a clean clone of 50366c6, in one build folder:
+
+- `make signoff SIGNOFF_FLAGS=--record` (run 09) ends with exit 0: `SIGNOFF
+  PASS` at both levels and the own scripts pass.
+- `make views` builds every hand-off view of both levels (GDS, LEF, Liberty
+  at the slow, typical and fast corners, netlist, SPEF at three corners, SDC
+  for func, shift and mbist) and its check passes (14 of 14 at each level).
+  The kit has one set of RC rules, so the three SPEF files of a level come
+  from one extraction; the Liberty views differ by corner.
+- `signoff run --release` passes on both levels:
+  `SIGNOFF PASS mts_replica: 30 passed` and `SIGNOFF PASS mts_top: 31 passed`.
+- `make ci` passed in a fresh clone of commit de37b04 with an empty home
+  folder (7 steps passed, 0 failed).
+
+Nothing is open in `signoff/pending`. The items listed under Status are
+disclosures, not open targets.
+
 ## Documents
 
 - `doc/interface.rst`: ports, operations, codes, ordering rules, resets, test access. Verification starts here.
