@@ -852,7 +852,7 @@ word, at a bucket that the solver picks, and any other read that the engine
 checks is taken to return a good entry. This is sound because the bucket is
 free: the first bad read of any bucket would be found with that bucket
 tracked. The induction has a depth of 12 solver steps (six clock cycles), with
-the helper invariants in ``repair_harness.sv``.
+the auxiliary invariants in ``repair_harness.sv``.
 
 Each proof was seen to fail on a bad input:
 
