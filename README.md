@@ -88,7 +88,7 @@ Figures of run 09 (commit 50366c6) unless the row says otherwise.
 ## Release 1.0
 
 Release 1.0 is the design, flow and sign-off configuration of commit 50366c6;
-the later commits up to the release record touch only the README, `runs/`
+the later commits touch only the README, the documents, `runs/`
 and the pictures. On a clean clone of 50366c6, in one build folder:
 
 - `make signoff SIGNOFF_FLAGS=--record` (run 09) ends with exit 0: `SIGNOFF
