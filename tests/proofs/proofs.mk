@@ -1,21 +1,42 @@
 # Proofs behind the testbench's documented limits: make proofs
 
-PROOF_DIR = $(BUILD)/proofs
+PROOF_ENGINE ?= yices
+PROOF_BASE ?= $(BUILD)/proofs
+PROOF_DIR ?= $(PROOF_BASE)_$(PROOF_ENGINE)
+PROOF_TIMEOUT ?= 3600
 HEAD_DONE_BIT ?= 1
 REPAIR_LINE ?= 670
 REPAIR_BIT ?= 1
 PROOF_RTL ?= rtl
 
-.PHONY: proofs proof-head-done proof-repair-reach proof-repair-done
+proof_env = PROOF_ENGINE=$(PROOF_ENGINE) PROOF_DIR=$(PROOF_DIR) PROOF_RTL=$(PROOF_RTL) PROOF_TIMEOUT=$(PROOF_TIMEOUT)
+
+.PHONY: proofs proofs-both proofs-eco proof-head-done proof-repair-reach proof-repair-done
 
 proofs: proof-head-done proof-repair-reach proof-repair-done
 
 proof-head-done:
-	PROOF_DIR=$(PROOF_DIR) bash tests/proofs/head_done.sh $(HEAD_DONE_BIT)
+	$(proof_env) bash tests/proofs/head_done.sh $(HEAD_DONE_BIT)
 
 proof-repair-reach:
-	PROOF_DIR=$(PROOF_DIR) bash tests/proofs/repair_reach.sh $(PROOF_RTL)
+	$(proof_env) bash tests/proofs/repair_reach.sh $(PROOF_RTL)
 
 # The case split of this proof is the reachable set that repair-reach proves.
 proof-repair-done: proof-repair-reach
-	PROOF_DIR=$(PROOF_DIR) bash tests/proofs/repair_done.sh $(REPAIR_LINE) $(REPAIR_BIT)
+	$(proof_env) bash tests/proofs/repair_done.sh $(REPAIR_LINE) $(REPAIR_BIT)
+
+# Every proof on both SMT solvers, each into its own folder. The second solver
+# runs even if the first fails, because a disagreement is what we look for.
+proofs-both:
+	@failed=""; \
+	for engine in yices z3; do \
+	  $(MAKE) -k --no-print-directory proofs PROOF_ENGINE=$$engine PROOF_DIR=$(PROOF_BASE)_$$engine || failed="$$failed $$engine"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs failed on:$$failed"; exit 1; fi
+
+# Release 1.1 adds four lines above the BAD_WAIT case of the engine, so the
+# compare of proof-repair-done moves from line 670 to line 674.
+ECO_REPAIR_LINE := 674
+
+proofs-eco: eco-sources
+	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco

@@ -3,6 +3,7 @@
 set -euo pipefail
 
 rtl=$(realpath "${1:-rtl}")
+engine=${PROOF_ENGINE:-yices}
 proofs=$(realpath tests/proofs)
 out=${PROOF_DIR:-build/proofs}/repair_reach
 mkdir -p "$out"
@@ -17,9 +18,10 @@ mts_init_control.sv mts_top.sv"
   echo "mode prove"
   echo "depth 12"
   echo "multiclock on"
+  echo "timeout ${PROOF_TIMEOUT:-3600}"
   echo
   echo "[engines]"
-  echo "smtbmc yices"
+  echo "smtbmc $engine"
   echo
   echo "[script]"
   echo "read_slang --top repair_harness" $sources "repair_models.sv repair_harness.sv"
@@ -40,12 +42,13 @@ mts_init_control.sv mts_top.sv"
 } > "$out/repair_reach.sby"
 
 # The last line of a finished run is "DONE (PASS, rc=0)" only for a
-# complete proof; a failed base case or step, or an error, ends otherwise.
+# complete proof; a failed base case or step, a time-out, or an error, ends
+# otherwise.
 sby -f -d "$out/work" "$out/repair_reach.sby" > "$out/sby.log" 2>&1 || true
 grep "summary" "$out/sby.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] summary: /repair_reach: /'
 if tail -n 1 "$out/sby.log" | grep -q "DONE (PASS, rc=0)"; then
-  echo "repair_reach: PASS, proved by induction"
+  echo "repair_reach: PASS on $engine, proved by induction in $SECONDS s"
 else
-  echo "repair_reach: FAIL, $(tail -n 1 "$out/sby.log"), see $out/sby.log"
+  echo "repair_reach: FAIL on $engine after $SECONDS s, $(tail -n 1 "$out/sby.log"), see $out/sby.log"
   exit 1
 fi

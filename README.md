@@ -129,7 +129,8 @@ tools listed in `tools/README.rst`, and the installed sign-off command
 | `make signoff` | rebuilds both levels from the sources to GDS, runs `signoff run` on `signoff/mts_replica.toml` and then `signoff/mts_top.toml`, then the project's own scripts (scan shift through every chain, four-state run after reset, flat timing across the levels, the targets that sign-off does not measure) |
 | `make model` | the reference model's self-test and the two Murphi protocol models (needs the Debian package rumur; not run in CI) |
 | `make views` | the hand-off views of both levels from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
-| `make proofs` | the formal proofs behind the two mutant survivors (needs Yosys with slang, SymbiYosys and yices; not run in CI) |
+| `make proofs` | the formal proofs behind the two mutant survivors on the solver `PROOF_ENGINE` (yices unless set; needs Yosys with slang, SymbiYosys, yices and z3; not run in CI) |
+| `make proofs-both`, `make proofs-eco` | the same proofs on yices and on z3, each into its own folder, on the RTL and on the patched sources of release 1.1 |
 | `make hold-buffers`, `make doc-pictures`, `make bump-sources` | hold buffers by endpoint class, the documents' layout pictures, the top's drop-analysis feed points |
 | `make synth`, `make place-replica`, `make final-replica`, `make final-top` | single stages |
 
