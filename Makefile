@@ -102,6 +102,9 @@ include flow/views.mk
 # formal proofs behind the mutant survivors
 include tests/proofs/proofs.mk
 
+# release 1.1, the functional ECO on the released top
+include eco/eco.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)

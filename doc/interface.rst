@@ -108,7 +108,9 @@ command  name       argument              effect
 2        age        bucket, key[7:0]      age one bucket in all four ways, see Aging
 3        inject     replica, key[1:0]     plant a parity error in that replica's next
                                           written list, see Parity repair
-4        read       counter, key[3:0]     return a counter on the status port
+4        read       counter, key[3:0];    return a counter on the status port, and with
+                    clear flag, key[4]    the flag restart it from zero, see Read and
+                                          clear
 other    (none)     none                  no effect, acknowledged as a bad command
 =======  =========  ====================  ================================================
 
@@ -200,6 +202,36 @@ index  counter          counts
 8-11   replica errors   parity and list order errors reported by replica 0-3
 12-15  commit stalls    cycles in which a change waited for room in replica 0-3
 =====  ===============  ======================================================
+
+Read and clear
+~~~~~~~~~~~~~~
+
+Release 1.1 adds a clear flag to the read command, in ``learn<p>_key[4]``,
+so that a counter can be sampled over an interval without a core reset.
+Release 1.0 does not look at that bit: a read with it set is a plain read and
+nothing is cleared.
+
+With the flag set, ``status_data`` holds the counter's value, as a plain read
+gives it, and the counter restarts from zero at the same step. Without the
+flag the read is as in release 1.0. Every counted event is counted exactly
+once, either in the word read or in the counter after the clear:
+
+- Outcome counters (1 to 6). An acknowledgement on any pipe before the read's
+  own acknowledgement is in the word, as for a plain read; every later one is
+  counted in the restarted counter. An acknowledgement in the cycle just
+  before the read's own is therefore in the word, and the counter starts
+  from zero.
+- Error counters (7 to 11) and commit-stall counters (12 to 15). An error or
+  a stall cycle counted in the cycle before the status word (the cycle of the
+  clear) is not in the word; it is the first count of the restarted counter,
+  which then reads 1. Earlier ones are in the word.
+- The entries counter (index 0) counts the table's content and is never
+  cleared: a read of it with the flag is a plain read.
+
+A read and clear is served, ordered and acknowledged like a plain read. A core
+reset clears every counter; a read and clear that the reset discards clears
+nothing more. The counter value at 0xFFFFFFFF is read as such and the counter
+restarts from zero, as for any other value.
 
 For an age request, ``status_data`` holds:
 

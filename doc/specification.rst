@@ -815,7 +815,8 @@ S2).
 
 Two mutants of the top's mutant check survive every test, and no test at the
 ports can catch them, so we prove them instead. ``make proofs`` runs the
-proofs in ``tests/proofs`` with Yosys (slang frontend) and SymbiYosys.
+proofs in ``tests/proofs`` with Yosys (slang frontend) and SymbiYosys, on the
+SMT solver that ``PROOF_ENGINE`` names (yices unless it is set).
 
 ======  ==============================================  ==========================================
 mutant  change                                          proof
@@ -854,6 +855,36 @@ free: the first bad read of any bucket would be found with that bucket
 tracked. The induction has a depth of 12 solver steps (six clock cycles), with
 the auxiliary invariants in ``repair_harness.sv``.
 
+Every proof is run on two SMT solvers, yices and z3, because the 32-bit status
+counters are in the design of the induction and a solver fault on wide
+arithmetic could otherwise pass a false property unnoticed. The two
+equivalence proofs are combinational miters, which Yosys proves with its own
+SAT solver. Each miter is also written out as SMT-LIB and checked on the named
+solver, and the proof passes only when both find no difference.
+
+``make proofs-both`` runs the three proofs on each solver, each into its own
+folder (``build/proofs_yices`` and ``build/proofs_z3``). ``make proofs-eco``
+does the same on the patched sources of release 1.1 (``build/proofs_eco_*``).
+The patch leaves the three files of ``head_done.sh`` unchanged, but it changes
+``mts_config.sv`` and ``mts_insert_engine.sv``, which both repair proofs read.
+It also adds four lines above the ``BAD_WAIT`` case, so the compare that
+``repair_done.sh`` inverts moves from line 670 to line 674
+(``ECO_REPAIR_LINE``). The script prints the line it mutates, and it reads
+``BAD_WAIT: begin`` in both releases.
+
+======================  ===========  ===========  ===========  ===========
+target                  1.0 yices    1.0 z3       1.1 yices    1.1 z3
+======================  ===========  ===========  ===========  ===========
+``proof-head-done``     pass, 1 s    pass, 1 s    pass, 1 s    pass, 1 s
+``proof-repair-reach``  pass, 13 s   pass, 170 s  pass, 15 s   pass, 287 s
+``proof-repair-done``   pass, 43 s   pass, 36 s   pass, 38 s   pass, 39 s
+======================  ===========  ===========  ===========  ===========
+
+The times are wall times on a machine shared with layout runs, with up to
+three proofs at once. Most of the time of ``proof-repair-done`` is Yosys's own
+SAT proof, and each SMT check of its miters takes about a second. No run
+reached the time limit (``PROOF_TIMEOUT``, 3600 s for each solver run).
+
 Each proof was seen to fail on a bad input:
 
 ======================  =============================================  ==================================
@@ -868,6 +899,55 @@ target                  bad input                                      result
 ``proof-repair-done``   ``REPAIR_LINE=783 REPAIR_BIT=0``, the          fails in three of its four cases
                         ``REPAIR_COMMIT`` compare
 ======================  =============================================  ==================================
+
+Each bad input fails at the same place on yices and on z3, and for
+``proof-repair-done`` the SMT checks fail in the same three cases as Yosys's
+SAT proof. The failing inductions take about 12 s on yices and about
+12 minutes on z3.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the clear flag to the counter read. The bench of release 1.0
+is locked, so ``eco/tb.patch`` adds the tests below and teaches the model to
+restart a counter at the word of a read with the flag. The patched bench runs
+the nine tests of release 1.0 unchanged, and every new test fails on the 1.0
+RTL, which ignores the flag. The model knows the outcome counters exactly but
+bounds the commit stalls only from below. Where stalls are judged, a test
+therefore runs the same inputs twice from a core reset, once with plain reads
+and once with the flag. A clear is served like a plain read, so both runs must
+acknowledge in the same cycles, and the words and final values of the run
+with clears must add up to the counts of the plain run.
+
+==================  ==========================================================
+test                checks
+==================  ==========================================================
+``clear_counters``  every counter read and cleared in rising and in falling
+                    order, each word equal to the plain read before it, and
+                    no other counter changed, the entries counter never
+                    cleared, clears back to back, and an age whose status
+                    word has bit 15 set clearing nothing
+``clear_race``      an acknowledgement in the cycle just before the clear's
+                    own for each outcome counter, one replica error swept
+                    across the cycle of the clear in each replica, and stalls
+                    on both sides of a clear against a plain run
+``clear_traffic``   sustained traffic with reads and clears of random
+                    counters at random times against the same run without
+                    clears, eight core resets with a read and clear in flight,
+                    and a read and clear in the first cycle of
+                    ``learn<p>_ready`` after each reset
+``clear_wrap``      counters loaded with 0xFFFFFFFF read as such and restart
+                    from zero
+==================  ==========================================================
+
+The sign-off configuration of release 1.1 runs the first three with the nine
+tests of release 1.0, which makes the twelve runs that it allows.
+``clear_wrap`` loads the counter registers directly, because no port counts to
+2^32 in a short run. It needs a build with ``MTS_BENCH_DEPOSIT`` defined, fails
+without it, and is not a sign-off run, since those must not reach inside the
+design. No test
+produces a commit stall in the clear cycle itself. In every run we tried, the
+read was acknowledged only after the write that ended the stall.
 
 RTL freeze
 ----------
