@@ -212,29 +212,36 @@ place-top: $(top_dir)/place.png $(top_dir)/place.checked
 route-top: $(top_dir)/route.png
 final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
-# Sign-off of both levels from the sources. Each level is built in a make of
-# its own, so that the top is laid out on the routed partition's views. Every
+# Sign-off of both levels from the sources, and of release 1.1's ECO top.
+# Each level is built in a make of its own, so that the top is laid out on
+# the routed partition's views, and the ECO starts from the routed top. Every
 # run and script goes ahead when an earlier one fails, and the target fails
 # at the end. SIGNOFF_SCRIPTS lists the make targets of the project's own
-# sign-off scripts, which run after both sign-off runs.
+# sign-off scripts, which run after the sign-off runs, on the released top
+# and then on the ECO top.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
 
 # The top's drop analysis is fed at its bumps, whose places follow the die.
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
-  --settings $(top_settings) --config signoff/mts_top.toml
+  --settings $(top_settings)
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
-	@$(BUMP_SOURCES)
+	@$(BUMP_SOURCES) --config signoff/mts_top.toml
+	@$(BUMP_SOURCES) --config signoff/mts_top_eco.toml
 
 signoff:
 	$(MAKE) final-replica views-replica
 	$(MAKE) final-top
-	@$(BUMP_SOURCES) --check
+	$(MAKE) eco-layout
+	@$(BUMP_SOURCES) --config signoff/mts_top.toml --check
+	@$(BUMP_SOURCES) --config signoff/mts_top_eco.toml --check
 	@failed=""; \
 	$(SIGNOFF) run signoff/mts_replica.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica"; \
 	$(SIGNOFF) run signoff/mts_top.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top"; \
+	$(SIGNOFF) run signoff/mts_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_eco"; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(ECO_OWN_SIGNOFF) || failed="$$failed $$target(eco)"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -7,6 +7,11 @@ OWN_PYTHON ?= python3
 OWN_THREADS ?= 2
 FOUR_STATE_RUN ?= bash tools/four_state.sh
 
+# The top's run of the sign-off command, and the RTL of the four-state run.
+# The ECO's top sets both to its own.
+OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top
+OWN_RTL_FILES ?= $(RTL_FILES)
+
 # Views read. SIGNOFF_STAGE=placed reads the placed layout while routing is
 # open, and every table then says so.
 SIGNOFF_STAGE ?= final
@@ -72,7 +77,7 @@ OWN_FOUR_STATE := $(OWN_SIGNOFF)/four_state
 signoff-four-state: $(OWN_MODELS)
 	@rm -rf $(OWN_FOUR_STATE)
 	@mkdir -p $(OWN_FOUR_STATE)
-	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(OWN_SIGNOFF)/models/clock_gates.v \
+	@printf '%s\n' $(OWN_RTL_FILES) $(MACRO_MODELS) $(OWN_SIGNOFF)/models/clock_gates.v \
 	  scripts/signoff/four_state_tb.sv > $(OWN_FOUR_STATE)/files.f
 	@echo "four-state run of the RTL from unknown registers"
 	@$(FOUR_STATE_RUN) $(OWN_FOUR_STATE)/files.f four_state_tb $(OWN_FOUR_STATE)/run.log \
@@ -99,9 +104,9 @@ FLAT_PARASITICS ?= estimated
 endif
 
 ifeq ($(FLAT_PARASITICS),signoff)
-flat_top_netlist := $(BUILD)/signoff/mts_top/layout/final.v
+flat_top_netlist := $(OWN_TOP_RUN)/layout/final.v
 flat_partition_netlist := $(BUILD)/signoff/mts_replica/layout/final.v
-flat_top_spef = $(BUILD)/signoff/mts_top/parasitics/$(1).spef
+flat_top_spef = $(OWN_TOP_RUN)/parasitics/$(1).spef
 flat_partition_spef = $(BUILD)/signoff/mts_replica/parasitics/$(1).spef
 flat_tree := 1
 else
@@ -169,5 +174,5 @@ signoff-targets:
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF)) \
 	  --partition-settings flow/config/mts_replica.tcl --top-settings flow/config/mts_top.tcl \
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
-	  --signoff-report $(BUILD)/signoff/mts_top/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
+	  --signoff-report $(OWN_TOP_RUN)/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
 	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
