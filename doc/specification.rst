@@ -917,7 +917,10 @@ bounds the commit stalls only from below. Where stalls are judged, a test
 therefore runs the same inputs twice from a core reset, once with plain reads
 and once with the flag. A clear is served like a plain read, so both runs must
 acknowledge in the same cycles, and the words and final values of the run
-with clears must add up to the counts of the plain run.
+with clears must add up to the counts of the plain run. One case is exact
+without the model. A replica whose pipe has no idle slot while four lists are
+pending has a full commit queue, but no change waits for it, so its stall
+counter must not move.
 
 ==================  ==========================================================
 test                checks
@@ -929,15 +932,21 @@ test                checks
                     word has bit 15 set clearing nothing
 ``clear_race``      an acknowledgement in the cycle just before the clear's
                     own for each outcome counter, one replica error swept
-                    across the cycle of the clear in each replica, and stalls
-                    on both sides of a clear against a plain run
+                    across the cycle of the clear in each replica, stalls
+                    on both sides of a clear against a plain run, and in
+                    each replica four pending lists and a 110-cycle break of
+                    the idle-slot rule with no change waiting, which must
+                    read zero stalls in a read and clear during the break and
+                    in a plain read after it
 ``clear_traffic``   sustained traffic with reads and clears of random
                     counters at random times against the same run without
                     clears, eight core resets with a read and clear in flight,
                     and a read and clear in the first cycle of
                     ``learn<p>_ready`` after each reset
 ``clear_wrap``      counters loaded with 0xFFFFFFFF read as such and restart
-                    from zero
+                    from zero, and every counter that a port reaches (all
+                    but 0 and 7) loaded with 0x0000FFFF carries into bit 16
+                    on its next count
 ==================  ==========================================================
 
 The sign-off configuration of release 1.1 runs the first three with the nine
@@ -948,6 +957,26 @@ without it, and is not a sign-off run, since those must not reach inside the
 design. No test
 produces a commit stall in the clear cycle itself. In every run we tried, the
 read was acknowledged only after the write that ended the stall.
+
+The sign-off mutant check of release 1.1 leaves three survivors. Mutants 13
+and 26 are the two of release 1.0 (26 is the earlier 25, moved by the patch),
+and the proofs above cover them. Mutant 94 holds bit 16 of the increment of
+counter 8 (the errors of replica 0) at zero, which the ports show only after
+65,536 errors. ``clear_wrap`` catches it, because counter 8 loaded with
+0x0000FFFF then reads zero after one error instead of 0x00010000. After
+``make eco-sources``, the script below builds the bench with the counter loads
+and runs the test.
+
+.. code-block:: sh
+
+   bash tests/eco/bench_deposit.sh
+
+The script builds the patched bench into ``build/eco_bench_deposit`` (or
+``BENCH_DEPOSIT_DIR``) from ``build/eco/src`` (or ``BENCH_DEPOSIT_SRC``) and
+passes only when the bench's last line is ``BENCH PASS``. Mutant 102, which
+inverts ``repair_read_want`` in ``mts_insert_engine`` and so counts a stall
+in every cycle that a replica is full outside a repair, is caught by the
+zero-stall case of ``clear_race``.
 
 RTL freeze
 ----------

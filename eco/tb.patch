@@ -131,7 +131,7 @@
      task read_all_counters();
        logic [31:0] value;
        for (int i = 0; i < 16; i++)
-@@ -3024,6 +3089,759 @@
+@@ -3024,6 +3089,858 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -615,14 +615,64 @@
 +        fail("bench", "no stall trial counted stalls on both sides of the clear");
 +    endtask
 +
++    // Pipe x breaks the idle-slot rule while exactly four inserts go in, so
++    // their lists fill the commit queue of replica x and no change waits
++    // behind them. A stall counts only a change that waits for room, so a
++    // read and clear during the break and a plain read after it must both
++    // give zero, although the replica is full for most of the break.
++    task full_without_wait();
++      Request insert [4];
++      Request read;
++      logic [31:0] value;
++      int counter;
++      int early;
++      lookups(LOOKUP_RANDOM, 30);
++      for (int lagging = 0; lagging < 4; lagging++) begin
++        counter = COUNTER_COMMIT_STALLS + lagging;
++        wait_drained();
++        read_clear((lagging + 1) % 4, counter, value);
++        keep_idle_rule[lagging] = 0;
++        lookup_percent[lagging] = 100;
++        wait_cycles(10);
++        for (int i = 0; i < 4; i++)
++          learn((lagging + 1 + i) % 4, OP_LEARN, fresh_key(), 16'(random.next()), insert[i]);
++        wait_cycles(60);
++        learn((lagging + 2) % 4, OP_CONFIG, read_key(counter, 1), '0, read);
++        wait_cycles(40);
++        early = 0;
++        foreach (insert[i])
++          if (insert[i].acked)
++            early++;
++        keep_idle_rule[lagging] = 1;
++        lookup_percent[lagging] = 30;
++        foreach (insert[i]) begin
++          wait_request(insert[i]);
++          if (insert[i].acked && insert[i].ack_code !== CODE_INSERTED)
++            fail("bench", $sformatf("insert %0d behind replica %0d acknowledged %s", i, lagging, code_name(insert[i].ack_code)));
++        end
++        wait_request(read);
++        read_counter((lagging + 3) % 4, counter, value);
++        if (early > 0)
++          fail("bench", $sformatf("%0d of the four inserts were acknowledged while pipe %0d had no idle slot", early, lagging));
++        if (read.status !== 32'd0 || value !== 32'd0)
++          fail("read and clear, commit stall counters",
++               $sformatf("replica %0d: four lists pending and no change waiting; the read and clear gave %0d and a plain read after it %0d, both must be 0",
++                         lagging, read.status, value));
++        $display("  replica %0d held four lists through a 110-cycle break with no change waiting: read and clear %0d, plain read %0d",
++                 lagging, read.status, value);
++      end
++    endtask
++
 +    task test_clear_race();
 +      lookups(LOOKUP_RANDOM, 30);
 +      probe_on_ack = 0;
 +      outcome_race();
 +      error_race();
 +      stall_race();
++      full_without_wait();
 +      $display("clear_race: acks just before and after a clear of each outcome counter, a single replica error swept");
-+      $display("  across the clear cycle in every replica, and stall counts on both sides of a clear, against a plain run");
++      $display("  across the clear cycle in every replica, stall counts on both sides of a clear against a plain run,");
++      $display("  and no stall counted by a full replica with no change waiting");
 +    endtask
 +
 +    // Sustained traffic from a core reset, in four parts: the order
@@ -837,6 +887,16 @@
 +      end
 +    endtask
 +
++    // A counter loaded with 0x0000FFFF must read 0x00010000 after one count.
++    // Stalls come in bursts of unknown length, so for counters 12 to 15 the
++    // upper half alone must read 1.
++    task check_carry(int index);
++      logic [31:0] value;
++      read_counter((index + 1) % 4, index, value);
++      if (value[31:16] !== 16'd1 || (index < COUNTER_COMMIT_STALLS && value !== 32'h0001_0000))
++        fail("counter carry", $sformatf("counter %0d loaded with 0x0000FFFF reads %08h after its next counts", index, value));
++    endtask
++
 +    // Counters at 0xFFFFFFFF. No port counts that far in a short run, so the
 +    // registers are loaded directly, which only a build with
 +    // MTS_BENCH_DEPOSIT does. Without it the test fails.
@@ -845,6 +905,10 @@
 +      Request earlier;
 +      Request read;
 +      logic [31:0] value;
++      int used [$];
++      int tuple [4];
++      key_t static_key;
++      key_t pool [$];
 +      if (!COUNTER_DEPOSIT) begin
 +        fail("bench", "clear_wrap loads counter registers and needs a build with +define+MTS_BENCH_DEPOSIT");
 +        return;
@@ -882,16 +946,51 @@
 +      deposit_counter(COUNTER_UPDATES, '1);
 +      run_request(0, OP_LEARN, earlier.key, 16'h0F2F, CODE_UPDATED, request, "update that wraps the counter");
 +      read_counter(1, COUNTER_UPDATES, value);
++
++      // Carry into bit 16 of every counter that a port reaches. The probes
++      // on each acknowledgement are switched off, because a probe of the key
++      // with the planted error would count a second error.
++      probe_on_ack = 0;
++      for (int w = 0; w < 4; w++)
++        tuple[w] = new_bucket(used);
++      for (int i = 0; i < 4; i++)
++        run_request(i, OP_STATIC, key_for(tuple[0], tuple[1], tuple[2], tuple[3]), 16'(16'hC000 + i), CODE_INSERTED,
++                    request, "shared buckets");
++      static_key = fresh_key();
++      run_request(0, OP_STATIC, static_key, 16'hC100, CODE_INSERTED, request, "static entry");
++      for (int i = 0; i < 2; i++) begin
++        pool.push_back(fresh_key());
++        run_request(i, OP_LEARN, pool[i], 16'(16'hC200 + i), CODE_INSERTED, request, "entries to update and delete");
++      end
++      for (int i = COUNTER_INSERTS; i <= COUNTER_TABLE_FULL; i++) begin
++        deposit_counter(i, 32'h0000_FFFF);
++        outcome_request(i, i % 4, tuple, static_key, pool, request);
++        wait_request(request);
++        check_carry(i);
++      end
++      for (int r = 0; r < 4; r++) begin
++        deposit_counter(COUNTER_REPLICA_ERRORS + r, 32'h0000_FFFF);
++        count_one_error(r);
++        check_carry(COUNTER_REPLICA_ERRORS + r);
++      end
++      for (int r = 0; r < 4; r++) begin
++        deposit_counter(COUNTER_COMMIT_STALLS + r, 32'h0000_FFFF);
++        counter_maximum[COUNTER_COMMIT_STALLS + r] = -1;
++        count_stalls(r);
++        check_carry(COUNTER_COMMIT_STALLS + r);
++      end
++
 +      read_all_counters();
 +      $display("clear_wrap: counters 1 to 15 loaded with 0xFFFFFFFF read as such and restart from zero; an insert just");
-+      $display("  before the clear brought 0xFFFFFFFE to 0xFFFFFFFF in the word; a counter wraps to zero on a plain read");
++      $display("  before the clear brought 0xFFFFFFFE to 0xFFFFFFFF in the word; a counter wraps to zero on a plain read;");
++      $display("  counters 1 to 6 and 8 to 15 loaded with 0x0000FFFF carry into bit 16 on their next counts");
 +    endtask
 +
 +    // ------------------------------------------------------------------
      // run
  
      function new(virtual mts_bench_if bench_vif);
-@@ -3052,6 +3870,12 @@
+@@ -3052,6 +3969,12 @@
          next_tag[p] = 8'(p * 64);
          generator[p] = GENERATE_NONE;
          ready_hold[p] = 1;
@@ -904,7 +1003,7 @@
        end
        for (int p = 0; p < 4; p++) begin
          lookups_presented[p] = 0;
-@@ -3072,6 +3896,7 @@
+@@ -3072,6 +3995,7 @@
          "full": watchdog_cycles = 140000;
          "reset_random": watchdog_cycles = 80000;
          "bist": watchdog_cycles = 90000;
@@ -912,7 +1011,7 @@
          default: watchdog_cycles = 60000;
        endcase
        $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-@@ -3099,6 +3924,10 @@
+@@ -3099,6 +4023,10 @@
          "reset_core": test_reset_core();
          "reset_random": test_reset_random();
          "bist": test_bist();
@@ -923,7 +1022,7 @@
          default: fail("bench", $sformatf("unknown test %s", test_name));
        endcase
  
-@@ -3113,6 +3942,8 @@
+@@ -3113,6 +4041,8 @@
        $display("codes: %0d inserted, %0d updated, %0d refused, %0d deleted, %0d not found, %0d table full, %0d done, %0d bad command",
                 code_count[0], code_count[1], code_count[2], code_count[3], code_count[4], code_count[5],
                 code_count[6], code_count[7]);
