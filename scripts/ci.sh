@@ -28,6 +28,13 @@ step() {
 step replica_function signoff run signoff/mts_replica.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 3 --out "$out/replica_function"
 step top_function signoff run signoff/mts_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 3 --out "$out/top_function"
 
+# release 1.1: the patched sources, their lock, design, bench and mutants,
+# the netlist difference on its test case, and the counter wrap test
+step eco_sources make eco-sources
+step eco_function signoff run signoff/mts_top_eco.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 3 --out "$out/eco_function"
+step eco_difference bash tests/eco/run.sh
+step eco_wrap bash tests/eco/bench_deposit.sh
+
 # partition through global placement, with the flow's stop checks and the floorplan check
 step replica_place make ci-place-replica
 

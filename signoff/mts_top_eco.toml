@@ -35,6 +35,12 @@ max = 547
 figure = "nets_rerouted"
 max = 2564
 
+# The clock tree is kept, so the port registers stay within release 1.0's
+# 45.7 ps of the mean arrival.
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0457
+
 [[macro]]
 name = "fakeram_256x64"
 
