@@ -9,15 +9,24 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
 
+# A patched file is replaced only when its content changes, so that a change
+# of the bench alone leaves the ECO's synthesis and layout as they are.
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -d $(ECO_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@cd $(ECO_SRC).new && for file in $$(find rtl tb -type f); do \
+	  cmp -s $$file $(abspath $(ECO_SRC))/$$file || { mkdir -p $(abspath $(ECO_SRC))/$$(dirname $$file); cp $$file $(abspath $(ECO_SRC))/$$file; }; \
+	done
+	@rm -rf $(ECO_SRC).new
 	@touch $@
 	@echo "patched sources in $(ECO_SRC)"
+
+$(ECO_RTL_FILES): $(ECO_SRC)/patched
+	@:
 
 # the patched top, synthesized as the released one
 ECO_DIR := $(BUILD)/mts_top_eco
@@ -27,7 +36,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/mts_top.v
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_SRC)/patched constraints/mts_top.sdc tools/synth.tcl
+$(ECO_NETLIST): $(ECO_RTL_FILES) constraints/mts_top.sdc tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
 
@@ -103,3 +112,10 @@ $(eco_views_dir)/mts_top_%.sdc: $(eco_views_inputs) $(addprefix $(replica_views_
 
 .PHONY: eco-views
 eco-views: $(eco_views_files)
+
+# the document picture of the ECO top, with the added cells in red
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final/mts_top.odb
+	@$(PYTHON_EXE) eco/picture.py --def $(ECO_DIR)/final/mts_top.def --start $(top_dir)/final/mts_top.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(replica_views)/mts_replica.lef) \
+	  --output doc/images/mts_top_eco.png --width 260
