@@ -10,7 +10,9 @@ of the replica partition (``mts_replica``, 174.69 x 71.28 um) are stacked
 with the shared logic in a strip across the middle. The integrator sees only
 the block's own pins and views. The port behaviour is specified in the
 interface document, and the figures below are those of the released layout
-(run 09 of the run records) unless stated otherwise.
+(run 09 of the run records) unless stated otherwise. Release 1.1 changes
+one function of the block as an ECO on the released top and leaves its pins,
+outline, clock trees and partitions as they were (see Release 1.1 below).
 
 Block and partitions
 --------------------
@@ -293,3 +295,35 @@ The three modes differ only in case analysis: ``func`` holds ``scan_en`` and
 the BIST select low, ``shift`` holds ``scan_en`` high and clocks ``clk`` at
 10 ns, and ``mbist`` holds the BIST select high. Timing at the chip level
 should use the SDC of each mode against the same views.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a clear flag to the counter read: configuration command 4
+with ``learn<p>_key[4]`` set returns the counter and restarts it from zero,
+as the interface document describes under "Read and clear". Release 1.0
+ignores that bit, so software written for 1.1 reads the counters of a 1.0
+block as plain reads.
+
+The change is a functional ECO on the released top's routed database: 884
+cells added near the engine's counters, 547 removed and about 2,400 nets
+routed again, with no released cell moved or resized (run 10). The four
+partitions keep their 1.0 databases and views. Nothing the integrator sees
+changes beyond the timing views:
+
+==============================  ============================================
+view or figure                  release 1.1 against 1.0
+==============================  ============================================
+pins, LEF outline, pin order    unchanged (the sign-off frozen check)
+clock trees, port registers     unchanged; port registers 45.4 ps from the
+                                mean at the slow corner, as in 1.0
+port budgets and SDC            unchanged
+Liberty, netlist, SPEF, GDS     new, from the ECO's final database
+setup, slow corner              +26.3 ps (1.0: +28.5 ps)
+hold, worst corner              +13.4 ps (unchanged)
+peak power, static drop         139.35 mW, 1.24% / 1.26% (unchanged)
+==============================  ============================================
+
+``make views`` writes the 1.1 views into ``build/views/mts_top_eco`` beside
+those of release 1.0, and checks all three sets.
+

@@ -10,6 +10,9 @@ supply pins. The static drop of the two levels adds, so the 3% per rail at
 current, is shared out as 1.4% to the top and 1.0% to each partition. Every
 figure below is from the sign-off of the released layout (run 09 of the run
 records), at the typical corner and the analysis's supply of 0.70 V.
+Release 1.1's ECO top (run 11) takes 139.35 mW against 139.34 mW and drops
+the same 1.243% on VDD and 1.257% on VSS, since its 921 added cells lie in
+the engine's area and change neither grid.
 
 Bumps and grid
 --------------

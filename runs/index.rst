@@ -2,7 +2,7 @@ Run table
 =========
 
 Slow corner, 1.0 GHz. Setup and hold in ps. Figures up to run 04 and of run 07 are the
-flow's own timing; runs 05, 06, 08 and 09 are the sign-off command's. Cells are the
+flow's own timing; runs 05, 06 and 08 to 11 are the sign-off command's. Cells are the
 placed cells of one level (the top's count leaves out the partitions' cells).
 
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
@@ -20,6 +20,10 @@ run  level and stage               WNS          TNS              hold    overflo
 08   top, IR, trial                --           --               --      --        --   VDD 1.24%, VSS 1.26%
 09   partition, release sign-off   +187.5       0                +12.9   0         0    11,225, 54.1%
 09   top, release sign-off         +28.5        0                +13.4   0         0    30,678, 69.6%
+10   ECO top, trial sign-off       +26.3        0                +13.4   0         0    31,052, 69.7%
+11   partition, 1.1 sign-off       +187.5       0                +12.9   0         0    11,225, 54.1%
+11   top 1.0, 1.1 sign-off         +28.5        0                +13.4   0         0    30,678, 69.6%
+11   ECO top, 1.1 sign-off         +26.3        0                +13.4   0         0    31,052, 69.7%
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -30,7 +34,8 @@ Records: ``01_partition_first_placement.rst``, ``02_top_first_placement.rst``,
 ``03_hash_and_request_stage.rst``, ``04_back_end_and_hold.rst``,
 ``05_first_signoff.rst``, ``06_ir_at_the_bumps.rst``,
 ``07_hold_buffers_and_outline.rst``, ``08_top_ir_drop.rst``,
-``09_release_signoff.rst``. Run 06 counted
+``09_release_signoff.rst``, ``10_read_and_clear_eco.rst``,
+``11_release_1_1_signoff.rst``. Run 06 counted
 the partitions with no power (see run 08), so its drop understates the
 top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.

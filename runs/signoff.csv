@@ -32,3 +32,20 @@ mts_top,setup_slack_ns,0.028474
 mts_top,synth_cells,16184
 mts_top,timed_endpoints,40831
 mts_top,wire_length_um,385145
+mts_top_eco,bench_cycles,14487
+mts_top_eco,bench_lists_per_kcycle,125
+mts_top_eco,bench_lookup_latency_cycles,5
+mts_top_eco,bench_lookups_per_kcycle,875
+mts_top_eco,cell_area_um2,4687
+mts_top_eco,core_area_um2,84658.5
+mts_top_eco,die_area_um2,86020.8
+mts_top_eco,excepted_endpoints,336
+mts_top_eco,exceptions,12
+mts_top_eco,hold_slack_ns,0.013375
+mts_top_eco,max_delays_ns,6
+mts_top_eco,period_ns,1
+mts_top_eco,power_mw,139.351
+mts_top_eco,setup_slack_ns,0.026267
+mts_top_eco,synth_cells,16388
+mts_top_eco,timed_endpoints,40831
+mts_top_eco,wire_length_um,400875
