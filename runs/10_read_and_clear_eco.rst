@@ -33,6 +33,12 @@ cone back to routed nets that the solver proves equal to the new netlist's.
 The routed gates that are left without loads, with their hold buffers, are
 removed.
 
+The difference does not look for rewires. Most of the 480 counter bits
+only need their reset term replaced by reset-or-clear of their own counter,
+so a patch that moved those pins would likely take under a hundred cells;
+copying the cones instead rebuilds most of the counters' next-value logic
+(884 cells in, 547 out).
+
 A net that is nearly constant on the random patterns (the counters' long
 carry terms) is not matched, since hundreds of routed nets look alike there,
 and a quarter of the patterns each use ones at 1/16 and at 15/16 so that

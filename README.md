@@ -45,7 +45,10 @@ is empty. The figures below come from that run and its recorded figures in
 - The ECO changes 503 register, clock-gate and queue inputs around the
   engine's 15 counters: 884 cells added, 547 removed, no released cell moved
   or resized, and the pins, outline and clock trees kept (run 10). Setup at
-  the top went from +28.5 ps to +26.3 ps.
+  the top went from +28.5 ps to +26.3 ps. The difference copies each changed
+  input's new cone back to proven-equal routed nets and does not search for
+  rewires; a patch that fed each counter's reset term with reset-or-clear
+  would likely take under a hundred cells.
 - The bench of release 1.0 is locked, so the 1.1 tests live in
   `eco/tb.patch`. The wrap test (`clear_wrap`) loads counter registers
   directly and is not a sign-off run; `tests/eco/bench_deposit.sh` runs it.
