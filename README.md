@@ -130,9 +130,9 @@ a459196, in one build folder:
   compared: `SIGNOFF PASS mts_replica: 30 passed`, `SIGNOFF PASS mts_top: 31
   passed` and `SIGNOFF PASS mts_top_eco: 32 passed`
   (`runs/reports/release_1_1.txt`).
-- `make ci` passed in a fresh clone of commit fd721fe with an empty home
-  folder (11 steps passed, 0 failed, in about 22 minutes); a459196 changes
-  only the ECO's source copying and its picture.
+- `make ci` passed in a fresh clone of commit 1c63ea6 with an empty home
+  folder (11 steps passed, 0 failed, in 20 minutes 21 seconds), as it had on
+  fd721fe while run 11 shared the machine (21 minutes 53 seconds).
 
 <img src="doc/images/mts_top_eco.png" alt="ECO top, added cells in red" width="130" align="right">
 
