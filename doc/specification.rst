@@ -958,6 +958,49 @@ design. No test
 produces a commit stall in the clear cycle itself. In every run we tried, the
 read was acknowledged only after the write that ended the stall.
 
+That rule is proved instead. ``make proof-clear`` checks ``mts_config`` of the
+patched sources alone, from a reset at the first edge, with ``scan_en`` low and
+every other input free. The harness (``tests/proofs/clear_harness.sv``) counts
+the events of one counter from the ports and adds up the words of the reads
+and clears of that counter. The proof shows at every cycle that the counter
+plus those words equals the events (mod 2^32). It also shows that a counter
+moves only by its own event except at a reset or at its own clear, and that an
+age load or a read of counter 0 with the flag changes no counter. A clear
+gives the old value as the word and restarts the counter from zero. With an
+event in the same cycle an outcome counter gives the old value plus one and
+restarts from zero, while counters 7 to 15 give the old value and restart from
+one, which is the stall case that no test reaches. The clock gates are modelled
+as in ``repair_reach.sh``, by the kit cell's latch with one clock edge per
+solver step. Each counter is its own induction of depth 4 (two clock cycles),
+because with all fifteen in one model yices had not finished the induction
+after 30 minutes. ``make proofs-eco`` runs it after the other
+three proofs on each solver.
+
+===================  =======================================  =======================================
+target               1.1 yices                                1.1 z3
+===================  =======================================  =======================================
+``proof-clear``      pass, 20 s (1 to 2 s for each counter)   pass, 49 s (2 to 4 s for each counter)
+===================  =======================================  =======================================
+
+It was seen to fail on two bad copies of the patched ``mts_config.sv``, given
+as ``PROOF_RTL``:
+
+=============================================  ==========================================================
+bad input                                      result
+=============================================  ==========================================================
+``cleared_value`` of counters 7 to 15 is zero  counters 7 to 15 fail in the base case at the second
+instead of the increment, so an error or       clock edge, at the count and at the counter of 1 after a
+stall in the clear cycle is lost               clear with an event. Counters 1 to 6 pass.
+the clear is registered and so reaches the     counters 1 to 6 fail in the base case at the second clock
+counter one cycle after the word               edge. Counters 7 to 15 fail only in the induction step
+                                               at depth 4, and in the base case at the third clock edge
+                                               with ``CLEAR_DEPTH=8``.
+=============================================  ==========================================================
+
+Both bad inputs fail for the same counters on yices and on z3, in 17 to 27 s
+for the fifteen counters, although the two solvers' traces do not always break
+the same assertions.
+
 The sign-off mutant check of release 1.1 leaves three survivors. Mutants 13
 and 26 are the two of release 1.0 (26 is the earlier 25, moved by the patch),
 and the proofs above cover them. Mutant 94 holds bit 16 of the increment of

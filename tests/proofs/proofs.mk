@@ -8,12 +8,13 @@ HEAD_DONE_BIT ?= 1
 REPAIR_LINE ?= 670
 REPAIR_BIT ?= 1
 PROOF_RTL ?= rtl
+PROOF_TARGETS ?= proof-head-done proof-repair-reach proof-repair-done
 
 proof_env = PROOF_ENGINE=$(PROOF_ENGINE) PROOF_DIR=$(PROOF_DIR) PROOF_RTL=$(PROOF_RTL) PROOF_TIMEOUT=$(PROOF_TIMEOUT)
 
-.PHONY: proofs proofs-both proofs-eco proof-head-done proof-repair-reach proof-repair-done
+.PHONY: proofs proofs-both proofs-eco proof-head-done proof-repair-reach proof-repair-done proof-clear
 
-proofs: proof-head-done proof-repair-reach proof-repair-done
+proofs: $(PROOF_TARGETS)
 
 proof-head-done:
 	$(proof_env) bash tests/proofs/head_done.sh $(HEAD_DONE_BIT)
@@ -24,6 +25,12 @@ proof-repair-reach:
 # The case split of this proof is the reachable set that repair-reach proves.
 proof-repair-done: proof-repair-reach
 	$(proof_env) bash tests/proofs/repair_done.sh $(REPAIR_LINE) $(REPAIR_BIT)
+
+# Read and clear exists only in release 1.1, so this proof reads the patched
+# sources unless PROOF_RTL is given on the command line.
+proof-clear: PROOF_RTL = $(BUILD)/eco/src/rtl
+proof-clear: eco-sources
+	$(proof_env) bash tests/proofs/clear.sh $(PROOF_RTL)
 
 # Every proof on both SMT solvers, each into its own folder. The second solver
 # runs even if the first fails, because a disagreement is what we look for.
@@ -39,4 +46,5 @@ proofs-both:
 ECO_REPAIR_LINE := 674
 
 proofs-eco: eco-sources
-	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco
+	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco \
+	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"

@@ -53,7 +53,9 @@ is empty. The figures below come from that run and its recorded figures in
   `eco/tb.patch`. The wrap test (`clear_wrap`) loads counter registers
   directly and is not a sign-off run; `tests/eco/bench_deposit.sh` runs it.
   No test produces a commit stall in the very cycle of a clear, since the
-  read is acknowledged only after the write that ended the stall.
+  read is acknowledged only after the write that ended the stall; a formal
+  proof on the counter logic (`make proof-clear`, yices and z3) covers that
+  case and shows that every event is counted exactly once.
 - The sign-off mutant check of the ECO top lists three survivors: 13 and 26
   (the 1.0 survivors 13 and 25, which the formal proofs cover on both yices
   and z3) and 94, a stuck bit 16 of a counter's increment that only 65,536
@@ -188,7 +190,7 @@ tools listed in `tools/README.rst`, and the installed sign-off command
 | `make model` | the reference model's self-test and the two Murphi protocol models (needs the Debian package rumur; not run in CI) |
 | `make views` | the hand-off views of both levels and of the ECO top from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
 | `make proofs` | the formal proofs behind the two mutant survivors on the solver `PROOF_ENGINE` (yices unless set; needs Yosys with slang, SymbiYosys, yices and z3; not run in CI) |
-| `make proofs-both`, `make proofs-eco` | the same proofs on yices and on z3, each into its own folder, on the RTL and on the patched sources of release 1.1 |
+| `make proofs-both`, `make proofs-eco` | the same proofs on yices and on z3, each into its own folder, on the RTL and on the patched sources of release 1.1; on the latter also `make proof-clear`, the counting proof of read and clear |
 | `make hold-buffers`, `make doc-pictures`, `make bump-sources` | hold buffers by endpoint class, the documents' layout pictures, the top's drop-analysis feed points |
 | `make synth`, `make place-replica`, `make final-replica`, `make final-top` | single stages |
 
