@@ -116,8 +116,8 @@ again in run 11).
 ## Release 1.1
 
 Release 1.1 is the design, flow and sign-off configurations of commit
-a459196; the later commits touch only the README, the documents and
-`runs/`. It adds read and clear of the status counters, as `eco/rtl.patch`
+a459196; the later commits touch only the README, the documents, `runs/`
+and the formal proofs in `tests/proofs`. It adds read and clear of the status counters, as `eco/rtl.patch`
 and `eco/tb.patch` on the locked release 1.0 sources, applied as an ECO on
 the released top's routed database (`eco/`, run 10). On a clean clone of
 a459196, in one build folder:
