@@ -305,9 +305,10 @@ as the interface document describes under "Read and clear". Release 1.0
 ignores that bit, so software written for 1.1 reads the counters of a 1.0
 block as plain reads.
 
-The change is a functional ECO on the released top's routed database: 884
-cells added near the engine's counters, 547 removed and about 2,400 nets
-routed again, with no released cell moved or resized (run 10). The four
+The change is a functional ECO on the released top's routed database: 921
+cells added near the engine's counters (884 of the patch and 37 repair
+buffers), 547 removed and 2,386 nets routed again, with no released cell
+moved or resized (runs 10 and 11). The four
 partitions keep their 1.0 databases and views. Nothing the integrator sees
 changes beyond the timing views:
 
@@ -315,8 +316,9 @@ changes beyond the timing views:
 view or figure                  release 1.1 against 1.0
 ==============================  ============================================
 pins, LEF outline, pin order    unchanged (the sign-off frozen check)
-clock trees, port registers     unchanged; port registers 45.4 ps from the
-                                mean at the slow corner, as in 1.0
+clock trees, port registers     cells and sinks unchanged; port registers
+                                45.4 ps from the mean at the slow corner
+                                (1.0: 45.7 ps)
 port budgets and SDC            unchanged
 Liberty, netlist, SPEF, GDS     new, from the ECO's final database
 setup, slow corner              +26.3 ps (1.0: +28.5 ps)
