@@ -1,0 +1,93 @@
+# Replica partition of the 1.1 GHz speed grade, signed off alone and then as
+# four instances of the grade's top. PARTITION names the build folder of the
+# layout that is judged.
+include = "signoff/mts_replica_1100.limits.toml"
+design = "designs/mts_replica_1100.json"
+
+[vars]
+partition = "build/mts_replica"
+
+[files]
+synth = "$partition/synth/mts_replica.v"
+def = "$partition/final/mts_replica.def"
+gds = "$partition/final/mts_replica.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mts_replica_1100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mts_replica_1100.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mts_replica_1100.sdc"]
+
+# Partition budgets, derived from the top's in the specification's timing
+# section: the replica registers every input at its edge and drives every
+# output from a register.
+[[timing.port]]
+name = "lookup*"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "result*"
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "list_*"
+input_ns = [0.030, 0.600]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.020, 0.600]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# Peak workload: every macro of the replica is read or written in every cycle
+# (seven lookups and one list in eight), each macro at no less than the
+# specification's power.
+[power]
+workload = "test=workload"
+# Each macro counts its own Liberty power (the kit's SRAM views charge
+# 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
+# leakage) and the addition below. In the power check's instance table of the
+# peak workload the least key bank took 2.841 mW and the least result bank
+# 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
+# and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
+# least) and a result bank no entry, its Liberty power being above 2.0 mW.
+macro_mw.fakeram_256x64 = 0.19
+
+# bad inputs for the project's own sign-off scripts
+[[fault]]
+name = "clock_gate_test_off"
+build = "python3 tests/faults/clock_gate_test_off.py build/mts_replica/final/mts_replica.v"
+command = "make signoff-scan-replica"
+says = "no delay fits"
+needs = ["build/mts_replica/final/mts_replica.v"]
