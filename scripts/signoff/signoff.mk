@@ -176,3 +176,25 @@ signoff-targets:
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
 	  --signoff-report $(OWN_TOP_RUN)/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
 	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
+
+# Failing setup endpoints of a top by path class, from a run of the sign-off
+# command (CLASS_RUN, its layout and slow parasitics) with the SDC CLASS_SDC.
+# Not a sign-off check: it sorts what the timing check reports.
+CLASS_RUN ?= $(OWN_TOP_RUN)
+CLASS_SDC ?= constraints/mts_top.sdc
+CLASS_SLACK_PS ?= 0
+CLASS_PARTITION_LIB ?= $(BUILD)/mts_replica/final/mts_replica_slow.lib
+CLASS_OUT ?= $(OWN_SIGNOFF)/path_classes
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_OUT)
+	@for mode in func mbist; do \
+	  CLASS_MODE=$$mode CLASS_LIBS="$(SLOW_LIBS) $(CLASS_PARTITION_LIB)" CLASS_NETLIST=$(CLASS_RUN)/layout/final.v \
+	  CLASS_TOP=mts_top CLASS_SPEF=$(CLASS_RUN)/parasitics/SS.spef CLASS_SDC=$(CLASS_SDC) \
+	  CLASS_SLACK_PS=$(CLASS_SLACK_PS) CLASS_OUT=$(CLASS_OUT)/$$mode.txt \
+	  sta -threads $(OWN_THREADS) -no_splash -exit scripts/path_classes.tcl > $(CLASS_OUT)/$$mode.log 2>&1 \
+	  || { tail -n 20 $(CLASS_OUT)/$$mode.log; echo "path classes: FAIL: the $$mode session stopped"; exit 1; }; \
+	done
+	@$(OWN_PYTHON) scripts/path_classes.py func=$(CLASS_OUT)/func.txt mbist=$(CLASS_OUT)/mbist.txt > $(CLASS_OUT)/table.txt
+	@cat $(CLASS_OUT)/table.txt
