@@ -72,7 +72,7 @@ define synthesize
 	@rm -rf $(@D).new
 	@mkdir -p $(@D).new
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D).new SYNTH_BLACKBOXES="$(2)" SYNTH_RESETS="$(3)" \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) SIGNOFF_MODE=all \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(or $(synth_sdc),constraints/$(1).sdc) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SIGNOFF_MODE=all \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RC_SCRIPT=$(RC_SCRIPT) \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_RUN) > $(@D).new/synth.log 2>&1 || { tail -40 $(@D).new/synth.log; exit 1; }
@@ -104,6 +104,9 @@ include tests/proofs/proofs.mk
 
 # release 1.1, the functional ECO on the released top
 include eco/eco.mk
+
+# the 1.1 GHz speed grade
+include grade/grade.mk
 
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains

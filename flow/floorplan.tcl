@@ -63,21 +63,28 @@ tapcell -distance $settings::tap_distance \
 source [file join $flow_dir pdn_$level.tcl]
 
 # pins
-set clock_port [lindex $plan(clock_pin) 0]
-foreach region $plan(pin_regions) {
-  lassign $region edge begin end patterns
-  set ports {}
-  foreach port [get_ports $patterns] {
-    if {[get_name $port] ne $clock_port} {
-      lappend ports $port
+# A drop-in variant copies the released pins; otherwise the pin placer places
+# them within their edge regions.
+if {[info exists settings::pins_from_def]} {
+  source [file join $flow_dir pins_from_def.tcl]
+  copy_pins_from_def $settings::pins_from_def
+} else {
+  set clock_port [lindex $plan(clock_pin) 0]
+  foreach region $plan(pin_regions) {
+    lassign $region edge begin end patterns
+    set ports {}
+    foreach port [get_ports $patterns] {
+      if {[get_name $port] ne $clock_port} {
+        lappend ports $port
+      }
     }
+    set side [dict get {west left east right south bottom north top} $edge]
+    set_io_pin_constraint -pin_names $ports -region $side:$begin-$end
   }
-  set side [dict get {west left east right south bottom north top} $edge]
-  set_io_pin_constraint -pin_names $ports -region $side:$begin-$end
+  lassign $plan(clock_pin) port layer x y
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  place_pins -hor_layers $settings::pin_layers_horizontal -ver_layers $settings::pin_layers_vertical
 }
-lassign $plan(clock_pin) port layer x y
-place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
-place_pins -hor_layers $settings::pin_layers_horizontal -ver_layers $settings::pin_layers_vertical
 
 # routing layers
 set_routing_layers -signal $settings::signal_layers -clock $settings::clock_layers

@@ -124,6 +124,8 @@ top_dir ?= $(BUILD)/mts_top
 top_netlist ?= $(TOP_NETLIST)
 top_sdc ?= constraints/mts_top.sdc
 top_settings := flow/config/mts_top.tcl
+# a layout whose pins the top copies, as its settings' pins_from_def names
+top_pins_def ?=
 replica_views ?= $(if $(wildcard $(replica_dir)/final/mts_replica.lef),$(replica_dir)/final,$(replica_dir)/abstract)
 top_lefs := $(layout_lefs) $(replica_views)/mts_replica.lef
 top_inputs := $(top_settings) $(top_sdc) $(layout_scripts) $(replica_views)/mts_replica.lef
@@ -142,7 +144,7 @@ $(top_dir)/plan.tcl: $(top_netlist) $(top_settings) $(replica_views)/mts_replica
 	  --module mts_top $(addprefix --lef ,$(top_lefs)) --output $@ > $(top_dir)/logs/plan.log
 
 $(top_dir)/floorplan.odb: $(top_dir)/plan.tcl $(top_inputs) flow/floorplan.tcl flow/pdn_mts_top.tcl \
-  flow/scan_swap.tcl
+  flow/scan_swap.tcl flow/pins_from_def.tcl $(top_pins_def)
 	$(call layout_run,top,$(top_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
 $(top_dir)/global_place.odb: $(top_dir)/floorplan.odb $(top_inputs) flow/global_place.tcl flow/scan_stitch.tcl

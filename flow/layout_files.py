@@ -36,7 +36,12 @@ def tcl_words(text):
 
 
 def read_settings(path):
-    """Reads the `set NAME VALUE` lines of a settings file as strings."""
+    """Reads the `set NAME VALUE` lines of a settings file as strings.
+
+    A line `source FILE` reads FILE's settings at that point, so that a later
+    `set` overrides them. FILE counts from the working folder, as Tcl's
+    source does in the layout stages, which run from the project's root.
+    """
     settings = {}
     pending = ""
     with open(path) as handle:
@@ -49,6 +54,9 @@ def read_settings(path):
                 continue
             words = tcl_words(pending)
             pending = ""
+            if len(words) == 2 and words[0] == "source":
+                settings.update(read_settings(words[1]))
+                continue
             if len(words) != 3 or words[0] != "set":
                 raise ValueError(f"{path}: expected 'set NAME VALUE', got: {' '.join(words)}")
             settings[words[1]] = words[2]

@@ -1,0 +1,35 @@
+# Speed grade 1.1 GHz: release 1.1's function laid out again at a 909 ps
+# cycle, in release 1.0's outline and pins. The released builds stay as they
+# are; the grade has its own constraints, settings and build folders.
+
+GRADE_SDC_TOP := constraints/mts_top_1100.sdc
+GRADE_SDC_REPLICA := constraints/mts_replica_1100.sdc
+GRADE_SETTINGS_TOP := flow/config/mts_top_1100.tcl
+GRADE_TOP_DIR := $(BUILD)/mts_top_1100
+GRADE_TOP_NETLIST := $(GRADE_TOP_DIR)/synth/mts_top.v
+
+# The grade's top is synthesized from the 1.1 sources against its own SDC.
+.PHONY: grade-synth
+grade-synth: $(GRADE_TOP_NETLIST)
+
+$(GRADE_TOP_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(GRADE_TOP_NETLIST): synth_sdc := $(GRADE_SDC_TOP)
+$(GRADE_TOP_NETLIST): $(ECO_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
+	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
+	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
+
+# The layout stages are the released top's, pointed at the grade's folder,
+# netlist, constraints and settings. The partition is the released one.
+GRADE_TOP_LAYOUT = top_dir=$(GRADE_TOP_DIR) top_netlist=$(GRADE_TOP_NETLIST) top_sdc=$(GRADE_SDC_TOP) \
+  top_settings=$(GRADE_SETTINGS_TOP) top_pins_def=$(top_dir)/final/mts_top.def
+
+# The grade copies the released top's pins, so that top is built first.
+.PHONY: grade-place grade-route grade-layout
+grade-place: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
+	$(MAKE) place-top $(GRADE_TOP_LAYOUT)
+
+grade-route: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
+	$(MAKE) route-top $(GRADE_TOP_LAYOUT)
+
+grade-layout: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
+	$(MAKE) final-top $(GRADE_TOP_LAYOUT)
