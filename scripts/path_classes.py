@@ -35,7 +35,8 @@ def is_port(name):
 
 
 def classify(start, end):
-    if re.search(r"/(ENA|SE)$", end) and re.search(r"clock_gate|_icg|ICG", end, re.IGNORECASE):
+    # the kit's clock gates take their enables on ENA and SE
+    if re.search(r"/(ENA|SE)$", end):
         return "clock gates"
     if is_port(start) or is_port(end):
         return "port paths"

@@ -7,10 +7,14 @@ OWN_PYTHON ?= python3
 OWN_THREADS ?= 2
 FOUR_STATE_RUN ?= bash tools/four_state.sh
 
-# The top's run of the sign-off command, and the RTL of the four-state run.
-# The ECO's top sets both to its own.
+# The top's and the partition's runs of the sign-off command, the RTL of the
+# four-state run, and the top's constraints and settings. The ECO's top and
+# the speed grade set them to their own.
 OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top
+OWN_PARTITION_RUN ?= $(BUILD)/signoff/mts_replica
 OWN_RTL_FILES ?= $(RTL_FILES)
+OWN_TOP_SDC ?= constraints/mts_top.sdc
+OWN_TOP_SETTINGS ?= flow/config/mts_top.tcl
 
 # Views read. SIGNOFF_STAGE=placed reads the placed layout while routing is
 # open, and every table then says so.
@@ -105,9 +109,9 @@ endif
 
 ifeq ($(FLAT_PARASITICS),signoff)
 flat_top_netlist := $(OWN_TOP_RUN)/layout/final.v
-flat_partition_netlist := $(BUILD)/signoff/mts_replica/layout/final.v
+flat_partition_netlist := $(OWN_PARTITION_RUN)/layout/final.v
 flat_top_spef = $(OWN_TOP_RUN)/parasitics/$(1).spef
-flat_partition_spef = $(BUILD)/signoff/mts_replica/parasitics/$(1).spef
+flat_partition_spef = $(OWN_PARTITION_RUN)/parasitics/$(1).spef
 flat_tree := 1
 else
 # Levels made here are kept apart from the reports and made again only when
@@ -151,7 +155,7 @@ define flat_session
 	  FLAT_TOP=mts_top FLAT_PARTITION=mts_replica FLAT_PARTITION_COUNT=4 \
 	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_PARTITION_NETLIST=$(flat_partition_netlist) \
 	  FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
-	  FLAT_TREE=$(flat_tree) FLAT_SDC=constraints/mts_top.sdc \
+	  FLAT_TREE=$(flat_tree) FLAT_SDC=$(OWN_TOP_SDC) \
 	  sta -threads $(OWN_THREADS) -no_splash -exit scripts/signoff/flat_timing.tcl > $(OWN_FLAT)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(OWN_FLAT)/$(1)_$(2).log; echo "flat timing: FAIL: the session $(1) $(2) stopped"; exit 1; }
 
@@ -172,16 +176,17 @@ signoff-targets:
 	@$(OWN_PYTHON) scripts/signoff/targets.py --stage $(SIGNOFF_STAGE) \
 	  --partition-def $(OWN_REPLICA_DEF) --top-def $(OWN_TOP_DEF) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF)) \
-	  --partition-settings flow/config/mts_replica.tcl --top-settings flow/config/mts_top.tcl \
+	  --partition-settings flow/config/mts_replica.tcl --top-settings $(OWN_TOP_SETTINGS) \
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
 	  --signoff-report $(OWN_TOP_RUN)/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
 	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
 
 # Failing setup endpoints of a top by path class, from a run of the sign-off
-# command (CLASS_RUN, its layout and slow parasitics) with the SDC CLASS_SDC.
-# Not a sign-off check: it sorts what the timing check reports.
+# command (CLASS_RUN): its layout, its slow parasitics and the constraints as
+# it applied them in each mode (timing/MODE/SS/effective.sdc, with the port
+# budgets' reference pins resolved). Not a sign-off check: it sorts what the
+# timing check reports.
 CLASS_RUN ?= $(OWN_TOP_RUN)
-CLASS_SDC ?= constraints/mts_top.sdc
 CLASS_SLACK_PS ?= 0
 CLASS_PARTITION_LIB ?= $(BUILD)/mts_replica/final/mts_replica_slow.lib
 CLASS_OUT ?= $(OWN_SIGNOFF)/path_classes
@@ -191,7 +196,7 @@ path-classes:
 	@mkdir -p $(CLASS_OUT)
 	@for mode in func mbist; do \
 	  CLASS_MODE=$$mode CLASS_LIBS="$(SLOW_LIBS) $(CLASS_PARTITION_LIB)" CLASS_NETLIST=$(CLASS_RUN)/layout/final.v \
-	  CLASS_TOP=mts_top CLASS_SPEF=$(CLASS_RUN)/parasitics/SS.spef CLASS_SDC=$(CLASS_SDC) \
+	  CLASS_TOP=mts_top CLASS_SPEF=$(CLASS_RUN)/parasitics/SS.spef CLASS_SDC=$(CLASS_RUN)/timing/$$mode/SS/effective.sdc \
 	  CLASS_SLACK_PS=$(CLASS_SLACK_PS) CLASS_OUT=$(CLASS_OUT)/$$mode.txt \
 	  sta -threads $(OWN_THREADS) -no_splash -exit scripts/path_classes.tcl > $(CLASS_OUT)/$$mode.log 2>&1 \
 	  || { tail -n 20 $(CLASS_OUT)/$$mode.log; echo "path classes: FAIL: the $$mode session stopped"; exit 1; }; \
