@@ -15,6 +15,10 @@ import netlist
 from layout_files import Def, Lef, read_settings, setting_float, setting_list
 
 SLVT_LIMIT_PCT = 28.0
+# top port registers about their mean clock arrival: the bar of the timing
+# budgets, and the 30 ps that review finding R7 assumed
+PORT_SPREAD_LIMIT_PS = 50.0
+PORT_SPREAD_AIM_PS = 30.0
 BROADCAST_LIMIT_CYCLES = 4
 LOOKUP_LIMIT_CYCLES = 6
 PLANNED_CELLS = 113000
@@ -216,14 +220,15 @@ def main():
         partition = flavour_counts(arguments.partition_netlist, arguments.partition)
         top = flavour_counts(arguments.top_netlist, arguments.top)
         together = {key: top[key] + arguments.partition_count * partition[key] for key in top}
-        for name, counts, judged in (("SLVT share, partition", partition, False), ("SLVT share, top", top, False),
-                                     ("SLVT share, block", together, True)):
+        # each level is held to the limit, and the block as a whole too
+        for name, counts in (("SLVT share, partition", partition), ("SLVT share, top", top),
+                             ("SLVT share, block", together)):
             cells = sum(counts.values())
             if cells == 0:
                 raise NotMeasured(f"{name}: the netlist holds no kit cells")
             share = 100 * counts["SL"] / cells
-            verdict = ("pass" if share <= SLVT_LIMIT_PCT else "FAIL") if judged else "reported"
-            table.add(name, f"{share:.1f}% of {cells}", f"<= {SLVT_LIMIT_PCT:g}%" if judged else "-", verdict)
+            verdict = "pass" if share <= SLVT_LIMIT_PCT else "FAIL"
+            table.add(name, f"{share:.1f}% of {cells}", f"<= {SLVT_LIMIT_PCT:g}%", verdict)
             if counts["other"]:
                 print(f"note: {name}: {counts['other']} cells of neither LVT nor SLVT")
 
@@ -248,6 +253,19 @@ def main():
         table.add("broadcast to write", f"{figure} cycles (four-state run)", f"<= {BROADCAST_LIMIT_CYCLES} cycles",
                   verdict)
 
+    # The port registers' spread about their mean clock arrival, as the
+    # sign-off command measures it at the top (its worst corner).
+    def measure_port_spread():
+        report = json.loads(Path(need(arguments.signoff_report)).read_text())
+        figure = report.get("figures", {}).get("port_skew_ns")
+        if figure is None:
+            raise NotMeasured(f"{arguments.signoff_report} has no port_skew_ns")
+        spread = 1000 * figure
+        verdict = "pass" if spread <= PORT_SPREAD_LIMIT_PS else "FAIL"
+        table.add("port-register spread", f"{spread:.1f} ps from the mean (top)",
+                  f"<= {PORT_SPREAD_LIMIT_PS:g} ps, aim {PORT_SPREAD_AIM_PS:g}", verdict)
+
+    table.judge("port-register spread", measure_port_spread)
     table.judge("lookup latency", measure_lookup)
     table.judge("broadcast to write", measure_broadcast)
 
