@@ -14,7 +14,8 @@ import netlist  # noqa: E402
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "mbist")
 
-# clocks of each mode, periods in ps
+# clocks of each mode, periods in ps, at release 1.0's 1.0 GHz; --clk-period
+# gives a speed grade's functional period of clk
 MODE_CLOCKS = {
     "mts_replica": {
         "func": {"clk": 1000.0},
@@ -236,7 +237,7 @@ def spread(values):
     return f"{min(values):.1f} / {statistics.median(values):.1f} / {max(values):.1f}"
 
 
-def check(level, folder, report):
+def check(level, folder, report, clk_period=None):
     base = folder / level
 
     # files
@@ -371,7 +372,9 @@ def check(level, folder, report):
         except Unread as error:
             report.result(f"sdc {mode}", False, str(error))
             continue
-        want = MODE_CLOCKS[level][mode]
+        want = dict(MODE_CLOCKS[level][mode])
+        if clk_period is not None and mode != "shift":
+            want["clk"] = clk_period
         problems = []
         if clocks != want:
             problems.append(f"clocks {clocks}, expected {want}")
@@ -392,10 +395,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(MODE_CLOCKS))
     parser.add_argument("--views", required=True, type=Path, help="folder of the level's views")
+    parser.add_argument("--clk-period", type=float, help="clk's period in ps in func and mbist (default 1000)")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
-        check(arguments.level, arguments.views, report)
+        check(arguments.level, arguments.views, report, arguments.clk_period)
     except Exception as error:
         report.result("checks", False, f"stopped: {error!r}")
     print(f"views of {arguments.level}: {report.passed} passed, {report.failed} failed")

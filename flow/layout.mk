@@ -214,36 +214,55 @@ place-top: $(top_dir)/place.png $(top_dir)/place.checked
 route-top: $(top_dir)/route.png
 final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
-# Sign-off of both levels from the sources, and of release 1.1's ECO top.
-# Each level is built in a make of its own, so that the top is laid out on
-# the routed partition's views, and the ECO starts from the routed top. Every
-# run and script goes ahead when an earlier one fails, and the target fails
-# at the end. SIGNOFF_SCRIPTS lists the make targets of the project's own
-# sign-off scripts, which run after the sign-off runs, on the released top
-# and then on the ECO top.
+# Sign-off of both levels from the sources, of release 1.1's ECO top and of
+# the 1.1 GHz grade's two levels. Each level is built in a make of its own,
+# so that the top is laid out on the routed partition's views, and the ECO
+# and the grade start from the routed top. The sign-off runs go one at a
+# time; each top's own scripts (SIGNOFF_SCRIPTS, the make targets of the
+# project's own sign-off scripts) start beside the next run as soon as that
+# top's run is over, each at OWN_THREADS. Every run and script goes ahead when
+# an earlier one fails, and the target fails at the end.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # The top's drop analysis is fed at its bumps, whose places follow the die.
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
   --settings $(top_settings)
+bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
-	@$(BUMP_SOURCES) --config signoff/mts_top.toml
-	@$(BUMP_SOURCES) --config signoff/mts_top_eco.toml
+	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config || exit 1; done
+
+# $(1) label, $(2) make arguments: a top's own scripts in the background,
+# each logged, with a file that says whether they all passed
+define own_scripts_background
+( status=0; for target in $(SIGNOFF_SCRIPTS); do \
+    $(MAKE) $$target $(2) >> $(SIGNOFF_LOGS)/own_$(1).log 2>&1 || { status=1; echo "$$target failed" >> $(SIGNOFF_LOGS)/own_$(1).log; }; \
+  done; echo $$status > $(SIGNOFF_LOGS)/own_$(1).status ) &
+endef
 
 signoff:
 	$(MAKE) final-replica views-replica
 	$(MAKE) final-top
 	$(MAKE) eco-layout
-	@$(BUMP_SOURCES) --config signoff/mts_top.toml --check
-	@$(BUMP_SOURCES) --config signoff/mts_top_eco.toml --check
+	$(MAKE) grade-layout
+	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config --check || exit 1; done
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	$(SIGNOFF) run signoff/mts_replica.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica"; \
 	$(SIGNOFF) run signoff/mts_top.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top"; \
+	$(call own_scripts_background,mts_top,) \
 	$(SIGNOFF) run signoff/mts_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_eco"; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(ECO_OWN_SIGNOFF) || failed="$$failed $$target(eco)"; done; \
+	$(call own_scripts_background,mts_top_eco,$(ECO_OWN_SIGNOFF)) \
+	$(SIGNOFF) run signoff/mts_replica_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_1100"; \
+	$(SIGNOFF) run signoff/mts_top_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_1100"; \
+	$(call own_scripts_background,mts_top_1100,$(GRADE_OWN_SIGNOFF)) \
+	wait; \
+	for label in mts_top mts_top_eco mts_top_1100; do \
+	  echo "own scripts on $$label:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $(SIGNOFF_LOGS)/own_$$label.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/own_$$label.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts($$label)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

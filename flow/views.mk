@@ -85,15 +85,26 @@ $(top_views_dir)/mts_top_%.sdc: $(top_views_inputs) $(addprefix $(replica_views_
 	  VIEWS_LIBS_slow="$(call top_views_libs,slow)" VIEWS_LIBS_typical="$(call top_views_libs,typical)" \
 	  VIEWS_LIBS_fast="$(call top_views_libs,fast)")
 
-# Both levels and release 1.1's ECO top are checked, and the target fails at
-# the end if any fails. The ECO's rules are in eco/eco.mk.
+# every view of one level, for a variant that points the folders elsewhere
+.PHONY: views-replica-files views-top-files
+views-replica-files: $(replica_views_files)
+views-top-files: $(top_views_files)
+
+# Both levels, release 1.1's ECO top and the speed grade's two levels are
+# checked, and the target fails at the end if any fails. The ECO's rules are
+# in eco/eco.mk, the grade's in grade/grade.mk.
 .PHONY: views
 
-views: $(replica_views_files) $(top_views_files) eco-views flow/check_views.py
+views: $(replica_views_files) $(top_views_files) eco-views grade-views flow/check_views.py
 	@failed=""; \
 	for folder in mts_replica:mts_replica mts_top:mts_top mts_top_eco:mts_top; do \
 	  level=$${folder#*:}; folder=$${folder%:*}; \
 	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder > $(VIEWS_DIR)/$$folder/check.txt; \
 	  status=$$?; cat $(VIEWS_DIR)/$$folder/check.txt; [ $$status -eq 0 ] || failed="$$failed $$folder"; \
+	done; \
+	for level in mts_replica mts_top; do \
+	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$${level}_1100 --clk-period 909 \
+	    > $(VIEWS_DIR)/$${level}_1100/check.txt; \
+	  status=$$?; cat $(VIEWS_DIR)/$${level}_1100/check.txt; [ $$status -eq 0 ] || failed="$$failed $${level}_1100"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi

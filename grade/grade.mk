@@ -33,3 +33,23 @@ grade-route: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
 
 grade-layout: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
 	$(MAKE) final-top $(GRADE_TOP_LAYOUT)
+
+# the project's own sign-off scripts on the grade's top, with the grade's
+# sign-off runs, constraints and settings
+GRADE_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_1100 OWN_TOP_RUN=$(BUILD)/signoff/mts_top_1100 \
+  OWN_PARTITION_RUN=$(BUILD)/signoff/mts_replica_1100 \
+  OWN_TOP_NETLIST=$(GRADE_TOP_DIR)/final/mts_top.v OWN_TOP_DEF=$(GRADE_TOP_DIR)/final/mts_top.def \
+  OWN_RTL_FILES="$(ECO_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(GRADE_SETTINGS_TOP)
+
+.PHONY: grade-signoff-scripts
+grade-signoff-scripts: $(ECO_SRC)/patched
+	@for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(GRADE_OWN_SIGNOFF) || exit 1; done
+
+# Hand-off views of the grade. The partition's layout, LEF and Liberty are the
+# released ones; its SDC by mode is the grade's. The top's are written from
+# the grade's final database as the released top's are.
+.PHONY: grade-views
+grade-views: $(top_dir)/final/mts_top.odb
+	$(MAKE) views-replica-files replica_sdc=$(GRADE_SDC_REPLICA) replica_views_dir=$(VIEWS_DIR)/mts_replica_1100
+	$(MAKE) views-top-files $(GRADE_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_1100 \
+	  top_views_dir=$(VIEWS_DIR)/mts_top_1100
