@@ -15,6 +15,22 @@ mts_replica,setup_slack_ns,0.187457
 mts_replica,synth_cells,9459
 mts_replica,timed_endpoints,22271
 mts_replica,wire_length_um,95994.3
+mts_replica_1100,bench_cycles,14487
+mts_replica_1100,bench_lists_per_kcycle,125
+mts_replica_1100,bench_lookup_latency_cycles,5
+mts_replica_1100,bench_lookups_per_kcycle,875
+mts_replica_1100,cell_area_um2,2139.61
+mts_replica_1100,core_area_um2,11925.3
+mts_replica_1100,die_area_um2,12451.9
+mts_replica_1100,excepted_endpoints,0
+mts_replica_1100,exceptions,4
+mts_replica_1100,hold_slack_ns,0.012869
+mts_replica_1100,period_ns,0.909
+mts_replica_1100,power_mw,30.4522
+mts_replica_1100,setup_slack_ns,0.096457
+mts_replica_1100,synth_cells,9459
+mts_replica_1100,timed_endpoints,22271
+mts_replica_1100,wire_length_um,95994.3
 mts_top,bench_cycles,14487
 mts_top,bench_lists_per_kcycle,125
 mts_top,bench_lookup_latency_cycles,5

@@ -76,12 +76,12 @@ reason = "scan flops are swapped in and stitched by location after the first pla
 [power]
 workload = "test=workload"
 # Each macro counts its own Liberty power (the kit's SRAM views charge
-# 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
-# leakage) and the addition below. In the power check's instance table of the
-# peak workload the least key bank took 2.841 mW and the least result bank
-# 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
-# and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
-# least) and a result bank no entry, its Liberty power being above 2.0 mW.
+# 1.345 pJ on every clock edge, about 2.96 mW at 1.1 GHz, and 0.13 mW of
+# leakage) and the addition below. At the grade's peak the specification
+# takes 3.3 mW a key bank and 2.2 mW a result bank. In the power check's
+# instance table of the partition's peak workload at 909 ps the least key
+# bank took 3.113 mW and the least result bank 3.093 mW, so a key bank gets
+# 0.19 mW more (3.303 mW at the least) and a result bank no entry.
 macro_mw.fakeram_256x64 = 0.19
 
 # bad inputs for the project's own sign-off scripts

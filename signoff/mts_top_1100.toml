@@ -146,10 +146,10 @@ sources.VDD = [["M9", 18.220, 11.220], ["M9", 18.220, 17.620], ["M9", 18.220, 24
 sources.VSS = [["M9", 68.220, 11.220], ["M9", 68.220, 17.620], ["M9", 68.220, 24.020], ["M9", 73.820, 11.220], ["M9", 73.820, 17.620], ["M9", 73.820, 24.020], ["M9", 79.420, 11.220], ["M9", 79.420, 17.620], ["M9", 79.420, 24.020], ["M9", 68.220, 61.220], ["M9", 68.220, 67.620], ["M9", 68.220, 74.020], ["M9", 73.820, 61.220], ["M9", 73.820, 67.620], ["M9", 73.820, 74.020], ["M9", 79.420, 61.220], ["M9", 79.420, 67.620], ["M9", 79.420, 74.020], ["M9", 68.220, 111.220], ["M9", 68.220, 117.620], ["M9", 68.220, 124.020], ["M9", 73.820, 111.220], ["M9", 73.820, 117.620], ["M9", 73.820, 124.020], ["M9", 79.420, 111.220], ["M9", 79.420, 117.620], ["M9", 79.420, 124.020], ["M9", 68.220, 161.220], ["M9", 68.220, 167.620], ["M9", 68.220, 174.020], ["M9", 73.820, 161.220], ["M9", 73.820, 167.620], ["M9", 73.820, 174.020], ["M9", 79.420, 161.220], ["M9", 79.420, 167.620], ["M9", 79.420, 174.020], ["M9", 68.220, 211.220], ["M9", 68.220, 217.620], ["M9", 68.220, 224.020], ["M9", 73.820, 211.220], ["M9", 73.820, 217.620], ["M9", 73.820, 224.020], ["M9", 79.420, 211.220], ["M9", 79.420, 217.620], ["M9", 79.420, 224.020], ["M9", 68.220, 261.220], ["M9", 68.220, 267.620], ["M9", 68.220, 274.020], ["M9", 73.820, 261.220], ["M9", 73.820, 267.620], ["M9", 73.820, 274.020], ["M9", 79.420, 261.220], ["M9", 79.420, 267.620], ["M9", 79.420, 274.020], ["M9", 68.220, 311.220], ["M9", 68.220, 317.620], ["M9", 68.220, 324.020], ["M9", 73.820, 311.220], ["M9", 73.820, 317.620], ["M9", 73.820, 324.020], ["M9", 79.420, 311.220], ["M9", 79.420, 317.620], ["M9", 79.420, 324.020], ["M9", 68.220, 361.220], ["M9", 68.220, 367.620], ["M9", 68.220, 374.020], ["M9", 73.820, 361.220], ["M9", 73.820, 367.620], ["M9", 73.820, 374.020], ["M9", 79.420, 361.220], ["M9", 79.420, 367.620], ["M9", 79.420, 374.020], ["M9", 68.220, 411.220], ["M9", 68.220, 417.620], ["M9", 68.220, 424.020], ["M9", 73.820, 411.220], ["M9", 73.820, 417.620], ["M9", 73.820, 424.020], ["M9", 79.420, 411.220], ["M9", 79.420, 417.620], ["M9", 79.420, 424.020], ["M9", 168.220, 11.220], ["M9", 168.220, 17.620], ["M9", 168.220, 24.020], ["M9", 173.820, 11.220], ["M9", 173.820, 17.620], ["M9", 173.820, 24.020], ["M9", 179.420, 11.220], ["M9", 179.420, 17.620], ["M9", 179.420, 24.020], ["M9", 168.220, 61.220], ["M9", 168.220, 67.620], ["M9", 168.220, 74.020], ["M9", 173.820, 61.220], ["M9", 173.820, 67.620], ["M9", 173.820, 74.020], ["M9", 179.420, 61.220], ["M9", 179.420, 67.620], ["M9", 179.420, 74.020], ["M9", 168.220, 111.220], ["M9", 168.220, 117.620], ["M9", 168.220, 124.020], ["M9", 173.820, 111.220], ["M9", 173.820, 117.620], ["M9", 173.820, 124.020], ["M9", 179.420, 111.220], ["M9", 179.420, 117.620], ["M9", 179.420, 124.020], ["M9", 168.220, 161.220], ["M9", 168.220, 167.620], ["M9", 168.220, 174.020], ["M9", 173.820, 161.220], ["M9", 173.820, 167.620], ["M9", 173.820, 174.020], ["M9", 179.420, 161.220], ["M9", 179.420, 167.620], ["M9", 179.420, 174.020], ["M9", 168.220, 211.220], ["M9", 168.220, 217.620], ["M9", 168.220, 224.020], ["M9", 173.820, 211.220], ["M9", 173.820, 217.620], ["M9", 173.820, 224.020], ["M9", 179.420, 211.220], ["M9", 179.420, 217.620], ["M9", 179.420, 224.020], ["M9", 168.220, 261.220], ["M9", 168.220, 267.620], ["M9", 168.220, 274.020], ["M9", 173.820, 261.220], ["M9", 173.820, 267.620], ["M9", 173.820, 274.020], ["M9", 179.420, 261.220], ["M9", 179.420, 267.620], ["M9", 179.420, 274.020], ["M9", 168.220, 311.220], ["M9", 168.220, 317.620], ["M9", 168.220, 324.020], ["M9", 173.820, 311.220], ["M9", 173.820, 317.620], ["M9", 173.820, 324.020], ["M9", 179.420, 311.220], ["M9", 179.420, 317.620], ["M9", 179.420, 324.020], ["M9", 168.220, 361.220], ["M9", 168.220, 367.620], ["M9", 168.220, 374.020], ["M9", 173.820, 361.220], ["M9", 173.820, 367.620], ["M9", 173.820, 374.020], ["M9", 179.420, 361.220], ["M9", 179.420, 367.620], ["M9", 179.420, 374.020], ["M9", 168.220, 411.220], ["M9", 168.220, 417.620], ["M9", 168.220, 424.020], ["M9", 173.820, 411.220], ["M9", 173.820, 417.620], ["M9", 173.820, 424.020], ["M9", 179.420, 411.220], ["M9", 179.420, 417.620], ["M9", 179.420, 424.020]]
 # end of bump feed points
 # Each macro counts its own Liberty power (the kit's SRAM views charge
-# 1.345 pJ on every clock edge, about 2.69 mW at 1 GHz, and 0.13 mW of
-# leakage) and the addition below. In the power check's instance table of the
-# peak workload the least key bank took 2.841 mW and the least result bank
-# 2.827 mW at both levels. The specification's figures are 3.0 mW a key bank
-# and 2.0 mW a result bank, so a key bank gets 0.16 mW more (3.001 mW at the
-# least) and a result bank no entry, its Liberty power being above 2.0 mW.
+# 1.345 pJ on every clock edge, about 2.96 mW at 1.1 GHz, and 0.13 mW of
+# leakage) and the addition below. At the grade's peak the specification
+# takes 3.3 mW a key bank and 2.2 mW a result bank. In the power check's
+# instance table of the partition's peak workload at 909 ps the least key
+# bank took 3.113 mW and the least result bank 3.093 mW, so a key bank gets
+# 0.19 mW more (3.303 mW at the least) and a result bank no entry.
 macro_mw.fakeram_256x64 = 0.19
