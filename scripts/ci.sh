@@ -35,6 +35,11 @@ step eco_function signoff run signoff/mts_top_eco.toml --only "${CI_FUNCTION_CHE
 step eco_difference bash tests/eco/run.sh
 step eco_wrap bash tests/eco/bench_deposit.sh
 
+# the 1.1 GHz grade: lock and design of its two configurations, on the
+# patched sources (its bench and mutants are release 1.1's, run above)
+step grade_replica_design signoff run signoff/mts_replica_1100.toml --only lock,design -j 3 --out "$out/grade_replica_design"
+step grade_top_design signoff run signoff/mts_top_1100.toml --only lock,design -j 3 --out "$out/grade_top_design"
+
 # partition through global placement, with the flow's stop checks and the floorplan check
 step replica_place make ci-place-replica
 
