@@ -153,3 +153,18 @@ sources.VSS = [["M9", 68.220, 11.220], ["M9", 68.220, 17.620], ["M9", 68.220, 24
 # bank took 3.113 mW and the least result bank 3.093 mW, so a key bank gets
 # 0.19 mW more (3.303 mW at the least) and a result bank no entry.
 macro_mw.fakeram_256x64 = 0.19
+
+# bad inputs for the targets that the grade adds to the project's own
+# scripts: each level's SLVT share, and the port registers' spread
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/slvt_everywhere.py build/mts_top_1100/final/mts_top.v"
+command = "make grade-signoff-targets TARGETS_ONLY='SLVT share'"
+says = "targets: FAIL: SLVT share"
+needs = ["build/mts_top_1100/final/mts_top.v", "build/mts_replica/final/mts_replica.v"]
+
+[[fault]]
+name = "wide_port_spread"
+build = "python3 tests/faults/wide_port_spread.py build/faults/port_spread/report.json"
+command = "make grade-signoff-targets TARGETS_ONLY='port-register spread' GRADE_OWN_TOP_RUN=build/faults/port_spread"
+says = "targets: FAIL: port-register spread"
