@@ -168,3 +168,9 @@ name = "wide_port_spread"
 build = "python3 tests/faults/wide_port_spread.py build/faults/port_spread/report.json"
 command = "make grade-signoff-targets TARGETS_ONLY='port-register spread' GRADE_OWN_TOP_RUN=build/faults/port_spread"
 says = "targets: FAIL: port-register spread"
+
+[[fault]]
+name = "high_top_drop"
+build = "python3 tests/faults/high_top_drop.py build/faults/top_drop/report.json"
+command = "make grade-signoff-targets TARGETS_ONLY='static drop of both levels' GRADE_OWN_TOP_RUN=build/faults/top_drop"
+says = "targets: FAIL: static drop of both levels"

@@ -178,7 +178,8 @@ signoff-targets:
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(OWN_REPLICA_LEF)) \
 	  --partition-settings flow/config/mts_replica.tcl --top-settings $(OWN_TOP_SETTINGS) \
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
-	  --signoff-report $(OWN_TOP_RUN)/report.json --four-state-log $(OWN_FOUR_STATE)/run.log \
+	  --signoff-report $(OWN_TOP_RUN)/report.json --partition-report $(OWN_PARTITION_RUN)/report.json \
+  --four-state-log $(OWN_FOUR_STATE)/run.log \
 	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
 
 # Failing setup endpoints of a top by path class, from a run of the sign-off

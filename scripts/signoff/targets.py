@@ -19,6 +19,9 @@ SLVT_LIMIT_PCT = 28.0
 # budgets, and the 30 ps that review finding R7 assumed
 PORT_SPREAD_LIMIT_PS = 50.0
 PORT_SPREAD_AIM_PS = 30.0
+# static drop per rail at 1.25 times peak power, both levels together
+IR_LIMIT_PCT = 3.0
+IR_PEAK_SCALE = 1.25
 BROADCAST_LIMIT_CYCLES = 4
 LOOKUP_LIMIT_CYCLES = 6
 PLANNED_CELLS = 113000
@@ -158,6 +161,7 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--top-netlist")
     parser.add_argument("--signoff-report", help="report.json of the top's sign-off run")
+    parser.add_argument("--partition-report", help="report.json of the partition's sign-off run")
     parser.add_argument("--four-state-log", help="log of the four-state run, which measures broadcast to write")
     parser.add_argument("--stage", default="final", help="the layout stage read, printed with the table")
     parser.add_argument("--only", help="comma-separated targets to judge, the others are left out and listed")
@@ -265,7 +269,26 @@ def main():
         table.add("port-register spread", f"{spread:.1f} ps from the mean (top)",
                   f"<= {PORT_SPREAD_LIMIT_PS:g} ps, aim {PORT_SPREAD_AIM_PS:g}", verdict)
 
+    # The two levels' static drops add. Each run gives its worst rail at the
+    # peak workload; the sum is judged at 1.25 times peak, since static drop
+    # is linear in current.
+    def measure_ir_sum():
+        drops = {}
+        for level, path in (("partition", arguments.partition_report), ("top", arguments.signoff_report)):
+            report = json.loads(Path(need(path)).read_text())
+            figure = report.get("figures", {}).get("ir_drop_pct")
+            if figure is None:
+                raise NotMeasured(f"{path} has no ir_drop_pct")
+            drops[level] = figure
+        total = drops["partition"] + drops["top"]
+        scaled = IR_PEAK_SCALE * total
+        verdict = "pass" if scaled <= IR_LIMIT_PCT else "FAIL"
+        table.add("static drop of both levels",
+                  f"{scaled:.2f}% at {IR_PEAK_SCALE:g} x peak ({drops['partition']:.3f}% + {drops['top']:.3f}% at peak)",
+                  f"<= {IR_LIMIT_PCT:g}%", verdict)
+
     table.judge("port-register spread", measure_port_spread)
+    table.judge("static drop of both levels", measure_ir_sum)
     table.judge("lookup latency", measure_lookup)
     table.judge("broadcast to write", measure_broadcast)
 
