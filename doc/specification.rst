@@ -450,6 +450,8 @@ mode       ``clk``               ``tck``      held by case analysis
 
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5% OCV.
 The macros have only a typical view, so they are derated by 10% either way.
+The 1.1 GHz speed grade (release 1.2) runs ``clk`` at 909 ps in ``func`` and
+``mbist``, with ``shift`` and ``tck`` as above (see Timing budgets).
 
 Clock trees
 ~~~~~~~~~~~
@@ -724,6 +726,50 @@ The south outputs need about 230 ps of their 470 ps. They are checked at the
 first clock tree, and if they miss they are registered again near the south
 edge with ``learn<p>_ready`` computed one cycle ahead. Cells are LVT, with
 SLVT on critical paths up to 28% of cells.
+
+Speed grade at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a speed grade that runs ``clk`` at 909 ps in ``func`` and
+``mbist``, at the same slow corner, with the same uncertainty and OCV. The
+neighbours keep their delays in ps, so every port path keeps 91 ps less inside
+the block, and the bar on the port registers' spread, 5% of the period in
+sign-off, is 45.5 ps. Its constraints are ``constraints/mts_top_1100.sdc``
+and ``constraints/mts_replica_1100.sdc``, which are those above with the new
+period, and with the crossing and reset bounds of one ``clk`` period at
+909 ps.
+
+=====================================  =======  ========================================
+path                                   budget   made of
+=====================================  =======  ========================================
+lookup pin to input register           479 ps   909 - 400 outside - 30 uncertainty
+result register to pin                 429 ps   909 - 450 - 30
+learn pin (south) to strip register    329 ps   909 - 550 - 30, about 200 um in channels
+strip register to south outputs        379 ps   909 - 500 - 30, about 230 ps needed
+broadcast register to partition input  879 ps   less skew, about 250 um to the far pair
+macro read to match register           1 cycle  clock to output plus 10% derate, compare
+=====================================  =======  ========================================
+
+The partition keeps its delays outside in ps, so it keeps 91 ps less inside:
+
+=============================  ===================  =========================================
+partition ports                delay outside        left inside the partition
+=============================  ===================  =========================================
+``lookup_*`` in                500 ps (400 + 100)   379 ps to the input register
+``result_*`` out               550 ps (450 + 100)   329 ps from the result register
+list, reset and ``bist_*`` in  600 ps               279 ps to the input register
+list, parity and BIST out      550 ps               329 ps for clock to output and a buffer
+=============================  ===================  =========================================
+
+Every partition input is registered at the edge and every output leaves a
+register, so those 279 ps and more are ample: the released partition meets
+909 ps with 96.5 ps of setup to spare and is reused by the grade as it is
+(run 12). The learn paths bind at the top: their 329 ps hold the port buffer,
+the wire across the south channel and the hold delay that the entries of the
+request queues need at the fast corner, and the released top missed them by
+64.7 ps at 909 ps (run 12). The grade's top is laid out again from the 1.1
+sources with the grade's constraints, in the released outline and pins
+(run 13).
 
 Protocol models
 ---------------
