@@ -58,3 +58,12 @@ grade-views: $(top_dir)/final/mts_top.odb
 	$(MAKE) views-replica-files replica_sdc=$(GRADE_SDC_REPLICA) replica_views_dir=$(VIEWS_DIR)/mts_replica_1100
 	$(MAKE) views-top-files $(GRADE_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_1100 \
 	  top_views_dir=$(VIEWS_DIR)/mts_top_1100
+
+# the document picture of the grade's routed top, drawn by the open viewer
+.PHONY: grade-picture
+grade-picture: $(top_dir)/final/mts_top.odb
+	$(MAKE) $(GRADE_TOP_DIR)/final/mts_top.odb $(GRADE_TOP_LAYOUT)
+	@LAYOUT_LEFS="$(top_lefs)" LAYOUT_DEF=$(GRADE_TOP_DIR)/final/mts_top.def LAYOUT_IMAGE=doc/images/mts_top_1100.png \
+	  LAYOUT_IMAGE_WIDTH=260 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl \
+	  > $(GRADE_TOP_DIR)/logs/doc_picture.log 2>&1 || { tail -n 20 $(GRADE_TOP_DIR)/logs/doc_picture.log; exit 1; }
+	@echo "doc/images/mts_top_1100.png drawn from $(GRADE_TOP_DIR)/final/mts_top.def"
