@@ -48,6 +48,23 @@ mts_top,setup_slack_ns,0.028474
 mts_top,synth_cells,16184
 mts_top,timed_endpoints,40831
 mts_top,wire_length_um,385145
+mts_top_1100,bench_cycles,14487
+mts_top_1100,bench_lists_per_kcycle,125
+mts_top_1100,bench_lookup_latency_cycles,5
+mts_top_1100,bench_lookups_per_kcycle,875
+mts_top_1100,cell_area_um2,4604.83
+mts_top_1100,core_area_um2,84658.5
+mts_top_1100,die_area_um2,86020.8
+mts_top_1100,excepted_endpoints,336
+mts_top_1100,exceptions,12
+mts_top_1100,hold_slack_ns,0.012784
+mts_top_1100,max_delays_ns,5.909
+mts_top_1100,period_ns,0.909
+mts_top_1100,power_mw,152.731
+mts_top_1100,setup_slack_ns,0.011667
+mts_top_1100,synth_cells,16481
+mts_top_1100,timed_endpoints,40831
+mts_top_1100,wire_length_um,392680
 mts_top_eco,bench_cycles,14487
 mts_top_eco,bench_lists_per_kcycle,125
 mts_top_eco,bench_lookup_latency_cycles,5
