@@ -13,6 +13,8 @@ interface document, and the figures below are those of the released layout
 (run 09 of the run records) unless stated otherwise. Release 1.1 changes
 one function of the block as an ECO on the released top and leaves its pins,
 outline, clock trees and partitions as they were (see Release 1.1 below).
+Release 1.2 adds a speed grade at 1.1 GHz with release 1.1's function, in
+the same outline and pins, with views of its own (see Release 1.2 below).
 
 Block and partitions
 --------------------
@@ -329,3 +331,36 @@ peak power, static drop         139.35 mW, 1.24% / 1.26% (unchanged)
 ``make views`` writes the 1.1 views into ``build/views/mts_top_eco`` beside
 those of release 1.0, and checks all three sets.
 
+Release 1.2: speed grade at 1.1 GHz
+-----------------------------------
+
+Release 1.2 is a speed grade of release 1.1 for the switch's faster part: the
+same function and ports, ``clk`` at 909 ps in ``func`` and ``mbist``, at the
+same slow corner. It is a drop-in for release 1.0's footprint: the outline,
+pins and pin order are release 1.0's, shape for shape (the sign-off frozen
+check), and the bumps and power grid are the same. The four partitions are
+release 1.0's databases, which meet 909 ps as they are; the top is laid out
+again from the 1.1 sources (runs 12 and 13 of the run records).
+
+==================================  ==================================================
+view or figure                      release 1.2 (run 13) against 1.1
+==================================  ==================================================
+pins, LEF outline, pin order        unchanged (the sign-off frozen check)
+``clk`` in func and mbist           909 ps (1.1: 1.0 ns); shift and ``tck`` unchanged
+port budgets outside the block      unchanged in ps: 400, 450, 550 and 500 ps
+mean arrival at port registers      328 / 246 / 201 ps (SS / TT / FF), 2,585
+                                    registers (1.1: 345 / 261 / 214 ps)
+port registers from the mean        15.4 ps at most (1.1: 45.4 ps)
+setup, slow corner; hold            +11.7 ps; +12.8 ps
+peak power, static drop at peak     152.7 mW at 1.1 GHz; top 1.38%, partition 0.14%
+Liberty, netlist, SPEF, GDS, SDC    the grade's own, from its final database and its
+                                    constraints
+==================================  ==================================================
+
+The chip's tree should treat ``clk`` as a sink with the grade's mean arrival
+above, not 1.1's. The grade's constraints are ``constraints/mts_top_1100.sdc``
+and its limits ``signoff/mts_top_1100.limits.toml``. ``make views`` writes the
+grade's views into ``build/views/mts_top_1100`` and
+``build/views/mts_replica_1100`` (the partition's layout, LEF and Liberty are
+release 1.0's, its SDC by mode the grade's) and checks them with the clock at
+909 ps.

@@ -465,6 +465,11 @@ from the mean clock arrival at the port registers (see Timing budgets), which
 sign-off puts at 151 ps after the pin in the partition and 344 ps at the top,
 at the slow corner (run 09 of the run records).
 
+The 1.1 GHz grade's top has a tree of its own, built by the same stage at
+909 ps: 328 ps from the pin at the slow corner (246 typical, 201 fast), with
+the port registers within 15.4 ps of the mean (run 13). Its partitions are
+the released ones.
+
 An SRAM needs 50 ps of hold on every input. Fed from the flops' leaf nets, an
 SRAM was clocked with the flops or up to 15 ps after them, and hold repair
 put 455 buffers on the partition's SRAM address and write data in run 05. Each
@@ -686,6 +691,13 @@ partition and 1.26% at the top, 1.73% together at 1.25 times peak. The
 macros' power rests on the kit's typical-only SRAM views and is an estimate.
 The peak-workload IR report gives the power by part and the drop of each
 level and rail.
+
+The 1.1 GHz grade (release 1.2) has the same grid and bumps. At its peak,
+with a key bank counted at 3.3 mW and a result bank at no less than 2.2 mW,
+the block takes 152.7 mW and a partition 30.45 mW. Its limits share the
+2.4% at peak as 0.6% for the partition and 1.8% for the top: the partition
+drops 0.14% and the top 1.38%, 1.90% together at 1.25 times peak against
+3% (run 13).
 
 Timing budgets
 --------------

@@ -149,10 +149,11 @@ sources.VSS = [["M9", 68.220, 11.220], ["M9", 68.220, 17.620], ["M9", 68.220, 24
 # 1.345 pJ on every clock edge, about 2.96 mW at 1.1 GHz, and 0.13 mW of
 # leakage) and the addition below. At the grade's peak the specification
 # takes 3.3 mW a key bank and 2.2 mW a result bank. In the power check's
-# instance table of the partition's peak workload at 909 ps the least key
-# bank took 3.113 mW and the least result bank 3.093 mW, so a key bank gets
-# 0.19 mW more (3.303 mW at the least) and a result bank no entry.
-macro_mw.fakeram_256x64 = 0.19
+# instance table of the peak workload at 909 ps the least key bank took
+# 3.113 mW in the partition and 3.109 mW in the shadow, and the least result
+# bank 3.093 mW, so a key bank gets 0.20 mW more here (3.309 mW at the least;
+# the partition's configuration adds 0.19 mW) and a result bank no entry.
+macro_mw.fakeram_256x64 = 0.20
 
 # bad inputs for the targets that the grade adds to the project's own
 # scripts: each level's SLVT share, and the port registers' spread
