@@ -136,3 +136,50 @@ the analysis joins that current to the partition's M6 pins on its centre line
 side of that line. A real partition draws its current over its whole area,
 where no point of an M6 pin is more than 1.35 um from an M7 strap of its
 rail. The partition's own drop is judged apart, against its own 1.0%.
+
+Speed grade at 1.1 GHz (release 1.2)
+------------------------------------
+
+The grade has the same bumps and grids. Its peak workload is the same
+testbench run with ``clk`` at 909 ps, so the same 14,487 cycles take 13.2 us.
+At 1.1 GHz the specification counts at least 3.3 mW a key bank and 2.2 mW a
+result bank. The kit's views charge 2.96 mW on the clock edges at 1.1 GHz,
+so a key bank gets 0.19 mW more in the partition's configuration and
+0.20 mW in the top's, and a result bank none. The limits share the 2.4% at
+peak as 0.6% for the partition and 1.8% for the top. Figures of run 13, at
+the typical corner and 0.70 V; the top's shadow key banks count with 0.20 mW
+here, which adds 0.04 mW to the 152.73 mW that run 13 measured with
+0.19 mW.
+
+================================  ======  =========  ========  =========
+part                              count   Liberty    addition  counted
+================================  ======  =========  ========  =========
+partition key banks (256x64)      4       12.49 mW   0.76 mW   13.25 mW
+partition result banks (256x32)   4       12.40 mW             12.40 mW
+partition standard cells          11,225  4.80 mW              4.80 mW
+one partition                                                  30.45 mW
+four partitions                                                121.81 mW
+shadow key banks (256x64)         4       12.46 mW   0.80 mW   13.26 mW
+shadow result banks (256x32)      4       12.39 mW             12.39 mW
+top standard cells                30,235  5.31 mW              5.31 mW
+block                                                          152.77 mW
+================================  ======  =========  ========  =========
+
+The least key bank took 3.113 mW of Liberty power in a partition and
+3.109 mW in the shadow, and the least result bank 3.093 mW. At 0.70 V the
+block draws 218 mA a rail.
+
+===============  ====  ======  =======  =====
+level            rail  drop    in mV    limit
+===============  ====  ======  =======  =====
+partition alone  VDD   0.140%  0.983    0.6%
+partition alone  VSS   0.137%  0.957    0.6%
+top              VDD   1.363%  9.54     1.8%
+top              VSS   1.379%  9.65     1.8%
+===============  ====  ======  =======  =====
+
+The worst points are where they are in release 1.0: the partition's at
+``load_slew540`` and ``clkbuf_leaf_8_clk``, the top's on the partitions'
+centre line. The sum of the worst of each level is 1.519% at peak, 1.90% at
+1.25 times peak against 3%, which the targets script of the project's own
+sign-off checks.

@@ -6,7 +6,8 @@ pipes, so that every pipe can look up its own copy every cycle. One insert
 engine owns the master copy, runs a breadth-first cuckoo search of up to three
 moves, and writes each change into all four copies as a move list in one idle
 lookup slot. It is built in ASAP7 at 1.0 GHz as a top level (`mts_top`) that
-places a hardened replica partition (`mts_replica`) four times.
+places a hardened replica partition (`mts_replica`) four times, and, as
+release 1.2, in a speed grade at 1.1 GHz in the same outline and pins.
 
 <img src="doc/images/mts_top.png" alt="routed top level" width="130" align="right">
 
