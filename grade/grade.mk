@@ -37,8 +37,9 @@ grade-layout: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
 # the project's own sign-off scripts on the grade's top, with the grade's
 # sign-off runs, constraints and settings
 GRADE_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_1100
+GRADE_OWN_PARTITION_RUN ?= $(BUILD)/signoff/mts_replica_1100
 GRADE_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_1100 OWN_TOP_RUN=$(GRADE_OWN_TOP_RUN) \
-  OWN_PARTITION_RUN=$(BUILD)/signoff/mts_replica_1100 \
+  OWN_PARTITION_RUN=$(GRADE_OWN_PARTITION_RUN) \
   OWN_TOP_NETLIST=$(GRADE_TOP_DIR)/final/mts_top.v OWN_TOP_DEF=$(GRADE_TOP_DIR)/final/mts_top.def \
   OWN_RTL_FILES="$(ECO_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(GRADE_SETTINGS_TOP)
 

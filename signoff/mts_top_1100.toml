@@ -156,7 +156,10 @@ sources.VSS = [["M9", 68.220, 11.220], ["M9", 68.220, 17.620], ["M9", 68.220, 24
 macro_mw.fakeram_256x64 = 0.20
 
 # bad inputs for the targets that the grade adds to the project's own
-# scripts: each level's SLVT share, and the port registers' spread
+# scripts: each level's SLVT share, the port registers' spread and the two
+# levels' summed drop. The run that plants a fault is still writing the
+# grade's own reports, so the last two read stand-ins of passing reports
+# (tests/faults/grade_reports) and damage those.
 [[fault]]
 name = "slvt_everywhere"
 build = "python3 tests/faults/slvt_everywhere.py build/mts_top_1100/final/mts_top.v"
@@ -166,12 +169,12 @@ needs = ["build/mts_top_1100/final/mts_top.v", "build/mts_replica/final/mts_repl
 
 [[fault]]
 name = "wide_port_spread"
-build = "python3 tests/faults/wide_port_spread.py build/faults/port_spread/report.json"
-command = "make grade-signoff-targets TARGETS_ONLY='port-register spread' GRADE_OWN_TOP_RUN=build/faults/port_spread"
+build = "python3 tests/faults/wide_port_spread.py tests/faults/grade_reports/top/report.json"
+command = "make grade-signoff-targets TARGETS_ONLY='port-register spread' GRADE_OWN_TOP_RUN=tests/faults/grade_reports/top GRADE_OWN_PARTITION_RUN=tests/faults/grade_reports/partition"
 says = "targets: FAIL: port-register spread"
 
 [[fault]]
 name = "high_top_drop"
-build = "python3 tests/faults/high_top_drop.py build/faults/top_drop/report.json"
-command = "make grade-signoff-targets TARGETS_ONLY='static drop of both levels' GRADE_OWN_TOP_RUN=build/faults/top_drop"
+build = "python3 tests/faults/high_top_drop.py tests/faults/grade_reports/top/report.json"
+command = "make grade-signoff-targets TARGETS_ONLY='static drop of both levels' GRADE_OWN_TOP_RUN=tests/faults/grade_reports/top GRADE_OWN_PARTITION_RUN=tests/faults/grade_reports/partition"
 says = "targets: FAIL: static drop of both levels"
