@@ -60,7 +60,7 @@ mts_top_1100,exceptions,12
 mts_top_1100,hold_slack_ns,0.012784
 mts_top_1100,max_delays_ns,5.909
 mts_top_1100,period_ns,0.909
-mts_top_1100,power_mw,152.731
+mts_top_1100,power_mw,152.771
 mts_top_1100,setup_slack_ns,0.011667
 mts_top_1100,synth_cells,16481
 mts_top_1100,timed_endpoints,40831
