@@ -75,7 +75,8 @@ and the table gives the test or run that covers each one.
      - top placement and clock tree, timing of ``ack*``, ``status*`` and
        ``learn*_ready``; in run 09 the port registers lie up to 45.7 ps from
        the mean (sign-off bar 50 ps) and the outputs still meet setup, so
-       they are not registered again
+       they are not registered again; in the 1.1 GHz grade (run 13), where
+       the outputs have 379 ps, they lie within 15.4 ps and meet setup
    * - R8
      - A list takes about 3, 6, 12 and 18 cycles for zero to three
        displacements at width 4 and 3, 9, 21 and 33 at width 2, so one list
