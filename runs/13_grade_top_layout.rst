@@ -19,8 +19,8 @@ Inputs
   (``flow/config/mts_top_1100.tcl`` reads ``flow/config/mts_top.tcl``), and
   its pins: ``flow/pins_from_def.tcl`` copies each of the 803 signal pins
   from the released top's DEF, layer, box and status, in place of the pin
-  placer, which placed 550 of them elsewhere from the new netlist in a first
-  try. The partition is the released one, with its views.
+  placer, which moved pins when given the new netlist (550 lines of the DEF's
+  pin section differed from the released top's in a first try). The partition is the released one, with its views.
 
 Attempts
 --------

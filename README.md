@@ -19,29 +19,65 @@ routed partition with its four way slices.
 
 ## Status
 
-Release 1.1 adds read and clear of the status counters (the interface
-document, "Read and clear") as a functional ECO on the released top. Run 11
-(`runs/11_release_1_1_signoff.rst`) is one `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit a459196, with an empty build folder: both levels of
-release 1.0 built to GDS, the ECO applied to the routed top, the sign-off
-command on the partition, the 1.0 top and the ECO top, and the project's own
-scripts on both tops:
+Release 1.2 is a speed grade at 1.1 GHz: release 1.1's function and bench at
+a 909 ps cycle, in release 1.0's outline, ports, pins and pin order, as a
+drop-in for chip integration. The released partition meets 909 ps as it is
+and is reused (run 12); the top is laid out again from the 1.1 sources with
+the grade's constraints and settings (run 13). Run 14
+(`runs/14_release_1_2_signoff.rst`) is one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 059c782, with an
+empty build folder and the locked copy beside it: releases 1.0 and 1.1 and
+the grade built to GDS, the sign-off command with the release bars on all
+five configurations, and the project's own scripts on the three tops:
 
 ```
-SIGNOFF PASS mts_replica: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-SIGNOFF PASS mts_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
-SIGNOFF PASS mts_top_eco: 31 passed; not applicable: antenna, rebuilt, record
-1.0 top and ECO top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
+SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
+SIGNOFF PASS mts_top_eco: 32 passed; not applicable: antenna, rebuilt
+SIGNOFF PASS mts_replica_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mts_top_1100: 32 passed; not applicable: antenna, rebuilt
+1.0 top, ECO top and grade top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
 ```
 
-The clone had no locked copy beside it during the first two runs, so their
-`lock` compared nothing; the ECO top's run and the `--release` runs below
-compared it.
-
-All three are signed off at every target of the specification, the ECO top
-with its own configuration `signoff/mts_top_eco.toml`, and `signoff/pending`
-is empty. The figures below come from that run and its recorded figures in
+All five are signed off at every target, the grade with its own
+configurations `signoff/mts_replica_1100.toml` and `signoff/mts_top_1100.toml`,
+and `signoff/pending` is empty. The figures below come from that run and
 `runs/signoff.csv`. Items that remain open or that a reader should know:
+
+- The grade reuses the released partition's database and views; only its
+  SDC by mode is the grade's. Its top is a new layout (new synthesis, tree,
+  placement and routing) whose pins are copied from the released top's DEF
+  (`flow/pins_from_def.tcl`), since the pin placer, given the new netlist,
+  moved pins (550 lines of the DEF's pin section differed in a first try). The frozen check holds ports, pins, pin order and
+  outline to release 1.0's.
+- At 909 ps the grade's top meets setup by 11.7 ps and hold by 12.8 ps at
+  sign-off, flat across the levels by 28.8 ps and 7.5 ps. Its binding paths
+  are the learn inputs into the request queue entries and their clock-gate
+  enables (run 13). A repair margin of 20 ps bought the last 5.5 ps with SLVT
+  cells (16.1% of the top's logic cells, 8.1% of the block's).
+- The port registers of the grade's top lie within 15.4 ps of the mean clock
+  arrival, inside the 30 ps that review finding R7 assumed and the sign-off
+  bar at 909 ps of 5% of the period (45.5 ps). Release 1.1's top sits at
+  45.4 ps, so it would pass that bar only just.
+- Power at the grade's peak counts each key bank at 3.3 mW and each result
+  bank above 2.2 mW: the partition's configuration adds 0.19 mW to a key
+  bank and the top's 0.20 mW, because the least shadow key bank's Liberty
+  power (3.109 mW) is 4 uW below the partition's least. The SRAM views are
+  typical only, so power and drop are estimates (`doc/ir_report.rst`).
+- The partition's sign-off mutant check leaves five survivors, the same in
+  releases 1.0, 1.1 and the grade: 13 and 21 (one group's hit-bit clear in
+  reset, and way 3's hit-bit write value in one group), 90 (result bank 0's
+  write held on in BIST mode), 92 (the result select's priority term for way
+  0, which counts only when two ways match one key) and 101 (the read-valid
+  reset term). Both bars pass (28 of 30, 17 of 20); none was analysed or
+  given a test here, since the bench of this job is locked. The top's survivors are release
+  1.1's: 13 and 26 (proved equivalent or unreachable) and 94 (caught by
+  `clear_wrap` outside sign-off).
+- Release 1.1's items below stand for the grade too: the bench tests of read
+  and clear, `clear_wrap` outside sign-off, and the proof of the clear.
+
+Release 1.1 (run 11) added read and clear of the status counters as a
+functional ECO on the released top. Its items that remain true:
 
 - The ECO changes 503 register, clock-gate and queue inputs around the
   engine's 15 counters: 884 cells added, 547 removed, no released cell moved
@@ -61,64 +97,90 @@ is empty. The figures below come from that run and its recorded figures in
   (the 1.0 survivors 13 and 25, which the formal proofs cover on both yices
   and z3) and 94, a stuck bit 16 of a counter's increment that only 65,536
   errors show at the ports and that `clear_wrap` catches.
-- The peak power counts each SRAM at its Liberty power, plus 0.16 mW for
-  each key bank to reach the specification's 3.0 mW. The kit's SRAMs have a
-  typical view only, so the power and IR figures are estimates
-  (`doc/ir_report.rst`).
 - The drop analysis joins each partition's current to its pins on its centre
   line, and the top's M7 straps are phased on that line (`runs/08_top_ir_drop.rst`).
   Each bump is modelled as its 16 um pad on three straps.
-- The top's port registers lie up to 45.7 ps from the mean clock arrival
-  (45.4 ps after the ECO), within the sign-off bar of 50 ps but above the
-  30 ps that review finding R7 assumed. The port paths meet setup.
-- The design has 75,952 placed cells after the ECO (4 x 11,225 + 31,052),
-  against the plan's estimate of 113,000; `SEARCH_WIDTH` is at the top of its
-  range.
+- The design has 75,952 placed cells after the ECO (4 x 11,225 + 31,052), and
+  the grade 75,135 (4 x 11,225 + 30,235), against the plan's estimate of
+  113,000; `SEARCH_WIDTH` is at the top of its range.
 - Run 06 of the earlier layout counted the partitions with no power, so its
   drop understated the top's (see run 08).
 
 The RTL and bench of release 1.0 are frozen (see the specification's last
-section); release 1.1 changes them only through the patches in `eco/`.
+section); releases 1.1 and 1.2 change them only through the patches in
+`eco/`, and the grade changes no RTL.
 
 ## Targets and results
 
-Figures of release 1.1 from run 11 (commit a459196): the partition and the
-ECO top, with release 1.0's top in brackets where it differs (run 09, and
-again in run 11).
+Release 1.1's figures are those of run 11 (commit a459196), with release
+1.0's top in brackets where it differs; the grade's are those of run 14
+(commit 059c782). Both are judged at the slow corner (SS, 0.63 V,
+100 C).
 
-| target | specification | measured | verdict |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | partition +187.5 ps, top +26.3 ps (1.0: +28.5); flat across levels +29.4 ps (1.0: +36.6) | met |
-| hold, every mode and corner | 8 ps uncertainty | partition +12.9 ps, top +13.4 ps; flat +8.7 ps (1.0: +8.0) | met |
-| scan shift | 100 MHz on `clk` | setup +6.29 ns (partition), +0.65 ns (top) | met |
-| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | met |
-| port budgets | in 400/550 ps, out 450/500 ps from the mean arrival | sign-off `sdc`, `slack` and `clocks` pass; port registers within 45.4 ps of the mean (1.0: 45.7; bar 50) | met |
-| SLVT share | at most 28% of cells | 6.9% (1.0: 6.8%) | met |
-| outline | about 1:2.2, partitions about 2.5:1, channels at most 12 um | 1:2.20 (197.64 x 435.24 um), 2.45:1 (174.69 x 71.28 um), 11.57 um | met |
-| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | met |
-| partition utilization | 54% | 54.1% final | met |
-| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes with those top layers | met |
-| lookup latency, pin to pin | at most 6 cycles | 5 | met |
-| list broadcast to replica write | at most 4 cycles | 3 | met |
-| list rate at peak | one list every 8 cycles (125 a kcycle) | 125 a kcycle, table at 50% | met |
-| lookup rate | seven in eight cycles (875 a kcycle) | 875 a kcycle on the least busy pipe | met |
-| static IR drop at peak, top | 1.4% | VDD 1.24%, VSS 1.26% at the bumps | met |
-| static IR drop at peak, partition | 1.0% | VDD 0.13%, VSS 0.12% | met |
-| static IR drop, both levels at 1.25 times peak | 3% | 1.73% | met |
-| peak power (TT, workload) | stated | partition 27.75 mW, block 139.35 mW (1.0: 139.34) | reported |
-| memory BIST on every macro, final netlist | passes | testbench run bist in the sign-off command's gate-level runs | met |
-| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | met |
-| DRC and LVS | clean | clean at both levels and on the ECO top | met |
-| ECO: released cells moved | 0 | 0 (frozen check) | met |
-| ECO: cells added, removed, nets rerouted | within the bounds from the difference (972, 547, 2,564) | 921, 547, 2,386 | met |
-| ECO: pins, pin order, outline, clock tree | as released | unchanged (frozen check) | met |
-| placed cells | about 113,000 | 75,952 (1.0: 75,578) | reported |
+| target | specification | release 1.1 at 1.0 GHz | grade at 1.1 GHz (release 1.2) | verdict |
+|---|---|---|---|---|
+| core clock, setup | 1.0 GHz / 909 ps, 30 ps uncertainty, 5% OCV | partition +187.5 ps, top +26.3 ps (1.0: +28.5); flat +29.4 ps (1.0: +36.6) | partition +96.5 ps, top +11.7 ps; flat +28.8 ps | met |
+| hold, every mode and corner | 8 ps uncertainty | partition +12.9 ps, top +13.4 ps; flat +8.7 ps (1.0: +8.0) | partition +12.9 ps, top +12.8 ps; flat +7.5 ps | met |
+| scan shift | 100 MHz on `clk` | setup +6.29 ns (partition), +0.65 ns (top) | setup +6.29 ns (partition), +0.56 ns (top) | met |
+| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | the same | met |
+| port budgets | in 400/550 ps, out 450/500 ps from the mean arrival | sign-off `sdc`, `slack`, `clocks` pass; port registers within 45.4 ps of the mean (1.0: 45.7; bar 50) | the same budgets in ps; port registers within 15.4 ps (sign-off bar 45.5, aim 30) | met |
+| SLVT share | at most 28% of cells, each level | top 13.0%, partition 2.6%, block 6.9% (1.0: 12.9%, 2.6%, 6.8%) | top 16.1%, partition 2.6%, block 8.1% | met |
+| outline | about 1:2.2, partitions about 2.5:1, channels at most 12 um | 1:2.20 (197.64 x 435.24 um), 2.45:1 (174.69 x 71.28 um), 11.57 um | the same outline, pins and pin order as 1.0 (frozen check) | met |
+| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | the same | met |
+| partition utilization | 54% | 54.1% final | the same database | met |
+| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes with those top layers | the same | met |
+| lookup latency, pin to pin | at most 6 cycles | 5 | 5 | met |
+| list broadcast to replica write | at most 4 cycles | 3 | 3 | met |
+| list rate at peak | one list every 8 cycles (125 a kcycle) | 125 a kcycle, table at 50% | 125 a kcycle | met |
+| lookup rate | seven in eight cycles (875 a kcycle) | 875 a kcycle on the least busy pipe | 875 a kcycle | met |
+| static IR drop at peak, top | 1.4% (grade: 1.8%) | VDD 1.24%, VSS 1.26% at the bumps | VDD 1.36%, VSS 1.38% | met |
+| static IR drop at peak, partition | 1.0% (grade: 0.6%) | VDD 0.13%, VSS 0.12% | VDD 0.14%, VSS 0.14% | met |
+| static IR drop, both levels at 1.25 times peak | 3% | 1.73% | 1.90% | met |
+| peak power (TT, workload) | stated | partition 27.75 mW, block 139.35 mW (1.0: 139.34) | partition 30.45 mW, block 152.77 mW | reported |
+| memory BIST on every macro, final netlist | passes | testbench run bist in the sign-off command's gate-level runs | the same, on the grade's netlists | met |
+| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 chains, longest 912 flops | met |
+| DRC and LVS | clean | clean at both levels and on the ECO top | clean | met |
+| ECO: released cells moved; cells added, removed, nets rerouted; pins, clock tree | 0; within 972, 547, 2,564; as released | 0; 921, 547, 2,386; unchanged (frozen check) | -- (new layout) | met |
+| placed cells | about 113,000 | 75,952 (1.0: 75,578) | 75,135 | reported |
+
+## Release 1.2
+
+Release 1.2 is the design, flow and sign-off configurations of commit
+059c782. It adds the 1.1 GHz speed grade: `constraints/*_1100.sdc`,
+`designs/*_1100.json`, `signoff/*_1100.toml` with the locked
+`signoff/*_1100.limits.toml`, `flow/config/mts_top_1100.tcl` and
+`grade/grade.mk`, with the grade's build folder `build/mts_top_1100`. No RTL
+changes. On a clean clone of 059c782, in one build folder:
+
+- `make signoff SIGNOFF_FLAGS=--release` (run 14) ends with exit 0 after 66
+  minutes: `SIGNOFF PASS` on all five configurations with the release bars
+  (`lock` and `record` compared), and the own scripts pass on the three
+  tops. The grade's two runs are in `runs/reports/release_1_2.txt`. A first
+  clean run on 994e63b failed only the grade top's `faults`, whose two
+  report-based entries could not run on a clean copy; 059c782 fixed them.
+- `make views` builds the hand-off views of the partition, the 1.0 top, the
+  ECO top and the grade's two levels (`build/views/mts_replica_1100`,
+  `build/views/mts_top_1100`), and its check passes on all five, 14 of 14
+  each (`runs/reports/views_1_2.txt`).
+- `make ci` passed in a fresh clone of commit 32e0c50 with an empty home
+  folder: 13 steps passed, 0 failed, in 28 minutes 23 seconds while the
+  first clean run shared the machine.
+- The grade's figures were first recorded by its trial runs (runs 12 and
+  13); run 14 matched them within the record check, to the same DEFs.
+
+<img src="doc/images/mts_top_1100.png" alt="routed top of the 1.1 GHz grade" width="130" align="right">
+
+The picture (`make grade-picture`) shows the grade's routed top, drawn from
+its final DEF, which runs 13 and 14 built alike.
 
 ## Release 1.1
 
 Release 1.1 is the design, flow and sign-off configurations of commit
-a459196; the later commits touch only the README, the documents, `runs/`
-and the formal proofs in `tests/proofs`. It adds read and clear of the status counters, as `eco/rtl.patch`
+a459196; the later commits up to 387321b touch only the README, the
+documents, `runs/` and the formal proofs in `tests/proofs`, and release
+1.2's commits add the grade and leave the 1.0 and 1.1 builds as they were
+(run 14 rebuilt them, and the record check held their figures to runs 09
+and 11). It adds read and clear of the status counters, as `eco/rtl.patch`
 and `eco/tb.patch` on the locked release 1.0 sources, applied as an ECO on
 the released top's routed database (`eco/`, run 10). On a clean clone of
 a459196, in one build folder:
@@ -174,6 +236,7 @@ disclosures, not open targets.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
 - `runs/`: the run table (`runs/index.rst`) and a record of each run that decided something.
 - `eco/`: release 1.1's patches of the RTL and bench, and the ECO stage on the routed top (`eco/eco.mk`).
+- `grade/`: the 1.1 GHz speed grade's build (`grade/grade.mk`); its constraints, designs, settings and configurations carry `_1100` in their names.
 - `tools/README.rst`: the team's synthesis, layout, simulation and equivalence tools, their versions and which step each runs.
 
 ## Building
@@ -185,11 +248,13 @@ tools listed in `tools/README.rst`, and the installed sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels and on the release 1.1 sources, the ECO's difference test and counter wrap test, the partition through global placement with the flow's stop checks and the floorplan check, equivalence of that netlist with the RTL, early sign-off of both levels |
-| `make signoff` | rebuilds both levels of release 1.0 from the sources to GDS, applies the release 1.1 ECO to the routed top, runs `signoff run` on `signoff/mts_replica.toml`, `signoff/mts_top.toml` and `signoff/mts_top_eco.toml`, then the project's own scripts (scan shift through every chain, four-state run after reset, flat timing across the levels, the targets that sign-off does not measure) on the 1.0 top and on the ECO top |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels and on the release 1.1 sources, lock and design of the grade's two configurations (their bench, coverage and mutants are left out for time: the sources and bench are release 1.1's, which CI runs at 1.0 ns, and `make signoff` runs them at 909 ps), the ECO's difference test and counter wrap test, the partition through global placement with the flow's stop checks and the floorplan check, equivalence of that netlist with the RTL, early sign-off of both levels |
+| `make signoff` | rebuilds both levels of release 1.0 from the sources to GDS, applies the release 1.1 ECO to the routed top, lays out the 1.1 GHz grade's top, runs `signoff run` one at a time on `signoff/mts_replica.toml`, `signoff/mts_top.toml`, `signoff/mts_top_eco.toml`, `signoff/mts_replica_1100.toml` and `signoff/mts_top_1100.toml`, and the project's own scripts (scan shift through every chain, four-state run after reset, flat timing across the levels, the targets that sign-off does not measure: utilization, outline, channels, SLVT share of each level, port-register spread, the two levels' drop at 1.25 times peak, broadcast to write) on the 1.0 top, the ECO top and the grade's top, each beside the next sign-off run; logs in `build/signoff_logs` |
+| `make grade-synth`, `make grade-layout`, `make grade-views`, `make grade-picture`, `make grade-signoff-scripts` | the 1.1 GHz grade alone: its top's synthesis from the 1.1 sources, its layout to GDS in `build/mts_top_1100`, its hand-off views, its picture, the own scripts on its top |
+| `make path-classes CLASS_RUN=build/signoff/NAME` | a top's setup endpoints below `CLASS_SLACK_PS` (0 unless set) sorted into path classes, from a sign-off run's netlist, parasitics and applied constraints |
 | `make eco-layout`, `make eco-difference`, `make eco-sources`, `make eco-picture` | the ECO stages alone: the patched sources, the netlist difference against the routed top, the ECO's layout to GDS, its picture |
 | `make model` | the reference model's self-test and the two Murphi protocol models (needs the Debian package rumur; not run in CI) |
-| `make views` | the hand-off views of both levels and of the ECO top from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
+| `make views` | the hand-off views of both levels, of the ECO top and of the grade's two levels from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
 | `make proofs` | the formal proofs behind the two mutant survivors on the solver `PROOF_ENGINE` (yices unless set; needs Yosys with slang, SymbiYosys, yices and z3; not run in CI) |
 | `make proofs-both`, `make proofs-eco` | the same proofs on yices and on z3, each into its own folder, on the RTL and on the patched sources of release 1.1; on the latter also `make proof-clear`, the counting proof of read and clear |
 | `make hold-buffers`, `make doc-pictures`, `make bump-sources` | hold buffers by endpoint class, the documents' layout pictures, the top's drop-analysis feed points |
