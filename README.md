@@ -150,7 +150,9 @@ Release 1.2 is the design, flow and sign-off configurations of commit
 `designs/*_1100.json`, `signoff/*_1100.toml` with the locked
 `signoff/*_1100.limits.toml`, `flow/config/mts_top_1100.tcl` and
 `grade/grade.mk`, with the grade's build folder `build/mts_top_1100`. No RTL
-changes. On a clean clone of 059c782, in one build folder:
+changes. The later commits touch only the README, the documents and `runs/`
+(among them the grade top's recorded power, renewed as run 14 says). On a
+clean clone of 059c782, in one build folder:
 
 - `make signoff SIGNOFF_FLAGS=--release` (run 14) ends with exit 0 after 66
   minutes: `SIGNOFF PASS` on all five configurations with the release bars
