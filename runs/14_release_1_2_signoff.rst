@@ -71,8 +71,10 @@ and its check passed on each set, 14 of 14, the grade's with ``clk`` at
 folder: 13 steps passed, 0 failed, in 28 minutes 23 seconds while the first
 clean run shared the machine. It adds ``signoff run --only lock,design`` on the
 grade's two configurations (about 30 s each); the grade's bench and mutants
-are release 1.1's, which CI runs on the ECO configuration. The commits after
-32e0c50 change no step of CI.
+are release 1.1's, which CI runs on the ECO configuration. After this run,
+``make ci`` passed again in a fresh clone of commit 8bb78d8 with an empty home
+folder, alone on the machine: 13 steps passed, 0 failed, in 19 minutes 9
+seconds.
 
 The grade top's peak power is recorded at 152.77 mW: run 13 recorded
 152.73 mW with a shadow key bank's addition at 0.19 mW, which left the least

@@ -164,8 +164,9 @@ clean clone of 059c782, in one build folder:
   ECO top and the grade's two levels (`build/views/mts_replica_1100`,
   `build/views/mts_top_1100`), and its check passes on all five, 14 of 14
   each (`runs/reports/views_1_2.txt`).
-- `make ci` passed in a fresh clone of commit 32e0c50 with an empty home
-  folder: 13 steps passed, 0 failed, in 28 minutes 23 seconds while the
+- `make ci` passed in a fresh clone of commit 8bb78d8 with an empty home
+  folder, alone on the machine: 13 steps passed, 0 failed, in 19 minutes 9
+  seconds. It had passed on 32e0c50 too, in 28 minutes 23 seconds while the
   first clean run shared the machine.
 - The grade's figures were first recorded by its trial runs (runs 12 and
   13); run 14 matched them within the record check, to the same DEFs.
