@@ -108,6 +108,9 @@ include eco/eco.mk
 # the 1.1 GHz speed grade
 include grade/grade.mk
 
+# release 1.3, the spare-cell base and its metal-only ECO
+include eco/metal.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)

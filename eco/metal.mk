@@ -1,0 +1,40 @@
+# Release 1.3: flush of static entries, as a metal-only ECO on the spare
+# top. Release 1.1's sources with the metal patches go into $(METAL_SRC).
+
+METAL_SRC := $(BUILD)/metal/src
+METAL_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/metal_rtl.patch $(wildcard eco/metal_tb.patch)
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: metal-sources
+metal-sources: $(METAL_SRC)/patched
+
+# As for release 1.1, a file is replaced only when its content changes.
+$(METAL_SRC)/patched: $(METAL_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+	@rm -rf $(METAL_SRC).new
+	@mkdir -p $(METAL_SRC).new $(METAL_SRC)
+	@cp -r rtl tb model $(METAL_SRC).new/
+	@for patch in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(METAL_SRC).new && for file in $$(find rtl tb model -type f -not -name '*.pyc'); do \
+	  cmp -s $$file $(abspath $(METAL_SRC))/$$file || { mkdir -p $(abspath $(METAL_SRC))/$$(dirname $$file); cp $$file $(abspath $(METAL_SRC))/$$file; }; \
+	done
+	@rm -rf $(METAL_SRC).new
+	@touch $@
+	@echo "patched sources in $(METAL_SRC)"
+
+$(METAL_RTL_FILES): $(METAL_SRC)/patched
+	@:
+
+# the patched top, synthesized as the grade's
+METAL_DIR := $(BUILD)/mts_top_metal
+METAL_NETLIST := $(METAL_DIR)/synth/mts_top.v
+
+.PHONY: metal-synth
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_NETLIST): RTL_FILES := $(METAL_RTL_FILES)
+$(METAL_NETLIST): synth_sdc := $(GRADE_SDC_TOP)
+$(METAL_NETLIST): $(METAL_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
+	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
+	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
