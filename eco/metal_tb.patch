@@ -1,0 +1,535 @@
+--- a/model/mts_model.py
++++ b/model/mts_model.py
+@@ -213,11 +213,12 @@
+         self.remove(*place)
+         return DELETED, {"kind": KIND_DELETE, "records": [(place[0], place[1], None)]}
+ 
+-    def flush(self):
++    def flush(self, everything=False):
++        """Delete the dynamic entries, and with everything (key bit 0 from release 1.3) the static ones too."""
+         for way in range(WAYS):
+             for bucket in range(BUCKETS):
+                 entry = self.slots[way][bucket]
+-                if entry is not None and not entry.static:
++                if entry is not None and (everything or not entry.static):
+                     self.remove(way, bucket)
+         return DONE
+ 
+--- a/model/test_mts_model.py
++++ b/model/test_mts_model.py
+@@ -138,6 +138,25 @@
+         self.assertEqual(table.delete(0xABC)[0], model.DELETED)
+         self.assertEqual(table.delete(0xABC)[0], model.NOT_FOUND)
+ 
++    def test_flush_of_static_entries(self):
++        table = model.Table()
++        keys = list(range(0x100, 0x140))
++        for index, key in enumerate(keys):
++            table.learn(key, index, static=index % 3 == 0)
++        way, bucket = table.find(keys[0])
++        table.lookup(1, keys[0])
++        self.assertEqual(table.flush(), model.DONE)
++        self.assertEqual(table.count, len(range(0, len(keys), 3)))
++        self.assertEqual(table.hits[1][way][bucket], 1)
++        self.assertEqual(table.flush(everything=True), model.DONE)
++        self.assertEqual(table.count, 0)
++        self.assertEqual(table.hits[1][way][bucket], 0)
++        self.assertEqual(table.age(bucket), bucket)
++        for key in keys:
++            self.assertEqual(table.lookup(0, key), (False, 0))
++            self.assertEqual(table.delete(key)[0], model.NOT_FOUND)
++            self.assertEqual(table.learn(key, 1, static=True)[0], model.INSERTED)
++
+     def test_aging(self):
+         table = model.Table()
+         table.learn(0x5, 1)
+--- a/tb/mts_bench_pkg.sv
++++ b/tb/mts_bench_pkg.sv
+@@ -21,6 +21,9 @@
+   // clear flag of a counter read, from release 1.1
+   localparam int READ_CLEAR_BIT = 4;
+ 
++  // flush argument of release 1.3: static entries go too
++  localparam int FLUSH_ALL_BIT = 0;
++
+   // acknowledge codes
+   localparam logic [2:0] CODE_INSERTED = 3'd0;
+   localparam logic [2:0] CODE_UPDATED = 3'd1;
+@@ -580,6 +583,7 @@
+     int outstanding_total = 0;
+     int outstanding_ages = 0;
+     int outstanding_flushes = 0;
++    int outstanding_flushes_all = 0;
+     int outstanding_by_key [key_t];
+     int outstanding_age_bucket [256];
+ 
+@@ -693,8 +697,11 @@
+           outstanding_ages++;
+           outstanding_age_bucket[request.key[7:0]]++;
+         end
+-        else if (request.key[59:56] == COMMAND_FLUSH)
++        else if (request.key[59:56] == COMMAND_FLUSH) begin
+           outstanding_flushes++;
++          if (request.key[FLUSH_ALL_BIT])
++            outstanding_flushes_all++;
++        end
+       end
+       else begin
+         if (!outstanding_by_key.exists(request.key))
+@@ -710,8 +717,11 @@
+           outstanding_ages--;
+           outstanding_age_bucket[request.key[7:0]]--;
+         end
+-        else if (request.key[59:56] == COMMAND_FLUSH)
++        else if (request.key[59:56] == COMMAND_FLUSH) begin
+           outstanding_flushes--;
++          if (request.key[FLUSH_ALL_BIT])
++            outstanding_flushes_all--;
++        end
+       end
+       else begin
+         outstanding_by_key[request.key]--;
+@@ -770,6 +780,7 @@
+       outstanding_total = 0;
+       outstanding_ages = 0;
+       outstanding_flushes = 0;
++      outstanding_flushes_all = 0;
+       outstanding_by_key.delete();
+       for (int b = 0; b < 256; b++)
+         outstanding_age_bucket[b] = 0;
+@@ -953,10 +964,11 @@
+             COMMAND_FLUSH: begin
+               expected = CODE_DONE;
+               foreach (model.present_keys[i])
+-                if (!model.where[model.present_keys[i]].is_static)
++                if (!model.where[model.present_keys[i]].is_static || request.key[FLUSH_ALL_BIT])
+                   remove_keys.push_back(model.present_keys[i]);
+               foreach (remove_keys[i]) begin
+                 model.remove(model.where[remove_keys[i]]);
++                static_keys.remove(remove_keys[i]);
+                 log_change(remove_keys[i], 0, '0);
+               end
+             end
+@@ -1468,7 +1480,7 @@
+       certain = 1;
+       if (outstanding_by_key.exists(entry.key))
+         certain = 0;
+-      if (outstanding_flushes > 0 && !entry.is_static)
++      if (outstanding_flushes > 0 && (!entry.is_static || outstanding_flushes_all > 0))
+         certain = 0;
+       if (outstanding_ages > 0 && (outstanding_total != outstanding_ages || outstanding_age_bucket[entry.bucket] > 0))
+         certain = 0;
+@@ -3941,6 +3953,401 @@
+     endtask
+ 
+     // ------------------------------------------------------------------
++    // flush of static entries, release 1.3
++
++    key_t flush_keys [$];
++    data_t last_data = 16'h8000;
++
++    function key_t flush_key(bit everything);
++      key_t key;
++      key = config_key(COMMAND_FLUSH, 8'd0);
++      key[FLUSH_ALL_BIT] = everything;
++      return key;
++    endfunction
++
++    // Every learn of these tests stores a result of its own, so that a
++    // lookup answered from another key's entry shows.
++    function data_t fresh_data();
++      last_data = last_data + 16'd1;
++      return last_data;
++    endfunction
++
++    task run_flush(int pipe, bit everything, output Request request);
++      learn(pipe, OP_CONFIG, flush_key(everything), '0, request);
++      wait_request(request);
++      if (request.acked && request.ack_code !== CODE_DONE)
++        fail("scenario flush", $sformatf("flush with the bit %0d acknowledged %s", everything, code_name(request.ack_code)));
++    endtask
++
++    // Fresh keys, every third one static. A static learn then goes to every
++    // fifth key and a plain learn to every seventh, so the table also holds
++    // entries made static, static entries with a new result and updated
++    // dynamic entries.
++    task flush_fill(int count);
++      Request request;
++      key_t key;
++      flush_keys.delete();
++      for (int i = 0; i < count; i++) begin
++        key = fresh_key();
++        flush_keys.push_back(key);
++        learn(i % 4, (i % 3 == 0) ? OP_STATIC : OP_LEARN, key, fresh_data(), request);
++      end
++      wait_drained();
++      for (int i = 0; i < count; i += 5)
++        learn((i + 1) % 4, OP_STATIC, flush_keys[i], fresh_data(), request);
++      for (int i = 3; i < count; i += 7)
++        learn((i + 2) % 4, OP_LEARN, flush_keys[i], fresh_data(), request);
++      wait_drained();
++    endtask
++
++    task split_by_kind(key_t keys [$], output key_t statics [$], output key_t dynamics [$]);
++      Entry entry;
++      statics.delete();
++      dynamics.delete();
++      foreach (keys[i]) begin
++        entry = model.find(keys[i]);
++        if (entry == null)
++          fail("bench", $sformatf("key %s of the flush tests is not in the table", hex_key(keys[i])));
++        else if (entry.is_static)
++          statics.push_back(keys[i]);
++        else
++          dynamics.push_back(keys[i]);
++      end
++      if (statics.size() == 0 || dynamics.size() == 0)
++        fail("bench", $sformatf("%0d static and %0d dynamic entries, the test needs both", statics.size(), dynamics.size()));
++    endtask
++
++    // each key on every pipe, judged against the table
++    task look_up_all(key_t keys [$]);
++      foreach (keys[i])
++        for (int p = 0; p < 4; p++)
++          lookup_queue[p].push_back(keys[i]);
++      while (lookup_queue[0].size() + lookup_queue[1].size() + lookup_queue[2].size() + lookup_queue[3].size() > 0)
++        @(posedge vif.clk);
++      wait_cycles(8);
++    endtask
++
++    // one request for each key from all pipes at once, each answered with code
++    task request_each(key_t keys [$], logic [1:0] op, logic [2:0] code, string intent);
++      Request request;
++      Request sent [$];
++      foreach (keys[i]) begin
++        learn(i % 4, op, keys[i], (op == OP_DELETE) ? '0 : fresh_data(), request);
++        sent.push_back(request);
++      end
++      wait_drained();
++      foreach (sent[i])
++        if (sent[i].acked && sent[i].ack_code !== code)
++          fail({"scenario ", intent}, $sformatf("request %0d (op %0d key %s) acknowledged %s, the scenario needs %s",
++                                               sent[i].id, sent[i].op, hex_key(sent[i].key), code_name(sent[i].ack_code),
++                                               code_name(code)));
++    endtask
++
++    task test_flush_all();
++      Request request;
++      logic [31:0] value;
++      key_t statics [$];
++      key_t dynamics [$];
++      int bucket;
++
++      lookups(LOOKUP_RANDOM, 30);
++      probe_on_ack = 1;
++      run_flush(3, 1, request);
++
++      flush_fill(240);
++      split_by_kind(flush_keys, statics, dynamics);
++      read_counter(0, COUNTER_ENTRIES, value);
++      run_flush(1, 1, request);
++      read_counter(2, COUNTER_ENTRIES, value);
++      if (value !== 32'd0)
++        fail("flush of static entries", $sformatf("entries counter reads %0d after a flush with the bit", value));
++      look_up_all(flush_keys);
++
++      // The hit bits went with the entries, so the buckets of the static
++      // entries age with an empty status word.
++      for (int i = 0; i < 16 && i < statics.size(); i++) begin
++        bucket = Hash::bucket(i % 4, statics[i]);
++        age_bucket(i % 4, bucket, bucket, request);
++      end
++
++      request_each(flush_keys, OP_DELETE, CODE_NOT_FOUND, "delete after a flush with the bit");
++      request_each(flush_keys, OP_STATIC, CODE_INSERTED, "static learn after a flush with the bit");
++      read_counter(3, COUNTER_ENTRIES, value);
++      look_up_all(flush_keys);
++
++      // a plain flush keeps the now static table, and the bit takes it all again
++      run_flush(0, 0, request);
++      read_counter(1, COUNTER_ENTRIES, value);
++      if (value !== 32'(flush_keys.size()))
++        fail("flush", $sformatf("entries counter reads %0d after a plain flush of %0d static entries", value, flush_keys.size()));
++      run_flush(2, 1, request);
++      run_flush(3, 1, request);
++      read_all_counters();
++      look_up_all(flush_keys);
++      $display("flush_all: a flush with the bit on %0d static and %0d dynamic entries; after it the entries counter", statics.size(), dynamics.size());
++      $display("  read 0, every key missed on every pipe, 16 buckets aged with no hit, every delete found nothing and");
++      $display("  every static learn inserted; a plain flush then kept all %0d entries and the bit took them again", flush_keys.size());
++    endtask
++
++    task test_flush_keep();
++      Request request;
++      logic [31:0] value;
++      key_t statics [$];
++      key_t dynamics [$];
++
++      lookups(LOOKUP_RANDOM, 30);
++      probe_on_ack = 1;
++      flush_fill(240);
++      split_by_kind(flush_keys, statics, dynamics);
++      run_flush(2, 0, request);
++      read_counter(1, COUNTER_ENTRIES, value);
++      if (value !== 32'(statics.size()))
++        fail("flush", $sformatf("entries counter reads %0d after a plain flush, %0d static entries", value, statics.size()));
++      look_up_all(flush_keys);
++      request_each(statics, OP_LEARN, CODE_REFUSED, "learn on a static entry kept by a flush");
++      request_each(dynamics, OP_DELETE, CODE_NOT_FOUND, "delete of a flushed dynamic entry");
++      request_each(dynamics, OP_LEARN, CODE_INSERTED, "learn of a flushed dynamic entry");
++
++      // the dynamic entries learned again go, the static ones stay again
++      run_flush(0, 0, request);
++      look_up_all(flush_keys);
++      read_all_counters();
++      $display("flush_keep: a plain flush kept all %0d static entries, with their results on every pipe, and", statics.size());
++      $display("  removed all %0d dynamic ones; learns of the static entries were refused, twice over", dynamics.size());
++    endtask
++
++    task test_flush_lookups();
++      Request request;
++      bit everything;
++      int start;
++      int presented;
++      int during [4];
++
++      lookups(LOOKUP_RANDOM, 100);
++      for (int p = 0; p < 4; p++)
++        lookup_phase[p] = 2 * p + 1;
++      probe_on_ack = 0;
++      for (int round = 0; round < 4; round++) begin
++        flush_fill(200);
++        everything = round % 2 == 0;
++        learn(round, OP_CONFIG, flush_key(everything), '0, request);
++        request.react = 1;
++        request.react_pipe = (round + 1) % 4;
++        request.react_key = flush_keys[0];
++
++        // the table's keys on every pipe until the acknowledgement
++        presented = lookups_presented[0] + lookups_presented[1] + lookups_presented[2] + lookups_presented[3];
++        start = cycle;
++        while (!request.acked && cycle - start < 20000) begin
++          for (int p = 0; p < 4; p++)
++            if (lookup_queue[p].size() < 2)
++              lookup_queue[p].push_back(flush_keys[random.below(flush_keys.size())]);
++          @(posedge vif.clk);
++        end
++        if (!request.acked)
++          fail("acknowledgements", $sformatf("flush not acknowledged %0d cycles after it was queued", cycle - start));
++        during[round] = lookups_presented[0] + lookups_presented[1] + lookups_presented[2] + lookups_presented[3] - presented;
++        if (during[round] < 100)
++          fail("bench", $sformatf("only %0d lookups during the flush", during[round]));
++        look_up_all(flush_keys);
++      end
++      read_all_counters();
++      $display("flush_lookups: four flushes of 200 entries, with and without the bit, looked up on all pipes");
++      $display("  throughout (%0d, %0d, %0d and %0d lookups) and in the cycle of the acknowledgement", during[0], during[1],
++               during[2], during[3]);
++    endtask
++
++    task test_flush_queue();
++      Request request;
++      Request flush;
++      Request inject;
++      Request beside;
++      Request behind [$];
++      key_t statics [$];
++      key_t dynamics [$];
++      key_t newcomer;
++      logic [31:0] value;
++      int later;
++      int inserted;
++      int replica;
++      int counter;
++
++      lookups(LOOKUP_RANDOM, 30);
++      probe_on_ack = 1;
++      for (int round = 0; round < 2; round++) begin
++        flush_fill(48);
++        split_by_kind(flush_keys, statics, dynamics);
++        behind.delete();
++
++        // The flush on pipe 0, a learn on pipe 3 in the same cycle (either
++        // order), and two more of pipe 0's own behind the flush.
++        learn(0, OP_CONFIG, flush_key(round == 0), '0, flush);
++        learn(3, OP_LEARN, statics[0], fresh_data(), beside);
++        learn(0, OP_LEARN, statics[1], fresh_data(), request);
++        behind.push_back(request);
++        learn(0, OP_STATIC, dynamics[0], fresh_data(), request);
++        behind.push_back(request);
++        while (!flush.transferred)
++          @(posedge vif.clk);
++        if (beside.transfer_cycle != flush.transfer_cycle)
++          fail("bench", "the learn beside the flush went in another cycle");
++        wait_cycles(2);
++
++        // and a mix on the other pipes
++        learn(1, OP_LEARN, statics[2], fresh_data(), request);
++        behind.push_back(request);
++        learn(1, OP_LEARN, dynamics[1], fresh_data(), request);
++        behind.push_back(request);
++        learn(1, OP_STATIC, fresh_key(), fresh_data(), request);
++        behind.push_back(request);
++        learn(1, OP_CONFIG, config_key(COMMAND_AGE, Hash::bucket(0, statics[3])), '0, request);
++        behind.push_back(request);
++        learn(2, OP_STATIC, statics[4], fresh_data(), request);
++        behind.push_back(request);
++        learn(2, OP_STATIC, dynamics[2], fresh_data(), request);
++        behind.push_back(request);
++        learn(2, OP_DELETE, statics[5], '0, request);
++        behind.push_back(request);
++        learn(2, OP_CONFIG, read_key(COUNTER_ENTRIES, 0), '0, request);
++        behind.push_back(request);
++        learn(3, OP_CONFIG, read_key(COUNTER_INSERTS, 1), '0, request);
++        behind.push_back(request);
++        learn(3, OP_DELETE, dynamics[3], '0, request);
++        behind.push_back(request);
++        learn(3, OP_LEARN, fresh_key(), fresh_data(), request);
++        behind.push_back(request);
++        learn(3, OP_CONFIG, read_key(COUNTER_DELETES, 1), '0, request);
++        behind.push_back(request);
++        wait_drained();
++
++        // The same pipe's requests follow the flush. The other pipes' most
++        // likely do too; the model judges each in acknowledgement order.
++        later = 0;
++        inserted = 0;
++        foreach (behind[i]) begin
++          if (behind[i].ack_cycle > flush.ack_cycle)
++            later++;
++          else if (behind[i].pipe == 0)
++            fail("acknowledgements", $sformatf("request %0d of pipe 0 acknowledged before the flush ahead of it", behind[i].id));
++          if (behind[i].op == OP_LEARN && behind[i].ack_code === CODE_INSERTED && statics.size() > 0 &&
++              (behind[i].key == statics[1] || behind[i].key == statics[2]))
++            inserted++;
++        end
++        if (round == 0 && inserted != 2)
++          fail("scenario flush queue", $sformatf("%0d of 2 learns of static entries behind a flush with the bit inserted", inserted));
++        $display("  flush with the bit %0d: %0d of %0d requests queued behind it acknowledged after it", round == 0, later,
++                 behind.size());
++      end
++
++      // An inject right behind a flush with the bit on the same pipe damages
++      // the first list after its own acknowledgement, in an empty table the
++      // learn of a newcomer to way 0.
++      replica = 2;
++      counter = COUNTER_REPLICA_ERRORS + replica;
++      flush_fill(24);
++      probe_on_ack = 0;
++      lookup_mode[replica] = LOOKUP_DIRECTED;
++      learn(1, OP_CONFIG, flush_key(1), '0, flush);
++      learn(1, OP_CONFIG, config_key(COMMAND_INJECT, 8'(replica)), '0, inject);
++      wait_request(flush);
++      wait_request(inject);
++      newcomer = fresh_key();
++      exempt_results.delete();
++      exempt_key = newcomer;
++      exempt_pipe = replica;
++      exempt_active = 1;
++      run_request(3, OP_LEARN, newcomer, fresh_data(), CODE_INSERTED, request, "learn after an inject");
++      lookup_queue[replica].push_back(newcomer);
++      wait_cycles(80);
++      void'(one_meeting(replica));
++      exempt_active = 0;
++      lookup_mode[replica] = LOOKUP_RANDOM;
++      counter_minimum[counter]++;
++      if (counter_maximum[counter] >= 0)
++        counter_maximum[counter]++;
++      read_counter(0, counter, value);
++      look_up_all('{newcomer});
++      read_all_counters();
++      $display("flush_queue: learns, static learns, deletes, an age and reads with and without the clear queued behind a");
++      $display("  flush with and without the bit, on its own pipe and the others, judged in acknowledgement order; an inject");
++      $display("  behind a flush with the bit damaged the next learn's list in replica %0d, which one lookup met", replica);
++    endtask
++
++    task test_flush_reset();
++      Request flush;
++      Request first [4];
++      key_t former [$];
++      key_t fresh [4];
++      logic [31:0] value;
++      int offsets [$];
++      real fractions [4];
++      int length;
++      int lost;
++      int finished_first;
++
++      fractions = '{0.2, 0.5, 0.8, 0.35};
++      lookups(LOOKUP_RANDOM, 100);
++      for (int p = 0; p < 4; p++)
++        lookup_phase[p] = 2 * p + 1;
++      probe_on_ack = 1;
++
++      // an undisturbed flush gives the length that the resets are placed in
++      flush_fill(64);
++      run_flush(0, 1, flush);
++      length = flush.ack_cycle - flush.transfer_cycle;
++      offsets = '{0, 1, 2, 3, length / 4, length / 2, 3 * length / 4, length - 6, length - 4, length - 3, length - 2, length - 1};
++      lost = 0;
++      finished_first = 0;
++
++      foreach (offsets[t]) begin
++        flush_fill(64);
++        former = flush_keys;
++        learn(t % 4, OP_CONFIG, flush_key(t % 3 != 2), '0, flush);
++        while (!flush.transferred)
++          @(posedge vif.clk);
++        wait_cycles(offsets[t]);
++        core_reset(8, fractions[t % 4]);
++        if (flush.acked)
++          finished_first++;
++        else
++          lost++;
++
++        // the old keys looked up from the first cycle after the reset, and a
++        // learn on each pipe waiting for the first cycle of learn_ready
++        foreach (former[k])
++          lookup_queue[k % 4].push_back(former[k]);
++        for (int p = 0; p < 4; p++) begin
++          fresh[p] = fresh_key();
++          learn(p, (p % 2 == 0) ? OP_STATIC : OP_LEARN, fresh[p], fresh_data(), first[p]);
++        end
++        wait_ready();
++        for (int p = 0; p < 4; p++) begin
++          wait_request(first[p]);
++          if (first[p].acked && first[p].ack_code !== CODE_INSERTED)
++            fail("scenario flush and reset", $sformatf("learn in the first cycle after the reset acknowledged %s",
++                                                       code_name(first[p].ack_code)));
++        end
++        check_first_cycle(first);
++
++        // a flush cut short must not go on afterwards
++        for (int i = 0; i < length / 16 + 4; i++) begin
++          for (int p = 0; p < 4; p++)
++            lookup_queue[p].push_back(fresh[(p + i) % 4]);
++          wait_cycles(16);
++        end
++        read_counter(t % 4, COUNTER_ENTRIES, value);
++      end
++      if (lost == 0)
++        fail("bench", "no flush was cut short by a reset");
++      read_all_counters();
++      $display("flush_reset: a flush of 64 entries takes %0d cycles; %0d core resets from its transfer to its end cut", length,
++               offsets.size());
++      $display("  %0d flushes short and came after %0d; a learn in the first cycle of learn_ready after each inserted", lost,
++               finished_first);
++      $display("  and stayed, and the old keys missed from the first cycle after the reset");
++    endtask
++
++    // ------------------------------------------------------------------
+     // run
+ 
+     function new(virtual mts_bench_if bench_vif);
+@@ -4027,6 +4434,11 @@
+         "clear_race": test_clear_race();
+         "clear_traffic": test_clear_traffic();
+         "clear_wrap": test_clear_wrap();
++        "flush_all": test_flush_all();
++        "flush_keep": test_flush_keep();
++        "flush_lookups": test_flush_lookups();
++        "flush_queue": test_flush_queue();
++        "flush_reset": test_flush_reset();
+         default: fail("bench", $sformatf("unknown test %s", test_name));
+       endcase
+ 
