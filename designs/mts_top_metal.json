@@ -68,7 +68,12 @@
       "+test=bist",
       "+test=clear_counters",
       "+test=clear_race",
-      "+test=clear_traffic"
+      "+test=clear_traffic",
+      "+test=flush_all",
+      "+test=flush_keep",
+      "+test=flush_lookups",
+      "+test=flush_queue",
+      "+test=flush_reset"
     ]
   },
   "flow": {
