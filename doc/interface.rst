@@ -104,7 +104,9 @@ that a command does not use must be zero, and ``learn<p>_data`` is ignored.
 =======  =========  ====================  ================================================
 command  name       argument              effect
 =======  =========  ====================  ================================================
-1        flush      none                  delete every dynamic entry; static entries stay
+1        flush      all flag, key[0]      delete every dynamic entry, and with the flag
+                                          every static entry too, see Flush of static
+                                          entries
 2        age        bucket, key[7:0]      age one bucket in all four ways, see Aging
 3        inject     replica, key[1:0]     plant a parity error in that replica's next
                                           written list, see Parity repair
@@ -113,6 +115,63 @@ command  name       argument              effect
                                           clear
 other    (none)     none                  no effect, acknowledged as a bad command
 =======  =========  ====================  ================================================
+
+Flush of static entries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds an all flag to the flush command, in ``learn<p>_key[0]``, so
+that the static entries can be removed without a core reset or a delete for
+each. Releases 1.0 to 1.2 do not look at that bit, and a flush with it set is
+a plain flush there, which leaves the static entries in place.
+
+With the flag set, the flush deletes every valid entry, static or dynamic, in
+all four copies. Without it the flush is as in release 1.0 and deletes the
+dynamic entries only. Either flush is served, ordered and acknowledged in the
+same way, with code 6 (done), and counts in no outcome counter. The entries
+counter drops by one for each entry deleted, and the hit bits of a deleted
+entry are cleared with it, so a later age of its bucket shows neither a hit
+nor a deletion in that way.
+
+A lookup presented before the flush's acknowledgement, on any pipe, sees for
+each key either its old result or a miss. Which one is free, for each key and
+pipe on its own, but a lookup never sees another key's result. A lookup
+presented in the cycle of the acknowledgement or later misses every key that
+the flush deleted.
+
+The engine serves nothing else while it serves the flush. A request of the
+same pipe queued behind the flush takes effect after it. A request of another
+pipe that is transferred in the same cycle as the flush, or a few cycles
+later, may be served before or after the flush, and that order is free. Its
+outcome follows the order of the acknowledgements, as for every request.
+Requests served after a flush with the flag have these outcomes:
+
+=====================  ==========================================================
+request                outcome
+=====================  ==========================================================
+learn, static learn    inserted, unless the key was learned again since the
+                       flush; a learn of a key that was static before the flush
+                       is not refused
+delete                 not found, unless the key was learned again since the
+                       flush
+age                    the status word shows no hit and no deletion in the ways
+                       that the flush emptied
+inject                 acknowledged after the flush; the planted error goes into
+                       the first list written after the inject's own
+                       acknowledgement, never into one of the flush's lists
+read, read and clear   the entries counter gives the count after the flush (0
+                       if nothing was learned since), and the outcome counters
+                       hold no count for the flush
+=====================  ==========================================================
+
+An inject acknowledged before the flush keeps its rule, so its error goes into
+the flush's first list, as it would into the list of a delete.
+
+A core reset in mid-flush clears the table, the counters and the hit bits as
+at any other time. The flush is either acknowledged before the core enters
+reset, and is then complete, or it is lost. A lost flush does not continue
+after the reset. A learn taken in the first cycle of ``learn<p>_ready`` is
+inserted and stays, and a lookup from the eighth cycle after ``rst_n`` rises
+misses every key of the old table.
 
 Acknowledgements
 ----------------
