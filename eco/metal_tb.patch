@@ -119,7 +119,7 @@
          certain = 0;
        if (outstanding_ages > 0 && (outstanding_total != outstanding_ages || outstanding_age_bucket[entry.bucket] > 0))
          certain = 0;
-@@ -3941,6 +3953,401 @@
+@@ -3941,6 +3953,431 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -274,6 +274,10 @@
 +      if (value !== 32'(statics.size()))
 +        fail("flush", $sformatf("entries counter reads %0d after a plain flush, %0d static entries", value, statics.size()));
 +      look_up_all(flush_keys);
++
++      // the buckets that the dynamic entries left, as the table has them now
++      for (int i = 0; i < 16 && i < dynamics.size(); i++)
++        age_bucket(i % 4, Hash::bucket(i % 4, dynamics[i]), -1, request);
 +      request_each(statics, OP_LEARN, CODE_REFUSED, "learn on a static entry kept by a flush");
 +      request_each(dynamics, OP_DELETE, CODE_NOT_FOUND, "delete of a flushed dynamic entry");
 +      request_each(dynamics, OP_LEARN, CODE_INSERTED, "learn of a flushed dynamic entry");
@@ -283,7 +287,8 @@
 +      look_up_all(flush_keys);
 +      read_all_counters();
 +      $display("flush_keep: a plain flush kept all %0d static entries, with their results on every pipe, and", statics.size());
-+      $display("  removed all %0d dynamic ones; learns of the static entries were refused, twice over", dynamics.size());
++      $display("  removed all %0d dynamic ones; 16 of their buckets aged as the table holds them, learns of the static", dynamics.size());
++      $display("  entries were refused, and a second plain flush again kept only the static entries");
 +    endtask
 +
 +    task test_flush_lookups();
@@ -437,10 +442,35 @@
 +        counter_maximum[counter]++;
 +      read_counter(0, counter, value);
 +      look_up_all('{newcomer});
++
++      // An inject acknowledged before a flush with the bit damages the
++      // flush's first list, so the next learn's list is clean.
++      replica = 1;
++      counter = COUNTER_REPLICA_ERRORS + replica;
++      flush_fill(24);
++      lookup_mode[replica] = LOOKUP_DIRECTED;
++      run_command(0, COMMAND_INJECT, 8'(replica), inject);
++      run_flush(3, 1, flush);
++      newcomer = fresh_key();
++      exempt_results.delete();
++      exempt_key = newcomer;
++      exempt_pipe = replica;
++      exempt_active = 1;
++      run_request(2, OP_LEARN, newcomer, fresh_data(), CODE_INSERTED, request, "learn after an inject and a flush");
++      lookup_queue[replica].push_back(newcomer);
++      wait_cycles(20);
++      if (exempt_results.size() != 1 || !exempt_results[0].hit || exempt_results[0].data !== request.data)
++        fail("parity repair, inject", $sformatf("replica %0d: the error planted before a flush reached the learn after it", replica));
++      exempt_active = 0;
++      lookup_mode[replica] = LOOKUP_RANDOM;
++
++      // whether a lookup reports the error in the emptied place is not given
++      counter_maximum[counter] = -1;
 +      read_all_counters();
 +      $display("flush_queue: learns, static learns, deletes, an age and reads with and without the clear queued behind a");
 +      $display("  flush with and without the bit, on its own pipe and the others, judged in acknowledgement order; an inject");
-+      $display("  behind a flush with the bit damaged the next learn's list in replica %0d, which one lookup met", replica);
++      $display("  behind a flush with the bit damaged the next learn's list in replica 2, which one lookup met, and one before");
++      $display("  the flush left the learn after it clean in replica 1");
 +    endtask
 +
 +    task test_flush_reset();
@@ -521,7 +551,7 @@
      // run
  
      function new(virtual mts_bench_if bench_vif);
-@@ -4027,6 +4434,11 @@
+@@ -4027,6 +4464,11 @@
          "clear_race": test_clear_race();
          "clear_traffic": test_clear_traffic();
          "clear_wrap": test_clear_wrap();
