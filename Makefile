@@ -109,6 +109,7 @@ include eco/eco.mk
 include grade/grade.mk
 
 # release 1.3, the spare-cell base and its metal-only ECO
+include spare/spare.mk
 include eco/metal.mk
 
 # equivalence of the partition with its RTL, with scan held off once the

@@ -38,3 +38,21 @@ $(METAL_NETLIST): synth_sdc := $(GRADE_SDC_TOP)
 $(METAL_NETLIST): $(METAL_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
+
+# the spare top's layout settings, folders and views, as spare/spare.mk sets them
+metal_layout = $(SPARE_TOP_LAYOUT) top_dir=$(METAL_DIR) top_netlist=$(METAL_NETLIST)
+
+# The ECO's wiring stays on M2 to M4, below the power grid's straps, so the
+# grid's upper layers and M1 stay as the base has them.
+METAL_LAYERS ?= M2-M4
+METAL_START := $(SPARE_TOP_DIR)/final/mts_top.odb
+METAL_PATCH ?= $(METAL_DIR)/map/patch.tcl
+
+.PHONY: metal-route
+metal-route:
+	$(MAKE) $(METAL_DIR)/final/mts_top.odb $(metal_layout) METAL_PATCH=$(METAL_PATCH)
+
+$(METAL_DIR)/final/mts_top.odb: $(METAL_PATCH) $(METAL_START) eco/metal_eco.tcl $(top_inputs)
+	@mkdir -p $(METAL_DIR)/logs
+	$(call layout_run,top,$(METAL_DIR)/logs/metal_eco.log,eco/metal_eco.tcl,\
+	  $(top_fast_libs) METAL_START=$(METAL_START) METAL_PATCH=$(METAL_PATCH) METAL_LAYERS=$(METAL_LAYERS))

@@ -14,6 +14,11 @@ global_placement -density $settings::place_density
 # scan chains
 source [file join $flow_dir scan_stitch.tcl]
 
+# spare islands, outside the chains
+if {[info exists settings::spare_islands]} {
+  source [file join $flow_dir spares.tcl]
+}
+
 # placement with the chains
 global_placement -incremental -density $settings::place_density
 
