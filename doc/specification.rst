@@ -699,6 +699,67 @@ the block takes 152.7 mW and a partition 30.45 mW. Its limits share the
 drops 0.14% and the top 1.38%, 1.90% together at 1.25 times peak against
 3% (run 13).
 
+Spare cells
+-----------
+
+Release 1.3 lays both levels of the 1.1 GHz grade out again with spare cells
+in the base layers, so that a functional fix after tapeout needs new metal
+masks only. The spares come in modules of 21 cells, all LVT, the design's main
+flavour. A fix in this design is mostly a gate or a mux in a control cone
+(release 1.1's counter clear, release 1.3's flush), so the mix leans to small
+inverting gates. The kit has no mux cell, so an AO22 with a spare inverter on
+the select serves as one.
+
+==========  ======  ===========================================================
+cell        module  use
+==========  ======  ===========================================================
+INVx1       4       polarity, the mux select, restructuring into NAND and NOR
+BUFx2       2       a long ECO net, or an isolated load
+NAND2x1     3       AND and OR with the inverters
+NOR2x1      3       AND and OR with the inverters
+AOI21x1     2       AND-OR terms, an AO21 with an inverter
+OAI21x1     2       OR-AND terms
+AO22x1      2       the mux
+XOR2x1      1       parity and compare fixes
+HB1xp67     1       a hold buffer on a rewired short path
+DFFHQNx1    1       a register, clocked by the tree
+==========  ======  ===========================================================
+
+About 2% of each level's logic cells are spares, and the densest logic gets
+the most islands: 15 modules (315 cells) at the top against 16,473 logic
+cells, nine of them in the engine, four along the request queues and one at
+each of the two broadcast registers, and 9 modules (189 cells) in the
+partition against 9,454, four of them in the commit queue and three in the
+match and select logic.
+
+Islands are placed by query. After the first global placement the flow
+(``flow/spares.tcl``) collects the registers of each island's group by name,
+takes one slice of them by x where the group has several islands, and aims at
+their median. Each spare then goes on the nearest free sites within eight rows
+of that point, clear of taps, blockages and a 1 um ring around macros, and is
+fixed there. The incremental and timing-driven placements that follow move the
+logic out of the islands' sites, so the islands sit among the registers they
+serve rather than in leftover space. ``reports/spares.txt`` of each level
+gives the aim, the island's centre and the Manhattan distance from the centre
+to the registers served.
+
+Every input of a spare gate is tied low by a TIELOx1 of its island, at most 16
+pins a tie cell, and every output is open. The islands are made after the
+scan chains are stitched, so no spare is in a chain. Spare gates and ties are
+kept from repair. A spare flop has its clock pin on the level's clock net
+before the tree is built, so it is a sink of the base and can be used while
+the tree is kept. Its data is tied low and its output is open. A flop that
+the tree does not reach could not be used in a metal-only change, because the
+clock tree is part of the base. The tree builder stops on a flop that it may
+not touch, so the spare flops are left free.
+
+The top's engine rows (the strip south of the way slices, x = 20 to 120 um)
+held cells at 55% to 65% of their area in release 1.2, which is the
+placement's target density, and release 1.1's ECO had to legalize 108 cells
+more than 12 rows from their loads there. In the spare top the engine's nine
+modules are fixed into those rows before the placements that spread the
+logic, so the room is made by placement and not taken from what is left over.
+
 Timing budgets
 --------------
 
