@@ -56,3 +56,19 @@ $(METAL_DIR)/final/mts_top.odb: $(METAL_PATCH) $(METAL_START) eco/metal_eco.tcl 
 	@mkdir -p $(METAL_DIR)/logs
 	$(call layout_run,top,$(METAL_DIR)/logs/metal_eco.log,eco/metal_eco.tcl,\
 	  $(top_fast_libs) METAL_START=$(METAL_START) METAL_PATCH=$(METAL_PATCH) METAL_LAYERS=$(METAL_LAYERS))
+
+# the project's own sign-off scripts on the metal ECO top
+METAL_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_metal
+METAL_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_metal OWN_TOP_RUN=$(METAL_OWN_TOP_RUN) \
+  OWN_PARTITION_RUN=$(SPARE_OWN_PARTITION_RUN) \
+  OWN_TOP_NETLIST=$(METAL_DIR)/final/mts_top.v OWN_TOP_DEF=$(METAL_DIR)/final/mts_top.def \
+  OWN_REPLICA_NETLIST=$(SPARE_REPLICA_DIR)/final/mts_replica.v OWN_REPLICA_DEF=$(SPARE_REPLICA_DIR)/final/mts_replica.def \
+  OWN_REPLICA_LEF=$(SPARE_REPLICA_DIR)/final/mts_replica.lef \
+  OWN_RTL_FILES="$(METAL_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(SPARE_SETTINGS_TOP)
+
+.PHONY: metal-signoff-scripts
+metal-signoff-scripts: $(METAL_SRC)/patched
+	@for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(METAL_OWN_SIGNOFF) || exit 1; done
+
+metal-signoff-%: $(METAL_SRC)/patched
+	@$(MAKE) --no-print-directory signoff-$* $(METAL_OWN_SIGNOFF)

@@ -214,14 +214,16 @@ place-top: $(top_dir)/place.png $(top_dir)/place.checked
 route-top: $(top_dir)/route.png
 final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
-# Sign-off of both levels from the sources, of release 1.1's ECO top and of
-# the 1.1 GHz grade's two levels. Each level is built in a make of its own,
-# so that the top is laid out on the routed partition's views, and the ECO
-# and the grade start from the routed top. The sign-off runs go one at a
-# time; each top's own scripts (SIGNOFF_SCRIPTS, the make targets of the
-# project's own sign-off scripts) start beside the next run as soon as that
-# top's run is over, each at OWN_THREADS. Every run and script goes ahead when
-# an earlier one fails, and the target fails at the end.
+# Sign-off of both levels from the sources, of release 1.1's ECO top, of the
+# 1.1 GHz grade's two levels, and of release 1.3's spare base and its metal
+# ECO. Each level is built in a make of its own, so that a top is laid out on
+# its routed partition's views, and the ECO, the grade and the spare top start
+# from the routed released top. The released chain and the spare chain are
+# independent and are built side by side, each at LAYOUT_THREADS. The sign-off
+# runs go one at a time; each top's own scripts (SIGNOFF_SCRIPTS, the make
+# targets of the project's own sign-off scripts) start beside the next run as
+# soon as that top's run is over, each at OWN_THREADS. Every run and script
+# goes ahead when an earlier one fails, and the target fails at the end.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
@@ -230,7 +232,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # The top's drop analysis is fed at its bumps, whose places follow the die.
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
   --settings $(top_settings)
-bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml
+bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml \
+  signoff/mts_top_spare.toml signoff/mts_top_metal.toml
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
@@ -244,13 +247,33 @@ define own_scripts_background
   done; echo $$status > $(SIGNOFF_LOGS)/own_$(1).status ) &
 endef
 
+# Layouts in three steps after the partition's synthesis, which both
+# partitions share, each step of two makes side by side on disjoint targets:
+# both partitions with the patched sources and the grade's and the metal
+# ECO's synthesis; then the released top, on which the rest start; then
+# release 1.1's ECO and the grade's top beside the spare top and its metal
+# ECO.
+# $(1) log label, $(2) targets of the first make, $(3) of the second
+define layouts_side_by_side
+	@$(MAKE) $(2) > $(SIGNOFF_LOGS)/layouts_$(1)_a.log 2>&1 & first=$$!; \
+	$(if $(3),$(MAKE) $(3) > $(SIGNOFF_LOGS)/layouts_$(1)_b.log 2>&1 & second=$$!;,second=;) \
+	status=0; wait $$first || { tail -n 30 $(SIGNOFF_LOGS)/layouts_$(1)_a.log; status=1; }; \
+	[ -z "$$second" ] || wait $$second || { tail -n 30 $(SIGNOFF_LOGS)/layouts_$(1)_b.log; status=1; }; \
+	[ $$status -eq 0 ] || { echo "sign-off: a layout failed, see $(SIGNOFF_LOGS)"; exit 1; }
+endef
+
+.PHONY: signoff-layouts
+signoff-layouts:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) synth-replica
+	$(call layouts_side_by_side,partitions,final-replica views-replica,spare-replica eco-sources metal-sources grade-synth metal-synth)
+	$(call layouts_side_by_side,top,final-top,)
+	$(call layouts_side_by_side,tops,eco-layout grade-layout,spare-top metal-layout)
+
 signoff:
-	$(MAKE) final-replica views-replica
-	$(MAKE) final-top
-	$(MAKE) eco-layout
-	$(MAKE) grade-layout
-	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config --check || exit 1; done
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-layouts
+	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config --check || exit 1; done
 	@failed=""; \
 	$(SIGNOFF) run signoff/mts_replica.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica"; \
 	$(SIGNOFF) run signoff/mts_top.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top"; \
@@ -260,8 +283,13 @@ signoff:
 	$(SIGNOFF) run signoff/mts_replica_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_1100"; \
 	$(SIGNOFF) run signoff/mts_top_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_1100"; \
 	$(call own_scripts_background,mts_top_1100,$(GRADE_OWN_SIGNOFF)) \
+	$(SIGNOFF) run signoff/mts_replica_spare.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_spare"; \
+	$(SIGNOFF) run signoff/mts_top_spare.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_spare"; \
+	$(call own_scripts_background,mts_top_spare,$(SPARE_OWN_SIGNOFF)) \
+	$(SIGNOFF) run signoff/mts_top_metal.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_metal"; \
+	$(call own_scripts_background,mts_top_metal,$(METAL_OWN_SIGNOFF)) \
 	wait; \
-	for label in mts_top mts_top_eco mts_top_1100; do \
+	for label in mts_top mts_top_eco mts_top_1100 mts_top_spare mts_top_metal; do \
 	  echo "own scripts on $$label:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $(SIGNOFF_LOGS)/own_$$label.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/own_$$label.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts($$label)"; \
 	done; \

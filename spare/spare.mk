@@ -45,3 +45,16 @@ spare-signoff-scripts: $(ECO_SRC)/patched
 # one of them, as spare-signoff-targets for signoff-targets
 spare-signoff-%: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory signoff-$* $(SPARE_OWN_SIGNOFF)
+
+# hand-off views of the base, written as the grade's
+.PHONY: spare-views
+spare-views:
+	$(MAKE) views-replica-files $(SPARE_REPLICA_LAYOUT) replica_sdc=$(GRADE_SDC_REPLICA) \
+	  replica_views_dir=$(VIEWS_DIR)/mts_replica_spare
+	$(MAKE) views-top-files $(SPARE_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_spare \
+	  top_views_dir=$(VIEWS_DIR)/mts_top_spare
+
+# the document picture of the spare top, islands marked
+.PHONY: spare-picture
+spare-picture:
+	$(MAKE) $(SPARE_TOP_DIR)/final/mts_top.odb $(SPARE_TOP_LAYOUT)
