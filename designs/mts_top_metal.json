@@ -58,22 +58,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=full",
-      "+test=aging",
+      "+test=basic +then=flush_all",
+      "+test=full +then=flush_lookups",
+      "+test=aging +then=flush_keep",
       "+test=parity",
-      "+test=order",
-      "+test=reset_core",
+      "+test=order +then=flush_queue",
+      "+test=reset_core +then=flush_reset",
       "+test=reset_random",
       "+test=bist",
       "+test=clear_counters",
       "+test=clear_race",
-      "+test=clear_traffic",
-      "+test=flush_all",
-      "+test=flush_keep",
-      "+test=flush_lookups",
-      "+test=flush_queue",
-      "+test=flush_reset"
+      "+test=clear_traffic"
     ]
   },
   "flow": {

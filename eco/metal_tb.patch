@@ -551,15 +551,160 @@
      // run
  
      function new(virtual mts_bench_if bench_vif);
-@@ -4027,6 +4464,11 @@
+@@ -3990,30 +4427,35 @@
+       counters_clear(0);
+       for (int b = 0; b < 256; b++)
+         outstanding_age_bucket[b] = 0;
+-      case (test_name)
+-        "workload": watchdog_cycles = 40000;
+-        "full": watchdog_cycles = 140000;
+-        "reset_random": watchdog_cycles = 80000;
+-        "bist": watchdog_cycles = 90000;
+-        "clear_traffic": watchdog_cycles = 90000;
+-        default: watchdog_cycles = 60000;
+-      endcase
++      watchdog_cycles = watchdog_window(test_name);
+       $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+     endfunction
+ 
++    function int watchdog_window(string name);
++      case (name)
++        "workload": return 40000;
++        "full": return 140000;
++        "reset_random": return 80000;
++        "bist": return 90000;
++        "clear_traffic": return 90000;
++        default: return 60000;
++      endcase
++    endfunction
++
+     // Both resets are applied from time zero. The reset_random test holds
+     // rst_n for its minimum of 8 edges.
+     function int power_up_length();
+       return (test_name == "reset_random") ? 8 : 12;
+     endfunction
+ 
+-    task run();
+-      tap_judging = 1;
+-      tap_idle(1);
+-      wait_ready();
+-      wait_cycles(4);
++    // tests that +then may name
++    string test_names [$] = '{"basic", "workload", "full", "aging", "parity", "order", "reset_core", "reset_random",
++                               "bist", "clear_counters", "clear_race", "clear_traffic", "clear_wrap", "flush_all",
++                               "flush_keep", "flush_lookups", "flush_queue", "flush_reset"};
++    string then_names [$];
+ 
+-      case (test_name)
++    task run_test(string name);
++      case (name)
+         "basic": test_basic();
+         "workload": test_workload();
+         "full": test_full();
+@@ -4027,13 +4469,92 @@
          "clear_race": test_clear_race();
          "clear_traffic": test_clear_traffic();
          "clear_wrap": test_clear_wrap();
+-        default: fail("bench", $sformatf("unknown test %s", test_name));
 +        "flush_all": test_flush_all();
 +        "flush_keep": test_flush_keep();
 +        "flush_lookups": test_flush_lookups();
 +        "flush_queue": test_flush_queue();
 +        "flush_reset": test_flush_reset();
-         default: fail("bench", $sformatf("unknown test %s", test_name));
++        default: fail("bench", $sformatf("unknown test %s", name));
        endcase
  
+       wait_drained();
+       wait_cycles(20);
+       if (deferred.size() > 0)
+         fail("lookups, visibility", $sformatf("%0d lookups never matched the table", deferred.size()));
++    endtask
++
++    // +then=NAME[,NAME...], each one of test_names
++    function void read_then_list();
++      string list;
++      string name;
++      bit known;
++      if (!$value$plusargs("then=%s", list))
++        return;
++      name = "";
++      for (int i = 0; i <= list.len(); i++) begin
++        if (i < list.len() && list[i] != ",") begin
++          name = {name, string'(list[i])};
++          continue;
++        end
++        known = 0;
++        foreach (test_names[k])
++          if (test_names[k] == name)
++            known = 1;
++        if (!known)
++          fail("bench", $sformatf("unknown test '%s' in +then=%s", name, list));
++        else
++          then_names.push_back(name);
++        name = "";
++      end
++    endfunction
++
++    // Every test after the first starts as after power-up: traffic stops,
++    // the core is reset for 8 cycles and the run settings are the defaults.
++    task start_next_test(string name);
++      generators(GENERATE_NONE);
++      lookups(LOOKUP_OFF, 0);
++      for (int p = 0; p < 4; p++) begin
++        lookup_queue[p].delete();
++        lookup_phase[p] = p;
++      end
++      wait_drained();
++      wait_cycles(20);
++      probe_on_ack = 0;
++      exempt_active = 0;
++      lenient_lookups = 0;
++      quiet_expected = 0;
++      ready_unchecked = 0;
++      occupancy_target = 512;
++      fill_delete_percent = 0;
++      generator_percent = 100;
++      core_reset(8, 0.3);
++      wait_ready();
++      wait_cycles(4);
++      test_name = name;
++      watchdog_cycles = cycle + watchdog_window(name);
++      $display("test %s from cycle %0d, watchdog at cycle %0d", name, cycle, watchdog_cycles);
++    endtask
++
++    task run();
++      string first_name;
++
++      tap_judging = 1;
++      tap_idle(1);
++      wait_ready();
++      wait_cycles(4);
++
++      read_then_list();
++      first_name = test_name;
++      if (errors == 0)
++        run_test(test_name);
++      foreach (then_names[i]) begin
++        if (errors > 0)
++          break;
++        $display("test %s passed in cycle %0d", test_name, cycle);
++        start_next_test(then_names[i]);
++        run_test(then_names[i]);
++      end
++
+       $display("results per pipe: %0d %0d %0d %0d of %0d %0d %0d %0d lookups; acks per pipe: %0d %0d %0d %0d",
+                results_seen[0], results_seen[1], results_seen[2], results_seen[3],
+                lookups_presented[0], lookups_presented[1], lookups_presented[2], lookups_presented[3],
+@@ -4047,8 +4568,11 @@
+                ages_checked, reads_checked, status_holds_checked, tap_checks, max_latency, deferred_resolved);
+       $display("FIGURE cycles %0d", cycle);
+       finished = 1;
+-      if (errors == 0)
++      if (errors == 0) begin
++        if (then_names.size() > 0)
++          $display("passed: %s and %0d more tests", first_name, then_names.size());
+         $display("BENCH PASS");
++      end
+       else
+         $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+       $finish;
