@@ -727,38 +727,67 @@ DFFHQNx1    1       a register, clocked by the tree
 
 About 2% of each level's logic cells are spares, and the densest logic gets
 the most islands: 15 modules (315 cells) at the top against 16,473 logic
-cells, nine of them in the engine, four along the request queues and one at
-each of the two broadcast registers, and 9 modules (189 cells) in the
-partition against 9,454, four of them in the commit queue and three in the
-match and select logic.
+cells, and 10 modules (210 cells) in the partition against 9,454.
+
+===========  ============================================  =======  ==================================
+level        island                                        modules  served
+===========  ============================================  =======  ==================================
+top          ``enginew``, ``enginee``                      2 each   engine control, west and east half
+top          ``searchw``, ``searche``                      1 each   search nodes
+top          ``configw``, ``confige``                      1 each   counters and status
+top          ``complete``                                  1        completion and shadow control
+top          ``queuea`` to ``queued``                      1 each   request queues, quarters by x
+top          ``south``, ``north``                          1 each   the two broadcast registers
+partition    ``commita`` to ``commitc``                    1 each   commit queue, thirds by x
+partition    ``way0`` to ``way3``                          1 each   each way's compare, parity, BIST
+partition    ``select``, ``hits``, ``lists``               1 each   result select, hit bits, list input
+===========  ============================================  =======  ==================================
 
 Islands are placed by query. After the first global placement the flow
 (``flow/spares.tcl``) collects the registers of each island's group by name,
 takes one slice of them by x where the group has several islands, and aims at
-their median. Each spare then goes on the nearest free sites within eight rows
-of that point, clear of taps, blockages and a 1 um ring around macros, and is
-fixed there. The incremental and timing-driven placements that follow move the
-logic out of the islands' sites, so the islands sit among the registers they
-serve rather than in leftover space. ``reports/spares.txt`` of each level
-gives the aim, the island's centre and the Manhattan distance from the centre
-to the registers served.
+their median. A way's island aims instead at the middle of the 10 um channel
+between its key and result banks, where the way's compare and parity logic
+lies, because the macros block M1 to M4 and a fix from outside the channel
+would have to go round the macro row. Each spare then goes on the nearest
+free sites within eight rows of the aim, clear of taps, blockages and a 1 um
+ring around macros, and is fixed there. The flow stops if an island lies more
+than 3 um from its aim or spans more than 15 um, which is what an island split
+round a macro looks like. The incremental and timing-driven placements that
+follow move the logic out of the islands' sites, so the islands sit among the
+logic they serve rather than in leftover space. ``reports/spares.txt`` gives
+each island's aim and place at the first placement, and
+``reports/spares_final.txt`` the distance from each island's centre to the
+registers it serves in the final layout, and how many of its spares are
+free.
 
 Every input of a spare gate is tied low by a TIELOx1 of its island, at most 16
 pins a tie cell, and every output is open. The islands are made after the
 scan chains are stitched, so no spare is in a chain. Spare gates and ties are
-kept from repair. A spare flop has its clock pin on the level's clock net
-before the tree is built, so it is a sink of the base and can be used while
-the tree is kept. Its data is tied low and its output is open. A flop that
-the tree does not reach could not be used in a metal-only change, because the
-clock tree is part of the base. The tree builder stops on a flop that it may
-not touch, so the spare flops are left free.
+kept from repair. The clock tree stage hangs each spare flop on the nearest
+leaf of the built register tree, next to the SRAMs' clock pins, so the flop is
+a sink of the base and can be used while the tree is kept, and the tree is
+built as it would be without the spares. Its data is tied low and its output
+is open. A flop that the tree does not reach could not be used in a
+metal-only change, because the clock tree is part of the base. The spare flop
+has no scan, no reset and only an inverted output, so a register that an ECO
+adds costs the flop and two to four gates (a clear from ``reset`` through a
+NOR2, an enable through an AO22 and an inverter), and it stays out of the
+scan chains.
 
-The top's engine rows (the strip south of the way slices, x = 20 to 120 um)
-held cells at 55% to 65% of their area in release 1.2, which is the
-placement's target density, and release 1.1's ECO had to legalize 108 cells
-more than 12 rows from their loads there. In the spare top the engine's nine
-modules are fixed into those rows before the placements that spread the
-logic, so the room is made by placement and not taken from what is left over.
+The top's engine rows (the strip south of the way slices) held cells at 55%
+to 65% of their area in release 1.2, which is the placement's target density,
+and release 1.1's ECO had to legalize 108 cells more than 12 rows from their
+loads there. In the spare top the engine's islands are fixed among its
+registers before the placements that spread the logic, so the room is made
+by placement and not taken from what is left over. Six of the engine's nine
+modules stand in those rows; ``enginee`` follows the east half of the
+engine's registers to x = 124 um, and ``configw`` the counters to the strip's
+west end.
+
+The partition is sized as released, so its spares raise its utilization from
+54.10% to 54.1% (the final figure is in the run record), within the 2% that
+the floorplan allows.
 
 Timing budgets
 --------------

@@ -145,6 +145,31 @@ foreach iterm $memory_pins {
   puts [format "clock tree: %s behind %s, fed from %s" $memory [get_full_name $buffer] [$feed getName]]
 }
 
+# Spare flops onto the nearest leaf of the register tree, where they are
+# sinks of the base without shaping the tree.
+if {[info exists settings::spare_islands]} {
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] flop_x flop_y
+    set feed ""
+    set best_distance ""
+    foreach leaf $leaves {
+      lassign [net_location [lindex $leaf 0]] x y
+      set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+      if {$feed eq "" || $distance < $best_distance} {
+        set feed [lindex $leaf 0]
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm CLK] connect $feed
+    incr spare_flops
+  }
+  puts "clock tree: $spare_flops spare flops on the nearest leaves"
+}
+
 source [file join $flow_dir scan_reorder.tcl]
 
 # Port budgets count from the mean arrival once the tree stands.

@@ -294,3 +294,12 @@ signoff:
 	  [ "$$(cat $(SIGNOFF_LOGS)/own_$$label.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts($$label)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# spare islands of a final layout, for levels whose settings have them
+$(replica_dir)/reports/spares_final.txt: $(replica_dir)/final/mts_replica.odb flow/spare_report.tcl flow/spares_common.tcl
+	@$(replica_env) $(PNR) -exit -no_splash -threads 1 flow/spare_report.tcl > $(replica_dir)/logs/spare_report.log 2>&1 \
+	  || { tail -n 20 $(replica_dir)/logs/spare_report.log; exit 1; }
+
+$(top_dir)/reports/spares_final.txt: $(top_dir)/final/mts_top.odb flow/spare_report.tcl flow/spares_common.tcl
+	@$(top_env) $(PNR) -exit -no_splash -threads 1 flow/spare_report.tcl > $(top_dir)/logs/spare_report.log 2>&1 \
+	  || { tail -n 20 $(top_dir)/logs/spare_report.log; exit 1; }

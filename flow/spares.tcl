@@ -1,42 +1,6 @@
 # Spare-cell islands, placed by the globally placed registers that they serve
 
-set spare_block [ord::get_db_block]
-set spare_db [ord::get_db]
-set spare_units [$spare_block getDbUnitsPerMicron]
-
-proc spare_master {name} {
-  set master [$::spare_db findMaster $name]
-  if {$master eq "NULL"} {
-    error "spares: no master $name"
-  }
-  return $master
-}
-
-proc spare_median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# registers of an island: names that match, flops only
-proc spare_registers {include exclude} {
-  set found {}
-  foreach inst [$::spare_block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock]} {
-      continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    if {[glob_match_any $include $name] && ![glob_match_any $exclude $name]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc spare_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join $flow_dir spares_common.tcl]
 
 # Sites that fixed objects hold, row by row: taps, macros and partitions with
 # their halos, and placement blockages. Islands are legal against these;
@@ -140,7 +104,6 @@ proc spare_place {inst tx ty} {
 }
 
 # islands
-set clock_net [[$spare_block findBTerm $settings::clock_port] getNet]
 set tie_master [spare_master $settings::spare_tie]
 set report [open [file join $report_dir spares.txt] w]
 puts $report [format "%-10s %9s %8s %8s %8s %8s %7s %7s %7s %6s" island registers target_x target_y center_x center_y \
@@ -148,20 +111,8 @@ puts $report [format "%-10s %9s %8s %8s %8s %8s %7s %7s %7s %6s" island register
 set spare_total 0
 
 foreach island $settings::spare_islands {
-  lassign $island name include exclude modules slice
-  set registers [spare_registers $include $exclude]
-  if {[llength $registers] == 0} {
-    error "spares: island $name serves no register"
-  }
-
-  # one slice of the registers by x, as k/n, where a group has n islands
-  if {$slice ne ""} {
-    lassign [split $slice /] part parts
-    set ordered [lsort -integer -index 0 [lmap inst $registers {list [lindex [spare_center $inst] 0] $inst}]]
-    set first [expr {($part - 1) * [llength $ordered] / $parts}]
-    set last [expr {$part * [llength $ordered] / $parts - 1}]
-    set registers [lmap entry [lrange $ordered $first $last] {lindex $entry 1}]
-  }
+  lassign $island name include exclude modules slice between
+  set registers [spare_island_registers $name $include $exclude $slice]
   set xs {}
   set ys {}
   foreach inst $registers {
@@ -171,6 +122,16 @@ foreach island $settings::spare_islands {
   }
   set tx [spare_median $xs]
   set ty [spare_median $ys]
+
+  # or the middle of the channel between two macros
+  if {$between ne ""} {
+    lassign [lmap pattern $between {spare_macro_box $pattern}] first second
+    if {[lindex $first 2] > [lindex $second 0]} {
+      lassign [list $second $first] first second
+    }
+    set tx [expr {([lindex $first 2] + [lindex $second 0]) / 2}]
+    set ty [expr {(max([lindex $first 1], [lindex $second 1]) + min([lindex $first 3], [lindex $second 3])) / 2}]
+  }
 
   # cells of the island, largest first, then its tie cells
   set cells {}
@@ -197,8 +158,8 @@ foreach island $settings::spare_islands {
   }
 
   # Every input on a tie-low net, at most tie_fanout pins a tie cell; outputs
-  # stay open. A flop's clock goes on the clock net, so that the tree
-  # reaches it.
+  # stay open. A flop's clock is left for the clock tree stage, which hangs
+  # it on the nearest leaf of the built tree.
   set ties {}
   set tie_net ""
   set tie_load 0
@@ -209,7 +170,6 @@ foreach island $settings::spare_islands {
         continue
       }
       if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
         continue
       }
       if {$tie_net eq "" || $tie_load >= $settings::spare_tie_fanout} {
@@ -248,12 +208,16 @@ foreach island $settings::spare_islands {
   }
   set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set distances {}
-  foreach inst $registers {
-    lassign [spare_center $inst] x y
-    lappend distances [expr {(abs($x - $cx) + abs($y - $cy)) / double($spare_units)}]
-  }
+  set distances [spare_distances $registers $cx $cy]
   set offset [expr {(abs($cx - $tx) + abs($cy - $ty)) / double($spare_units)}]
+
+  # An island pushed off its aim, or spread round a macro, is out of reach of
+  # the logic it serves.
+  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($spare_units)}]
+  if {$offset > $settings::spare_offset_limit || $extent > $settings::spare_extent_limit} {
+    error [format "spares: island %s lies %.2f um from its aim and spans %.2f um" $name $offset $extent]
+  }
   puts $report [format "%-10s %9d %8.2f %8.2f %8.2f %8.2f %7.2f %7.2f %7.2f %6d" $name [llength $registers] \
     [expr {$tx / double($spare_units)}] [expr {$ty / double($spare_units)}] \
     [expr {$cx / double($spare_units)}] [expr {$cy / double($spare_units)}] \

@@ -17,11 +17,11 @@ SPARE_TOP_LAYOUT = $(SPARE_REPLICA_LAYOUT) top_dir=$(SPARE_TOP_DIR) top_netlist=
 
 .PHONY: spare-replica spare-top spare-layout
 spare-replica: $(REPLICA_NETLIST)
-	$(MAKE) final-replica views-replica $(SPARE_REPLICA_LAYOUT)
+	$(MAKE) final-replica views-replica $(SPARE_REPLICA_DIR)/reports/spares_final.txt $(SPARE_REPLICA_LAYOUT)
 
 # The top copies the released top's pins, so that top is built first.
 spare-top: $(GRADE_TOP_NETLIST) $(top_dir)/final/mts_top.odb
-	$(MAKE) final-top $(SPARE_TOP_LAYOUT)
+	$(MAKE) final-top $(SPARE_TOP_DIR)/reports/spares_final.txt $(SPARE_TOP_LAYOUT)
 
 spare-layout:
 	$(MAKE) spare-replica

@@ -8,6 +8,10 @@ set spare_module {INVx1 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AO22x1 
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
 
+# An island lies at most 3 um from its aim and spans at most 15 um.
+set spare_offset_limit 3.0
+set spare_extent_limit 15.0
+
 # islands: name, registers served, registers left out, modules, slice by x
 set spare_islands {
   {enginew {u_engine.*} {u_engine.u_search.* u_engine.u_config.* u_engine.u_completion.* u_engine.u_shadow.*} 2 1/2}
