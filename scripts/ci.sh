@@ -40,6 +40,16 @@ step eco_wrap bash tests/eco/bench_deposit.sh
 step grade_replica_design signoff run signoff/mts_replica_1100.toml --only lock,design -j 3 --out "$out/grade_replica_design"
 step grade_top_design signoff run signoff/mts_top_1100.toml --only lock,design -j 3 --out "$out/grade_top_design"
 
+# release 1.3: lock and design of the spare base's two configurations and of
+# the metal ECO on its patched sources, the ECO's difference on its test case
+# and the spare mapping's bad input (the ECO's bench, coverage and mutants are
+# left out for time: make signoff runs them)
+step metal_sources make metal-sources
+step spare_replica_design signoff run signoff/mts_replica_spare.toml --only lock,design -j 3 --out "$out/spare_replica_design"
+step spare_top_design signoff run signoff/mts_top_spare.toml --only lock,design -j 3 --out "$out/spare_top_design"
+step metal_design signoff run signoff/mts_top_metal.toml --only lock,design -j 3 --out "$out/metal_design"
+step metal_difference bash tests/metal/run.sh
+
 # partition through global placement, with the flow's stop checks and the floorplan check
 step replica_place make ci-place-replica
 
