@@ -59,10 +59,10 @@
     "plusargs": [
       "+test=workload",
       "+test=basic +then=flush_all",
-      "+test=full +then=flush_lookups",
+      "+test=full +then=flush_full,flush_lookups",
       "+test=aging +then=flush_keep",
-      "+test=parity",
-      "+test=order +then=flush_queue",
+      "+test=parity +then=flush_repair",
+      "+test=order +then=flush_queue,flush_backlog,flush_view",
       "+test=reset_core +then=flush_reset",
       "+test=reset_random",
       "+test=bist",

@@ -55,7 +55,18 @@
    // acknowledge codes
    localparam logic [2:0] CODE_INSERTED = 3'd0;
    localparam logic [2:0] CODE_UPDATED = 3'd1;
-@@ -580,6 +583,7 @@
+@@ -574,12 +577,18 @@
+     key_t exempt_key;
+     exempt_result_t exempt_results [$];
+ 
++    // results of one key on every pipe, still judged as usual
++    bit watch_active = 0;
++    key_t watch_key;
++    exempt_result_t watched [4][$];
++
+     // what lookups may see
+     int version = 0;
+     History history [key_t];
      int outstanding_total = 0;
      int outstanding_ages = 0;
      int outstanding_flushes = 0;
@@ -63,7 +74,7 @@
      int outstanding_by_key [key_t];
      int outstanding_age_bucket [256];
  
-@@ -693,8 +697,11 @@
+@@ -693,8 +702,11 @@
            outstanding_ages++;
            outstanding_age_bucket[request.key[7:0]]++;
          end
@@ -76,7 +87,7 @@
        end
        else begin
          if (!outstanding_by_key.exists(request.key))
-@@ -710,8 +717,11 @@
+@@ -710,8 +722,11 @@
            outstanding_ages--;
            outstanding_age_bucket[request.key[7:0]]--;
          end
@@ -89,7 +100,7 @@
        end
        else begin
          outstanding_by_key[request.key]--;
-@@ -770,6 +780,7 @@
+@@ -770,6 +785,7 @@
        outstanding_total = 0;
        outstanding_ages = 0;
        outstanding_flushes = 0;
@@ -97,7 +108,7 @@
        outstanding_by_key.delete();
        for (int b = 0; b < 256; b++)
          outstanding_age_bucket[b] = 0;
-@@ -953,10 +964,11 @@
+@@ -953,10 +969,11 @@
              COMMAND_FLUSH: begin
                expected = CODE_DONE;
                foreach (model.present_keys[i])
@@ -110,7 +121,16 @@
                  log_change(remove_keys[i], 0, '0);
                end
              end
-@@ -1468,7 +1480,7 @@
+@@ -1152,6 +1169,8 @@
+         fail("lookups", $sformatf("pipe %0d result_hit unknown", pipe));
+       if (!hit && data !== 16'd0)
+         fail("lookups, data on a miss", $sformatf("pipe %0d miss with data %04h", pipe, data));
++      if (watch_active && lookup.key == watch_key)
++        watched[pipe].push_back('{lookup.cycle, hit, data});
+       if (lookup.exempt) begin
+         exempt_results.push_back('{lookup.cycle, hit, data});
+         return;
+@@ -1468,7 +1487,7 @@
        certain = 1;
        if (outstanding_by_key.exists(entry.key))
          certain = 0;
@@ -119,7 +139,7 @@
          certain = 0;
        if (outstanding_ages > 0 && (outstanding_total != outstanding_ages || outstanding_age_bucket[entry.bucket] > 0))
          certain = 0;
-@@ -3941,6 +3953,431 @@
+@@ -3941,6 +3960,805 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -215,6 +235,7 @@
 +
 +    task test_flush_all();
 +      Request request;
++      Entry entry;
 +      logic [31:0] value;
 +      key_t statics [$];
 +      key_t dynamics [$];
@@ -242,6 +263,13 @@
 +
 +      request_each(flush_keys, OP_DELETE, CODE_NOT_FOUND, "delete after a flush with the bit");
 +      request_each(flush_keys, OP_STATIC, CODE_INSERTED, "static learn after a flush with the bit");
++      for (int i = 0; i < 8; i++) begin
++        entry = model.find(statics[i]);
++        age_bucket(i % 4, entry.bucket, -1, request);
++        if (request.acked && request.status[8 + entry.way] !== 1'b1)
++          fail("flush of static entries", $sformatf("age of bucket %0d after a learn into way %0d gave status %08h",
++                                                    entry.bucket, entry.way, request.status));
++      end
 +      read_counter(3, COUNTER_ENTRIES, value);
 +      look_up_all(flush_keys);
 +
@@ -261,6 +289,7 @@
 +
 +    task test_flush_keep();
 +      Request request;
++      key_t shaped;
 +      logic [31:0] value;
 +      key_t statics [$];
 +      key_t dynamics [$];
@@ -282,13 +311,28 @@
 +      request_each(dynamics, OP_DELETE, CODE_NOT_FOUND, "delete of a flushed dynamic entry");
 +      request_each(dynamics, OP_LEARN, CODE_INSERTED, "learn of a flushed dynamic entry");
 +
++      // a learn of a static key shaped like a flush with the flag is refused
++      shaped = fresh_key();
++      shaped[59:56] = COMMAND_FLUSH;
++      shaped[FLUSH_ALL_BIT] = 1'b1;
++      while (model.find(shaped) != null) begin
++        shaped = fresh_key();
++        shaped[59:56] = COMMAND_FLUSH;
++        shaped[FLUSH_ALL_BIT] = 1'b1;
++      end
++      run_request(1, OP_STATIC, shaped, fresh_data(), CODE_INSERTED, request, "static entry shaped like a flush");
++      run_request(2, OP_LEARN, shaped, fresh_data(), CODE_REFUSED, request, "learn on a static entry shaped like a flush");
++
 +      // the dynamic entries learned again go, the static ones stay again
 +      run_flush(0, 0, request);
++      run_request(3, OP_LEARN, shaped, fresh_data(), CODE_REFUSED, request, "learn on a static entry shaped like a flush, after a flush");
++      flush_keys.push_back(shaped);
 +      look_up_all(flush_keys);
 +      read_all_counters();
 +      $display("flush_keep: a plain flush kept all %0d static entries, with their results on every pipe, and", statics.size());
 +      $display("  removed all %0d dynamic ones; 16 of their buckets aged as the table holds them, learns of the static", dynamics.size());
-+      $display("  entries were refused, and a second plain flush again kept only the static entries");
++      $display("  entries were refused, also one whose key reads as a flush with the flag, and a second plain flush again");
++      $display("  kept only the static entries");
 +    endtask
 +
 +    task test_flush_lookups();
@@ -475,7 +519,9 @@
 +
 +    task test_flush_reset();
 +      Request flush;
++      Request request;
 +      Request first [4];
++      Entry entry;
 +      key_t former [$];
 +      key_t fresh [4];
 +      logic [31:0] value;
@@ -517,7 +563,7 @@
 +        foreach (former[k])
 +          lookup_queue[k % 4].push_back(former[k]);
 +        for (int p = 0; p < 4; p++) begin
-+          fresh[p] = fresh_key();
++          fresh[p] = (p == t % 4) ? former[t % former.size()] : fresh_key();
 +          learn(p, (p % 2 == 0) ? OP_STATIC : OP_LEARN, fresh[p], fresh_data(), first[p]);
 +        end
 +        wait_ready();
@@ -528,6 +574,15 @@
 +                                                       code_name(first[p].ack_code)));
 +        end
 +        check_first_cycle(first);
++
++        // an inserted entry starts with its hit bit set
++        entry = model.find(fresh[(t + 1) % 4]);
++        if (entry != null) begin
++          age_bucket(t % 4, entry.bucket, -1, request);
++          if (request.acked && request.status[8 + entry.way] !== 1'b1)
++            fail("flush and reset, aging", $sformatf("age of bucket %0d after a learn into way %0d gave status %08h", entry.bucket,
++                                                     entry.way, request.status));
++        end
 +
 +        // a flush cut short must not go on afterwards
 +        for (int i = 0; i < length / 16 + 4; i++) begin
@@ -544,14 +599,353 @@
 +               offsets.size());
 +      $display("  %0d flushes short and came after %0d; a learn in the first cycle of learn_ready after each inserted", lost,
 +               finished_first);
-+      $display("  and stayed, and the old keys missed from the first cycle after the reset");
++      $display("  and stayed, one of them a key of the old table, the other old keys missed from the first cycle after the");
++      $display("  reset, and the age of a bucket learned into showed the new entry's hit bit");
++    endtask
++
++    // ------------------------------------------------------------------
++    // flush around other requests, repairs and a full table
++
++    // Key K sits in the table. Pipe 0 sends a flush with the flag and pipe 1
++    // a learn of K in the same cycle, and the flush is served first because
++    // pipe 3 was served last. Pipe 2 looks up K at seven in eight, so its
++    // replica writes late.
++    task test_flush_view();
++      Request flush;
++      Request change;
++      Request request;
++      key_t statics [$];
++      key_t dynamics [$];
++      key_t key;
++      data_t old_data;
++      exempt_result_t result;
++      logic [31:0] value;
++      int seen [5];
++      int start;
++
++      lookups(LOOKUP_RANDOM, 30);
++      lookup_percent[2] = 0;
++      probe_on_ack = 0;
++      foreach (seen[i])
++        seen[i] = 0;
++      for (int round = 0; round < 4; round++) begin
++        flush_fill(64);
++        split_by_kind(flush_keys, statics, dynamics);
++        key = (round % 2 == 0) ? statics[0] : dynamics[0];
++        old_data = model.find(key).data;
++        for (int p = 0; p < 4; p++)
++          watched[p].delete();
++        watch_key = key;
++        watch_active = 1;
++
++        read_counter(3, COUNTER_ENTRIES, value);
++        learn(0, OP_CONFIG, flush_key(1), '0, flush);
++        learn(1, OP_LEARN, key, fresh_data(), change);
++        start = cycle;
++        while (!(change.acked && cycle > change.ack_cycle + 24) && cycle - start < 6000) begin
++          if (lookup_queue[2].size() < 2)
++            lookup_queue[2].push_back(key);
++          for (int p = 0; p < 4; p++)
++            if (p != 2 && (cycle + p) % 3 == 0 && lookup_queue[p].size() < 2)
++              lookup_queue[p].push_back(key);
++          @(posedge vif.clk);
++        end
++        wait_request(change);
++        wait_cycles(12);
++        watch_active = 0;
++
++        if (flush.transfer_cycle != change.transfer_cycle)
++          fail("bench", "the learn beside the flush went in another cycle");
++        if (flush.ack_cycle > change.ack_cycle)
++          fail("bench", "the learn beside the flush was served first");
++        if (change.acked && change.ack_code !== CODE_INSERTED)
++          fail("scenario flush view", $sformatf("learn served after a flush with the flag acknowledged %s",
++                                                code_name(change.ack_code)));
++
++        // before the flush's ack: old, miss or new; then miss or new; new from the learn's ack
++        for (int p = 0; p < 4; p++)
++          foreach (watched[p][i]) begin
++            result = watched[p][i];
++            if (result.cycle < flush.ack_cycle) begin
++              if (result.hit && result.data == old_data)
++                seen[0]++;
++              else if (!result.hit)
++                seen[1]++;
++              else if (result.data == change.data)
++                seen[2]++;
++              else
++                fail("flush, lookups", $sformatf("pipe %0d lookup of cycle %0d before the flush's ack saw %04h", p,
++                                                 result.cycle, result.data));
++            end
++            else if (result.cycle < change.ack_cycle) begin
++              if (!result.hit)
++                seen[3]++;
++              else if (result.data == change.data)
++                seen[4]++;
++              else
++                fail("flush, lookups", $sformatf("pipe %0d lookup of cycle %0d after the flush's ack (cycle %0d) saw %04h",
++                                                 p, result.cycle, flush.ack_cycle, result.data));
++            end
++            else if (!result.hit || result.data != change.data)
++              fail("flush, lookups", $sformatf("pipe %0d lookup of cycle %0d after the learn's ack (cycle %0d) saw %s", p,
++                                               result.cycle, change.ack_cycle,
++                                               result.hit ? $sformatf("%04h", result.data) : "a miss"));
++          end
++        look_up_all('{key});
++      end
++      if (seen[0] == 0 || seen[1] == 0)
++        fail("bench", $sformatf("lookups before the flush's ack: %0d saw the old result and %0d a miss, the test needs both",
++                                seen[0], seen[1]));
++      read_all_counters();
++      $display("flush_view: four flushes with the flag beside a learn of a table key, static and dynamic, served after");
++      $display("  them; before each flush's ack lookups of the key saw the old result %0d times, a miss %0d and the new", seen[0],
++               seen[1]);
++      $display("  result %0d, after it a miss %0d and the new result %0d times before the learn's ack", seen[2], seen[3],
++               seen[4]);
++    endtask
++
++    // Eight learns of new keys wait on pipe 1 while a flush keeps the engine
++    // busy, and a second flush is transferred on pipe 2 behind them. Every
++    // learn acknowledged before the second flush goes with it.
++    task test_flush_backlog();
++      Request busy_flush;
++      Request flush;
++      Request request;
++      Request learns [$];
++      Request deletes [$];
++      key_t keys [$];
++      logic [31:0] value;
++      int ahead;
++      int after;
++      int start;
++
++      lookups(LOOKUP_RANDOM, 30);
++      probe_on_ack = 1;
++      for (int round = 0; round < 2; round++) begin
++        flush_fill(48);
++        learn(3, OP_CONFIG, flush_key(round), '0, busy_flush);
++        while (!busy_flush.transferred)
++          @(posedge vif.clk);
++        learns.delete();
++        for (int i = 0; i < 8; i++) begin
++          learn(1, (round == 0) ? OP_LEARN : OP_STATIC, fresh_key(), fresh_data(), request);
++          learns.push_back(request);
++        end
++        start = cycle;
++        while (!learns[7].transferred && cycle - start < 100)
++          @(posedge vif.clk);
++        learn(2, OP_CONFIG, flush_key(round), '0, flush);
++        while (!flush.transferred && cycle - start < 200)
++          @(posedge vif.clk);
++        if (!learns[7].transferred || !flush.transferred || busy_flush.acked)
++          fail("bench", "the backlog and the flush behind it were not transferred while the engine was busy");
++        wait_drained();
++
++        ahead = 0;
++        after = 0;
++        foreach (learns[i]) begin
++          if (learns[i].acked && learns[i].ack_code !== CODE_INSERTED)
++            fail("scenario flush backlog", $sformatf("learn %0d of the backlog acknowledged %s", i,
++                                                     code_name(learns[i].ack_code)));
++          if (learns[i].ack_cycle < flush.ack_cycle)
++            ahead++;
++          else
++            after++;
++        end
++        if (ahead == 0 || after == 0)
++          fail("bench", $sformatf("%0d learns acknowledged before the flush and %0d after, the test needs both", ahead, after));
++
++        // deletes find exactly the learns acknowledged after the flush
++        keys.delete();
++        foreach (learns[i])
++          keys.push_back(learns[i].key);
++        look_up_all(keys);
++        deletes.delete();
++        foreach (learns[i]) begin
++          learn(i % 4, OP_DELETE, learns[i].key, '0, request);
++          deletes.push_back(request);
++        end
++        wait_drained();
++        foreach (deletes[i])
++          if (deletes[i].acked && deletes[i].ack_code !== ((learns[i].ack_cycle < flush.ack_cycle) ? CODE_NOT_FOUND : CODE_DELETED))
++            fail("flush, order of acknowledgements",
++                 $sformatf("learn acknowledged in cycle %0d, flush in cycle %0d: a later delete of the key acknowledged %s",
++                           learns[i].ack_cycle, flush.ack_cycle, code_name(deletes[i].ack_code)));
++        read_counter(0, COUNTER_ENTRIES, value);
++        $display("  flush with the bit %0d: %0d learns of the backlog acknowledged before it and %0d after", round, ahead,
++                 after);
++      end
++      read_all_counters();
++      $display("flush_backlog: learns transferred on pipe 1 before a flush on pipe 2, while the engine was busy, were");
++      $display("  judged in acknowledgement order: a delete found none of those acknowledged before the flush");
++    endtask
++
++    // A static entry damaged in one replica by an inject, met by that pipe
++    // while a plain flush is served. The repair waits for the flush.
++    task test_flush_repair();
++      Request request;
++      Request flush;
++      key_t damaged;
++      data_t stored;
++      exempt_result_t result;
++      logic [31:0] value;
++      int path_way [$];
++      int path_bucket [$];
++      int replica;
++      int counter;
++      int misses;
++      int first_hit;
++      int tries;
++      int start;
++      int delay [2];
++
++      lookups(LOOKUP_RANDOM, 30);
++      probe_on_ack = 0;
++      for (int round = 0; round < 2; round++) begin
++        replica = (round == 0) ? 1 : 3;
++        counter = COUNTER_REPLICA_ERRORS + replica;
++        lookup_mode[replica] = LOOKUP_DIRECTED;
++        flush_fill(96);
++
++        // a key that goes straight into its place, so that its own list carries the error
++        damaged = fresh_key();
++        tries = 0;
++        while ((!model.find_place(damaged, path_way, path_bucket) || path_way.size() != 1) && tries < 100) begin
++          damaged = fresh_key();
++          tries++;
++        end
++        run_command((replica + 1) % 4, COMMAND_INJECT, 8'(replica), request);
++        stored = fresh_data();
++        run_request((replica + 2) % 4, OP_STATIC, damaged, stored, CODE_INSERTED, request, "static entry with a planted error");
++        exempt_results.delete();
++        exempt_key = damaged;
++        exempt_pipe = replica;
++        exempt_active = 1;
++
++        learn((replica + 3) % 4, OP_CONFIG, flush_key(0), '0, flush);
++        while (!flush.transferred)
++          @(posedge vif.clk);
++        wait_cycles(4);
++        start = cycle;
++        while (!(flush.acked && cycle > flush.ack_cycle + 80) && cycle - start < 6000) begin
++          if (lookup_queue[replica].size() < 2)
++            lookup_queue[replica].push_back(damaged);
++          @(posedge vif.clk);
++        end
++        wait_request(flush);
++        wait_cycles(8);
++        exempt_active = 0;
++        lookup_mode[replica] = LOOKUP_RANDOM;
++
++        misses = 0;
++        first_hit = -1;
++        foreach (exempt_results[i]) begin
++          result = exempt_results[i];
++          if (result.cycle < flush.ack_cycle) begin
++            if (result.hit)
++              fail("parity repair, flush", $sformatf("pipe %0d hit the damaged entry in cycle %0d, before the flush's ack in cycle %0d",
++                                                     replica, result.cycle, flush.ack_cycle));
++            else
++              misses++;
++          end
++          else if (result.hit) begin
++            if (result.data !== stored)
++              fail("parity repair, flush", $sformatf("pipe %0d saw %04h after the repair, the entry holds %04h", replica,
++                                                     result.data, stored));
++            if (first_hit < 0)
++              first_hit = result.cycle;
++          end
++          else if (first_hit >= 0 || result.cycle >= flush.ack_cycle + 64)
++            fail("parity repair, flush", $sformatf("pipe %0d missed the damaged entry in cycle %0d, the flush was acknowledged in cycle %0d",
++                                                   replica, result.cycle, flush.ack_cycle));
++        end
++        if (misses == 0)
++          fail("bench", $sformatf("no lookup of pipe %0d met the damaged entry while the flush was served", replica));
++        if (first_hit < 0)
++          fail("parity repair, flush", $sformatf("pipe %0d never saw the damaged entry repaired", replica));
++        delay[round] = first_hit - flush.ack_cycle;
++        counter_minimum[counter]++;
++        counter_maximum[counter] = -1;
++        read_counter(0, counter, value);
++        look_up_all('{damaged});
++      end
++      read_all_counters();
++      $display("flush_repair: a static entry damaged in replicas 1 and 3 missed on its pipe until the plain flush in service");
++      $display("  was acknowledged; the repair showed to lookups %0d and %0d cycles after the flush's ack", delay[0], delay[1]);
++    endtask
++
++    function void empty_buckets(output int empty [$]);
++      empty.delete();
++      for (int b = 0; b < 256; b++)
++        if (model.slot[0][b] == null && model.slot[1][b] == null && model.slot[2][b] == null && model.slot[3][b] == null)
++          empty.push_back(b);
++    endfunction
++
++    // Three cycles for each bucket, and the lists of a bucket with entries to
++    // delete go out at one in eight cycles when every pipe keeps only the
++    // idle slot free.
++    localparam int FLUSH_CYCLES = 780;
++    localparam int FLUSH_CYCLES_PER_BUCKET = 8;
++
++    // A flush with the flag of a table with entries in every bucket, with
++    // every pipe at seven lookups in eight, then of the empty table.
++    task test_flush_full();
++      Request request;
++      Request flush;
++      int empty [$];
++      int entries;
++      int length_full;
++      int length_empty;
++      int bound;
++
++      lookups(LOOKUP_RANDOM, 100);
++      for (int p = 0; p < 4; p++)
++        lookup_phase[p] = 2 * p + 1;
++      probe_on_ack = 0;
++      flush_keys.delete();
++      for (int i = 0; i < 600; i++) begin
++        flush_keys.push_back(fresh_key());
++        learn(i % 4, (i % 3 == 0) ? OP_STATIC : OP_LEARN, flush_keys[i], fresh_data(), request);
++      end
++      wait_drained();
++      empty_buckets(empty);
++      for (int round = 0; round < 4 && empty.size() > 0; round++) begin
++        foreach (empty[i]) begin
++          flush_keys.push_back(key_for(empty[i], empty[i], empty[i], empty[i]));
++          learn(i % 4, OP_LEARN, flush_keys[$], fresh_data(), request);
++        end
++        wait_drained();
++        empty_buckets(empty);
++      end
++      if (empty.size() > 0)
++        fail("bench", $sformatf("%0d buckets still empty", empty.size()));
++
++      entries = model.count();
++      learn(0, OP_CONFIG, flush_key(1), '0, flush);
++      wait_request(flush, 8000);
++      length_full = flush.ack_cycle - flush.transfer_cycle;
++      bound = FLUSH_CYCLES + FLUSH_CYCLES_PER_BUCKET * 256;
++      if (length_full > bound)
++        fail("flush, duration", $sformatf("a flush of %0d entries in all 256 buckets took %0d cycles, the bound is %0d",
++                                          entries, length_full, bound));
++      look_up_all(flush_keys);
++
++      run_flush(1, 1, flush);
++      length_empty = flush.ack_cycle - flush.transfer_cycle;
++      if (length_empty > FLUSH_CYCLES)
++        fail("flush, duration", $sformatf("a flush of the empty table took %0d cycles, the bound is %0d", length_empty,
++                                          FLUSH_CYCLES));
++      read_all_counters();
++      $display("flush_full: with every pipe at seven lookups in eight a flush with the flag took %0d cycles on %0d entries", length_full,
++               entries);
++      $display("  in all 256 buckets (bound %0d) and %0d cycles on the empty table (bound %0d)", bound, length_empty, FLUSH_CYCLES);
 +    endtask
 +
 +    // ------------------------------------------------------------------
      // run
  
      function new(virtual mts_bench_if bench_vif);
-@@ -3990,30 +4427,35 @@
+@@ -3990,30 +4808,36 @@
        counters_clear(0);
        for (int b = 0; b < 256; b++)
          outstanding_age_bucket[b] = 0;
@@ -592,7 +986,8 @@
 +    // tests that +then may name
 +    string test_names [$] = '{"basic", "workload", "full", "aging", "parity", "order", "reset_core", "reset_random",
 +                               "bist", "clear_counters", "clear_race", "clear_traffic", "clear_wrap", "flush_all",
-+                               "flush_keep", "flush_lookups", "flush_queue", "flush_reset"};
++                               "flush_keep", "flush_lookups", "flush_queue", "flush_reset", "flush_view",
++                               "flush_backlog", "flush_repair", "flush_full"};
 +    string then_names [$];
  
 -      case (test_name)
@@ -601,7 +996,7 @@
          "basic": test_basic();
          "workload": test_workload();
          "full": test_full();
-@@ -4027,13 +4469,92 @@
+@@ -4027,13 +4851,97 @@
          "clear_race": test_clear_race();
          "clear_traffic": test_clear_traffic();
          "clear_wrap": test_clear_wrap();
@@ -611,6 +1006,10 @@
 +        "flush_lookups": test_flush_lookups();
 +        "flush_queue": test_flush_queue();
 +        "flush_reset": test_flush_reset();
++        "flush_view": test_flush_view();
++        "flush_backlog": test_flush_backlog();
++        "flush_repair": test_flush_repair();
++        "flush_full": test_flush_full();
 +        default: fail("bench", $sformatf("unknown test %s", name));
        endcase
  
@@ -658,6 +1057,7 @@
 +      wait_cycles(20);
 +      probe_on_ack = 0;
 +      exempt_active = 0;
++      watch_active = 0;
 +      lenient_lookups = 0;
 +      quiet_expected = 0;
 +      ready_unchecked = 0;
@@ -695,7 +1095,7 @@
        $display("results per pipe: %0d %0d %0d %0d of %0d %0d %0d %0d lookups; acks per pipe: %0d %0d %0d %0d",
                 results_seen[0], results_seen[1], results_seen[2], results_seen[3],
                 lookups_presented[0], lookups_presented[1], lookups_presented[2], lookups_presented[3],
-@@ -4047,8 +4568,11 @@
+@@ -4047,8 +4955,11 @@
                 ages_checked, reads_checked, status_holds_checked, tap_checks, max_latency, deferred_resolved);
        $display("FIGURE cycles %0d", cycle);
        finished = 1;
