@@ -132,17 +132,34 @@ counter drops by one for each entry deleted, and the hit bits of a deleted
 entry are cleared with it, so a later age of its bucket shows neither a hit
 nor a deletion in that way.
 
-A lookup presented before the flush's acknowledgement, on any pipe, sees for
-each key either its old result or a miss. Which one is free, for each key and
-pipe on its own, but a lookup never sees another key's result. A lookup
-presented in the cycle of the acknowledgement or later misses every key that
-the flush deleted.
+The flush follows the visibility rule of every change. A lookup presented
+before the flush's acknowledgement, on any pipe, may see a key as it was
+before the flush, as a miss, or as a request served after the flush has
+written it. Which one is free, for each key and pipe on its own, but a lookup
+never sees another key's result. From the cycle of the acknowledgement on, a
+key that the flush deleted misses unless a request served after the flush
+has written it again, and that change may show before its own
+acknowledgement. For example, when a learn of key K on pipe 1 is served right
+after a flush from pipe 0, a lookup of K presented just before the flush's
+acknowledgement may already see the learn's result.
 
-The engine serves nothing else while it serves the flush. A request of the
-same pipe queued behind the flush takes effect after it. A request of another
-pipe that is transferred in the same cycle as the flush, or a few cycles
-later, may be served before or after the flush, and that order is free. Its
-outcome follows the order of the acknowledgements, as for every request.
+The engine serves nothing else while it serves the flush, and a request of the
+same pipe queued behind the flush takes effect after it. Across pipes the
+flush is ordered with other requests only by the order of the
+acknowledgements. Any request of another pipe that is still queued when the
+flush is transferred may be served after it, however long it has waited. A
+backlog of learns queued on one pipe while the engine is busy is split this
+way, because the engine takes the pipes in turn. The learns acknowledged
+before the flush are deleted by it, and the later ones stay.
+
+The engine spends 3 cycles on each of the 256 buckets, so a flush of an empty
+table that finds the engine idle takes about 770 cycles from its transfer to
+its acknowledgement. Each
+bucket that holds an entry to delete adds up to 8 cycles when every pipe
+keeps only the idle slot free, because its list reaches a replica only in an
+idle cycle. With *n* such buckets the flush takes at most 780 + 8\ *n*
+cycles, which is 2828 cycles when every bucket holds an entry.
+
 Requests served after a flush with the flag have these outcomes:
 
 =====================  ==========================================================
@@ -154,7 +171,8 @@ learn, static learn    inserted, unless the key was learned again since the
 delete                 not found, unless the key was learned again since the
                        flush
 age                    the status word shows no hit and no deletion in the ways
-                       that the flush emptied
+                       that the flush emptied, unless a key was learned there
+                       since the flush
 inject                 acknowledged after the flush; the planted error goes into
                        the first list written after the inject's own
                        acknowledgement, never into one of the flush's lists
@@ -171,7 +189,7 @@ at any other time. The flush is either acknowledged before the core enters
 reset, and is then complete, or it is lost. A lost flush does not continue
 after the reset. A learn taken in the first cycle of ``learn<p>_ready`` is
 inserted and stays, and a lookup from the eighth cycle after ``rst_n`` rises
-misses every key of the old table.
+misses every key of the old table until it is learned again.
 
 Acknowledgements
 ----------------
@@ -333,9 +351,13 @@ passes over it is answered as usual. Either way the replica reports the way
 and bucket to the engine, which rewrites that place in all four copies from
 its own copy. The
 lookup is not retried: the pipe sees a miss for that entry until the repair is
-written. With every pipe keeping the idle-slot rule and no other request
-waiting, the repair is visible to a lookup presented 64 cycles after the
-missed one. Several lookups that meet the bad entry before its repair may each
+written. With every pipe keeping the idle-slot rule, no other request
+waiting and no flush or age in service, the repair is visible to a lookup
+presented 64 cycles after the missed one. A flush or age in service holds the
+repair back until its acknowledgement, and the repair is then visible to a
+lookup presented 64 cycles after that acknowledgement. A flush can therefore
+add up to its own duration, 780 + 8\ *n* cycles (see Flush of static
+entries). Several lookups that meet the bad entry before its repair may each
 report it, and the engine may then rewrite it more than once.
 
 The inject command plants such an error for test. It is acknowledged only
