@@ -6,6 +6,11 @@ by reviewers who worked concrete cases through it (R1 to R11). A second review
 of the fixed plan found three more cases (S1 to S3). Every finding was fixed,
 and the table gives the test or run that covers each one.
 
+For release 1.3 the interface's flush section, the specification's spare-cell
+plan and the RTL patch were searched for faults in the same way before the
+signed-off base was laid out (T1 to T10). T1 to T5 are corrections of the
+interface text, each with a new test; the RTL patch needed no change.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 32 17
@@ -131,3 +136,98 @@ and the table gives the test or run that covers each one.
      - A pending or running sweep finishes before the select takes effect,
        and the state is kept outside the select's reset.
      - testbench runs bist and reset_random
+   * - T1
+     - Key K is in the table. Pipe 0 sends a flush with the all flag and
+       pipe 1 a learn of K with a new result in the same cycle, and the
+       flush is served first. One pipe keeps one idle cycle in eight, so its
+       replica writes the flush's last list late while another writes the
+       learn's list at once. A lookup of K before the flush's acknowledgement
+       hits with the new result, and one after it still hits, against the
+       flush section's "old result or a miss" and "every deleted key misses".
+     - medium
+     - The flush section states its guarantees by the general visibility
+       rule: a lookup may also see the result of a request served after the
+       flush, and a deleted key misses from the acknowledgement unless such a
+       request wrote it.
+     - testbench test flush_view (after order)
+   * - T2
+     - Six learns of new keys queue on pipe 2 while the engine is busy, and
+       a flush then arrives on pipe 0. Round robin serves the flush after at
+       most one of them, so learns transferred before the flush survive it,
+       while the text said only that requests "a few cycles later" may go
+       either way.
+     - medium
+     - Across pipes a flush is ordered with other requests only by the order
+       of acknowledgements, and any request of another pipe still queued at
+       the flush's transfer may be served after it.
+     - testbench test flush_backlog (after order)
+   * - T3
+     - A static entry is damaged in one replica by an inject, and a plain
+       flush is then in service. That pipe misses the entry for the whole
+       flush, hundreds of cycles, because nothing is served inside a flush,
+       against the promise of a repair within 64 cycles.
+     - medium
+     - The 64-cycle figure holds with no flush or age in service; a flush
+       adds its own duration.
+     - testbench test flush_repair (after parity)
+   * - T4
+     - The interface gave no duration for a flush, so a collector or a
+       timeout could not be sized. A full table with every pipe at seven
+       lookups in eight takes about 2,000 cycles, with every learn channel
+       full.
+     - low
+     - The flush section gives 3 cycles a bucket plus up to 8 for each bucket
+       with an entry to delete, at most 780 + 8n cycles.
+     - testbench test flush_full (after full): 2,061 cycles full, 773 empty
+   * - T5
+     - After a core reset in mid-flush a learn of a key of the old table is
+       inserted and hits, against "every key of the old table misses"; an
+       age of a bucket learned into since the flush shows that key's hit bit,
+       against the age row.
+     - low
+     - "until it is learned again" in the reset sentence and "unless a key
+       was learned there since the flush" in the age row.
+     - testbench tests flush_reset and flush_all
+   * - T6
+     - In the partition, an island aimed at the median of the east half of
+       the match registers landed on way 2's key bank and was split round
+       it, and ways 2 and 3 had no spare in their channels. A compare or
+       parity fix there would need about 100 um of M2 to M4 round the macro
+       row on a one-cycle path.
+     - high
+     - One island in each way's channel, aimed between its key and result
+       banks, and a stop in ``flow/spares.tcl`` when an island lies more
+       than 3 um from its aim or spans more than 15 um.
+     - spare partition layout, ``reports/spares.txt`` and the flow's stop
+   * - T7
+     - The island report measured distances at the first global placement,
+       and the final registers lie up to 75 um further away, so the report
+       did not show what an ECO meets.
+     - low
+     - A second report from the final layout, ``reports/spares_final.txt``,
+       quoted in the specification and the run record.
+     - spare layouts of both levels
+   * - T8
+     - The specification put all nine engine modules in the engine rows,
+       but two islands lie outside them.
+     - low
+     - The text says which islands stand in the rows and where the others
+       went.
+     - ``reports/spares_final.txt`` of the spare top
+   * - T9
+     - A spare flop has no scan, no reset and only QN, so an ECO register
+       cleared by the core reset needs spare gates too and is not scanned.
+     - low
+     - The specification gives the cost (the flop and two to four gates)
+       and says such a register stays out of the chains.
+     - specification, spare cells
+   * - T10
+     - A gate-level fix that gates ``static_q`` or the shared ``dynamic_q``
+       on key bit 0 and the command nibble would let a learn of a MAC address
+       with bits 59:56 = 1 and bit 0 = 1 update a static entry.
+     - low
+     - The rewire may only change the flush step's fanout of
+       ``dynamic_q``; the age register keeps the old net.
+     - equivalence of the ECO's netlist with the patched RTL (sign-off
+       ``equiv`` and the difference's proof), and testbench test
+       flush_keep
