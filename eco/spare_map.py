@@ -17,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist_difference as nd  # noqa: E402
 
 SPARE = re.compile(r"^spare_([a-z0-9]+)_(\d+)$")
-TIE = re.compile(r"^spare_([a-z0-9]+)_tie\d+$")
+TIE = re.compile(r"^spare_([a-z0-9]+)_tie\d+")
 SUFFIX = "_ASAP7_75t_L"
 GATE_KINDS = ("NAND2x1", "NOR2x1", "INVx1", "AOI21x1", "OAI21x1", "AO22x1", "XOR2x1", "BUFx2")
 INVERTER = "INVx1"
@@ -185,7 +185,19 @@ def realizations(kinds, table, count):
 
 # inventory
 
+def tie_nets(placement):
+    """Nets that a spare tie cell drives, whatever their names."""
+    ties = {}
+    for net, connections in placement.nets.items():
+        for instance, _ in connections:
+            match = TIE.match(instance)
+            if match and instance in placement.components and not SPARE.match(instance):
+                ties[net] = match.group(1)
+    return ties
+
+
 def inventory(placement, kinds, cells):
+    ties = tie_nets(placement)
     spares = {}
     for name, component in placement.components.items():
         match = SPARE.match(name)
@@ -200,7 +212,7 @@ def inventory(placement, kinds, cells):
             net = placement.pins.get((name, pin))
             if pin == "CLK" and cell.sequential:
                 continue
-            if net is None or not TIE.match(net):
+            if net is None or net not in ties:
                 free = False
         for pin in cell.outputs:
             if placement.pins.get((name, pin)) is not None:
