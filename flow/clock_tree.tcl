@@ -145,8 +145,11 @@ foreach iterm $memory_pins {
   puts [format "clock tree: %s behind %s, fed from %s" $memory [get_full_name $buffer] [$feed getName]]
 }
 
-# Spare flops onto the nearest leaf of the register tree, where they are
-# sinks of the base without shaping the tree.
+# Spare flops onto the register tree
+# Each spare flop gets a leaf buffer of its own beside it, fed from the
+# nearest net one level above the leaves, so that it is a sink of the base
+# clocked with the registers. The tree is built without the spare flops, so
+# they do not shape it.
 if {[info exists settings::spare_islands]} {
   set spare_flops 0
   foreach inst [$block getInsts] {
@@ -156,18 +159,21 @@ if {[info exists settings::spare_islands]} {
     lassign [$inst getLocation] flop_x flop_y
     set feed ""
     set best_distance ""
-    foreach leaf $leaves {
-      lassign [net_location [lindex $leaf 0]] x y
+    foreach net [dict get $by_depth [expr {$leaf_depth - 1}]] {
+      lassign [net_location $net] x y
       set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
       if {$feed eq "" || $distance < $best_distance} {
-        set feed [lindex $leaf 0]
+        set feed $net
         set best_distance $distance
       }
     }
     [$inst findITerm CLK] connect $feed
+    insert_buffer -buffer_cell $settings::clock_buffer -load_pins [list [get_pins [$inst getName]/CLK]] \
+      -location [list [expr {$flop_x / double($units)}] [expr {$flop_y / double($units)}]] \
+      -buffer_name clkbuf_spare -net_name clknet_spare
     incr spare_flops
   }
-  puts "clock tree: $spare_flops spare flops on the nearest leaves"
+  puts "clock tree: $spare_flops spare flops, each behind a leaf buffer of its own"
 }
 
 source [file join $flow_dir scan_reorder.tcl]
