@@ -764,10 +764,11 @@ free.
 Every input of a spare gate is tied low by a TIELOx1 of its island, at most 16
 pins a tie cell, and every output is open. The islands are made after the
 scan chains are stitched, so no spare is in a chain. Spare gates and ties are
-kept from repair. The clock tree stage hangs each spare flop on the nearest
-leaf of the built register tree, next to the SRAMs' clock pins, so the flop is
-a sink of the base and can be used while the tree is kept, and the tree is
-built as it would be without the spares. Its data is tied low and its output
+kept from repair. The tree is built without the spare flops. The clock tree
+stage then gives each spare flop a leaf buffer of its own beside it, fed from
+the nearest net one level above the register leaves, as it does for the
+SRAMs' clock pins. The flop is thus a sink of the base, clocked with the
+registers, and can be used while the tree is kept. Its data is tied low and its output
 is open. A flop that the tree does not reach could not be used in a
 metal-only change, because the clock tree is part of the base. The spare flop
 has no scan, no reset and only an inverted output, so a register that an ECO
