@@ -39,23 +39,66 @@ $(METAL_NETLIST): $(METAL_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
 
-# the spare top's layout settings, folders and views, as spare/spare.mk sets them
-metal_layout = $(SPARE_TOP_LAYOUT) top_dir=$(METAL_DIR) top_netlist=$(METAL_NETLIST)
+# The smallest rewire of the routed spare top that gives the patched
+# function, proved by the SMT solver against the resynthesized top
+METAL_SOLVER ?= z3
+metal_liberty = $(SLOW_LIBS) $(SPARE_REPLICA_DIR)/final/mts_replica_slow.lib
 
-# The ECO's wiring stays on M2 to M4, below the power grid's straps, so the
-# grid's upper layers and M1 stay as the base has them.
+$(METAL_DIR)/difference/rewire.json: $(SPARE_TOP_DIR)/final/mts_top.v $(METAL_NETLIST) eco/metal_difference.py \
+  eco/netlist_difference.py scripts/signoff/netlist.py
+	@mkdir -p $(@D)
+	@echo "metal ECO: difference"
+	@$(LAYOUT_PYTHON) eco/metal_difference.py --routed $(SPARE_TOP_DIR)/final/mts_top.v --synthesized $(METAL_NETLIST) \
+	  $(addprefix --liberty ,$(metal_liberty)) --hold scan_en=0 --inserted 'scan_out*' --solver $(METAL_SOLVER) \
+	  --work $(@D)/solver --output $@ > $(@D)/difference.log 2>&1 || { tail -n 20 $(@D)/difference.log; exit 1; }
+	@tail -n 1 $(@D)/difference.log
+
+# the rewire on free spares of the nearest islands
+$(METAL_DIR)/map/patch.tcl: $(METAL_DIR)/difference/rewire.json $(SPARE_TOP_DIR)/final/mts_top.def eco/spare_map.py
+	@mkdir -p $(@D)
+	@echo "metal ECO: spare mapping"
+	@$(LAYOUT_PYTHON) eco/spare_map.py --rewire $< --def $(SPARE_TOP_DIR)/final/mts_top.def \
+	  $(addprefix --liberty ,$(metal_liberty)) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --tcl $@ --mapping $(@D)/mapping.json > $(@D)/map.log 2>&1 || { tail -n 20 $(@D)/map.log; exit 1; }
+	@tail -n 1 $(@D)/map.log
+
+# The ECO's layout runs in the spare top's settings, on the spare
+# partition's views, in a folder of its own.
+metal_replica_views := $(SPARE_REPLICA_DIR)/final
+metal_lefs := $(layout_lefs) $(metal_replica_views)/mts_replica.lef
+metal_env = $(layout_env) LAYOUT_LEVEL=mts_top LAYOUT_DIR=$(METAL_DIR) LAYOUT_SETTINGS=$(SPARE_SETTINGS_TOP) \
+  LAYOUT_NETLIST=$(METAL_NETLIST) LAYOUT_SDC=$(GRADE_SDC_TOP) LAYOUT_PLAN=$(SPARE_TOP_DIR)/plan.tcl \
+  LAYOUT_LEFS="$(metal_lefs)" LAYOUT_LIBS="$(SLOW_LIBS) $(metal_replica_views)/mts_replica_slow.lib"
+metal_fast_libs := LAYOUT_FAST_LIBS="$(FAST_LIBS) $(metal_replica_views)/mts_replica_fast.lib"
+metal_inputs := $(SPARE_SETTINGS_TOP) $(GRADE_SDC_TOP) $(layout_scripts) $(metal_replica_views)/mts_replica.lef
+
+# The ECO's global routes stay on M2 to M4, below the power grid's straps.
 METAL_LAYERS ?= M2-M4
 METAL_START := $(SPARE_TOP_DIR)/final/mts_top.odb
 METAL_PATCH ?= $(METAL_DIR)/map/patch.tcl
 
-.PHONY: metal-route
-metal-route:
-	$(MAKE) $(METAL_DIR)/final/mts_top.odb $(metal_layout) METAL_PATCH=$(METAL_PATCH)
-
-$(METAL_DIR)/final/mts_top.odb: $(METAL_PATCH) $(METAL_START) eco/metal_eco.tcl $(top_inputs)
+$(METAL_DIR)/final/mts_top.odb: $(METAL_PATCH) $(METAL_START) eco/metal_eco.tcl $(metal_inputs)
 	@mkdir -p $(METAL_DIR)/logs
-	$(call layout_run,top,$(METAL_DIR)/logs/metal_eco.log,eco/metal_eco.tcl,\
-	  $(top_fast_libs) METAL_START=$(METAL_START) METAL_PATCH=$(METAL_PATCH) METAL_LAYERS=$(METAL_LAYERS))
+	$(call layout_run,metal,$(METAL_DIR)/logs/metal_eco.log,eco/metal_eco.tcl,\
+	  $(metal_fast_libs) METAL_START=$(METAL_START) METAL_PATCH=$(METAL_PATCH) METAL_LAYERS=$(METAL_LAYERS))
+
+$(METAL_DIR)/final/mts_top.gds: $(METAL_DIR)/final/mts_top.odb $(SPARE_REPLICA_DIR)/final/mts_replica.gds flow/merge_gds.py
+	$(call layout_gds,mts_top,$(metal_lefs),mts_replica=$(SPARE_REPLICA_DIR)/final/mts_replica.gds)
+
+# spares used and left, and the mask layers that changed
+$(METAL_DIR)/reports/metal_report.txt: $(METAL_DIR)/final/mts_top.odb eco/metal_report.py
+	@mkdir -p $(@D)
+	@$(LAYOUT_PYTHON) eco/metal_report.py --base $(SPARE_TOP_DIR)/final/mts_top.def --final $(METAL_DIR)/final/mts_top.def \
+	  --mapping $(METAL_DIR)/map/mapping.json --tech-lef $(TECH_LEF) $(addprefix --liberty ,$(metal_liberty)) \
+	  --output $@ > $(METAL_DIR)/logs/metal_report.log 2>&1 || { tail -n 20 $(METAL_DIR)/logs/metal_report.log; exit 1; }
+	@tail -n 1 $(METAL_DIR)/logs/metal_report.log
+
+# the whole ECO: difference, mapping, routing, GDS and report
+.PHONY: metal-layout metal-route
+metal-layout: $(METAL_DIR)/final/mts_top.gds $(METAL_DIR)/reports/metal_report.txt
+
+# the routing stage alone, for a trial patch: make metal-route METAL_DIR=... METAL_PATCH=...
+metal-route: $(METAL_DIR)/final/mts_top.odb
 
 # the project's own sign-off scripts on the metal ECO top
 METAL_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_metal
@@ -72,3 +115,4 @@ metal-signoff-scripts: $(METAL_SRC)/patched
 
 metal-signoff-%: $(METAL_SRC)/patched
 	@$(MAKE) --no-print-directory signoff-$* $(METAL_OWN_SIGNOFF)
+
