@@ -116,3 +116,38 @@ metal-signoff-scripts: $(METAL_SRC)/patched
 metal-signoff-%: $(METAL_SRC)/patched
 	@$(MAKE) --no-print-directory signoff-$* $(METAL_OWN_SIGNOFF)
 
+
+# hand-off views of the metal ECO top, written as the spare top's
+metal_views_dir := $(VIEWS_DIR)/mts_top_metal
+metal_views_files := $(call views_files,$(metal_views_dir),mts_top)
+metal_final := $(METAL_DIR)/final/mts_top
+metal_views_inputs := $(metal_final).odb $(metal_inputs) $(views_scripts)
+spare_views_dir := $(VIEWS_DIR)/mts_replica_spare
+metal_views_libs = $($(1)_libs) $(spare_views_dir)/mts_replica_$(1).lib
+
+$(metal_views_dir)/mts_top.gds: $(metal_final).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(metal_views_dir)/mts_top.v: $(metal_final).odb
+	@mkdir -p $(@D)
+	cp $(metal_final).v $@
+
+$(metal_views_dir)/mts_top.lef: $(metal_views_inputs)
+	$(call views_run,metal,$(metal_views_dir)/logs/abstract.log,VIEWS_STEP=abstract VIEWS_DIR=$(metal_views_dir))
+
+$(metal_views_dir)/mts_top_%.lib: $(metal_views_inputs) $(spare_views_dir)/mts_replica_%.lib
+	$(call views_run,metal,$(metal_views_dir)/logs/liberty_$*.log,\
+	  VIEWS_STEP=liberty VIEWS_CORNER=$* VIEWS_DIR=$(metal_views_dir) LAYOUT_LIBS="$(call metal_views_libs,$*)")
+
+$(addprefix $(metal_views_dir)/mts_top_,$(views_corners:%=%.spef)) &: $(metal_views_inputs)
+	$(call views_run,metal,$(metal_views_dir)/logs/parasitics.log,VIEWS_STEP=parasitics VIEWS_DIR=$(metal_views_dir))
+
+$(metal_views_dir)/mts_top_%.sdc: $(metal_views_inputs) $(addprefix $(spare_views_dir)/mts_replica_,$(views_corners:%=%.lib))
+	$(call views_run,metal,$(metal_views_dir)/logs/constraints_$*.log,\
+	  VIEWS_STEP=constraints SIGNOFF_MODE=$* VIEWS_DIR=$(metal_views_dir) \
+	  VIEWS_LIBS_slow="$(call metal_views_libs,slow)" VIEWS_LIBS_typical="$(call metal_views_libs,typical)" \
+	  VIEWS_LIBS_fast="$(call metal_views_libs,fast)")
+
+.PHONY: metal-views
+metal-views: $(metal_views_files)

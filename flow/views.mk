@@ -90,21 +90,25 @@ $(top_views_dir)/mts_top_%.sdc: $(top_views_inputs) $(addprefix $(replica_views_
 views-replica-files: $(replica_views_files)
 views-top-files: $(top_views_files)
 
-# Both levels, release 1.1's ECO top and the speed grade's two levels are
-# checked, and the target fails at the end if any fails. The ECO's rules are
-# in eco/eco.mk, the grade's in grade/grade.mk.
+# Both levels, release 1.1's ECO top, the speed grade's two levels, release
+# 1.3's spare base and its metal ECO top are checked, and the target fails at
+# the end if any fails. The ECO's rules are in eco/eco.mk, the grade's in
+# grade/grade.mk, the base's in spare/spare.mk and the metal ECO's in
+# eco/metal.mk.
 .PHONY: views
 
-views: $(replica_views_files) $(top_views_files) eco-views grade-views flow/check_views.py
+views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-views metal-views flow/check_views.py
 	@failed=""; \
 	for folder in mts_replica:mts_replica mts_top:mts_top mts_top_eco:mts_top; do \
 	  level=$${folder#*:}; folder=$${folder%:*}; \
 	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder > $(VIEWS_DIR)/$$folder/check.txt; \
 	  status=$$?; cat $(VIEWS_DIR)/$$folder/check.txt; [ $$status -eq 0 ] || failed="$$failed $$folder"; \
 	done; \
-	for level in mts_replica mts_top; do \
-	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$${level}_1100 --clk-period 909 \
-	    > $(VIEWS_DIR)/$${level}_1100/check.txt; \
-	  status=$$?; cat $(VIEWS_DIR)/$${level}_1100/check.txt; [ $$status -eq 0 ] || failed="$$failed $${level}_1100"; \
+	for folder in mts_replica_1100:mts_replica mts_top_1100:mts_top mts_replica_spare:mts_replica \
+	  mts_top_spare:mts_top mts_top_metal:mts_top; do \
+	  level=$${folder#*:}; folder=$${folder%:*}; \
+	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder --clk-period 909 \
+	    > $(VIEWS_DIR)/$$folder/check.txt; \
+	  status=$$?; cat $(VIEWS_DIR)/$$folder/check.txt; [ $$status -eq 0 ] || failed="$$failed $$folder"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi
