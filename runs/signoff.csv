@@ -35,18 +35,18 @@ mts_replica_spare,bench_cycles,14487
 mts_replica_spare,bench_lists_per_kcycle,125
 mts_replica_spare,bench_lookup_latency_cycles,5
 mts_replica_spare,bench_lookups_per_kcycle,875
-mts_replica_spare,cell_area_um2,2141.74
+mts_replica_spare,cell_area_um2,2132.46
 mts_replica_spare,core_area_um2,11925.3
 mts_replica_spare,die_area_um2,12451.9
 mts_replica_spare,excepted_endpoints,0
 mts_replica_spare,exceptions,4
-mts_replica_spare,hold_slack_ns,0.009556
+mts_replica_spare,hold_slack_ns,0.005203
 mts_replica_spare,period_ns,0.909
-mts_replica_spare,power_mw,30.4952
-mts_replica_spare,setup_slack_ns,0.105612
+mts_replica_spare,power_mw,30.572
+mts_replica_spare,setup_slack_ns,0.103606
 mts_replica_spare,synth_cells,9459
 mts_replica_spare,timed_endpoints,22271
-mts_replica_spare,wire_length_um,96158.5
+mts_replica_spare,wire_length_um,96086.2
 mts_top,bench_cycles,14487
 mts_top,bench_lists_per_kcycle,125
 mts_top,bench_lookup_latency_cycles,5
