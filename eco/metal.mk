@@ -39,19 +39,33 @@ $(METAL_NETLIST): $(METAL_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
 
-# The smallest rewire of the routed spare top that gives the patched
-# function, proved by the SMT solver against the resynthesized top
+# The rewire of the routed spare top that gives the patched function. The
+# search of eco/metal_difference.py did not converge on this change (it
+# stopped at eight gates that the solver refuted), so the rewire is written
+# in eco/metal_rewire.json from its points and counterexamples, and the
+# solver proves it here against the resynthesized top before anything is
+# mapped.
 METAL_SOLVER ?= z3
+METAL_REWIRE ?= eco/metal_rewire.json
 metal_liberty = $(SLOW_LIBS) $(SPARE_REPLICA_DIR)/final/mts_replica_slow.lib
 
-$(METAL_DIR)/difference/rewire.json: $(SPARE_TOP_DIR)/final/mts_top.v $(METAL_NETLIST) eco/metal_difference.py \
-  eco/netlist_difference.py scripts/signoff/netlist.py
+$(METAL_DIR)/difference/rewire.json: $(METAL_REWIRE) $(SPARE_TOP_DIR)/final/mts_top.v $(METAL_NETLIST) \
+  eco/metal_difference.py eco/netlist_difference.py scripts/signoff/netlist.py
 	@mkdir -p $(@D)
-	@echo "metal ECO: difference"
+	@echo "metal ECO: proof of the rewire"
 	@$(LAYOUT_PYTHON) eco/metal_difference.py --routed $(SPARE_TOP_DIR)/final/mts_top.v --synthesized $(METAL_NETLIST) \
 	  $(addprefix --liberty ,$(metal_liberty)) --hold scan_en=0 --inserted 'scan_out*' --solver $(METAL_SOLVER) \
-	  --work $(@D)/solver --output $@ > $(@D)/difference.log 2>&1 || { tail -n 20 $(@D)/difference.log; exit 1; }
-	@tail -n 1 $(@D)/difference.log
+	  --prove $(METAL_REWIRE) --work $(@D)/solver --output $@ > $(@D)/difference.log 2>&1 \
+	  || { tail -n 20 $(@D)/difference.log; exit 1; }
+	@grep 'proved equal' $(@D)/difference.log
+
+# the search alone, on demand
+.PHONY: metal-search
+metal-search: $(METAL_NETLIST)
+	@mkdir -p $(METAL_DIR)/search
+	$(LAYOUT_PYTHON) eco/metal_difference.py --routed $(SPARE_TOP_DIR)/final/mts_top.v --synthesized $(METAL_NETLIST) \
+	  $(addprefix --liberty ,$(metal_liberty)) --hold scan_en=0 --inserted 'scan_out*' --solver $(METAL_SOLVER) \
+	  --work $(METAL_DIR)/search/solver --output $(METAL_DIR)/search/rewire.json > $(METAL_DIR)/search/search.log 2>&1
 
 # the rewire on free spares of the nearest islands
 $(METAL_DIR)/map/patch.tcl: $(METAL_DIR)/difference/rewire.json $(SPARE_TOP_DIR)/final/mts_top.def eco/spare_map.py

@@ -88,13 +88,22 @@ proc metal_connect {inst_name pin net_name} {
   metal_touch $net
 }
 
-# the rewire, mapped onto the spares
+# The touched nets lose their wires and are routed again. Every other net
+# keeps its wires. The global router holds the touched nets to the ECO's
+# layers: the layers above them are closed to it.
+lassign [split $::env(METAL_LAYERS) -] metal_bottom metal_top
+lassign [split $settings::signal_layers -] signal_bottom signal_top
+set tech [[ord::get_db] getTech]
+set above [expr {[[$tech findLayer $metal_top] getRoutingLevel] + 1}]
+set highest [[$tech findLayer $signal_top] getRoutingLevel]
+for {set level $above} {$level <= $highest} {incr level} {
+  set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
+}
+global_route -start_incremental
+
+# the rewire, mapped onto the spares, seen by the global router as changes
 source $::env(METAL_PATCH)
 
-# The touched nets lose their wires and are routed again. Every other net
-# keeps its wires.
-set_routing_layers -signal $::env(METAL_LAYERS)
-global_route -start_incremental
 set rerouted 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]

@@ -102,16 +102,16 @@ mts_top_spare,bench_cycles,14487
 mts_top_spare,bench_lists_per_kcycle,125
 mts_top_spare,bench_lookup_latency_cycles,5
 mts_top_spare,bench_lookups_per_kcycle,875
-mts_top_spare,cell_area_um2,4698.19
+mts_top_spare,cell_area_um2,4697.33
 mts_top_spare,core_area_um2,84658.5
 mts_top_spare,die_area_um2,86020.8
 mts_top_spare,excepted_endpoints,336
 mts_top_spare,exceptions,12
-mts_top_spare,hold_slack_ns,0.013397
+mts_top_spare,hold_slack_ns,0.012046
 mts_top_spare,max_delays_ns,5.909
 mts_top_spare,period_ns,0.909
-mts_top_spare,power_mw,153.118
-mts_top_spare,setup_slack_ns,0.011923
+mts_top_spare,power_mw,153.454
+mts_top_spare,setup_slack_ns,0.033175
 mts_top_spare,synth_cells,16481
 mts_top_spare,timed_endpoints,40831
-mts_top_spare,wire_length_um,387126
+mts_top_spare,wire_length_um,390119

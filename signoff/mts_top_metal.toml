@@ -14,15 +14,16 @@ synth = "$top/synth/mts_top.v"
 def = "$top/final/mts_top.def"
 gds = "$top/final/mts_top.gds"
 
-# Cells, their places and the clock tree are the spare top's. The ECO's
-# wiring stays on M2 to M4 with pin vias on M1, so the power grid's straps on
-# M5 to M9 and the cuts between them are compared too. Its rails on M1 and
-# M2 and its via landings on M3 and M4 share those layers with signal wires;
-# the ECO's own report compares the supply nets' wiring on every layer.
+# Cells, their places and the clock tree are the spare top's, so only metal
+# and via layers change. The router takes the touched nets up to M7, so of
+# the power grid's layers M8, M9 and the cuts V7 and V8 are compared here;
+# the grid's rails and straps on M1 to M7 share their layers with the ECO's
+# wiring, and the ECO's own report (eco/metal_report.py) compares the supply
+# nets' wiring on every layer.
 [frozen]
 start = "build/mts_top_spare/final/mts_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"
@@ -39,6 +40,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The trial routed 31 nets again: the rewire's 11 new nets, the 14 routed
+# nets that gain or lose a pin and the 6 tie nets that lose spare inputs. A
+# rebuilt base may route a few neighbours again, hence a third more.
+[[goal]]
+figure = "nets_rerouted"
+max = 42
 
 [[macro]]
 name = "fakeram_256x64"
