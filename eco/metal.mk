@@ -165,3 +165,11 @@ $(metal_views_dir)/mts_top_%.sdc: $(metal_views_inputs) $(addprefix $(spare_view
 
 .PHONY: metal-views
 metal-views: $(metal_views_files)
+
+# the document picture of the spare top, islands framed in green and the
+# spares that the metal ECO uses in red, drawn from the ECO's final DEF
+.PHONY: spare-picture
+spare-picture: $(METAL_DIR)/final/mts_top.odb
+	@$(PYTHON_EXE) eco/spare_picture.py --def $(METAL_DIR)/final/mts_top.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(SPARE_REPLICA_DIR)/final/mts_replica.lef) \
+	  --output doc/images/mts_top_spare.png --width 260

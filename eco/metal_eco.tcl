@@ -96,8 +96,8 @@ lassign [split $settings::signal_layers -] signal_bottom signal_top
 set tech [[ord::get_db] getTech]
 set above [expr {[[$tech findLayer $metal_top] getRoutingLevel] + 1}]
 set highest [[$tech findLayer $signal_top] getRoutingLevel]
-for {set level $above} {$level <= $highest} {incr level} {
-  set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
+for {set routing_level $above} {$routing_level <= $highest} {incr routing_level} {
+  set_global_routing_layer_adjustment [[$tech findRoutingLayer $routing_level] getName] 1.0
 }
 global_route -start_incremental
 

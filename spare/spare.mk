@@ -53,8 +53,3 @@ spare-views:
 	  replica_views_dir=$(VIEWS_DIR)/mts_replica_spare
 	$(MAKE) views-top-files $(SPARE_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_spare \
 	  top_views_dir=$(VIEWS_DIR)/mts_top_spare
-
-# the document picture of the spare top, islands marked
-.PHONY: spare-picture
-spare-picture:
-	$(MAKE) $(SPARE_TOP_DIR)/final/mts_top.odb $(SPARE_TOP_LAYOUT)
