@@ -183,3 +183,27 @@ The worst points are where they are in release 1.0: the partition's at
 centre line. The sum of the worst of each level is 1.519% at peak, 1.90% at
 1.25 times peak against 3%, which the targets script of the project's own
 sign-off checks.
+
+Spare base and metal ECO (release 1.3)
+--------------------------------------
+
+The spare base has the grade's bumps, grids and peak workload, with 210
+spares in each partition and 315 at the top (sign-off runs of run 15). The
+spares' leakage is in the power figures: their outputs never switch, and
+each spare flop's own leaf buffer toggles with the clock.
+
+===============  ====  ======  =======  =====
+level            rail  drop    in mV    limit
+===============  ====  ======  =======  =====
+partition alone  VDD   0.248%  1.74     0.6%
+partition alone  VSS   0.152%  1.06     0.6%
+top              VDD   1.369%  9.58     1.8%
+top              VSS   1.384%  9.69     1.8%
+===============  ====  ======  =======  =====
+
+The block takes 153.45 mW at the grade's peak (partition 30.57 mW), 0.68 mW
+more than release 1.2. The partition's worst VDD point moved to the tree
+buffer ``clkbuf_4_0__f_clk``, which now also feeds the spare flops' leaf
+buffers in its corner. The sum of the worst of each level is 1.632% at peak,
+2.04% at 1.25 times peak against 3%. The metal ECO changes no cell and no
+supply wire; its figures are in run 16.

@@ -790,6 +790,43 @@ The partition is sized as released, so its spares raise its utilization from
 54.10% to 54.1% (the final figure is in the run record), within the 2% that
 the floorplan allows.
 
+Metal-only ECO
+--------------
+
+Release 1.3 changes the flush command (flush with the all flag deletes static
+entries too, see the interface) as a metal-only ECO on the routed spare top.
+The patch ``eco/metal_rtl.patch`` makes ``flush_delete`` equal to
+``valid_q`` when ``current_key[0]`` is set and to ``dynamic_q`` otherwise, and
+uses it in place of ``dynamic_q`` in the flush step alone; aging still reads
+``dynamic_q``.
+
+The rewire is ``eco/metal_rewire.json``, written in the routed netlist's
+names. In the routed top ``dynamic_q`` of ways 0 and 1 is an AND of the valid
+and the inverted static flop outputs, while for ways 2 and 3 it is folded into
+the AO and OA gates of the flush step, which also read the static flop
+outputs directly. The rewire gives each way ``~static | key[0]`` (a NAND2 of
+static and the inverted key bit) for the flush step's loads of the inverted
+static output, and ``static & ~key[0]`` (a NOR2 of the inverted static output
+and key bit 0, from one inverter) for its loads of the true one. Ways 0 and 1
+keep the age register on the old product through a NOR2 of their own. That is
+11 gates and 14 moved load pins. ``eco/metal_difference.py --prove`` shows
+with the SMT solver that the rewired netlist equals the resynthesized patched
+top at all 13,998 endpoints, before anything is mapped, and the sign-off
+``equiv`` check proves it again on the final netlist. The automatic search of
+the same script found eight of these gates but not a proved set (run 16).
+
+``eco/spare_map.py`` puts each gate on the nearest free spare of a kind that
+realizes it, within 60 um of the cells it joins, and fails when the reachable
+islands run short of a kind (``tests/cases/metal_too_many.json``). The ECO
+stage (``eco/metal_eco.tcl``) reads the routed spare top, lifts the
+don't-touch of each used spare for the moment of its edit, reconnects the
+pins, destroys the wires of the touched nets only and routes them again,
+and stops if any cell has been added, removed, moved, turned or resized.
+Fill stays in place. The global router is held to M2 to M4 for the touched
+nets, but the detailed router still takes some of them up to M7, so the
+ECO's masks are V1 to M7 (``reports/metal_report.txt``); M8, M9 and the
+power grid's wiring on every layer are unchanged.
+
 Timing budgets
 --------------
 
@@ -1169,6 +1206,47 @@ passes only when the bench's last line is ``BENCH PASS``. Mutant 102, which
 inverts ``repair_read_want`` in ``mts_insert_engine`` and so counts a stall
 in every cycle that a replica is full outside a repair, is caught by the
 zero-stall case of ``clear_race``.
+
+Release 1.3
+~~~~~~~~~~~
+
+``eco/metal_tb.patch`` adds the flush tests on release 1.1's bench and
+teaches the scoreboard and the Python model that a flush with the all flag
+deletes static entries too. The sign-off bench allows twelve runs, which
+release 1.1 already uses, so the patch adds ``+then=NAME,...``: after the
+run's own test has passed, the named tests run in the same simulation, each
+from a core reset of 8 cycles with its own watchdog, and the run passes only
+if all pass (an unknown name fails it). Every test of release 1.1 still runs
+first in its run, unchanged, and ends in the same cycle as before.
+
+=====================  ==========  ==================================================
+test                   after       checks
+=====================  ==========  ==================================================
+``flush_all``          basic       the flag on static and dynamic entries: every key
+                                   misses, entries read 0, deletes answer not found,
+                                   static learns insert, ages show no entry
+``flush_full``         full        a full table at seven lookups in eight, the
+                                   duration against the interface's bound
+``flush_lookups``      full        lookups on all four pipes during four flushes:
+                                   the old result or a miss, never another key's
+``flush_keep``         aging       a plain flush keeps every static entry; a learn
+                                   of op 0 with key bits 59:56 = 1 and bit 0 = 1 on
+                                   a static entry is refused
+``flush_repair``       parity      a damaged static entry is repaired only after a
+                                   flush in service, within 64 cycles of its end
+``flush_queue``        order       learns, deletes, ages, reads and injects queued
+                                   behind a flush, in acknowledgement order
+``flush_backlog``      order       a backlog on one pipe and a flush on another
+``flush_view``         order       a learn of a flushed key served after the flush
+``flush_reset``        reset_core  core resets at 12 points of a flush, a learn in
+                                   the first cycle of ``learn<p>_ready`` after each
+=====================  ==========  ==================================================
+
+All but ``flush_keep`` fail on release 1.1's RTL. With these, the bench covers
+94.8% of the lines and 92.5% of the branches of the patched RTL, and catches
+28 of 30 mutants and 19 of 20 in control logic. The survivors are release
+1.1's (13, 26 and 94), and no mutant of the draw lands on the flush lines, so
+the evidence for the new logic is the tests above.
 
 RTL freeze
 ----------
