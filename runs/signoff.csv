@@ -98,6 +98,23 @@ mts_top_eco,setup_slack_ns,0.026267
 mts_top_eco,synth_cells,16388
 mts_top_eco,timed_endpoints,40831
 mts_top_eco,wire_length_um,400875
+mts_top_metal,bench_cycles,14487
+mts_top_metal,bench_lists_per_kcycle,125
+mts_top_metal,bench_lookup_latency_cycles,5
+mts_top_metal,bench_lookups_per_kcycle,875
+mts_top_metal,cell_area_um2,4697.33
+mts_top_metal,core_area_um2,84658.5
+mts_top_metal,die_area_um2,86020.8
+mts_top_metal,excepted_endpoints,336
+mts_top_metal,exceptions,12
+mts_top_metal,hold_slack_ns,0.012046
+mts_top_metal,max_delays_ns,5.909
+mts_top_metal,period_ns,0.909
+mts_top_metal,power_mw,153.455
+mts_top_metal,setup_slack_ns,0.031148
+mts_top_metal,synth_cells,16683
+mts_top_metal,timed_endpoints,40831
+mts_top_metal,wire_length_um,390532
 mts_top_spare,bench_cycles,14487
 mts_top_spare,bench_lists_per_kcycle,125
 mts_top_spare,bench_lookup_latency_cycles,5
