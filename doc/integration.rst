@@ -15,6 +15,9 @@ one function of the block as an ECO on the released top and leaves its pins,
 outline, clock trees and partitions as they were (see Release 1.1 below).
 Release 1.2 adds a speed grade at 1.1 GHz with release 1.1's function, in
 the same outline and pins, with views of its own (see Release 1.2 below).
+Release 1.3 is that grade laid out again with spare cells in its base layers,
+and a metal-only ECO on it that adds the flush of static entries (see Release
+1.3 below).
 
 Block and partitions
 --------------------
@@ -364,3 +367,44 @@ grade's views into ``build/views/mts_top_1100`` and
 ``build/views/mts_replica_1100`` (the partition's layout, LEF and Liberty are
 release 1.0's, its SDC by mode the grade's) and checks them with the clock at
 909 ps.
+
+Release 1.3: spare-cell base and metal-only ECO
+-----------------------------------------------
+
+Release 1.3 is the base that the chip's next tapeout takes: the 1.1 GHz
+grade with spare-cell islands in both levels (``mts_replica_spare`` and
+``mts_top_spare``), in release 1.0's outline, pins, pin order and bumps, with
+release 1.1's function. Its spares let a later functional fix change metal
+masks only. The first such fix is release 1.3's own: the flush command's all
+flag (key bit 0), which also deletes static entries (the interface's flush
+section). It is ``mts_top_metal``, a metal-only ECO on the routed spare top
+with the spare partitions as they are (runs 15 and 16 of the run records).
+
+==================================  ==================================================
+view or figure                      spare base / metal ECO against release 1.2
+==================================  ==================================================
+pins, LEF outline, pin order        unchanged (the sign-off frozen check, both)
+cells and their places              the base's in the ECO, fill included (frozen
+                                    ``base_layers``); 315 spares at the top and 210
+                                    in each partition, all LVT
+masks that the ECO changes          V1 to M7 (signal wires and vias only); M8, M9
+                                    and the supply wiring on every layer unchanged
+``clk`` in func and mbist           909 ps, as release 1.2
+mean arrival at port registers      314 ps at the slow corner (release 1.2: 328 ps)
+port registers from the mean        22.6 ps at most (release 1.2: 15.4 ps)
+setup, slow corner; hold            base +33.2 / +12.0 ps; ECO +31.1 / +12.0 ps
+peak power, static drop at peak     153.5 mW; top 1.38%, partition 0.25%
+Liberty, netlist, SPEF, GDS, SDC    each configuration's own, from its final database
+==================================  ==================================================
+
+The base is what tapes out in the base layers; a metal-only change keeps its
+cells, their places and its clock tree, so its Liberty timing and the chip's
+clock balance change only by the rewired nets. The ECO top has views of its
+own all the same, since its function differs: ``make views`` writes them into
+``build/views/mts_top_metal``, and the base's into
+``build/views/mts_replica_spare`` and ``build/views/mts_top_spare``, and
+checks all three with the clock at 909 ps. The ECO top's partitions are the
+spare partitions, whose views are the base's. The configurations' constraints
+are the grade's (``constraints/*_1100.sdc``) and their limits
+``signoff/*_1100.limits.toml``.
+
