@@ -59,7 +59,7 @@ $(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_inputs) flow/flo
 	$(call layout_run,replica,$(replica_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
 $(replica_dir)/global_place.odb: $(replica_dir)/floorplan.odb $(replica_inputs) flow/global_place.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl flow/spares.tcl flow/spares_common.tcl
 	$(call layout_run,replica,$(replica_dir)/logs/global_place.log,flow/global_place.tcl)
 
 $(replica_dir)/global_place.checked: $(replica_dir)/global_place.odb flow/checks.tcl scripts/check_floorplan.py
@@ -147,7 +147,8 @@ $(top_dir)/floorplan.odb: $(top_dir)/plan.tcl $(top_inputs) flow/floorplan.tcl f
   flow/scan_swap.tcl flow/pins_from_def.tcl $(top_pins_def)
 	$(call layout_run,top,$(top_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
-$(top_dir)/global_place.odb: $(top_dir)/floorplan.odb $(top_inputs) flow/global_place.tcl flow/scan_stitch.tcl
+$(top_dir)/global_place.odb: $(top_dir)/floorplan.odb $(top_inputs) flow/global_place.tcl flow/scan_stitch.tcl \
+  flow/spares.tcl flow/spares_common.tcl
 	$(call layout_run,top,$(top_dir)/logs/global_place.log,flow/global_place.tcl)
 
 $(top_dir)/place.odb: $(top_dir)/global_place.odb $(top_inputs) flow/place.tcl

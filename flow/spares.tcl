@@ -104,6 +104,7 @@ proc spare_place {inst tx ty} {
 }
 
 # islands
+set clock_net [[$spare_block findBTerm $settings::clock_port] getNet]
 set tie_master [spare_master $settings::spare_tie]
 set report [open [file join $report_dir spares.txt] w]
 puts $report [format "%-10s %9s %8s %8s %8s %8s %7s %7s %7s %6s" island registers target_x target_y center_x center_y \
@@ -158,8 +159,9 @@ foreach island $settings::spare_islands {
   }
 
   # Every input on a tie-low net, at most tie_fanout pins a tie cell; outputs
-  # stay open. A flop's clock is left for the clock tree stage, which hangs
-  # it on the nearest leaf of the built tree.
+  # stay open. A flop's clock goes on the clock net where the settings say
+  # so, and is otherwise left for the clock tree stage, which gives each
+  # spare flop a leaf buffer of its own.
   set ties {}
   set tie_net ""
   set tie_load 0
@@ -170,6 +172,9 @@ foreach island $settings::spare_islands {
         continue
       }
       if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+        if {$settings::spare_flops_on_clock_net} {
+          $iterm connect $clock_net
+        }
         continue
       }
       if {$tie_net eq "" || $tie_load >= $settings::spare_tie_fanout} {

@@ -11,6 +11,11 @@ set spare_vt L
 set spare_module {INVx1 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AO22x1 2 XOR2x1 1 HB1xp67 1 DFFHQNx1 1}
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
+# The spare flops are on the clock net through placement and the tree
+# build, and are then moved behind leaf buffers of their own (clock tree
+# stage). A partition built with them off the net until then gave views on
+# which the top missed setup by 47.5 ps on the global routes (run 17).
+set spare_flops_on_clock_net 1
 
 # An island lies at most 3 um from its aim and spans at most 15 um, so that
 # no island is split round a macro.

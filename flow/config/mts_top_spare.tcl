@@ -7,6 +7,9 @@ set spare_vt L
 set spare_module {INVx1 4 BUFx2 2 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 AO22x1 2 XOR2x1 1 HB1xp67 1 DFFHQNx1 1}
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
+# The spare flops stay off the clock net until the tree is built, so that
+# they do not shape it (run 15).
+set spare_flops_on_clock_net 0
 
 # An island lies at most 3 um from its aim and spans at most 15 um.
 set spare_offset_limit 3.0
