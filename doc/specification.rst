@@ -764,11 +764,16 @@ free.
 Every input of a spare gate is tied low by a TIELOx1 of its island, at most 16
 pins a tie cell, and every output is open. The islands are made after the
 scan chains are stitched, so no spare is in a chain. Spare gates and ties are
-kept from repair. The tree is built without the spare flops. The clock tree
-stage then gives each spare flop a leaf buffer of its own beside it, fed from
-the nearest net one level above the register leaves, as it does for the
-SRAMs' clock pins. The flop is thus a sink of the base, clocked with the
-registers, and can be used while the tree is kept. Its data is tied low and its output
+kept from repair. After the tree is built, the clock tree stage gives each
+spare flop a leaf buffer of its own beside it, fed from the nearest net one
+level above the register leaves, as it does for the SRAMs' clock pins. The
+flop is thus a sink of the base, clocked with the registers, and can be used
+while the tree is kept. At the top the spare flops stay off the clock net
+until then, so that they do not shape the tree. In the partition they are on
+it through placement and the tree build and are moved behind their buffers
+afterwards: a partition built the other way gave views on which the top
+missed setup by 47.5 ps on the global routes, in the learn ports' clock-gate
+enables, which are the top's most sensitive paths (run 17). Its data is tied low and its output
 is open. A flop that the tree does not reach could not be used in a
 metal-only change, because the clock tree is part of the base. The spare flop
 has no scan, no reset and only an inverted output, so a register that an ECO
