@@ -26,8 +26,12 @@ built. Four things were found and fixed before the base that is signed off:
 - With the spare flops on the clock net before the tree, the top's tree came
   out different, and the learn ports' clock-gate enables missed setup at
   sign-off by 5.3 ps (3 of 13,417 endpoints): the gates were clocked 177 ps
-  before the port registers' mean, against 156 ps in release 1.2. The tree is
-  now built without the spare flops.
+  before the port registers' mean, against 156 ps in release 1.2. The top's
+  tree is now built without the spare flops. The partition that was signed
+  off here kept its flops on the clock net through placement and the tree
+  build, because its global placement was not redone when the spare script
+  changed (its make rule did not name that script); run 17 found this, and
+  the partition's settings now say so (``spare_flops_on_clock_net``).
 - Hung on the nearest leaf net after the tree, a partition spare flop landed
   on a clock-gate leaf 85 ps early (clock skew figure 99 ps), and a top one on
   a far leaf whose slew failed pulse width. Each spare flop now gets a leaf
