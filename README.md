@@ -6,8 +6,10 @@ pipes, so that every pipe can look up its own copy every cycle. One insert
 engine owns the master copy, runs a breadth-first cuckoo search of up to three
 moves, and writes each change into all four copies as a move list in one idle
 lookup slot. It is built in ASAP7 at 1.0 GHz as a top level (`mts_top`) that
-places a hardened replica partition (`mts_replica`) four times, and, as
-release 1.2, in a speed grade at 1.1 GHz in the same outline and pins.
+places a hardened replica partition (`mts_replica`) four times, as
+release 1.2 in a speed grade at 1.1 GHz in the same outline and pins, and as
+release 1.3 in that grade with spare cells in both levels and a metal-only
+ECO on them that adds the flush of static entries.
 
 <img src="doc/images/mts_top.png" alt="routed top level" width="130" align="right">
 
@@ -19,30 +21,70 @@ routed partition with its four way slices.
 
 ## Status
 
+Release 1.3 is a spare-cell base and a metal-only ECO on it. The base lays
+both levels of the 1.1 GHz grade out again with spare-cell islands (210
+spares in each partition, 315 at the top, about 2% of each level's logic
+cells; `mts_replica_spare`, `mts_top_spare`, run 15). The ECO
+(`mts_top_metal`, run 16) gives the flush command an all flag (key bit 0)
+that also deletes static entries, by rewiring 11 spares and 14 load pins of
+the routed spare top in metal alone: no cell added, removed, moved or
+resized, the clock tree and the base layers unchanged. Run 17 is one `make
+signoff SIGNOFF_FLAGS=--release` of all eight configurations in a clean
+clone of commit 1ba2ba5 (in progress when this was written; its result is
+added below when it ends). The three new configurations passed their own
+sign-off runs with `--record` on the builds that a clean build reproduces
+byte for byte:
+
+```
+SIGNOFF PASS mts_replica_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS mts_top_spare: 31 passed; not applicable: antenna, rebuilt, record
+SIGNOFF PASS mts_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+spare top and metal ECO top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
+```
+
+Items that remain open or that a reader should know about release 1.3:
+
+- The ECO's rewire is `eco/metal_rewire.json`, written from the netlist and
+  proved by the SMT solver against the resynthesized patched top at all
+  13,998 endpoints (`eco/metal_difference.py --prove`, a step of `make
+  metal-layout`), and again by the sign-off `equiv` check. The automatic
+  search of the same script did not find it: it stopped at eight gates that
+  the solver refuted, twice (run 16). The search works on its test case in
+  `tests/metal/run.sh`.
+- The ECO changes masks V1 to M7. The global router was held to M2 to M4 for
+  the touched nets, but the detailed router took some up to M7, and holding
+  it to M4 on the routed database would route 8,621 other nets again. So the
+  frozen check's `layers` names only the grid's M8, M9, V7 and V8; the grid's
+  rails and straps on M1 to M7 share their layers with signal wires, and the
+  ECO's own report (`eco/metal_report.py`) finds no change of any supply
+  wire on any layer.
+- The spare flops are clocked differently by level: at the top they are off
+  the clock net until the tree is built, in the partition they are on it
+  through the tree build; each then gets a leaf buffer of its own. The
+  signed-off partition was built that way because its global placement did
+  not depend on the spare script; a partition built from the sources the
+  other way made the top miss setup by 47.5 ps on the global routes, so the
+  partition's setting keeps the signed-off way (runs 15 and 17).
+- The spare top meets setup by 33.2 ps and hold by 12.0 ps; the partition's
+  hold slack is 5.2 ps (lookup tag inputs, fast corner), flat across the
+  levels 9.9 ps. The clock skew figures (83 ps top, 20 ps partition) count
+  the spare flops, which have no timing path; at the top the queue islands'
+  flops arrive up to 35 ps after the latest register.
+- The bench has twelve runs at most, which release 1.1 uses, so the flush
+  tests run after release 1.1's tests in the same runs (`+then=`, in
+  `eco/metal_tb.patch`); each release 1.1 test still runs first and ends in
+  the same cycle as before. The mutant check draws no mutant on the flush
+  lines; four of the new tests fail on release 1.1's RTL.
+- The metal ECO configuration has no fault entry; the spare mapping's bad
+  input (`tests/cases/metal_too_many.json`) and a refuted rewire
+  (`tests/cases/metal_wrong_rewire.json`) are checked in `tests/metal/run.sh`,
+  which CI runs.
+
 Release 1.2 is a speed grade at 1.1 GHz: release 1.1's function and bench at
 a 909 ps cycle, in release 1.0's outline, ports, pins and pin order, as a
-drop-in for chip integration. The released partition meets 909 ps as it is
-and is reused (run 12); the top is laid out again from the 1.1 sources with
-the grade's constraints and settings (run 13). Run 14
-(`runs/14_release_1_2_signoff.rst`) is one `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 059c782, with an
-empty build folder and the locked copy beside it: releases 1.0 and 1.1 and
-the grade built to GDS, the sign-off command with the release bars on all
-five configurations, and the project's own scripts on the three tops:
-
-```
-SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
-SIGNOFF PASS mts_top_eco: 32 passed; not applicable: antenna, rebuilt
-SIGNOFF PASS mts_replica_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS mts_top_1100: 32 passed; not applicable: antenna, rebuilt
-1.0 top, ECO top and grade top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
-```
-
-All five are signed off at every target, the grade with its own
-configurations `signoff/mts_replica_1100.toml` and `signoff/mts_top_1100.toml`,
-and `signoff/pending` is empty. The figures below come from that run and
-`runs/signoff.csv`. Items that remain open or that a reader should know:
+drop-in for chip integration. Run 14 (`runs/14_release_1_2_signoff.rst`)
+signed off its five configurations from a clean clone of commit 059c782. Its
+items that remain true:
 
 - The grade reuses the released partition's database and views; only its
   SDC by mode is the grade's. Its top is a new layout (new synthesis, tree,
@@ -114,34 +156,70 @@ section); releases 1.1 and 1.2 change them only through the patches in
 
 Release 1.1's figures are those of run 11 (commit a459196), with release
 1.0's top in brackets where it differs; the grade's are those of run 14
-(commit 059c782). Both are judged at the slow corner (SS, 0.63 V,
-100 C).
+(commit 059c782); release 1.3's are those of runs 15 and 16, on the builds
+that commit 1ba2ba5 reproduces byte for byte. All are judged at the slow
+corner (SS, 0.63 V, 100 C).
 
-| target | specification | release 1.1 at 1.0 GHz | grade at 1.1 GHz (release 1.2) | verdict |
-|---|---|---|---|---|
-| core clock, setup | 1.0 GHz / 909 ps, 30 ps uncertainty, 5% OCV | partition +187.5 ps, top +26.3 ps (1.0: +28.5); flat +29.4 ps (1.0: +36.6) | partition +96.5 ps, top +11.7 ps; flat +28.8 ps | met |
-| hold, every mode and corner | 8 ps uncertainty | partition +12.9 ps, top +13.4 ps; flat +8.7 ps (1.0: +8.0) | partition +12.9 ps, top +12.8 ps; flat +7.5 ps | met |
-| scan shift | 100 MHz on `clk` | setup +6.29 ns (partition), +0.65 ns (top) | setup +6.29 ns (partition), +0.56 ns (top) | met |
-| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | the same | met |
-| port budgets | in 400/550 ps, out 450/500 ps from the mean arrival | sign-off `sdc`, `slack`, `clocks` pass; port registers within 45.4 ps of the mean (1.0: 45.7; bar 50) | the same budgets in ps; port registers within 15.4 ps (sign-off bar 45.5, aim 30) | met |
-| SLVT share | at most 28% of cells, each level | top 13.0%, partition 2.6%, block 6.9% (1.0: 12.9%, 2.6%, 6.8%) | top 16.1%, partition 2.6%, block 8.1% | met |
-| outline | about 1:2.2, partitions about 2.5:1, channels at most 12 um | 1:2.20 (197.64 x 435.24 um), 2.45:1 (174.69 x 71.28 um), 11.57 um | the same outline, pins and pin order as 1.0 (frozen check) | met |
-| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | the same | met |
-| partition utilization | 54% | 54.1% final | the same database | met |
-| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes with those top layers | the same | met |
-| lookup latency, pin to pin | at most 6 cycles | 5 | 5 | met |
-| list broadcast to replica write | at most 4 cycles | 3 | 3 | met |
-| list rate at peak | one list every 8 cycles (125 a kcycle) | 125 a kcycle, table at 50% | 125 a kcycle | met |
-| lookup rate | seven in eight cycles (875 a kcycle) | 875 a kcycle on the least busy pipe | 875 a kcycle | met |
-| static IR drop at peak, top | 1.4% (grade: 1.8%) | VDD 1.24%, VSS 1.26% at the bumps | VDD 1.36%, VSS 1.38% | met |
-| static IR drop at peak, partition | 1.0% (grade: 0.6%) | VDD 0.13%, VSS 0.12% | VDD 0.14%, VSS 0.14% | met |
-| static IR drop, both levels at 1.25 times peak | 3% | 1.73% | 1.90% | met |
-| peak power (TT, workload) | stated | partition 27.75 mW, block 139.35 mW (1.0: 139.34) | partition 30.45 mW, block 152.77 mW | reported |
-| memory BIST on every macro, final netlist | passes | testbench run bist in the sign-off command's gate-level runs | the same, on the grade's netlists | met |
-| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 chains, longest 912 flops | met |
-| DRC and LVS | clean | clean at both levels and on the ECO top | clean | met |
-| ECO: released cells moved; cells added, removed, nets rerouted; pins, clock tree | 0; within 972, 547, 2,564; as released | 0; 921, 547, 2,386; unchanged (frozen check) | -- (new layout) | met |
-| placed cells | about 113,000 | 75,952 (1.0: 75,578) | 75,135 | reported |
+| target | specification | release 1.1 at 1.0 GHz | grade at 1.1 GHz (release 1.2) | spare base and metal ECO (release 1.3) | verdict |
+|---|---|---|---|---|---|
+| core clock, setup | 1.0 GHz / 909 ps, 30 ps uncertainty, 5% OCV | partition +187.5 ps, top +26.3 ps (1.0: +28.5); flat +29.4 ps (1.0: +36.6) | partition +96.5 ps, top +11.7 ps; flat +28.8 ps | partition +103.6 ps, top +33.2 ps, ECO +31.1 ps; flat +41.8 / +41.7 ps | met |
+| hold, every mode and corner | 8 ps uncertainty | partition +12.9 ps, top +13.4 ps; flat +8.7 ps (1.0: +8.0) | partition +12.9 ps, top +12.8 ps; flat +7.5 ps | partition +5.2 ps, top +12.0 ps, ECO +12.0 ps; flat +9.9 / +10.4 ps | met |
+| scan shift | 100 MHz on `clk` | setup +6.29 ns (partition), +0.65 ns (top) | setup +6.29 ns (partition), +0.56 ns (top) | setup +6.29 ns (partition), +0.55 ns (top and ECO) | met |
+| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | the same | the same | met |
+| port budgets | in 400/550 ps, out 450/500 ps from the mean arrival | sign-off `sdc`, `slack`, `clocks` pass; port registers within 45.4 ps of the mean (1.0: 45.7; bar 50) | the same budgets in ps; port registers within 15.4 ps (sign-off bar 45.5, aim 30) | the same budgets; port registers within 22.6 ps (base and ECO) | met |
+| SLVT share | at most 28% of cells, each level | top 13.0%, partition 2.6%, block 6.9% (1.0: 12.9%, 2.6%, 6.8%) | top 16.1%, partition 2.6%, block 8.1% | top 15.7%, partition 3.0%, block 8.3%, spares counted | met |
+| outline | about 1:2.2, partitions about 2.5:1, channels at most 12 um | 1:2.20 (197.64 x 435.24 um), 2.45:1 (174.69 x 71.28 um), 11.57 um | the same outline, pins and pin order as 1.0 (frozen check) | the same outline, pins and pin order as 1.0 (frozen check, both) | met |
+| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | the same | the same | met |
+| partition utilization | 54% | 54.1% final | the same database | 54.04% with its 210 spares | met |
+| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes with those top layers | the same | the same; the ECO changes V1 to M7 only | met |
+| lookup latency, pin to pin | at most 6 cycles | 5 | 5 | 5 | met |
+| list broadcast to replica write | at most 4 cycles | 3 | 3 | 3 | met |
+| list rate at peak | one list every 8 cycles (125 a kcycle) | 125 a kcycle, table at 50% | 125 a kcycle | 125 a kcycle | met |
+| lookup rate | seven in eight cycles (875 a kcycle) | 875 a kcycle on the least busy pipe | 875 a kcycle | 875 a kcycle | met |
+| static IR drop at peak, top | 1.4% (grade: 1.8%) | VDD 1.24%, VSS 1.26% at the bumps | VDD 1.36%, VSS 1.38% | VDD 1.37%, VSS 1.38% | met |
+| static IR drop at peak, partition | 1.0% (grade: 0.6%) | VDD 0.13%, VSS 0.12% | VDD 0.14%, VSS 0.14% | VDD 0.25%, VSS 0.15% | met |
+| static IR drop, both levels at 1.25 times peak | 3% | 1.73% | 1.90% | 2.04% | met |
+| peak power (TT, workload) | stated | partition 27.75 mW, block 139.35 mW (1.0: 139.34) | partition 30.45 mW, block 152.77 mW | partition 30.57 mW, block 153.45 mW (ECO 153.46) | reported |
+| memory BIST on every macro, final netlist | passes | testbench run bist in the sign-off command's gate-level runs | the same, on the grade's netlists | the same, on the base's and the ECO's netlists | met |
+| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 chains, longest 912 flops | 22 chains, longest 912 flops (base and ECO) | met |
+| DRC and LVS | clean | clean at both levels and on the ECO top | clean | clean (base and ECO) | met |
+| ECO: released cells moved; cells added, removed, nets rerouted; pins, clock tree | 0; within 972, 547, 2,564; as released | 0; 921, 547, 2,386; unchanged (frozen check) | -- (new layout) | metal ECO: 0; 0, 0, 31 (bound 42); unchanged, and base layers unchanged | met |
+| spare cells | about 2% of each level's logic cells, in base layers | -- | -- | top 315 (1.9% of 16,473), partition 210 (2.2% of 9,454), 11 used by the ECO | met |
+| placed cells | about 113,000 | 75,952 (1.0: 75,578) | 75,135 | 75,131 (4 x 10,969 + 31,255) | reported |
+
+## Release 1.3
+
+Release 1.3 is the design, flow and sign-off configurations of commit
+1ba2ba5. It adds the spare-cell base and the metal-only ECO:
+`flow/spares.tcl` with `flow/spares_common.tcl` and `flow/spare_report.tcl`,
+the spare flops' leaf buffers in `flow/clock_tree.tcl`,
+`flow/config/mts_{replica,top}_spare.tcl`, `spare/spare.mk`, the flush
+change as `eco/metal_rtl.patch` and `eco/metal_tb.patch` on release 1.1's
+sources, the rewire `eco/metal_rewire.json`, the ECO's scripts
+(`eco/metal_difference.py`, `eco/spare_map.py`, `eco/metal_eco.tcl`,
+`eco/metal_report.py`, `eco/metal.mk`), `designs/mts_{replica,top}_spare.json`,
+`designs/mts_top_metal.json` and `signoff/mts_{replica_spare,top_spare,top_metal}.toml`,
+each including the grade's locked limits. Releases 1.0, 1.1 and 1.2 build as
+they did.
+
+- The three configurations passed `signoff run --record` on their builds
+  (runs 15 and 16), which commit 1ba2ba5 rebuilds to the same DEFs byte for
+  byte in the working tree. The project's own scripts pass on the spare top
+  and the ECO top.
+- Run 17, `make signoff SIGNOFF_FLAGS=--release` on all eight configurations
+  in a clean clone of 1ba2ba5, was running when this was written.
+- A first clean run, on 4e83d96, stopped in the spare top's routing stage
+  (setup -47.5 ps on the global routes): its partition differed from the
+  signed-off one, whose global placement had not been redone when the spare
+  script changed. Commit 1ba2ba5 makes global placement depend on the spare
+  scripts and keeps the signed-off way of clocking the partition's spare
+  flops.
+
+<img src="doc/images/mts_top_spare.png" alt="spare top, islands in green, ECO spares in red" width="130" align="right">
+
+The picture (`make spare-picture`) shows the spare top with its 13 islands
+framed in green and the 11 spares that the metal ECO uses in red, drawn from
+the ECO's final DEF.
 
 ## Release 1.2
 
@@ -240,6 +318,8 @@ disclosures, not open targets.
 - `runs/`: the run table (`runs/index.rst`) and a record of each run that decided something.
 - `eco/`: release 1.1's patches of the RTL and bench, and the ECO stage on the routed top (`eco/eco.mk`).
 - `grade/`: the 1.1 GHz speed grade's build (`grade/grade.mk`); its constraints, designs, settings and configurations carry `_1100` in their names.
+- `spare/`: release 1.3's spare-cell base (`spare/spare.mk`); its settings, designs and configurations carry `_spare` in their names, and the islands are placed by `flow/spares.tcl`.
+- `eco/metal*`: release 1.3's flush change and its metal-only ECO on the spare top (`eco/metal.mk`, `eco/metal_rewire.json`).
 - `tools/README.rst`: the team's synthesis, layout, simulation and equivalence tools, their versions and which step each runs.
 
 ## Building
@@ -251,13 +331,15 @@ tools listed in `tools/README.rst`, and the installed sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels and on the release 1.1 sources, lock and design of the grade's two configurations (their bench, coverage and mutants are left out for time: the sources and bench are release 1.1's, which CI runs at 1.0 ns, and `make signoff` runs them at 909 ps), the ECO's difference test and counter wrap test, the partition through global placement with the flow's stop checks and the floorplan check, equivalence of that netlist with the RTL, early sign-off of both levels |
-| `make signoff` | rebuilds both levels of release 1.0 from the sources to GDS, applies the release 1.1 ECO to the routed top, lays out the 1.1 GHz grade's top, runs `signoff run` one at a time on `signoff/mts_replica.toml`, `signoff/mts_top.toml`, `signoff/mts_top_eco.toml`, `signoff/mts_replica_1100.toml` and `signoff/mts_top_1100.toml`, and the project's own scripts (scan shift through every chain, four-state run after reset, flat timing across the levels, the targets that sign-off does not measure: utilization, outline, channels, SLVT share of each level, port-register spread, the two levels' drop at 1.25 times peak, broadcast to write) on the 1.0 top, the ECO top and the grade's top, each beside the next sign-off run; logs in `build/signoff_logs` |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels and on the release 1.1 sources, lock and design of the grade's two configurations (their bench, coverage and mutants are left out for time: the sources and bench are release 1.1's, which CI runs at 1.0 ns, and `make signoff` runs them at 909 ps), lock and design of release 1.3's three configurations (the flush tests, coverage and mutants are left out for time; `make signoff` runs them), the metal ECO's difference, mapping and report test with its bad inputs (`tests/metal/run.sh`), the ECO's difference test and counter wrap test, the partition through global placement with the flow's stop checks and the floorplan check, equivalence of that netlist with the RTL, early sign-off of both levels |
+| `make signoff` | rebuilds both levels of release 1.0 from the sources to GDS, applies the release 1.1 ECO to the routed top, lays out the 1.1 GHz grade's top and release 1.3's spare partition and spare top, applies the metal ECO to the routed spare top (the released and the spare chains side by side, each at `LAYOUT_THREADS`), runs `signoff run` one at a time on the five configurations of releases 1.0 to 1.2 and on `signoff/mts_replica_spare.toml`, `signoff/mts_top_spare.toml` and `signoff/mts_top_metal.toml`, and the project's own scripts (scan shift through every chain, four-state run after reset, flat timing across the levels, the targets that sign-off does not measure: utilization, outline, channels, SLVT share of each level, port-register spread, the two levels' drop at 1.25 times peak, broadcast to write) on the 1.0 top, the ECO top, the grade's top, the spare top and the metal ECO top, each beside the next sign-off run; logs in `build/signoff_logs` |
+| `make spare-layout`, `make spare-views`, `make spare-signoff-scripts` | release 1.3's base alone: both spare levels to GDS in `build/mts_replica_spare` and `build/mts_top_spare` (with `reports/spares.txt` and `spares_final.txt`), their hand-off views, the own scripts on the spare top |
+| `make metal-layout`, `make metal-views`, `make metal-signoff-scripts`, `make spare-picture`, `make metal-search` | the metal ECO alone: the rewire's proof, the spare mapping, the ECO stage, GDS and report in `build/mts_top_metal`, its views, the own scripts on it, the picture, and the automatic rewire search on demand |
 | `make grade-synth`, `make grade-layout`, `make grade-views`, `make grade-picture`, `make grade-signoff-scripts` | the 1.1 GHz grade alone: its top's synthesis from the 1.1 sources, its layout to GDS in `build/mts_top_1100`, its hand-off views, its picture, the own scripts on its top |
 | `make path-classes CLASS_RUN=build/signoff/NAME` | a top's setup endpoints below `CLASS_SLACK_PS` (0 unless set) sorted into path classes, from a sign-off run's netlist, parasitics and applied constraints |
 | `make eco-layout`, `make eco-difference`, `make eco-sources`, `make eco-picture` | the ECO stages alone: the patched sources, the netlist difference against the routed top, the ECO's layout to GDS, its picture |
 | `make model` | the reference model's self-test and the two Murphi protocol models (needs the Debian package rumur; not run in CI) |
-| `make views` | the hand-off views of both levels, of the ECO top and of the grade's two levels from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
+| `make views` | the hand-off views of both levels, of the ECO top, of the grade's two levels and of release 1.3's three configurations from the final databases (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` |
 | `make proofs` | the formal proofs behind the two mutant survivors on the solver `PROOF_ENGINE` (yices unless set; needs Yosys with slang, SymbiYosys, yices and z3; not run in CI) |
 | `make proofs-both`, `make proofs-eco` | the same proofs on yices and on z3, each into its own folder, on the RTL and on the patched sources of release 1.1; on the latter also `make proof-clear`, the counting proof of read and clear |
 | `make hold-buffers`, `make doc-pictures`, `make bump-sources` | hold buffers by endpoint class, the documents' layout pictures, the top's drop-analysis feed points |
