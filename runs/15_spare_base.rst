@@ -64,6 +64,11 @@ static drop, top VDD / VSS               1.369% / 1.384%   1.363% / 1.379%
 static drop, partition VDD / VSS         0.248% / 0.152%   0.140% / 0.137%
 =======================================  ================  ====================
 
+The structure check flags none of the spares (their tied inputs and open
+outputs), so neither configuration lists an ``[[allow]]`` entry. SLVT
+cells, spares counted, are 3.0% of the partition's cells, 15.7% of the top's
+and 8.3% of the block's (own targets script).
+
 The partition's hold slack is 5.2 ps, on the lookup tag's input registers at
 the fast corner (the SDC's 20 ps of minimum input delay). The project's own
 flat timing reads the partition inside the top, with the top's real drivers.
