@@ -208,6 +208,12 @@ they did.
   and the ECO top.
 - Run 17, `make signoff SIGNOFF_FLAGS=--release` on all eight configurations
   in a clean clone of 1ba2ba5, was running when this was written.
+- `make views` builds the hand-off views of the three new configurations
+  (`build/views/mts_replica_spare`, `mts_top_spare`, `mts_top_metal`), and
+  the check passes on each, 14 of 14 at 909 ps (`runs/reports/views_1_3.txt`).
+- `make ci` passed in a fresh clone of commit 1fb68ed with an empty home
+  folder: 18 steps passed, 0 failed, in 21 minutes 21 seconds, while the
+  first clean run shared the machine. Its steps are those of 1ba2ba5.
 - A first clean run, on 4e83d96, stopped in the spare top's routing stage
   (setup -47.5 ps on the global routes): its partition differed from the
   signed-off one, whose global placement had not been redone when the spare
