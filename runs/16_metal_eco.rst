@@ -20,6 +20,16 @@ of its patterns, among them ``u_engine.checked[0]``). A second search with
 160 candidate points and ten rounds stopped the same way in round 4. Release
 1.1's cone copy (``eco/netlist_difference.py``) would add 472 cells.
 
+After this run the search was changed (commit 211e254): it keeps its gates
+between proof rounds and repairs their load pins one at a time against the
+solver's patterns. It then found and proved a smaller rewire in 567 s, 8
+gates and 17 moved loads (an AND2 of each true static output with the
+inverted key bit on the loads that the hand rewire also moves, OR2s on the
+inverted static outputs of ways 2 and 3, AO21s on the AND2s of ways 0 and
+1), which ``eco/spare_map.py`` maps onto 8 AO22 spares within 20.4 um. That
+rewire was not laid out or signed off; release 1.3 keeps the 11-gate one
+below, which ``make metal-layout`` proves and which run 17 signed off.
+
 We read the routed netlist around the flops ``valid_q``, ``static_q`` and
 ``current_key[0]``. Ways 0 and 1 form ``dynamic_q`` in an AND2 of the valid
 flop and the inverted static output; ways 2 and 3 have it folded into the
@@ -123,6 +133,7 @@ flush tests) on it, and the bench catches 28 of 30 mutants and 19 of 20 in
 control logic (lines 94.8%, branches 92.5%). The project's own scripts on the
 ECO top are in run 17.
 
-Not done: the automatic search did not find the rewire alone; the router
+Not done: the automatic search did not find the released rewire alone (it
+finds a smaller one since commit 211e254, not laid out); the router
 could not be held to M4; the ECO configuration has no fault entry of its own
 (the mapping's bad input is in ``tests/metal/run.sh``, which CI runs).

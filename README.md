@@ -49,8 +49,10 @@ Items that remain open or that a reader should know about release 1.3:
   13,998 endpoints (`eco/metal_difference.py --prove`, a step of `make
   metal-layout`), and again by the sign-off `equiv` check. The automatic
   search of the same script did not find it: it stopped at eight gates that
-  the solver refuted, twice (run 16). The search works on its test case in
-  `tests/metal/run.sh`.
+  the solver refuted, twice (run 16). Changed afterwards (commit 211e254), the
+  search finds and proves a smaller rewire, 8 gates and 17 moved loads on 8
+  AO22 spares, in 9.5 minutes; that one was not laid out or signed off, so the
+  released ECO is not the smallest rewire now known.
 - The ECO changes masks V1 to M7. The global router was held to M2 to M4 for
   the touched nets, but the detailed router took some up to M7, and holding
   it to M4 on the routed database would route 8,621 other nets again. So the
