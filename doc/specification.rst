@@ -818,7 +818,10 @@ keep the age register on the old product through a NOR2 of their own. That is
 with the SMT solver that the rewired netlist equals the resynthesized patched
 top at all 13,998 endpoints, before anything is mapped, and the sign-off
 ``equiv`` check proves it again on the final netlist. The automatic search of
-the same script found eight of these gates but not a proved set (run 16).
+the same script (``make metal-search``) first stopped at eight gates that the
+solver refuted; since it keeps its gates between rounds and repairs their
+loads, it finds a proved rewire of 8 gates, which is not the released one
+(run 16).
 
 ``eco/spare_map.py`` puts each gate on the nearest free spare of a kind that
 realizes it, within 60 um of the cells it joins, and fails when the reachable
