@@ -3,7 +3,7 @@ Run table
 
 Slow corner, 1.0 GHz up to run 11 and 909 ps (the 1.1 GHz grade) from run 12. Setup and
 hold in ps. Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
-and 08 to 16 are the sign-off command's. Cells are the placed cells of one level (the
+and 08 to 17 are the sign-off command's. Cells are the placed cells of one level (the
 top's count leaves out the partitions' cells).
 
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
@@ -34,6 +34,9 @@ run  level and stage               WNS          TNS              hold    overflo
 15   spare partition, sign-off     +103.6       0                +5.2    0         0    10,969, 54.0%
 15   spare top, sign-off           +33.2        0                +12.0   0         0    31,255, 69.7%
 16   metal ECO top, sign-off       +31.1        0                +12.0   0         0    31,255, 69.7%
+17   spare partition, 1.3 sign-off +103.6       0                +5.2    0         0    10,969, 54.0%
+17   spare top, 1.3 sign-off       +33.2        0                +12.0   0         0    31,255, 69.7%
+17   metal ECO top, 1.3 sign-off   +31.1        0                +12.0   0         0    31,255, 69.7%
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -48,7 +51,8 @@ Records: ``01_partition_first_placement.rst``, ``02_top_first_placement.rst``,
 ``11_release_1_1_signoff.rst``, ``12_grade_paths_at_909.rst``,
 ``13_grade_top_layout.rst``, ``14_release_1_2_signoff.rst`` (which also
 signed off releases 1.0 and 1.1 again with run 11's figures),
-``15_spare_base.rst``, ``16_metal_eco.rst``. Run 06 counted
+``15_spare_base.rst``, ``16_metal_eco.rst``, ``17_release_1_3_signoff.rst`` (which also
+signed off releases 1.0 to 1.2 again with their recorded figures). Run 06 counted
 the partitions with no power (see run 08), so its drop understates the
 top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.
