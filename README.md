@@ -28,19 +28,28 @@ cells; `mts_replica_spare`, `mts_top_spare`, run 15). The ECO
 (`mts_top_metal`, run 16) gives the flush command an all flag (key bit 0)
 that also deletes static entries, by rewiring 11 spares and 14 load pins of
 the routed spare top in metal alone: no cell added, removed, moved or
-resized, the clock tree and the base layers unchanged. Run 17 is one `make
-signoff SIGNOFF_FLAGS=--release` of all eight configurations in a clean
-clone of commit 1ba2ba5 (in progress when this was written; its result is
-added below when it ends). The three new configurations passed their own
-sign-off runs with `--record` on the builds that a clean build reproduces
-byte for byte:
+resized, the clock tree and the base layers unchanged. Run 17
+(`runs/17_release_1_3_signoff.rst`) is one `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 1ba2ba5, with an empty
+build folder and the locked copy beside it: all eight configurations built
+to GDS, the sign-off command with the release bars on each, one at a time,
+and the project's own scripts on the five tops. It ended with exit 0 after
+111 minutes:
 
 ```
-SIGNOFF PASS mts_replica_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-SIGNOFF PASS mts_top_spare: 31 passed; not applicable: antenna, rebuilt, record
-SIGNOFF PASS mts_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
-spare top and metal ECO top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
+SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
+SIGNOFF PASS mts_top_eco: 32 passed; not applicable: antenna, rebuilt
+SIGNOFF PASS mts_replica_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mts_top_1100: 32 passed; not applicable: antenna, rebuilt
+SIGNOFF PASS mts_replica_spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS mts_top_spare: 32 passed; not applicable: antenna, rebuilt
+SIGNOFF PASS mts_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+1.0 top, 1.1 ECO top, grade top, spare top and metal ECO top, each: scan shift: PASS   four-state: PASS   flat timing: PASS   targets: PASS
 ```
+
+All eight are signed off at every target with the release bars (`lock` and
+`record` compared), and `signoff/pending` is empty.
 
 Items that remain open or that a reader should know about release 1.3:
 
@@ -204,12 +213,14 @@ sources, the rewire `eco/metal_rewire.json`, the ECO's scripts
 each including the grade's locked limits. Releases 1.0, 1.1 and 1.2 build as
 they did.
 
-- The three configurations passed `signoff run --record` on their builds
-  (runs 15 and 16), which commit 1ba2ba5 rebuilds to the same DEFs byte for
-  byte in the working tree. The project's own scripts pass on the spare top
-  and the ECO top.
-- Run 17, `make signoff SIGNOFF_FLAGS=--release` on all eight configurations
-  in a clean clone of 1ba2ba5, was running when this was written.
+- `make signoff SIGNOFF_FLAGS=--release` (run 17) ends with exit 0 after 111
+  minutes: `SIGNOFF PASS` on all eight configurations with the release bars,
+  and the own scripts pass on the five tops. The three new runs are in
+  `runs/reports/release_1_3.txt`. Their figures were first recorded by runs
+  15 and 16, and run 17 built the same seven DEFs as the working tree, byte
+  for byte. The later commits touch only the README, the documents, `runs/`
+  and the rewire search (`eco/metal_difference.py`, whose `--prove` path the
+  build uses, unchanged in what it proves).
 - `make views` builds the hand-off views of the three new configurations
   (`build/views/mts_replica_spare`, `mts_top_spare`, `mts_top_metal`), and
   the check passes on each, 14 of 14 at 909 ps (`runs/reports/views_1_3.txt`).
