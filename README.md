@@ -247,9 +247,11 @@ Release 1.2 is the design, flow and sign-off configurations of commit
 `designs/*_1100.json`, `signoff/*_1100.toml` with the locked
 `signoff/*_1100.limits.toml`, `flow/config/mts_top_1100.tcl` and
 `grade/grade.mk`, with the grade's build folder `build/mts_top_1100`. No RTL
-changes. The later commits touch only the README, the documents and `runs/`
-(among them the grade top's recorded power, renewed as run 14 says). On a
-clean clone of 059c782, in one build folder:
+changes. The later commits up to 56cd8b0 touch only the README, the documents
+and `runs/` (among them the grade top's recorded power, renewed as run 14
+says); release 1.3's commits add the spare base and the metal ECO and leave
+the release 1.2 build as it was (run 17 rebuilt it, and the record check held
+its figures to run 14's). On a clean clone of 059c782, in one build folder:
 
 - `make signoff SIGNOFF_FLAGS=--release` (run 14) ends with exit 0 after 66
   minutes: `SIGNOFF PASS` on all five configurations with the release bars
