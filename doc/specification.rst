@@ -1250,7 +1250,9 @@ test                   after       checks
                                    the first cycle of ``learn<p>_ready`` after each
 =====================  ==========  ==================================================
 
-All but ``flush_keep`` fail on release 1.1's RTL. With these, the bench covers
+Of the first five (``flush_all``, ``flush_keep``, ``flush_lookups``,
+``flush_queue``, ``flush_reset``) all but ``flush_keep`` fail on release 1.1's
+RTL; the four added for the fault hunt were not run against it. With these, the bench covers
 94.8% of the lines and 92.5% of the branches of the patched RTL, and catches
 28 of 30 mutants and 19 of 20 in control logic. The survivors are release
 1.1's (13, 26 and 94), and no mutant of the draw lands on the flush lines, so

@@ -85,7 +85,8 @@ Items that remain open or that a reader should know about release 1.3:
   tests run after release 1.1's tests in the same runs (`+then=`, in
   `eco/metal_tb.patch`); each release 1.1 test still runs first and ends in
   the same cycle as before. The mutant check draws no mutant on the flush
-  lines; four of the new tests fail on release 1.1's RTL.
+  lines; of the first five flush tests, four fail on release 1.1's RTL (the
+  four added for the fault hunt were not run against it).
 - The metal ECO configuration has no fault entry; the spare mapping's bad
   input (`tests/cases/metal_too_many.json`) and a refuted rewire
   (`tests/cases/metal_wrong_rewire.json`) are checked in `tests/metal/run.sh`,
