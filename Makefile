@@ -112,6 +112,9 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/metal.mk
 
+# release 1.4, gated SRAM clocks on the grade with the flush in the RTL
+include lp/lp.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)

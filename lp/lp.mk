@@ -1,0 +1,88 @@
+# Release 1.4: gated SRAM clocks on the 1.1 GHz grade with the flush of
+# static entries in the RTL. Release 1.3's ECO sources with the power patches
+# go into $(LP_SRC); the released designs keep building from their own.
+
+LP_SRC := $(BUILD)/lp/src
+LP_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/metal_rtl.patch $(wildcard eco/metal_tb.patch) \
+  lp/rtl.patch $(wildcard lp/tb.patch)
+LP_RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: lp-sources
+lp-sources: $(LP_SRC)/patched
+
+# As for release 1.1, a file is replaced only when its content changes.
+$(LP_SRC)/patched: $(LP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+	@rm -rf $(LP_SRC).new
+	@mkdir -p $(LP_SRC).new $(LP_SRC)
+	@cp -r rtl tb model $(LP_SRC).new/
+	@for patch in $(LP_PATCHES); do \
+	  patch -d $(LP_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(LP_SRC).new && for file in $$(find rtl tb model -type f -not -name '*.pyc'); do \
+	  cmp -s $$file $(abspath $(LP_SRC))/$$file || { mkdir -p $(abspath $(LP_SRC))/$$(dirname $$file); cp $$file $(abspath $(LP_SRC))/$$file; }; \
+	done
+	@rm -rf $(LP_SRC).new
+	@touch $@
+	@echo "patched sources in $(LP_SRC)"
+
+$(LP_RTL_FILES): $(LP_SRC)/patched
+	@:
+
+# Both levels are synthesized from the patched sources, the partition against
+# the released partition's constraints as the spare base's netlist was, and
+# the top against the grade's.
+LP_REPLICA_DIR := $(BUILD)/mts_replica_lp
+LP_TOP_DIR := $(BUILD)/mts_top_lp
+LP_REPLICA_NETLIST := $(LP_REPLICA_DIR)/synth/mts_replica.v
+LP_TOP_NETLIST := $(LP_TOP_DIR)/synth/mts_top.v
+LP_SETTINGS_REPLICA := flow/config/mts_replica_lp.tcl
+LP_SETTINGS_TOP := flow/config/mts_top_lp.tcl
+
+.PHONY: lp-synth
+lp-synth: $(LP_REPLICA_NETLIST) $(LP_TOP_NETLIST)
+
+$(LP_REPLICA_NETLIST): RTL_FILES := $(LP_RTL_FILES)
+$(LP_REPLICA_NETLIST): $(LP_RTL_FILES) constraints/mts_replica.sdc tools/synth.tcl
+	$(call synthesize,mts_replica,,reset)
+
+$(LP_TOP_NETLIST): RTL_FILES := $(LP_RTL_FILES)
+$(LP_TOP_NETLIST): synth_sdc := $(GRADE_SDC_TOP)
+$(LP_TOP_NETLIST): $(LP_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
+	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
+	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
+
+# Layouts as the spare base's, in its outlines, with the macro clock gates
+# placed beside the clock pins that they drive.
+LP_REPLICA_LAYOUT = replica_dir=$(LP_REPLICA_DIR) replica_netlist=$(LP_REPLICA_NETLIST) \
+  replica_plan_netlist=$(REPLICA_NETLIST) \
+  replica_sdc=$(GRADE_SDC_REPLICA) replica_settings=$(LP_SETTINGS_REPLICA)
+LP_TOP_LAYOUT = $(LP_REPLICA_LAYOUT) top_dir=$(LP_TOP_DIR) top_netlist=$(LP_TOP_NETLIST) \
+  top_sdc=$(GRADE_SDC_TOP) top_settings=$(LP_SETTINGS_TOP) top_pins_def=$(top_dir)/final/mts_top.def
+
+.PHONY: lp-replica lp-top lp-layout
+lp-replica: $(LP_REPLICA_NETLIST) $(REPLICA_NETLIST)
+	$(MAKE) final-replica views-replica $(LP_REPLICA_DIR)/reports/spares_final.txt $(LP_REPLICA_LAYOUT)
+
+# The top copies the released top's pins, so that top is built first.
+lp-top: $(LP_TOP_NETLIST) $(top_dir)/final/mts_top.odb
+	$(MAKE) final-top $(LP_TOP_DIR)/reports/spares_final.txt $(LP_TOP_LAYOUT)
+
+lp-layout:
+	$(MAKE) lp-replica
+	$(MAKE) lp-top
+
+# Clock arrival at the SRAMs and their gates against the registers, and the
+# slack of their paths, one corner a session
+.PHONY: lp-macro-clocks
+macro_clock_reports = $(foreach corner,slow fast,$(1)/reports/macro_clocks_$(corner).txt)
+
+$(LP_REPLICA_DIR)/reports/macro_clocks_%.txt: $(LP_REPLICA_DIR)/final/mts_replica.odb flow/macro_clocks.tcl
+	$(MAKE) --no-print-directory macro-clocks-replica-$* $(LP_REPLICA_LAYOUT)
+
+$(SPARE_REPLICA_DIR)/reports/macro_clocks_%.txt: $(SPARE_REPLICA_DIR)/final/mts_replica.odb flow/macro_clocks.tcl
+	$(MAKE) --no-print-directory macro-clocks-replica-$* $(SPARE_REPLICA_LAYOUT)
+
+macro-clocks-replica-%:
+	$(call layout_run,replica,$(replica_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs)")
+
+lp-macro-clocks: $(call macro_clock_reports,$(LP_REPLICA_DIR)) $(call macro_clock_reports,$(SPARE_REPLICA_DIR))
