@@ -19,18 +19,45 @@ estimate_parasitics -placement
 # register tree once that is built.
 set block [ord::get_db_block]
 set memory_masters [list $settings::key_bank_master $settings::result_bank_master]
+
+proc macro_gated {iterm} {
+  if {![info exists settings::macro_gate_master]} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $settings::macro_gate_master} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set memory_pins {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] ni $memory_masters} {
     continue
   }
   set iterm [$inst findITerm $settings::memory_clock_pin]
-  if {[$iterm getNet] ne "NULL"} {
+  if {[$iterm getNet] ne "NULL" && ![macro_gated $iterm]} {
     $iterm disconnect
     lappend memory_pins $iterm
   }
 }
 puts "clock tree: [llength $memory_pins] SRAM clock pins taken off the clock net"
+
+# Where the SRAM clocks are gated, the gates' clock pins come off instead and
+# are hung on the register tree as the SRAMs are, with their SRAMs behind them.
+foreach inst [$block getInsts] {
+  if {[info exists settings::macro_gate_master] && [[$inst getMaster] getName] eq $settings::macro_gate_master
+      && [string match $settings::macro_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+    set iterm [$inst findITerm $settings::macro_gate_clock_pin]
+    $iterm disconnect
+    lappend memory_pins $iterm
+  }
+}
+if {[info exists settings::macro_gate_master]} {
+  puts "clock tree: [llength $memory_pins] SRAM and macro gate clock pins taken off the clock net"
+}
 
 # tree
 clock_tree_synthesis -max_skew $settings::clock_max_skew \
@@ -139,10 +166,33 @@ foreach iterm $memory_pins {
   }
   $iterm connect $feed
   set memory [[$iterm getInst] getName]
-  set buffer [insert_buffer -buffer_cell $settings::clock_buffer -load_pins [list [get_pins $memory/$settings::memory_clock_pin]] \
+  set buffer [insert_buffer -buffer_cell $settings::clock_buffer -load_pins [list [get_pins $memory/[[$iterm getMTerm] getName]]] \
     -location [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}]] \
     -buffer_name clkbuf_memory -net_name clknet_memory]
   puts [format "clock tree: %s behind %s, fed from %s" $memory [get_full_name $buffer] [$feed getName]]
+}
+
+# A gate drives its SRAMs through a clock buffer each beside the pin. The
+# gate alone took 150 ps at the slow corner into two SRAM clock pins.
+if {[info exists settings::macro_gate_master]} {
+  foreach iterm $memory_pins {
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne $settings::macro_gate_clock_pin} {
+      continue
+    }
+    set gate [$iterm getInst]
+    foreach load [[[$gate findITerm $settings::macro_gate_output] getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set box [$load getBBox]
+      set memory [[$load getInst] getName]
+      set buffer [insert_buffer -buffer_cell $settings::clock_buffer \
+        -load_pins [list [get_pins $memory/[[$load getMTerm] getName]]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+        -buffer_name clkbuf_gated -net_name clknet_gated]
+      puts [format "clock tree: %s behind %s and %s" $memory [get_full_name $buffer] [$gate getName]]
+    }
+  }
 }
 
 # Spare flops onto the register tree

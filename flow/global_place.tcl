@@ -19,6 +19,11 @@ if {[info exists settings::spare_islands]} {
   source [file join $flow_dir spares.tcl]
 }
 
+# macro clock gates, beside their macros
+if {[info exists settings::macro_gate_master]} {
+  source [file join $flow_dir macro_gates.tcl]
+}
+
 # placement with the chains
 global_placement -incremental -density $settings::place_density
 

@@ -48,10 +48,14 @@ replica_env = $(layout_env) LAYOUT_LEVEL=mts_replica LAYOUT_DIR=$(replica_dir) L
 replica_check = $(LAYOUT_PYTHON) scripts/check_floorplan.py mts_replica --settings $(replica_settings) \
   $(addprefix --lef ,$(layout_lefs))
 
-$(replica_dir)/plan.tcl: $(replica_netlist) $(replica_settings) flow/plan_floorplan.py flow/layout_files.py
+# A layout may take its outline from another netlist's plan, so that the
+# top places it where the released partition stands.
+replica_plan_netlist ?= $(replica_netlist)
+
+$(replica_dir)/plan.tcl: $(replica_plan_netlist) $(replica_settings) flow/plan_floorplan.py flow/layout_files.py
 	@mkdir -p $(replica_dir)/logs
 	@echo "layout of replica: floorplan plan"
-	@$(LAYOUT_PYTHON) flow/plan_floorplan.py replica --settings $(replica_settings) --netlist $(replica_netlist) \
+	@$(LAYOUT_PYTHON) flow/plan_floorplan.py replica --settings $(replica_settings) --netlist $(replica_plan_netlist) \
 	  --module mts_replica $(addprefix --lef ,$(layout_lefs)) --output $@ > $(replica_dir)/logs/plan.log
 
 $(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_inputs) flow/floorplan.tcl \

@@ -1,0 +1,21 @@
+# Layout settings of the partition of release 1.4: the spare partition's,
+# read first, with the SRAM clock gates below.
+source flow/config/mts_replica_spare.tcl
+
+# SRAM clock gates, one a way, placed at the clock pins of the way's two
+# banks and hung on the register tree where the SRAMs were
+set macro_gate_master ICGx2_ASAP7_75t_L
+set macro_gate_pattern {*u_macro_gate*}
+set macro_gate_clock_pin CLK
+set macro_gate_output GCLK
+set macro_gate_count 4
+set macro_gate_offset_limit 3.0
+
+# The select island's registers have their median over way 1's result bank
+# in this netlist, and the nearest free sites lie in the channel west of it,
+# 4.8 um away, so an island may lie up to 5 um from its aim.
+set spare_offset_limit 5.0
+
+# The gate and the buffer behind it add about 40 ps at the slow corner to an
+# SRAM's clock, so the gates are fed a level higher than the SRAMs were.
+set memory_clock_levels 4
