@@ -1,0 +1,2 @@
+# Hand-made for tests/power/run.sh
+create_clock -name clk -period 1.000000000 [get_ports {clk}]
