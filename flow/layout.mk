@@ -58,7 +58,7 @@ $(replica_dir)/plan.tcl: $(replica_plan_netlist) $(replica_settings) flow/plan_f
 	@$(LAYOUT_PYTHON) flow/plan_floorplan.py replica --settings $(replica_settings) --netlist $(replica_plan_netlist) \
 	  --module mts_replica $(addprefix --lef ,$(layout_lefs)) --output $@ > $(replica_dir)/logs/plan.log
 
-$(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_inputs) flow/floorplan.tcl \
+$(replica_dir)/floorplan.odb: $(replica_dir)/plan.tcl $(replica_netlist) $(replica_inputs) flow/floorplan.tcl \
   flow/pdn_mts_replica.tcl flow/scan_swap.tcl
 	$(call layout_run,replica,$(replica_dir)/logs/floorplan.log,flow/floorplan.tcl)
 
@@ -220,10 +220,12 @@ route-top: $(top_dir)/route.png
 final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
 # Sign-off of both levels from the sources, of release 1.1's ECO top, of the
-# 1.1 GHz grade's two levels, and of release 1.3's spare base and its metal
-# ECO. Each level is built in a make of its own, so that a top is laid out on
-# its routed partition's views, and the ECO, the grade and the spare top start
-# from the routed released top. The released chain and the spare chain are
+# 1.1 GHz grade's two levels, of release 1.3's spare base and its metal ECO,
+# and of release 1.4's two levels, with the power check at the typical
+# workload on release 1.3's base and on release 1.4. Each level is built in a
+# make of its own, so that a top is laid out on its routed partition's views,
+# and the ECO, the grade, the spare top and release 1.4's top start from the
+# routed released top. The released chain and the spare chain are
 # independent and are built side by side, each at LAYOUT_THREADS. The sign-off
 # runs go one at a time; each top's own scripts (SIGNOFF_SCRIPTS, the make
 # targets of the project's own sign-off scripts) start beside the next run as
@@ -238,7 +240,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
   --settings $(top_settings)
 bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml \
-  signoff/mts_top_spare.toml signoff/mts_top_metal.toml
+  signoff/mts_top_spare.toml signoff/mts_top_metal.toml signoff/mts_top_lp.toml
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
@@ -252,12 +254,13 @@ define own_scripts_background
   done; echo $$status > $(SIGNOFF_LOGS)/own_$(1).status ) &
 endef
 
-# Layouts in three steps after the partition's synthesis, which both
-# partitions share, each step of two makes side by side on disjoint targets:
-# both partitions with the patched sources and the grade's and the metal
-# ECO's synthesis; then the released top, on which the rest start; then
-# release 1.1's ECO and the grade's top beside the spare top and its metal
-# ECO.
+# Layouts in three steps after the partition's synthesis, which the released
+# and the spare partitions share, each step of two makes side by side on
+# disjoint targets: the released partition beside the spare partition, the
+# patched sources, the grade's and the metal ECO's synthesis and release
+# 1.4's synthesis and partition; then the released top, on which the rest
+# start; then release 1.1's ECO, the grade's top and release 1.4's top beside
+# the spare top and its metal ECO.
 # $(1) log label, $(2) targets of the first make, $(3) of the second
 define layouts_side_by_side
 	@$(MAKE) $(2) > $(SIGNOFF_LOGS)/layouts_$(1)_a.log 2>&1 & first=$$!; \
@@ -271,9 +274,14 @@ endef
 signoff-layouts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth-replica
-	$(call layouts_side_by_side,partitions,final-replica views-replica,spare-replica eco-sources metal-sources grade-synth metal-synth)
+	$(call layouts_side_by_side,partitions,final-replica views-replica,spare-replica eco-sources metal-sources grade-synth metal-synth lp-sources lp-synth lp-replica)
 	$(call layouts_side_by_side,top,final-top,)
-	$(call layouts_side_by_side,tops,eco-layout grade-layout,spare-top metal-layout)
+	$(call layouts_side_by_side,tops,eco-layout grade-layout lp-top,spare-top metal-layout)
+	$(MAKE) lp-macro-clocks
+
+# The typical workload's power of release 1.3's base and of release 1.4, each
+# partition before its top, which counts it at that figure.
+typical_configs := mts_replica_spare_typical mts_top_spare_typical mts_replica_lp_typical mts_top_lp_typical
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -293,8 +301,14 @@ signoff:
 	$(call own_scripts_background,mts_top_spare,$(SPARE_OWN_SIGNOFF)) \
 	$(SIGNOFF) run signoff/mts_top_metal.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_metal"; \
 	$(call own_scripts_background,mts_top_metal,$(METAL_OWN_SIGNOFF)) \
+	$(SIGNOFF) run signoff/mts_replica_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_lp"; \
+	$(SIGNOFF) run signoff/mts_top_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_lp"; \
+	$(call own_scripts_background,mts_top_lp,$(LP_OWN_SIGNOFF)) \
+	for config in $(typical_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only power || failed="$$failed $$config"; \
+	done; \
 	wait; \
-	for label in mts_top mts_top_eco mts_top_1100 mts_top_spare mts_top_metal; do \
+	for label in mts_top mts_top_eco mts_top_1100 mts_top_spare mts_top_metal mts_top_lp; do \
 	  echo "own scripts on $$label:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $(SIGNOFF_LOGS)/own_$$label.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/own_$$label.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts($$label)"; \
 	done; \

@@ -86,3 +86,37 @@ macro-clocks-replica-%:
 	$(call layout_run,replica,$(replica_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs)")
 
 lp-macro-clocks: $(call macro_clock_reports,$(LP_REPLICA_DIR)) $(call macro_clock_reports,$(SPARE_REPLICA_DIR))
+
+# the project's own sign-off scripts on the top of release 1.4
+LP_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_lp
+LP_OWN_PARTITION_RUN ?= $(BUILD)/signoff/mts_replica_lp
+LP_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_lp OWN_TOP_RUN=$(LP_OWN_TOP_RUN) \
+  OWN_PARTITION_RUN=$(LP_OWN_PARTITION_RUN) \
+  OWN_TOP_NETLIST=$(LP_TOP_DIR)/final/mts_top.v OWN_TOP_DEF=$(LP_TOP_DIR)/final/mts_top.def \
+  OWN_REPLICA_NETLIST=$(LP_REPLICA_DIR)/final/mts_replica.v OWN_REPLICA_DEF=$(LP_REPLICA_DIR)/final/mts_replica.def \
+  OWN_REPLICA_LEF=$(LP_REPLICA_DIR)/final/mts_replica.lef \
+  OWN_RTL_FILES="$(LP_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(LP_SETTINGS_TOP)
+
+.PHONY: lp-signoff-scripts
+lp-signoff-scripts: $(LP_SRC)/patched
+	@for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(LP_OWN_SIGNOFF) || exit 1; done
+
+# one of them, as lp-signoff-targets for signoff-targets
+lp-signoff-%: $(LP_SRC)/patched
+	@$(MAKE) --no-print-directory signoff-$* $(LP_OWN_SIGNOFF)
+
+# hand-off views of both levels, written as the spare base's
+.PHONY: lp-views
+lp-views:
+	$(MAKE) views-replica-files $(LP_REPLICA_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_lp
+	$(MAKE) views-top-files $(LP_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_lp \
+	  top_views_dir=$(VIEWS_DIR)/mts_top_lp
+
+# the document picture of the top of release 1.4
+.PHONY: lp-picture
+lp-picture: $(LP_TOP_DIR)/final/mts_top.odb
+	@LAYOUT_LEFS="$(layout_lefs) $(LP_REPLICA_DIR)/final/mts_replica.lef" LAYOUT_DEF=$(LP_TOP_DIR)/final/mts_top.def \
+	  LAYOUT_IMAGE=doc/images/mts_top_lp.png LAYOUT_IMAGE_WIDTH=260 QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $(LP_TOP_DIR)/logs/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(LP_TOP_DIR)/logs/doc_picture.log; exit 1; }
+	@echo "doc/images/mts_top_lp.png drawn from $(LP_TOP_DIR)/final/mts_top.def"
