@@ -1,0 +1,55 @@
+# Release 1.3's spare top at the typical workload, for the power check alone:
+# the signed-off layout of mts_top_spare, simulated with the typical test of
+# release 1.4's bench, each partition counted at the spare partition's own
+# typical figure.
+include = "signoff/mts_top_1100.limits.toml"
+design = "designs/mts_top_spare_typical.json"
+patience = 3
+
+[vars]
+top = "build/mts_top_spare"
+partition = "build/mts_replica_spare"
+
+[files]
+synth = "build/mts_top_1100/synth/mts_top.v"
+def = "$top/final/mts_top.def"
+gds = "$top/final/mts_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "mts_replica"
+lef = "$partition/final/mts_replica.lef"
+gds = "$partition/final/mts_replica.gds"
+lib = { slow = "$partition/final/mts_replica_slow.lib", typical = "$partition/final/mts_replica_typical.lib", fast = "$partition/final/mts_replica_fast.lib" }
+report = "build/signoff/mts_replica_spare_typical/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mts_top_1100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mts_top_1100.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mts_top_1100.sdc"]
+
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+# the measured window of the typical test, with the peak configuration's
+# macro addition
+[power]
+workload = "test=typical"
+from_ns = "typical_start_ns"
+to_ns = "typical_end_ns"
+macro_mw.fakeram_256x64 = 0.20
