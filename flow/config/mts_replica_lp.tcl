@@ -16,6 +16,9 @@ set macro_gate_offset_limit 3.0
 # 4.8 um away, so an island may lie up to 5 um from its aim.
 set spare_offset_limit 5.0
 
-# The gate and the buffer behind it add about 40 ps at the slow corner to an
-# SRAM's clock, so the gates are fed a level higher than the SRAMs were.
+# The gate and the buffer behind it put 33 ps at the fast corner and 61 ps at
+# the slow one between the gate's clock pin and its SRAMs', so the gates are
+# fed two levels higher than the SRAMs were, from the root net. Fed one level
+# higher, the SRAMs were clocked 12 ps before the registers' mean at the fast
+# corner, against 26 ps in release 1.3, and they are now 24 ps before it.
 set memory_clock_levels 4

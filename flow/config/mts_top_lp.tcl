@@ -10,7 +10,7 @@ set macro_gate_output GCLK
 set macro_gate_count 4
 set macro_gate_offset_limit 3.0
 
-# The gate and the buffer behind it add about 40 ps at the slow corner to an
-# SRAM's clock, so the shadow's gates are fed a level higher than its SRAMs
+# The gate and the buffer behind it delay the SRAMs' clock as in the
+# partition, so the shadow's gates are fed two levels higher than its SRAMs
 # were.
-set memory_clock_levels 3
+set memory_clock_levels 4
