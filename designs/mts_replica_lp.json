@@ -47,17 +47,17 @@
     "instance": "dut.u_replica0",
     "plusargs": [
       "+test=workload",
-      "+test=basic +then=flush_all",
+      "+test=basic +then=flush_all,idle_lookup",
       "+test=full +then=flush_full,flush_lookups",
       "+test=aging +then=flush_keep",
-      "+test=parity +then=flush_repair",
-      "+test=order +then=flush_queue,flush_backlog,flush_view",
+      "+test=parity +then=flush_repair,idle_bist",
+      "+test=order +then=flush_queue,flush_backlog,flush_view,idle_search",
       "+test=reset_core +then=flush_reset",
       "+test=reset_random",
       "+test=bist",
-      "+test=clear_counters",
-      "+test=clear_race",
-      "+test=clear_traffic"
+      "+test=clear_counters +then=typical",
+      "+test=clear_race +then=idle_reset",
+      "+test=clear_traffic +then=idle_list"
     ]
   },
   "flow": {
