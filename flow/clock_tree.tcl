@@ -25,7 +25,7 @@ proc macro_gated {iterm} {
     return 0
   }
   foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $settings::macro_gate_master} {
+    if {[$other isOutputSignal] && [string match $settings::macro_gate_master [[[$other getInst] getMaster] getName]]} {
       return 1
     }
   }
@@ -33,12 +33,15 @@ proc macro_gated {iterm} {
 }
 
 set memory_pins {}
+set gated_memories 0
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] ni $memory_masters} {
     continue
   }
   set iterm [$inst findITerm $settings::memory_clock_pin]
-  if {[$iterm getNet] ne "NULL" && ![macro_gated $iterm]} {
+  if {[$iterm getNet] ne "NULL" && [macro_gated $iterm]} {
+    incr gated_memories
+  } elseif {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
     lappend memory_pins $iterm
   }
@@ -47,16 +50,24 @@ puts "clock tree: [llength $memory_pins] SRAM clock pins taken off the clock net
 
 # Where the SRAM clocks are gated, the gates' clock pins come off instead and
 # are hung on the register tree as the SRAMs are, with their SRAMs behind them.
+# A gate is found by its name and any clock-gate cell, so that a gate that
+# repair resized is still found, and a count that differs from the plan stops
+# the stage rather than leave a way's SRAMs on the free tree.
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[info exists settings::macro_gate_master] && [[$inst getMaster] getName] eq $settings::macro_gate_master
+  if {[info exists settings::macro_gate_master] && [string match $settings::macro_gate_master [[$inst getMaster] getName]]
       && [string match $settings::macro_gate_pattern [string map {\\ {}} [$inst getName]]]} {
     set iterm [$inst findITerm $settings::macro_gate_clock_pin]
     $iterm disconnect
-    lappend memory_pins $iterm
+    lappend macro_gates $iterm
   }
 }
 if {[info exists settings::macro_gate_master]} {
-  puts "clock tree: [llength $memory_pins] SRAM and macro gate clock pins taken off the clock net"
+  if {[llength $macro_gates] != $settings::macro_gate_count || $gated_memories != 2 * $settings::macro_gate_count
+      || [llength $memory_pins] > 0} {
+    error "clock tree: [llength $macro_gates] SRAM gates and $gated_memories gated SRAMs found, [llength $memory_pins] SRAMs ungated"
+  }
+  puts "clock tree: [llength $macro_gates] SRAM gate clock pins taken off the clock net, $gated_memories SRAMs behind them"
 }
 
 # tree
@@ -150,7 +161,7 @@ proc net_location {net} {
   error "net [$net getName] has no driver"
 }
 
-foreach iterm $memory_pins {
+foreach iterm [concat $memory_pins $macro_gates] {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -166,6 +177,13 @@ foreach iterm $memory_pins {
   }
   $iterm connect $feed
   set memory [[$iterm getInst] getName]
+
+  # A gate takes its feed net directly: its own clock pin is light, and a
+  # buffer ahead of it would clock its SRAMs one buffer later.
+  if {[lsearch -exact $macro_gates $iterm] >= 0} {
+    puts [format "clock tree: %s fed from %s" $memory [$feed getName]]
+    continue
+  }
   set buffer [insert_buffer -buffer_cell $settings::clock_buffer -load_pins [list [get_pins $memory/[[$iterm getMTerm] getName]]] \
     -location [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}]] \
     -buffer_name clkbuf_memory -net_name clknet_memory]
@@ -175,10 +193,7 @@ foreach iterm $memory_pins {
 # A gate drives its SRAMs through a clock buffer each beside the pin. The
 # gate alone took 150 ps at the slow corner into two SRAM clock pins.
 if {[info exists settings::macro_gate_master]} {
-  foreach iterm $memory_pins {
-    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne $settings::macro_gate_clock_pin} {
-      continue
-    }
+  foreach iterm $macro_gates {
     set gate [$iterm getInst]
     foreach load [[[$gate findITerm $settings::macro_gate_output] getNet] getITerms] {
       if {[$load isOutputSignal]} {

@@ -32,7 +32,8 @@ proc worst_slack_from {pins} {
   return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
-# Mean clock arrival at the registers, for comparison with the SRAMs
+# Mean clock arrival at the registers on the core clock, for comparison with
+# the SRAMs
 set register_arrivals {}
 foreach inst [get_cells -hierarchical *] {
   set cell [get_lib_cells -of_objects $inst -quiet]
@@ -40,7 +41,7 @@ foreach inst [get_cells -hierarchical *] {
     continue
   }
   set pin [get_pins -quiet [get_full_name $inst]/CLK]
-  if {$pin ne ""} {
+  if {$pin ne "" && [get_name [get_property $pin clocks]] eq $settings::clock_port} {
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }
@@ -69,7 +70,7 @@ if {[info exists settings::macro_gate_master]} {
   puts $report [format "%-48s %9s %9s %9s %9s" gate clock_ps vs_mean enable_setup enable_hold]
   foreach inst [get_cells -hierarchical *] {
     set cell [get_lib_cells -of_objects $inst -quiet]
-    if {$cell eq "" || [get_name $cell] ne $settings::macro_gate_master
+    if {$cell eq "" || ![string match $settings::macro_gate_master [get_name $cell]]
         || ![string match $settings::macro_gate_pattern [get_full_name $inst]]} {
       continue
     }

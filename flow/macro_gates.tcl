@@ -5,7 +5,7 @@ puts $gate_report [format "%-40s %8s %8s %8s %8s %7s %s" gate target_x target_y 
 set gate_count 0
 
 foreach inst [$spare_block getInsts] {
-  if {[[$inst getMaster] getName] ne $settings::macro_gate_master
+  if {![string match $settings::macro_gate_master [[$inst getMaster] getName]]
       || ![string match $settings::macro_gate_pattern [string map {\\ {}} [$inst getName]]]} {
     continue
   }

@@ -82,10 +82,21 @@ $(LP_REPLICA_DIR)/reports/macro_clocks_%.txt: $(LP_REPLICA_DIR)/final/mts_replic
 $(SPARE_REPLICA_DIR)/reports/macro_clocks_%.txt: $(SPARE_REPLICA_DIR)/final/mts_replica.odb flow/macro_clocks.tcl
 	$(MAKE) --no-print-directory macro-clocks-replica-$* $(SPARE_REPLICA_LAYOUT)
 
+$(LP_TOP_DIR)/reports/macro_clocks_%.txt: $(LP_TOP_DIR)/final/mts_top.odb flow/macro_clocks.tcl
+	$(MAKE) --no-print-directory macro-clocks-top-$* $(LP_TOP_LAYOUT)
+
+$(SPARE_TOP_DIR)/reports/macro_clocks_%.txt: $(SPARE_TOP_DIR)/final/mts_top.odb flow/macro_clocks.tcl
+	$(MAKE) --no-print-directory macro-clocks-top-$* $(SPARE_TOP_LAYOUT)
+
 macro-clocks-replica-%:
 	$(call layout_run,replica,$(replica_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs)")
 
-lp-macro-clocks: $(call macro_clock_reports,$(LP_REPLICA_DIR)) $(call macro_clock_reports,$(SPARE_REPLICA_DIR))
+macro-clocks-top-%:
+	$(call layout_run,top,$(top_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,\
+	  LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs) $(replica_views)/mts_replica_$*.lib")
+
+lp-macro-clocks: $(foreach dir,$(LP_REPLICA_DIR) $(SPARE_REPLICA_DIR) $(LP_TOP_DIR) $(SPARE_TOP_DIR),\
+  $(call macro_clock_reports,$(dir)))
 
 # the project's own sign-off scripts on the top of release 1.4
 LP_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_lp

@@ -4,7 +4,7 @@ source flow/config/mts_replica_spare.tcl
 
 # SRAM clock gates, one a way, placed at the clock pins of the way's two
 # banks and hung on the register tree where the SRAMs were
-set macro_gate_master ICGx2_ASAP7_75t_L
+set macro_gate_master ICG*
 set macro_gate_pattern {*u_macro_gate*}
 set macro_gate_clock_pin CLK
 set macro_gate_output GCLK
@@ -17,8 +17,9 @@ set macro_gate_offset_limit 3.0
 set spare_offset_limit 5.0
 
 # The gate and the buffer behind it put 33 ps at the fast corner and 61 ps at
-# the slow one between the gate's clock pin and its SRAMs', so the gates are
-# fed two levels higher than the SRAMs were, from the root net. Fed one level
-# higher, the SRAMs were clocked 12 ps before the registers' mean at the fast
-# corner, against 26 ps in release 1.3, and they are now 24 ps before it.
-set memory_clock_levels 4
+# the slow one between the gate's clock pin and its SRAMs'. Each gate is fed
+# one level higher than the SRAMs were, and straight from that net with no
+# buffer of its own, so that the SRAMs are clocked about 25 ps before the
+# registers' mean at the fast corner, as in release 1.3. Fed from the root
+# net, the gates had tripled the partition's clock pin capacitance.
+set memory_clock_levels 3

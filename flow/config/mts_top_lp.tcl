@@ -3,7 +3,7 @@
 source flow/config/mts_top_spare.tcl
 
 # SRAM clock gates, one for each of the shadow's ways
-set macro_gate_master ICGx2_ASAP7_75t_L
+set macro_gate_master ICG*
 set macro_gate_pattern {*u_macro_gate*}
 set macro_gate_clock_pin CLK
 set macro_gate_output GCLK
@@ -11,6 +11,6 @@ set macro_gate_count 4
 set macro_gate_offset_limit 3.0
 
 # The gate and the buffer behind it delay the SRAMs' clock as in the
-# partition, so the shadow's gates are fed two levels higher than its SRAMs
-# were.
-set memory_clock_levels 4
+# partition, so the shadow's gates are fed one level higher than its SRAMs
+# were, straight from that net.
+set memory_clock_levels 3
