@@ -280,8 +280,20 @@ signoff-layouts:
 	$(MAKE) lp-macro-clocks
 
 # The typical workload's power of release 1.3's base and of release 1.4, each
-# partition before its top, which counts it at that figure.
-typical_configs := mts_replica_spare_typical mts_top_spare_typical mts_replica_lp_typical mts_top_lp_typical
+# partition before its top, which counts it at that figure. make typical-power
+# runs them alone and writes the partitions' figures into the tops'
+# configurations, which make signoff only checks.
+typical_pairs := mts_replica_spare_typical:mts_top_spare_typical mts_replica_lp_typical:mts_top_lp_typical
+PARTITION_POWER = $(LAYOUT_PYTHON) scripts/partition_power.py
+
+.PHONY: typical-power
+typical-power:
+	@for pair in $(typical_pairs); do \
+	  partition=$${pair%:*}; top=$${pair#*:}; \
+	  $(SIGNOFF) run signoff/$$partition.toml --only power || exit 1; \
+	  $(PARTITION_POWER) --report $(BUILD)/signoff/$$partition/report.json --config signoff/$$top.toml || exit 1; \
+	  $(SIGNOFF) run signoff/$$top.toml --only power || exit 1; \
+	done
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -304,8 +316,12 @@ signoff:
 	$(SIGNOFF) run signoff/mts_replica_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_lp"; \
 	$(SIGNOFF) run signoff/mts_top_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_lp"; \
 	$(call own_scripts_background,mts_top_lp,$(LP_OWN_SIGNOFF)) \
-	for config in $(typical_configs); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only power || failed="$$failed $$config"; \
+	for pair in $(typical_pairs); do \
+	  partition=$${pair%:*}; top=$${pair#*:}; \
+	  $(SIGNOFF) run signoff/$$partition.toml --only power || failed="$$failed $$partition"; \
+	  $(PARTITION_POWER) --report $(BUILD)/signoff/$$partition/report.json --config signoff/$$top.toml --check \
+	    || failed="$$failed $$top"; \
+	  $(SIGNOFF) run signoff/$$top.toml --only power || failed="$$failed $$top"; \
 	done; \
 	wait; \
 	for label in mts_top mts_top_eco mts_top_1100 mts_top_spare mts_top_metal mts_top_lp; do \

@@ -33,7 +33,7 @@ sdc = ["constraints/mts_replica_1100.sdc"]
 # the measured window of the typical test, with the peak configuration's
 # macro addition
 [power]
-workload = "test=typical"
+workload = "+test=typical"
 from_ns = "typical_start_ns"
 to_ns = "typical_end_ns"
 macro_mw.fakeram_256x64 = 0.19

@@ -26,7 +26,6 @@ name = "mts_replica"
 lef = "$partition/final/mts_replica.lef"
 gds = "$partition/final/mts_replica.gds"
 lib = { slow = "$partition/final/mts_replica_slow.lib", typical = "$partition/final/mts_replica_typical.lib", fast = "$partition/final/mts_replica_fast.lib" }
-report = "build/signoff/mts_replica_lp_typical/report.json"
 
 [[mode]]
 name = "func"
@@ -46,10 +45,13 @@ modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.030]
 
-# the measured window of the typical test, with the peak configuration's
-# macro addition
+# The measured window of the typical test, with the peak configuration's
+# macro addition. Each partition counts at its own run's figure on the same
+# test (mts_replica_lp_typical),
+# which scripts/partition_power.py writes below and make signoff checks.
 [power]
-workload = "test=typical"
+workload = "+test=typical"
 from_ns = "typical_start_ns"
 to_ns = "typical_end_ns"
 macro_mw.fakeram_256x64 = 0.20
+macro_mw.mts_replica = 16.888
