@@ -50,6 +50,16 @@ step spare_top_design signoff run signoff/mts_top_spare.toml --only lock,design 
 step metal_design signoff run signoff/mts_top_metal.toml --only lock,design -j 3 --out "$out/metal_design"
 step metal_difference bash tests/metal/run.sh
 
+# release 1.4: lock and design of its two configurations on the patched
+# sources, the whole bench of its top with the new tests, and the power
+# breakdown on its test case (bench, coverage and mutants of the partition and
+# the mutants of the top are left out for time: make signoff runs them)
+step lp_sources make lp-sources
+step lp_replica_design signoff run signoff/mts_replica_lp.toml --only lock,design -j 3 --out "$out/lp_replica_design"
+step lp_top_design signoff run signoff/mts_top_lp.toml --only lock,design -j 3 --out "$out/lp_top_design"
+step lp_bench signoff run signoff/mts_top_lp.toml --only bench -j 3 --out "$out/lp_bench"
+step power_breakdown bash tests/power/run.sh
+
 # partition through global placement, with the flow's stop checks and the floorplan check
 step replica_place make ci-place-replica
 
