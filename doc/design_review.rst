@@ -11,6 +11,15 @@ plan and the RTL patch were searched for faults in the same way before the
 signed-off base was laid out (T1 to T10). T1 to T5 are corrections of the
 interface text, each with a new test; the RTL patch needed no change.
 
+For release 1.4 the specification's clocking and power sections, the RTL
+patch and the flow's handling of the SRAM clock gates were searched for
+faults before the signed-off layouts (U1 to U5), on the partition's trial
+layouts and with SRAM models whose read data turns to noise after every
+cycle without a gated edge. No functional fault was found: the twelve runs
+of the top bench and the replica's unit bench passed with those models, and
+broken gates failed them. U1 and U4 changed the flow, U2 and U3 the
+specification, and U5 is a margin that the sign-off timing covers.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 32 17
@@ -231,3 +240,56 @@ interface text, each with a new test; the RTL patch needed no change.
      - equivalence of the ECO's netlist with the patched RTL (sign-off
        ``equiv`` and the difference's proof), and testbench test
        flush_keep
+   * - U1
+     - The trial layout fed the partition's SRAM gates from the clock port
+       net (``memory_clock_levels`` 4 with leaves at depth 5), which the
+       specification did not say. The port net grew from 17 to 149 um and
+       the partition's ``clk`` pin from 4.9 to 28.4 fF, and the top was
+       never timed with it.
+     - medium
+     - Each gate is fed one level higher than the SRAMs were and straight
+       from that net, with no buffer of its own, and each SRAM has a clock
+       buffer behind the gate. The partition's ``clk`` pin is 4.3 fF again,
+       and the SRAMs are clocked 24 ps before the registers' mean at the
+       fast corner, as in release 1.3.
+     - partition and top layouts, ``reports/macro_clocks_*.txt``, sign-off
+       timing and flat timing of release 1.4
+   * - U2
+     - The gates' test enable is ``scan_en``, but no scan flop sits behind
+       them, so the reason given (the chains see free-running SRAM clocks)
+       does not hold. In shift the SRAMs are clocked with the chains'
+       contents on their inputs, about 10.8 mW, and lose their contents.
+     - low
+     - Kept as the statement of work asks. The specification now says that
+       the test enable keeps the SRAMs clocked in shift as before release
+       1.4, which no chain needs, and what it costs.
+     - specification, SRAM clock gates
+   * - U3
+     - With the gates, the peak workload clocks a replica's macros in 89 to
+       92% of the cycles and the shadow's in 14 to 17%, so the
+       specification's peak statement was wrong and the key bank addition
+       (0.19 and 0.20 mW) no longer lifts the least key bank to the
+       specification's 3.3 mW.
+     - low
+     - The peak workload is restated (every lookup cycle, and in a list
+       slot the ways that the list writes). The addition stays as released,
+       as the power targets require, and is charged to idle macros too.
+     - specification, power; power check of both levels
+   * - U4
+     - The flow found the gates by their cell name (``ICGx2``). A gate that
+       repair resized before the tree stage would have put its way's SRAMs
+       back on the free tree, with no error.
+     - low
+     - Gates are found by instance name and any clock-gate cell, and the
+       tree stage stops unless it finds ``macro_gate_count`` gates, twice as
+       many gated SRAMs and no ungated one.
+     - the tree stage's stop, seen to fail once with a wrong count
+   * - U5
+     - Hold into the partition's SRAM inputs at the fast corner was 6.1 ps
+       in the trial layout, below the flow's 10 ps repair margin, because
+       the write data's launching flops sit on early gates of their own.
+     - low
+     - No change: the sign-off timing passes. The final margin is in the
+       macro clock report and the run record.
+     - ``reports/macro_clocks_fast.txt``, sign-off timing
+

@@ -480,6 +480,76 @@ at depth 2 of 5 in the partition and 9 of 12 at the top. That clocks it about
 which was 441 ps on the address and 362 ps on the write data at the slow
 corner in the trial layout of runs 07 and 08.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Release 1.4 gates the SRAM clocks. The kit's SRAM views charge their clock
+pin on every edge whether ``ce_in`` is high or not, about 2.96 mW a macro at
+909 ps, so an idle macro costs nearly as much as a busy one. A way's key bank
+and result bank are always enabled together, in the replica by
+``bank_enable`` and in the shadow by ``sweep || access``, so each way has one
+gate for its two macros: four in each partition and four in the shadow, 20 in
+all. One gate per macro would add 20 gates and 20 enables for no cycle
+saved.
+
+Each gate is an ``ICGx2`` behind ``mts_clock_gate`` (``u_macro_gate`` in
+``g_bank[w]`` of the replica and ``g_way[w]`` of the shadow). Its enable is
+the collar's macro enable, the way's bank enable outside BIST and the BIST
+read or write in BIST mode, so the macro is clocked in exactly the cycles in
+which ``ce_in`` is high, and BIST opens it for every access. The collar's
+compare and fail registers stay on the free clock. The test enable is
+``scan_en``, which keeps the SRAMs clocked in shift as they were before
+release 1.4. No scan flop sits behind these gates, so no chain needs it, and
+in shift the SRAMs are written with whatever the chains hold (about 10.8 mW
+of clock power at 100 MHz, and their contents are lost), which is of no
+consequence because BIST and the sweep after reset rewrite them (design
+review U2).
+
+The function is unchanged. The gate's latch samples the enable while the
+clock is low and passes the edge at which the macro would have sampled the
+same ``ce_in``. In a cycle without an edge the macro holds its read data,
+where an ungated macro with ``ce_in`` low read an unknown word. No logic uses
+read data after a cycle without an access: the match stage reads the macros
+only in the cycle after the hash stage's access, and the engine's read
+registers load only in the cycle after ``read_issued``.
+
+The flow places each gate at the middle of its two macros' clock pins, which
+face each other across the way's channel, and fixes it before the second
+global placement (``flow/macro_gates.tcl``). The tree stage takes the gate's
+clock pin off the net, as it did the SRAM clock pins, and hangs it straight
+on the nearest net one level higher than the SRAMs were fed
+(``memory_clock_levels`` 3). Each SRAM then gets a ``BUFx12f`` of its own
+beside its pin, behind the gate, because the gate alone took 150 ps at the
+slow corner into two SRAM clock pins. The stage stops unless it finds every
+gate and every SRAM behind one (design review U4).
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 also gates the replica's wide registers that loaded in every
+cycle but matter only in the cycles that carry a lookup or a list. The power
+check of release 1.3's partition at peak showed the 350 list input flops at
+0.49 mW and the 68 lookup input flops at 0.20 mW, against 0.08 mW for the
+top's 350 broadcast flops, which sit behind a gate.
+
+==============================  ======  ===================  =========================
+registers                       flops   gate                 enable
+==============================  ======  ===================  =========================
+``in_list_data``                350     ``u_list_gate``      ``list_valid`` (port)
+``in_lookup_key``, ``_tag``     68      ``u_lookup_gate``    ``lookup_valid`` (port)
+``hash_key``, ``hash_tag``      68      ``u_hash_gate``      ``in_lookup_valid``
+``read_key``, ``read_tag``      68      ``u_read_gate``      ``hash_valid``
+``match_result``, ``match_tag`` 72      ``u_match_gate``     ``read_valid``
+==============================  ======  ===================  =========================
+
+Each register now holds in the cycles without its valid bit instead of
+loading the idle value. Nothing reads it then: the compare and the result
+select use the key, tag and results only behind ``read_lookup`` and
+``match_hit``, the commit queue takes the list word only with
+``in_list_valid``, and ``result_tag`` and ``result_data`` are defined only
+with ``result_valid`` (see the interface). The bucket registers, which also
+carry the commit and sweep addresses, stay on the free clock.
+
 Hold
 ~~~~
 
@@ -698,6 +768,34 @@ the block takes 152.7 mW and a partition 30.45 mW. Its limits share the
 2.4% at peak as 0.6% for the partition and 1.8% for the top: the partition
 drops 0.14% and the top 1.38%, 1.90% together at 1.25 times peak against
 3% (run 13).
+
+Power
+-----
+
+Power is stated at two workloads of the top-level bench, each measured by the
+sign-off power check on the final netlist with extracted parasitics at the
+typical corner.
+
+===========  =========================================================================
+workload     traffic
+===========  =========================================================================
+peak         ``workload``: every pipe at seven lookups in eight cycles and a list
+             committed in every idle slot, so a replica's macros are accessed
+             in every lookup cycle, and in a list slot the ways that the list
+             writes
+typical      ``typical``: the table filled through learns to 512 entries, 32 of
+             them static, then a window of 4,096 cycles in which each pipe looks
+             up in half of its cycles at random from a fixed seed (keeping its
+             idle slot in eight), 90% of the keys present and 10% absent, one
+             learn of a new key every 64 cycles on the four pipes in turn and one
+             delete of a present key every 64 cycles, with no configuration
+             command, aging, BIST or scan
+===========  =========================================================================
+
+The typical test prints the window's first and last edge as the figures
+``typical_start_ns`` and ``typical_end_ns``, and the power check reads only
+that window, so the fill is left out. At the top each partition counts at
+its own run's figure for the same workload.
 
 Spare cells
 -----------
