@@ -414,7 +414,7 @@ def analyse(run, config_path, repository):
         family, threshold = classify_standard(cell)
         if family:
             kinds[cell] = (family, threshold)
-        elif cell in runs:
+        elif cell in runs or (cell in addition and not (cell in views and views[cell]["memory"])):
             kinds[cell] = ("hardened", None)
         elif cell in views and views[cell]["memory"]:
             if not views[cell]["clock"]:
@@ -483,7 +483,9 @@ def analyse(run, config_path, repository):
             entry["clock_pin_mw"].append(share * 1e3)
             entry["internal_mw"].append(internal * 1e3)
         elif family == "hardened":
-            path, verdict = runs[cell]
+            # A run with no levels check (--only power) counts a partition
+            # at the configuration's figure alone.
+            path, verdict = runs.get(cell, (None, None))
             if cell in addition:
                 power, source = addition[cell], "configuration power.macro_mw"
             else:
