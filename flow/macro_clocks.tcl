@@ -24,6 +24,35 @@ proc worst_slack {kind pins} {
   return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
+# clock arrival at the register that launches or captures a path
+proc register_clock {path side} {
+  set cell [get_cells -quiet -of_objects [get_property $path $side]]
+  if {$cell eq ""} {
+    return "port"
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} {
+    return "-"
+  }
+  return [format "%.1f" [get_property $clock_pin arrival_max_rise]]
+}
+
+proc worst_launch_clock {pins} {
+  set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [register_clock [lindex $paths 0] startpoint]
+}
+
+proc worst_capture_clock {pins} {
+  set paths [find_timing_paths -path_delay max -from $pins -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [register_clock [lindex $paths 0] endpoint]
+}
+
 proc worst_slack_from {pins} {
   set paths [find_timing_paths -path_delay max -from $pins -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -47,10 +76,12 @@ foreach inst [get_cells -hierarchical *] {
 }
 set register_mean [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts $report [format "corner %s: %d registers, clock arrival mean %.1f ps, range %.1f to %.1f ps" $corner \
-  [llength $register_arrivals] [expr {$register_mean}] \
-  [expr {[tcl::mathfunc::min {*}$register_arrivals]}] [expr {[tcl::mathfunc::max {*}$register_arrivals]}]]
+  [llength $register_arrivals] $register_mean \
+  [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
 puts $report ""
-puts $report [format "%-48s %9s %9s %9s %9s %9s" macro clock_ps vs_mean setup_in hold_in setup_out]
+puts $report "launch_ps: clock at the register that launches the worst hold path into the SRAM;"
+puts $report "capture_ps: clock at the register that captures the worst setup path out of it"
+puts $report [format "%-48s %9s %9s %9s %9s %9s %9s %9s" macro clock_ps vs_mean launch_ps hold_in capture_ps setup_in setup_out]
 
 foreach inst [get_cells -hierarchical *] {
   set cell [get_lib_cells -of_objects $inst -quiet]
@@ -60,9 +91,10 @@ foreach inst [get_cells -hierarchical *] {
   set name [get_full_name $inst]
   set arrival [get_property [get_pins $name/$settings::memory_clock_pin] arrival_max_rise]
   set inputs [get_pins -quiet "$name/addr_in* $name/wd_in* $name/ce_in $name/we_in"]
-  puts $report [format "%-48s %9.1f %9.1f %9s %9s %9s" $name [expr {$arrival}] \
-    [expr {($arrival - $register_mean)}] [worst_slack max $inputs] [worst_slack min $inputs] \
-    [worst_slack_from [get_pins -quiet $name/rd_out*]]]
+  set outputs [get_pins -quiet $name/rd_out*]
+  puts $report [format "%-48s %9.1f %9.1f %9s %9s %9s %9s %9s" $name $arrival \
+    [expr {$arrival - $register_mean}] [worst_launch_clock $inputs] [worst_slack min $inputs] \
+    [worst_capture_clock $outputs] [worst_slack max $inputs] [worst_slack_from $outputs]]
 }
 
 if {[info exists settings::macro_gate_master]} {
@@ -77,8 +109,8 @@ if {[info exists settings::macro_gate_master]} {
     set name [get_full_name $inst]
     set arrival [get_property [get_pins $name/$settings::macro_gate_clock_pin] arrival_max_rise]
     set enable [get_pins $name/ENA]
-    puts $report [format "%-48s %9.1f %9.1f %9s %9s" $name [expr {$arrival}] \
-      [expr {($arrival - $register_mean)}] [worst_slack max $enable] [worst_slack min $enable]]
+    puts $report [format "%-48s %9.1f %9.1f %9s %9s" $name $arrival \
+      [expr {$arrival - $register_mean}] [worst_slack max $enable] [worst_slack min $enable]]
   }
 }
 close $report

@@ -31,6 +31,24 @@ mts_replica_1100,setup_slack_ns,0.096457
 mts_replica_1100,synth_cells,9459
 mts_replica_1100,timed_endpoints,22271
 mts_replica_1100,wire_length_um,95994.3
+mts_replica_lp,bench_cycles,14487
+mts_replica_lp,bench_lists_per_kcycle,125
+mts_replica_lp,bench_lookup_latency_cycles,5
+mts_replica_lp,bench_lookups_per_kcycle,875
+mts_replica_lp,bench_typical_end_ns,14089.1
+mts_replica_lp,bench_typical_start_ns,10361.7
+mts_replica_lp,cell_area_um2,2166.28
+mts_replica_lp,core_area_um2,11925.3
+mts_replica_lp,die_area_um2,12451.9
+mts_replica_lp,excepted_endpoints,0
+mts_replica_lp,exceptions,4
+mts_replica_lp,hold_slack_ns,0.012667
+mts_replica_lp,period_ns,0.909
+mts_replica_lp,power_mw,27.5491
+mts_replica_lp,setup_slack_ns,0.087902
+mts_replica_lp,synth_cells,9338
+mts_replica_lp,timed_endpoints,22298
+mts_replica_lp,wire_length_um,96418.9
 mts_replica_spare,bench_cycles,14487
 mts_replica_spare,bench_lists_per_kcycle,125
 mts_replica_spare,bench_lookup_latency_cycles,5
@@ -98,6 +116,25 @@ mts_top_eco,setup_slack_ns,0.026267
 mts_top_eco,synth_cells,16388
 mts_top_eco,timed_endpoints,40831
 mts_top_eco,wire_length_um,400875
+mts_top_lp,bench_cycles,14487
+mts_top_lp,bench_lists_per_kcycle,125
+mts_top_lp,bench_lookup_latency_cycles,5
+mts_top_lp,bench_lookups_per_kcycle,875
+mts_top_lp,bench_typical_end_ns,14089.1
+mts_top_lp,bench_typical_start_ns,10361.7
+mts_top_lp,cell_area_um2,4706.37
+mts_top_lp,core_area_um2,84658.5
+mts_top_lp,die_area_um2,86020.8
+mts_top_lp,excepted_endpoints,336
+mts_top_lp,exceptions,12
+mts_top_lp,hold_slack_ns,0.013502
+mts_top_lp,max_delays_ns,5.909
+mts_top_lp,period_ns,0.909
+mts_top_lp,power_mw,121.318
+mts_top_lp,setup_slack_ns,0.011804
+mts_top_lp,synth_cells,16688
+mts_top_lp,timed_endpoints,40843
+mts_top_lp,wire_length_um,398248
 mts_top_metal,bench_cycles,14487
 mts_top_metal,bench_lists_per_kcycle,125
 mts_top_metal,bench_lookup_latency_cycles,5
