@@ -207,3 +207,26 @@ buffer ``clkbuf_4_0__f_clk``, which now also feeds the spare flops' leaf
 buffers in its corner. The sum of the worst of each level is 1.632% at peak,
 2.04% at 1.25 times peak against 3%. The metal ECO changes no cell and no
 supply wire; its figures are in run 16.
+
+Gated SRAM clocks (release 1.4)
+-------------------------------
+
+Release 1.4 has the spare base's bumps, grids, spares and peak workload, with
+the SRAM and register clock gates of the specification. At peak the SRAMs are
+no longer clocked in the cycles that do not access them (a replica's ways in
+89 to 92% of the cycles, the shadow's in 14 to 17%), so the block takes
+121.32 mW and a partition 27.55 mW, against 153.45 and 30.57 mW in release
+1.3 (sign-off runs of ``mts_replica_lp`` and ``mts_top_lp``, run 19).
+
+===============  ====  ======  =======  =====
+level            rail  drop    in mV    limit
+===============  ====  ======  =======  =====
+partition alone  VDD   0.181%  1.26     0.6%
+partition alone  VSS   0.144%  1.01     0.6%
+top              VDD   1.231%  8.62     1.8%
+top              VSS   1.247%  8.73     1.8%
+===============  ====  ======  =======  =====
+
+The sum of the worst of each level is 1.428% at peak, 1.79% at 1.25 times
+peak against 3%, both lower than release 1.3's. The peak workload still
+bounds the typical one (75.84 mW), so no drop is given for it.

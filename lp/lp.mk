@@ -106,7 +106,8 @@ LP_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_lp OWN_TOP_RUN=$(LP_OWN_TOP_RU
   OWN_TOP_NETLIST=$(LP_TOP_DIR)/final/mts_top.v OWN_TOP_DEF=$(LP_TOP_DIR)/final/mts_top.def \
   OWN_REPLICA_NETLIST=$(LP_REPLICA_DIR)/final/mts_replica.v OWN_REPLICA_DEF=$(LP_REPLICA_DIR)/final/mts_replica.def \
   OWN_REPLICA_LEF=$(LP_REPLICA_DIR)/final/mts_replica.lef \
-  OWN_RTL_FILES="$(LP_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(LP_SETTINGS_TOP)
+  OWN_RTL_FILES="$(LP_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(LP_SETTINGS_TOP) \
+  TARGETS_PORT_SPREAD=30
 
 .PHONY: lp-signoff-scripts
 lp-signoff-scripts: $(LP_SRC)/patched

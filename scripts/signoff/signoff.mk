@@ -180,7 +180,8 @@ signoff-targets:
 	  --partition-netlist $(OWN_REPLICA_NETLIST) --top-netlist $(OWN_TOP_NETLIST) \
 	  --signoff-report $(OWN_TOP_RUN)/report.json --partition-report $(OWN_PARTITION_RUN)/report.json \
   --four-state-log $(OWN_FOUR_STATE)/run.log \
-	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
+	  $(if $(TARGETS_ONLY),--only "$(TARGETS_ONLY)") $(if $(TARGETS_PORT_SPREAD),--port-spread-limit $(TARGETS_PORT_SPREAD)) \
+	  > $(OWN_SIGNOFF)/targets.txt; status=$$?; cat $(OWN_SIGNOFF)/targets.txt; exit $$status
 
 # Failing setup endpoints of a top by path class, from a run of the sign-off
 # command (CLASS_RUN): its layout, its slow parasitics and the constraints as

@@ -165,6 +165,8 @@ def main():
     parser.add_argument("--four-state-log", help="log of the four-state run, which measures broadcast to write")
     parser.add_argument("--stage", default="final", help="the layout stage read, printed with the table")
     parser.add_argument("--only", help="comma-separated targets to judge, the others are left out and listed")
+    parser.add_argument("--port-spread-limit", type=float, default=PORT_SPREAD_LIMIT_PS,
+                        help="bar of the port registers' spread in ps; release 1.4 holds it to the aim")
     arguments = parser.parse_args()
 
     partition_settings = read_settings(arguments.partition_settings)
@@ -265,9 +267,10 @@ def main():
         if figure is None:
             raise NotMeasured(f"{arguments.signoff_report} has no port_skew_ns")
         spread = 1000 * figure
-        verdict = "pass" if spread <= PORT_SPREAD_LIMIT_PS else "FAIL"
-        table.add("port-register spread", f"{spread:.1f} ps from the mean (top)",
-                  f"<= {PORT_SPREAD_LIMIT_PS:g} ps, aim {PORT_SPREAD_AIM_PS:g}", verdict)
+        limit = arguments.port_spread_limit
+        verdict = "pass" if spread <= limit else "FAIL"
+        bar = f"<= {limit:g} ps" if limit <= PORT_SPREAD_AIM_PS else f"<= {limit:g} ps, aim {PORT_SPREAD_AIM_PS:g}"
+        table.add("port-register spread", f"{spread:.1f} ps from the mean (top)", bar, verdict)
 
     # The two levels' static drops add. Each run gives its worst rail at the
     # peak workload; the sum is judged at 1.25 times peak, since static drop
