@@ -408,3 +408,37 @@ spare partitions, whose views are the base's. The configurations' constraints
 are the grade's (``constraints/*_1100.sdc``) and their limits
 ``signoff/*_1100.limits.toml``.
 
+
+Release 1.4: gated SRAM clocks
+------------------------------
+
+Release 1.4 is release 1.3's function with the flush of static entries in
+the RTL, and clock gates in front of the SRAMs and on the replica's lookup
+and list words, laid out again at 909 ps with release 1.3's spare-cell plan
+(``mts_replica_lp`` and ``mts_top_lp``, runs 18 and 19). Pins, pin order,
+outline and bumps are release 1.0's, as in release 1.3. The gates are inside
+the levels: the chip sees no new clock, port or constraint, and the SDC is
+the grade's (``constraints/*_1100.sdc``).
+
+==================================  ==================================================
+view or figure                      release 1.4 against release 1.3's base
+==================================  ==================================================
+pins, LEF outline, pin order        unchanged (the sign-off frozen check)
+partition ``clk`` pin               4.3 fF in its slow Liberty (4.9 fF)
+partition insertion delay           162 ps at the slow corner (156 ps)
+top clock arrival at registers      352 ps mean at the slow corner (314 ps)
+port registers from the mean        within the sign-off bar (own targets below)
+setup, slow corner; hold            top +11.8 / +13.5 ps; partition +87.9 / +12.7 ps
+power at peak                       121.32 mW (153.45), partition 27.55 (30.57)
+power at the typical workload       75.84 mW (152.67), partition 16.89 (30.34)
+static drop at peak                 top 1.25%, partition 0.18% (1.38%, 0.25%)
+==================================  ==================================================
+
+Power now depends on the traffic, so the chip's power budget should take the
+peak figure for sizing the supply and the typical one for the thermal and
+average budget. The power figures come from the sign-off power check on the
+specification's two workloads; the Liberty views carry timing only. In scan
+shift the SRAMs are clocked in every cycle as before, and they lose their
+contents, which BIST and the sweep after reset rewrite. ``make views``
+writes the views into ``build/views/mts_replica_lp`` and
+``build/views/mts_top_lp`` and checks them with the clock at 909 ps.

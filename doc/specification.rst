@@ -797,6 +797,20 @@ The typical test prints the window's first and last edge as the figures
 that window, so the fill is left out. At the top each partition counts at
 its own run's figure for the same workload.
 
+Release 1.4's SRAM and register clock gates take the block from 153.45 to
+121.32 mW at peak and from 152.67 to 75.84 mW at the typical workload
+(run 19 of the run records). At the typical workload the SRAM clock pins are
+still 12.0 of a partition's 16.9 mW, because every lookup reads all four ways.
+
+=========================  =================  =================
+mW                         release 1.3 base   release 1.4
+=========================  =================  =================
+partition, peak            30.57              27.55
+block, peak                153.45             121.32
+partition, typical         30.34              16.89
+block, typical             152.67             75.84
+=========================  =================  =================
+
 Spare cells
 -----------
 
@@ -1355,6 +1369,49 @@ RTL; the four added for the fault hunt were not run against it. With these, the 
 28 of 30 mutants and 19 of 20 in control logic. The survivors are release
 1.1's (13, 26 and 94), and no mutant of the draw lands on the flush lines, so
 the evidence for the new logic is the tests above.
+
+Release 1.4
+~~~~~~~~~~~
+
+``lp/tb.patch`` adds six tests to release 1.3's bench and changes none: each
+runs through ``+then`` after the tests already in its run, which end in the
+same cycle as before. A long idle stretch is at least 300 cycles with no
+lookup, list, learn or engine work, so that every SRAM gate is closed.
+
+=================  ===============  ======================================================
+test               after            checks
+=================  ===============  ======================================================
+``typical``        clear_counters   the typical workload of the power section, every
+                                    result against the model, and the window's two
+                                    figures
+``idle_lookup``    flush_all        four stretches of 300 to 1,000 cycles, then a lookup
+                                    on every pipe in the first cycle, hits and misses,
+                                    once with the pipes one at a time
+``idle_list``      clear_traffic    an insert into each way, a one-move insert, an update
+                                    and two deletes, each sent after a stretch and looked
+                                    up on every pipe in the cycle after its ack
+``idle_search``    flush_view       engine searches started after a stretch: one move, two
+                                    moves and a full search of 64 nodes, each key on the
+                                    path looked up and its place checked by aging
+``idle_bist``      flush_repair     two BIST sessions on all 40 memories after stretches,
+                                    expecting a pass, then lookups and learns
+``idle_reset``     clear_race       three core resets after 320 to 600 idle cycles: old
+                                    keys miss from the 8th cycle after ``rst_n`` rises,
+                                    and a learn on each pipe goes in on the first cycle
+                                    of ``learn<p>_ready``
+=================  ===============  ======================================================
+
+Every new test passes on release 1.1's and 1.3's RTL as well, and the typical
+window is the same cycle for cycle in the three releases, so the typical
+test measures release 1.3's layouts too. Each was seen to fail on a broken
+gate in a scratch copy of the RTL: the replica's gate without BIST
+(``idle_bist``), a replica gate one cycle late (``idle_lookup``), a gate that
+misses list writes (``idle_list``), a shadow gate that misses engine reads or
+opens a cycle late (``idle_search``), a gate that misses the sweep
+(``idle_reset``) and one a cycle early (``typical``). Every one of these also
+fails a test of the earlier releases, since any access after one idle cycle
+shows it, and the bench has no way to plant a BIST fault, so ``idle_bist``
+has no failing case of its own.
 
 RTL freeze
 ----------

@@ -68,6 +68,37 @@ many SRAMs behind them and no SRAM left on the free tree (design review U4).
 Given a count of 5 on the partition's placed database, it stopped with
 ``clock tree: 4 SRAM gates and 8 gated SRAMs found, 0 SRAMs ungated``.
 
+Port registers at the top
+-------------------------
+
+The top of trial D meets every sign-off bar (setup +11.8 ps, hold +13.5 ps),
+but its port registers lie up to 34.0 ps from their mean clock arrival
+(sign-off ``clocks``, worst at the fast corner), against the grade's 30 ps
+and release 1.3's 22.6 ps. The tree builder made the top's tree deeper than
+release 1.3's (leaves at depth 13 against 9, latency 201 to 390 ps against
+164 to 347 at the tree stage) from a placement that differs only by the
+flush logic and the shadow's gates, and the late registers are 78 of four
+request-queue entries, each behind its own gate::
+
+  u_request_queue1.g_entry[0].word[10]/CLK  0.3845 ns  (mean 0.352, SS)
+  clkbuf_2_2__f__06171_ at (147.2, 8.6) drives a leaf buffer at (189.3, 45.6)
+  u_request_queue1.g_entry[0].word[*] placed from x = 3.0 to 193.9 um
+
+=====================================================  ================================
+attempt on the top's tree                              result
+=====================================================  ================================
+``clock_tree_synthesis -balance_levels``               no change: the builder says it
+                                                       balances gated branches already
+``repair_clock_nets`` (152 um, its default)            no change: no net that long
+``repair_clock_nets -max_wire_length 60``              81 buffers on 57 nets; setup
+                                                       -57.9 ps on the global routes,
+                                                       stopped by the flow
+=====================================================  ================================
+
+The 30 ps bar stays open in ``signoff/pending``; the project's targets
+script holds release 1.4's top to it, so ``make signoff`` reports the miss.
+None of the three settings was kept.
+
 Not done: a trial with a stronger gate (``ICGx4DC`` to ``ICGx8DC``) driving
 both SRAM pins without the buffers, which the review suggested as an
 alternative to D.

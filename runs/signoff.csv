@@ -49,6 +49,7 @@ mts_replica_lp,setup_slack_ns,0.087902
 mts_replica_lp,synth_cells,9338
 mts_replica_lp,timed_endpoints,22298
 mts_replica_lp,wire_length_um,96418.9
+mts_replica_lp_typical,power_mw,16.8881
 mts_replica_spare,bench_cycles,14487
 mts_replica_spare,bench_lists_per_kcycle,125
 mts_replica_spare,bench_lookup_latency_cycles,5
@@ -65,6 +66,7 @@ mts_replica_spare,setup_slack_ns,0.103606
 mts_replica_spare,synth_cells,9459
 mts_replica_spare,timed_endpoints,22271
 mts_replica_spare,wire_length_um,96086.2
+mts_replica_spare_typical,power_mw,30.343
 mts_top,bench_cycles,14487
 mts_top,bench_lists_per_kcycle,125
 mts_top,bench_lookup_latency_cycles,5
@@ -135,6 +137,7 @@ mts_top_lp,setup_slack_ns,0.011804
 mts_top_lp,synth_cells,16688
 mts_top_lp,timed_endpoints,40843
 mts_top_lp,wire_length_um,398248
+mts_top_lp_typical,power_mw,75.8434
 mts_top_metal,bench_cycles,14487
 mts_top_metal,bench_lists_per_kcycle,125
 mts_top_metal,bench_lookup_latency_cycles,5
@@ -169,3 +172,4 @@ mts_top_spare,setup_slack_ns,0.033175
 mts_top_spare,synth_cells,16481
 mts_top_spare,timed_endpoints,40831
 mts_top_spare,wire_length_um,390119
+mts_top_spare_typical,power_mw,152.667
