@@ -427,7 +427,7 @@ pins, LEF outline, pin order        unchanged (the sign-off frozen check)
 partition ``clk`` pin               4.3 fF in its slow Liberty (4.9 fF)
 partition insertion delay           162 ps at the slow corner (156 ps)
 top clock arrival at registers      352 ps mean at the slow corner (314 ps)
-port registers from the mean        within the sign-off bar (own targets below)
+port registers from the mean        34.0 ps at most (22.6 ps); the grade aims at 30
 setup, slow corner; hold            top +11.8 / +13.5 ps; partition +87.9 / +12.7 ps
 power at peak                       121.32 mW (153.45), partition 27.55 (30.57)
 power at the typical workload       75.84 mW (152.67), partition 16.89 (30.34)
