@@ -3,7 +3,8 @@ Run table
 
 Slow corner, 1.0 GHz up to run 11 and 909 ps (the 1.1 GHz grade) from run 12. Setup and
 hold in ps. Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
-and 08 to 17 are the sign-off command's. Cells are the placed cells of one level (the
+and 08 to 18 are the sign-off command's, except run 18's trial at global route, which
+is the flow's. Cells are the placed cells of one level (the
 top's count leaves out the partitions' cells).
 
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
@@ -37,6 +38,10 @@ run  level and stage               WNS          TNS              hold    overflo
 17   spare partition, 1.3 sign-off +103.6       0                +5.2    0         0    10,969, 54.0%
 17   spare top, 1.3 sign-off       +33.2        0                +12.0   0         0    31,255, 69.7%
 17   metal ECO top, 1.3 sign-off   +31.1        0                +12.0   0         0    31,255, 69.7%
+18   lp partition, trial B         +92.5        0                +12.2   --        --   --, 54.7%
+18   lp partition, sign-off        +87.9        0                +12.7   0         0    11,503, 54.3%
+18   lp top, sign-off              +11.8        0                +13.5   0         0    32,049, 69.7%
+18   lp top, repair_clock_nets 60  -57.9        -930.8           +10.3   --        --   --, 69.9%
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -52,7 +57,9 @@ Records: ``01_partition_first_placement.rst``, ``02_top_first_placement.rst``,
 ``13_grade_top_layout.rst``, ``14_release_1_2_signoff.rst`` (which also
 signed off releases 1.0 and 1.1 again with run 11's figures),
 ``15_spare_base.rst``, ``16_metal_eco.rst``, ``17_release_1_3_signoff.rst`` (which also
-signed off releases 1.0 to 1.2 again with their recorded figures). Run 06 counted
+signed off releases 1.0 to 1.2 again with their recorded figures),
+``18_sram_clock_gates.rst``, ``19_power_recovery.rst`` (power by step at both
+workloads, from the sign-off power check). Run 06 counted
 the partitions with no power (see run 08), so its drop understates the
 top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.
