@@ -1413,6 +1413,14 @@ fails a test of the earlier releases, since any access after one idle cycle
 shows it, and the bench has no way to plant a BIST fault, so ``idle_bist``
 has no failing case of its own.
 
+The sign-off mutant check on release 1.4's sources draws the same survivors
+as before. At the top they are release 1.1's 13, 26 and 94: ``make
+proofs-lp`` runs release 1.1's proofs on the patched sources (the repair
+compare now stands at line 681) and passes on yices and on z3, and
+``tests/eco/bench_deposit.sh`` with ``BENCH_DEPOSIT_SRC=build/lp/src`` passes
+``clear_wrap``. The partition's five (13, 21, 90, 92 and 101 of the released
+draw, drawn as 12, 20, 90, 92 and 101 on these sources) are answered below.
+
 RTL freeze
 ----------
 

@@ -132,3 +132,14 @@ lp-picture: $(LP_TOP_DIR)/final/mts_top.odb
 	  $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl > $(LP_TOP_DIR)/logs/doc_picture.log 2>&1 \
 	  || { tail -n 20 $(LP_TOP_DIR)/logs/doc_picture.log; exit 1; }
 	@echo "doc/images/mts_top_lp.png drawn from $(LP_TOP_DIR)/final/mts_top.def"
+
+# The proofs behind the top's mutant survivors on release 1.4's sources, as
+# release 1.1's (make proofs-eco). The metal patch adds seven lines above the
+# BAD_WAIT case of the engine, so the compare of proof-repair-done moves to
+# line 681.
+LP_REPAIR_LINE := 681
+
+.PHONY: proofs-lp
+proofs-lp: lp-sources
+	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(LP_SRC)/rtl REPAIR_LINE=$(LP_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_lp \
+	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"
