@@ -92,6 +92,40 @@ At the top, the shadow's SRAM clock pins fell from 23.65 to 0.92 mW at the
 typical workload, and its combinational logic by 0.31 mW; the partitions
 account for the rest (121.37 to 67.55 mW).
 
+Layouts
+-------
+
+Sign-off runs with ``--record`` of the signed-off layouts (``build/signoff``),
+both SIGNOFF PASS::
+
+  SIGNOFF PASS mts_replica_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS mts_top_lp: 31 passed; not applicable: antenna, rebuilt, record
+
+=======================================  =====================  =====================
+figure                                   release 1.4            release 1.3 base
+=======================================  =====================  =====================
+setup, slow corner, top / partition      +11.8 / +87.9 ps       +33.2 / +103.6 ps
+hold, fast corner, top / partition       +13.5 / +12.7 ps       +12.0 / +5.2 ps
+flat setup / hold (own script)           +19.9 / +12.7 ps       +41.8 / +9.9 ps
+port registers from the mean, top        34.0 ps                22.6 ps
+clock latency, mean, slow (sign-off)     top 352 ps, part. 162  top 314 ps, part. 156
+SRAMs against the registers' mean, fast  part. -24 ps, top -10  part. -26 ps, top -20
+placed cells, top / partition            32,049 / 11,503        31,255 / 10,969
+utilization, top / partition             69.7% / 54.33%         69.7% / 54.04%
+SLVT share, top / partition / block      14.8 / 2.2 / 7.4%      15.7 / 3.0 / 8.3%
+spares, top / partition                  315 / 210              315 / 210
+static drop at peak, top / partition     1.247% / 0.181%        1.384% / 0.248%
+both levels at 1.25 times peak           1.78%                  2.04%
+=======================================  =====================  =====================
+
+The SRAM row is our own report (``reports/macro_clocks_fast.txt``). The
+partition has 534 more placed cells than the base, about the same number of
+hold buffers (868 against 843, ``reports/hold_buffers.txt``: more on the scan
+paths, 279 against 160, fewer on the list inputs, and 15 against 103 on the
+SRAM write data), the gates, the SRAMs'
+buffers behind them and the register gates' subtrees. The port-register
+spread misses the grade's 30 ps (run 18).
+
 What limits the rest
 --------------------
 
