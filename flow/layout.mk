@@ -330,6 +330,66 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
+# Each release alone, for a shorter run than make signoff: its partitions in
+# one make and its tops in the next, its configurations one at a time, release
+# 1.4's typical-workload pairs, then its tops' own scripts in turn. Release 1.4
+# also builds release 1.3's base, since its typical figure is measured
+# against that base's.
+release_partitions_1.0 := final-replica views-replica
+release_tops_1.0 := final-top
+release_configs_1.0 := mts_replica mts_top
+release_scripts_1.0 := signoff-scripts
+
+release_partitions_1.1 := final-replica views-replica eco-sources
+release_tops_1.1 := final-top eco-layout
+release_configs_1.1 := mts_replica mts_top_eco
+release_scripts_1.1 := eco-signoff-scripts
+
+release_partitions_1.2 := final-replica views-replica eco-sources grade-synth
+release_tops_1.2 := final-top grade-layout
+release_configs_1.2 := mts_replica_1100 mts_top_1100
+release_scripts_1.2 := grade-signoff-scripts
+
+release_partitions_1.3 := final-replica views-replica spare-replica eco-sources metal-sources grade-synth metal-synth
+release_tops_1.3 := final-top spare-top metal-layout
+release_configs_1.3 := mts_replica_spare mts_top_spare mts_top_metal
+release_scripts_1.3 := spare-signoff-scripts metal-signoff-scripts
+
+release_partitions_1.4 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica
+release_tops_1.4 := final-top spare-top lp-top lp-macro-clocks
+release_configs_1.4 := mts_replica_lp mts_top_lp
+release_pairs_1.4 := $(typical_pairs)
+release_scripts_1.4 := lp-signoff-scripts
+
+releases := 1.0 1.1 1.2 1.3 1.4
+
+.PHONY: $(addprefix signoff-release-,$(releases))
+$(addprefix signoff-release-,$(releases)): signoff-release-%:
+	@rm -rf $(SIGNOFF_LOGS)/release_$* && mkdir -p $(SIGNOFF_LOGS)/release_$*
+	$(MAKE) synth-replica
+	$(MAKE) $(release_partitions_$*)
+	$(MAKE) $(release_tops_$*)
+	@for config in $(filter $(bump_configs),$(patsubst %,signoff/%.toml,$(release_configs_$*))); do \
+	  $(BUMP_SOURCES) --config $$config --check || exit 1; \
+	done
+	@failed=""; \
+	for config in $(release_configs_$*); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
+	done; \
+	for pair in $(release_pairs_$*); do \
+	  partition=$${pair%:*}; top=$${pair#*:}; \
+	  $(SIGNOFF) run signoff/$$partition.toml --only power || failed="$$failed $$partition"; \
+	  $(PARTITION_POWER) --report $(BUILD)/signoff/$$partition/report.json --config signoff/$$top.toml --check \
+	    || failed="$$failed $$top"; \
+	  $(SIGNOFF) run signoff/$$top.toml --only power || failed="$$failed $$top"; \
+	done; \
+	for target in $(release_scripts_$*); do \
+	  log=$(SIGNOFF_LOGS)/release_$*/$$target.log; \
+	  $(MAKE) $$target > $$log 2>&1 || failed="$$failed $$target"; \
+	  echo "$$target:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off of release $* failed:$$failed"; exit 1; fi
+
 # spare islands of a final layout, for levels whose settings have them
 $(replica_dir)/reports/spares_final.txt: $(replica_dir)/final/mts_replica.odb flow/spare_report.tcl flow/spares_common.tcl
 	@$(replica_env) $(PNR) -exit -no_splash -threads 1 flow/spare_report.tcl > $(replica_dir)/logs/spare_report.log 2>&1 \
