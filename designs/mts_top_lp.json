@@ -60,10 +60,10 @@
       "+test=workload",
       "+test=basic +then=flush_all,idle_lookup",
       "+test=full +then=flush_full,flush_lookups",
-      "+test=aging +then=flush_keep",
+      "+test=aging +then=flush_keep,hit_bits",
       "+test=parity +then=flush_repair,idle_bist",
       "+test=order +then=flush_queue,flush_backlog,flush_view,idle_search",
-      "+test=reset_core +then=flush_reset",
+      "+test=reset_core +then=flush_reset,hit_reset",
       "+test=reset_random",
       "+test=bist",
       "+test=clear_counters +then=typical",
