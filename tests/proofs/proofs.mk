@@ -48,3 +48,23 @@ ECO_REPAIR_LINE := 674
 proofs-eco: eco-sources
 	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco \
 	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"
+
+# The partition's mutant survivors 90, 92 and 101 on both SMT solvers, on the
+# released sources and on release 1.4's, each run into its own folder. Every
+# run goes ahead when another fails, and the failures are listed at the end.
+SURVIVOR_PROOFS ?= bist_write select read_valid
+
+.PHONY: proofs-survivors
+proofs-survivors: lp-sources
+	@failed=""; \
+	for sources in rtl lp; do \
+	  rtl=rtl; \
+	  if [ $$sources = lp ]; then rtl=$(LP_SRC)/rtl; fi; \
+	  for engine in yices z3; do \
+	    for proof in $(SURVIVOR_PROOFS); do \
+	      PROOF_ENGINE=$$engine PROOF_DIR=$(BUILD)/proofs_survivors_$${sources}_$$engine PROOF_TIMEOUT=$(PROOF_TIMEOUT) \
+	        bash tests/proofs/$$proof.sh $$rtl || failed="$$failed $$proof/$$sources/$$engine"; \
+	    done; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "survivor proofs failed:$$failed"; exit 1; fi
