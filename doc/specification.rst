@@ -1373,7 +1373,7 @@ the evidence for the new logic is the tests above.
 Release 1.4
 ~~~~~~~~~~~
 
-``lp/tb.patch`` adds six tests to release 1.3's bench and changes none: each
+``lp/tb.patch`` adds eight tests to release 1.3's bench and changes none: each
 runs through ``+then`` after the tests already in its run, which end in the
 same cycle as before. A long idle stretch is at least 300 cycles with no
 lookup, list, learn or engine work, so that every SRAM gate is closed.
@@ -1399,6 +1399,15 @@ test               after            checks
                                     keys miss from the 8th cycle after ``rst_n`` rises,
                                     and a learn on each pipe goes in on the first cycle
                                     of ``learn<p>_ready``
+``hit_bits``       flush_keep       a dynamic entry in all 1,024 places with no move, every
+                                    bucket aged (hit mask 1111); four rounds in which a
+                                    bucket's four entries are hit on four different pipes,
+                                    rotating, each followed by an age of every bucket
+                                    (1111, nothing deleted); a last age with no hit
+                                    deletes every entry
+``hit_reset``      flush_reset      a dynamic entry in all 1,024 places, which sets every
+                                    hit bit, then a core reset, after which every bucket
+                                    ages with no hit and no deletion
 =================  ===============  ======================================================
 
 Every new test passes on release 1.1's and 1.3's RTL as well, and the typical
@@ -1411,7 +1420,9 @@ opens a cycle late (``idle_search``), a gate that misses the sweep
 (``idle_reset``) and one a cycle early (``typical``). Every one of these also
 fails a test of the earlier releases, since any access after one idle cycle
 shows it, and the bench has no way to plant a BIST fault, so ``idle_bist``
-has no failing case of its own.
+has no failing case of its own. ``hit_bits`` and ``hit_reset`` pass on
+release 1.3's RTL in their runs, and on release 1.1's alone, since the flush
+tests before them need the flush.
 
 The sign-off mutant check on release 1.4's sources draws the same survivors
 as before. At the top they are release 1.1's 13, 26 and 94: ``make
@@ -1420,6 +1431,92 @@ compare now stands at line 681) and passes on yices and on z3, and
 ``tests/eco/bench_deposit.sh`` with ``BENCH_DEPOSIT_SRC=build/lp/src`` passes
 ``clear_wrap``. The partition's five (13, 21, 90, 92 and 101 of the released
 draw, drawn as 12, 20, 90, 92 and 101 on these sources) are answered below.
+
+Mutants 12 and 20 touch one hit bit each in ``u_replica0``: 12 keeps the bit
+of way 1 at bucket 215 through a reset, and 20 never sets the bit of way 3 at
+bucket 185. The engine puts the OR of the four replicas' hit bits of the aged
+bucket on the status word, ways without an entry included, so both reach the
+ports. ``hit_reset`` catches 12 (the age of bucket 215 after the reset reports
+way 1 as hit) and ``hit_bits`` catches 20 (the entry at way 3, bucket 185 is
+reported as not hit after a lookup hit it). A first version that used one
+bucket in each group of sixteen missed both, so the two tests cover all 1,024
+places. With them in the bench, the sign-off check catches 12 and 20, each
+also seen to fail when applied by hand in a scratch copy of the RTL.
+
+The draw on these sources also lists mutant 8 in some runs, and sets it aside
+in others, since the tool gives each equivalence about a minute. It sets
+``moved_from[1]`` to 1 instead of 0 in ``mts_commit_queue`` wherever way 1
+is not moved by the chain. ``moved`` and ``moved_from`` are assigned under
+the same condition, so the mutant changes ``moved_from[w]`` only where
+``moved[w]`` is 0. The queue stores the pair as ``hit_copy`` and
+``hit_source``, the replica carries both through the same two stages, and
+the only reader of ``hit_source`` picks it under ``match_hit_copy``. No
+output can differ. A scratch simulation of the queue on every list kind and
+all 64 chain codes found no difference at its head, and the whole bench
+passes with the mutant; neither is a proof.
+
+Mutants 90, 92 and 101 cannot be reached by a test, and ``make
+proofs-survivors`` runs a proof of each on yices and on z3, on the released
+sources and on release 1.4's. Each proof first shows an invariant by
+induction from the top's ports (``rst_n`` low for at least 8 cycles,
+``scan_en`` low), and then splits a miter of the partition, whose flops,
+clock gates and macros are cut into ports, into cases that the invariant
+covers.
+
+Mutant 90 holds the BIST write select of way 0's result bank at 1, so in BIST
+mode every access to that macro writes the background word, reads included.
+The macro returns the old word on a write, so the collar compares the same
+data as before, and the word just read is only overwritten with the
+background that it already holds, since March C- reads a word only after the
+same run has written it. ``bist_write.sh`` proves by induction that whenever
+``u_replica0`` reads that bank in BIST mode, the word at the address equals
+the read's background on all 32 bits, and five miter cases (no BIST mode, no
+read, a write, a read of an all-zero and of an all-one word) show the
+mutant's next state and outputs equal to the RTL's. It assumes macros
+without faults and ties the lookups low, which no BIST state depends on. The
+proof starts at the sixth cycle, so a BIST read from unknown flop values
+before the power-up reset reaches the partition is argued away (the sweep
+rewrites every word before a lookup) and not proved.
+
+Mutant 101 drops ``in_reset`` from the load of ``read_valid``, so a lookup in
+the hash stage at the first edge of a partition reset sets ``read_valid`` in
+the mutant only. The induction shows that the reset pin is still high at the
+next edge, so ``match_valid`` and ``match_hit`` load zero in both designs. On
+the released sources nothing else reads ``read_valid``. In release 1.4 it
+also opens ``u_match_gate``, so the mutant loads ``match_tag`` and
+``match_result`` in reset, and ``result_tag`` shows the dropped lookup's tag
+while ``result_valid`` is low, until the next lookup reaches the match stage.
+The interface defines ``result_tag`` and ``result_data`` only with
+``result_valid``, so ``read_valid.sh`` compares them only then. Its harness
+proves that while the two designs' registers may differ, ``in_reset`` is
+high, ``match_valid`` and ``match_hit`` are zero and ``result_valid`` is low,
+ten miter cases cover every state, and a scan of the inversion's fan-out
+shows that no other register depends on it.
+
+Mutant 92 holds way 0's match at 0 in the priority term of a higher way, so
+a lookup that matched in way 0 and in that way at once would return the OR of
+two results and set two hit bits. The engine keeps a key in one place at
+most, so a lookup matches in one way at most and the term never acts.
+``select.sh`` proves that the partition's BIST mode pin rises only while its
+reset pin has been high for a cycle, and that every inversion of
+``match_hit[0]``, alone and all three together, is equivalent in the five
+cases of a zero or one-hot ``match_hit``. The induction that makes
+``match_hit`` one-hot (one free key tracked at one bucket of each way through
+the commit queue, the sweep and the macros, with the engine's side of the
+list port assumed) did not finish on either solver in up to 25 minutes, at
+depths 2 and 4 and with ABC's PDR, so ``select.sh`` fails on its time-out and
+survivor 92 stays open.
+
+These proofs pass on both solvers and both sources for 90 and 101, and each
+was seen to fail on a bad input: a copy of the RTL whose last March element
+expects ones (``bist_write``), a reset of one cycle
+(``READ_VALID_RESET_LOW=1``) and a copy whose ``match_valid`` ignores the
+reset (``read_valid``). ``select.sh`` with ``SELECT_RESET_LOW=1`` failed its
+pin induction. The committed proofs of release 1.0 (``head_done.sh``,
+``repair_done.sh``) cut flops with Yosys's ``expose -evert-dff`` without
+removing the aliases of each flop's output, so a case that ties an alias
+that nothing reads constrains less than it seems. A pass stays sound, but
+those case splits have not been rewritten on the new helpers.
 
 RTL freeze
 ----------
