@@ -430,7 +430,7 @@ top clock arrival at registers      352 ps mean at the slow corner (314 ps)
 port registers from the mean        34.0 ps at most (22.6 ps); the grade aims at 30
 setup, slow corner; hold            top +11.8 / +13.5 ps; partition +87.9 / +12.7 ps
 power at peak                       121.32 mW (153.45), partition 27.55 (30.57)
-power at the typical workload       75.84 mW (152.67), partition 16.89 (30.34)
+power at the typical workload       75.84 mW (153.13), partition 16.89 (30.46)
 static drop at peak                 top 1.25%, partition 0.18% (1.38%, 0.25%)
 ==================================  ==================================================
 

@@ -798,8 +798,8 @@ that window, so the fill is left out. At the top each partition counts at
 its own run's figure for the same workload.
 
 Release 1.4's SRAM and register clock gates take the block from 153.45 to
-121.32 mW at peak and from 152.67 to 75.84 mW at the typical workload
-(run 19 of the run records). At the typical workload the SRAM clock pins are
+121.32 mW at peak and from 153.13 to 75.84 mW at the typical workload
+(runs 19 and 20 of the run records). At the typical workload the SRAM clock pins are
 still 12.0 of a partition's 16.9 mW, because every lookup reads all four ways.
 
 =========================  =================  =================
@@ -807,8 +807,8 @@ mW                         release 1.3 base   release 1.4
 =========================  =================  =================
 partition, peak            30.57              27.55
 block, peak                153.45             121.32
-partition, typical         30.34              16.89
-block, typical             152.67             75.84
+partition, typical         30.46              16.89
+block, typical             153.13             75.84
 =========================  =================  =================
 
 Spare cells

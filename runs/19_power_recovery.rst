@@ -53,6 +53,10 @@ The block's step 1 figure at peak is the top's own 11.32 mW, from a power run
 of the step 1 top with the partitions left out, plus four times the step 1
 partition; the others are whole runs. At the typical workload the block is
 50.3% below the base (the target is 20%), and at peak 20.9% below it.
+Run 20's clean rebuild of the base measures its partition at 30.459 mW
+and the block at 153.131 mW at the typical workload, which puts release
+1.4 50.5% below it. Its peak figures and release 1.4's came out the same;
+step 1 was not measured again.
 
 Partition at the typical workload, by group:
 

@@ -66,7 +66,7 @@ mts_replica_spare,setup_slack_ns,0.103606
 mts_replica_spare,synth_cells,9459
 mts_replica_spare,timed_endpoints,22271
 mts_replica_spare,wire_length_um,96086.2
-mts_replica_spare_typical,power_mw,30.343
+mts_replica_spare_typical,power_mw,30.4587
 mts_top,bench_cycles,14487
 mts_top,bench_lists_per_kcycle,125
 mts_top,bench_lookup_latency_cycles,5
@@ -172,4 +172,4 @@ mts_top_spare,setup_slack_ns,0.033175
 mts_top_spare,synth_cells,16481
 mts_top_spare,timed_endpoints,40831
 mts_top_spare,wire_length_um,390119
-mts_top_spare_typical,power_mw,152.667
+mts_top_spare_typical,power_mw,153.131
