@@ -1,9 +1,10 @@
 Run table
 =========
 
-Slow corner, 1.0 GHz up to run 11 and 909 ps (the 1.1 GHz grade) from run 12. Setup and
+Slow corner, 1.0 GHz up to run 11 and in run 20's release 1.0 rows, and 909 ps (the
+1.1 GHz grade) from run 12. Setup and
 hold in ps. Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
-and 08 to 18 are the sign-off command's, except run 18's trial at global route, which
+and 08 to 20 are the sign-off command's, except run 18's trial at global route, which
 is the flow's. Cells are the placed cells of one level (the
 top's count leaves out the partitions' cells).
 
@@ -42,6 +43,10 @@ run  level and stage               WNS          TNS              hold    overflo
 18   lp partition, sign-off        +87.9        0                +12.7   0         0    11,503, 54.3%
 18   lp top, sign-off              +11.8        0                +13.5   0         0    32,049, 69.7%
 18   lp top, repair_clock_nets 60  -57.9        -930.8           +10.3   --        --   --, 69.9%
+20   partition, 1.0 rebuilt        +187.5       0                +12.9   0         0    11,225, 54.1%
+20   top, 1.0 rebuilt              +28.5        0                +13.4   0         0    30,678, 69.6%
+20   lp partition, 1.4 sign-off    +87.9        0                +12.7   0         0    11,503, 54.3%
+20   lp top, 1.4 sign-off          +11.8        0                +13.5   0         0    32,049, 69.7%
 ===  ============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -59,7 +64,8 @@ signed off releases 1.0 and 1.1 again with run 11's figures),
 ``15_spare_base.rst``, ``16_metal_eco.rst``, ``17_release_1_3_signoff.rst`` (which also
 signed off releases 1.0 to 1.2 again with their recorded figures),
 ``18_sram_clock_gates.rst``, ``19_power_recovery.rst`` (power by step at both
-workloads, from the sign-off power check). Run 06 counted
+workloads, from the sign-off power check), ``20_release_1_4_signoff.rst`` (the clean
+rebuild and release 1.4's sign-off). Run 06 counted
 the partitions with no power (see run 08), so its drop understates the
 top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.
