@@ -1516,7 +1516,8 @@ pin induction. The committed proofs of release 1.0 (``head_done.sh``,
 ``repair_done.sh``) cut flops with Yosys's ``expose -evert-dff`` without
 removing the aliases of each flop's output, so a case that ties an alias
 that nothing reads constrains less than it seems. A pass stays sound, but
-those case splits have not been rewritten on the new helpers.
+those case splits have not been rewritten with the functions of
+``miter_cases.sh`` that remove the aliases.
 
 RTL freeze
 ----------
