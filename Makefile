@@ -112,7 +112,8 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/metal.mk
 
-# release 1.4, gated SRAM clocks on the grade with the flush in the RTL
+# the current base, release 1.5 on release 1.4's sources: gated SRAM clocks
+# on the grade with the flush in the RTL, and cloned register gates at the top
 include lp/lp.mk
 
 # equivalence of the partition with its RTL, with scan held off once the

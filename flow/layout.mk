@@ -188,6 +188,19 @@ $(top_dir)/reports/hold_buffers.txt: $(top_dir)/final/mts_top.odb flow/hold_buff
 hold-buffers: $(replica_dir)/reports/hold_buffers.txt $(top_dir)/reports/hold_buffers.txt
 	@head -n 8 $^
 
+# Structure and latency of a level's clock tree at one stage and corner, for
+# example CLOCK_REPORT_STAGE=final CLOCK_REPORT_CORNER=fast with the sign-off
+# extraction as CLOCK_REPORT_SPEF
+CLOCK_REPORT_STAGE ?= clock_tree
+CLOCK_REPORT_CORNER ?= slow
+CLOCK_REPORT_SPEF ?=
+
+.PHONY: clock-report-top
+clock-report-top:
+	$(call layout_run,top,$(top_dir)/logs/clock_report_$(CLOCK_REPORT_STAGE)_$(CLOCK_REPORT_CORNER).log,flow/clock_report.tcl,\
+	  LAYOUT_REPORT_STAGE=$(CLOCK_REPORT_STAGE) LAYOUT_CORNER=$(CLOCK_REPORT_CORNER) LAYOUT_SPEF=$(CLOCK_REPORT_SPEF) \
+	  LAYOUT_LIBS="$($(CLOCK_REPORT_CORNER)_libs) $(replica_views)/mts_replica_$(CLOCK_REPORT_CORNER).lib")
+
 # pictures, drawn by the open viewer from the DEF
 %.png: %.odb flow/picture.tcl
 	@echo "picture $@"
@@ -221,10 +234,10 @@ final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
 # Sign-off of both levels from the sources, of release 1.1's ECO top, of the
 # 1.1 GHz grade's two levels, of release 1.3's spare base and its metal ECO,
-# and of release 1.4's two levels, with the power check at the typical
-# workload on release 1.3's base and on release 1.4. Each level is built in a
+# and of the current base's two levels (release 1.5), with the power check at
+# the typical workload on release 1.3's base and on the current base. Each level is built in a
 # make of its own, so that a top is laid out on its routed partition's views,
-# and the ECO, the grade, the spare top and release 1.4's top start from the
+# and the ECO, the grade, the spare top and the base's top start from the
 # routed released top. The released chain and the spare chain are
 # independent and are built side by side, each at LAYOUT_THREADS. The sign-off
 # runs go one at a time; each top's own scripts (SIGNOFF_SCRIPTS, the make
@@ -257,9 +270,9 @@ endef
 # Layouts in three steps after the partition's synthesis, which the released
 # and the spare partitions share, each step of two makes side by side on
 # disjoint targets: the released partition beside the spare partition, the
-# patched sources, the grade's and the metal ECO's synthesis and release
-# 1.4's synthesis and partition; then the released top, on which the rest
-# start; then release 1.1's ECO, the grade's top and release 1.4's top beside
+# patched sources, the grade's and the metal ECO's synthesis and the base's
+# synthesis and partition; then the released top, on which the rest
+# start; then release 1.1's ECO, the grade's top and the base's top beside
 # the spare top and its metal ECO.
 # $(1) log label, $(2) targets of the first make, $(3) of the second
 define layouts_side_by_side
@@ -279,7 +292,7 @@ signoff-layouts:
 	$(call layouts_side_by_side,tops,eco-layout grade-layout lp-top,spare-top metal-layout)
 	$(MAKE) lp-macro-clocks
 
-# The typical workload's power of release 1.3's base and of release 1.4, each
+# The typical workload's power of release 1.3's base and of the current base, each
 # partition before its top, which counts it at that figure. make typical-power
 # runs them alone and writes the partitions' figures into the tops'
 # configurations, which make signoff only checks.
@@ -331,9 +344,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # Each release alone, for a shorter run than make signoff: its partitions in
-# one make and its tops in the next, its configurations one at a time, release
-# 1.4's typical-workload pairs, then its tops' own scripts in turn. Release 1.4
-# also builds release 1.3's base, since its typical figure is measured
+# one make and its tops in the next, its configurations one at a time, the
+# base's typical-workload pairs, then its tops' own scripts in turn. Release
+# 1.5 also builds release 1.3's base, since its typical figure is measured
 # against that base's.
 release_partitions_1.0 := final-replica views-replica
 release_tops_1.0 := final-top
@@ -355,13 +368,13 @@ release_tops_1.3 := final-top spare-top metal-layout
 release_configs_1.3 := mts_replica_spare mts_top_spare mts_top_metal
 release_scripts_1.3 := spare-signoff-scripts metal-signoff-scripts
 
-release_partitions_1.4 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica
-release_tops_1.4 := final-top spare-top lp-top lp-macro-clocks
-release_configs_1.4 := mts_replica_lp mts_top_lp
-release_pairs_1.4 := $(typical_pairs)
-release_scripts_1.4 := lp-signoff-scripts
+release_partitions_1.5 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica
+release_tops_1.5 := final-top spare-top lp-top lp-macro-clocks
+release_configs_1.5 := mts_replica_lp mts_top_lp
+release_pairs_1.5 := $(typical_pairs)
+release_scripts_1.5 := lp-signoff-scripts
 
-releases := 1.0 1.1 1.2 1.3 1.4
+releases := 1.0 1.1 1.2 1.3 1.5
 
 .PHONY: $(addprefix signoff-release-,$(releases))
 $(addprefix signoff-release-,$(releases)): signoff-release-%:
@@ -389,6 +402,20 @@ $(addprefix signoff-release-,$(releases)): signoff-release-%:
 	  echo "$$target:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off of release $* failed:$$failed"; exit 1; fi
+
+# Release 1.5 took over release 1.4's configurations, so release 1.4 is built
+# and signed off from its last commit, by that commit's own target, in a
+# worktree of its own under the build folder.
+RELEASE_1_4_COMMIT := 197306d
+release_1_4_dir := $(BUILD)/release_1.4
+
+.PHONY: signoff-release-1.4
+signoff-release-1.4:
+	@test -d $(release_1_4_dir) || git worktree add --detach $(release_1_4_dir) $(RELEASE_1_4_COMMIT)
+	@test "$$(git -C $(release_1_4_dir) rev-parse --short=7 HEAD)" = $(RELEASE_1_4_COMMIT) \
+	  || { echo "$(release_1_4_dir) is not at $(RELEASE_1_4_COMMIT)"; exit 1; }
+	$(MAKE) -C $(release_1_4_dir) signoff-release-1.4 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 # spare islands of a final layout, for levels whose settings have them
 $(replica_dir)/reports/spares_final.txt: $(replica_dir)/final/mts_replica.odb flow/spare_report.tcl flow/spares_common.tcl

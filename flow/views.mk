@@ -91,10 +91,10 @@ views-replica-files: $(replica_views_files)
 views-top-files: $(top_views_files)
 
 # Both levels, release 1.1's ECO top, the speed grade's two levels, release
-# 1.3's spare base and its metal ECO top, and release 1.4's two levels are
+# 1.3's spare base and its metal ECO top, and the current base's two levels are
 # checked, and the target fails at the end if any fails. The ECO's rules are
 # in eco/eco.mk, the grade's in grade/grade.mk, the base's in spare/spare.mk,
-# the metal ECO's in eco/metal.mk and release 1.4's in lp/lp.mk.
+# the metal ECO's in eco/metal.mk and the base's in lp/lp.mk.
 .PHONY: views
 
 views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-views metal-views lp-views flow/check_views.py

@@ -1,6 +1,7 @@
-# Release 1.4: gated SRAM clocks on the 1.1 GHz grade with the flush of
-# static entries in the RTL. Release 1.3's ECO sources with the power patches
-# go into $(LP_SRC); the released designs keep building from their own.
+# The current base, release 1.5, on release 1.4's sources: gated SRAM clocks
+# on the 1.1 GHz grade with the flush of static entries in the RTL. Release
+# 1.3's ECO sources with the power patches go into $(LP_SRC); the released
+# designs keep building from their own.
 
 LP_SRC := $(BUILD)/lp/src
 LP_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/metal_rtl.patch $(wildcard eco/metal_tb.patch) \
@@ -98,7 +99,15 @@ macro-clocks-top-%:
 lp-macro-clocks: $(foreach dir,$(LP_REPLICA_DIR) $(SPARE_REPLICA_DIR) $(LP_TOP_DIR) $(SPARE_TOP_DIR),\
   $(call macro_clock_reports,$(dir)))
 
-# the project's own sign-off scripts on the top of release 1.4
+# clock tree structure of the base's top and of release 1.3's
+.PHONY: lp-clock-report spare-clock-report
+lp-clock-report:
+	$(MAKE) --no-print-directory clock-report-top $(LP_TOP_LAYOUT)
+
+spare-clock-report:
+	$(MAKE) --no-print-directory clock-report-top $(SPARE_TOP_LAYOUT)
+
+# the project's own sign-off scripts on the base's top
 LP_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_lp
 LP_OWN_PARTITION_RUN ?= $(BUILD)/signoff/mts_replica_lp
 LP_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_lp OWN_TOP_RUN=$(LP_OWN_TOP_RUN) \
@@ -124,7 +133,7 @@ lp-views:
 	$(MAKE) views-top-files $(LP_TOP_LAYOUT) replica_views_dir=$(VIEWS_DIR)/mts_replica_lp \
 	  top_views_dir=$(VIEWS_DIR)/mts_top_lp
 
-# the document picture of the top of release 1.4
+# the document picture of the base's top
 .PHONY: lp-picture
 lp-picture: $(LP_TOP_DIR)/final/mts_top.odb
 	@LAYOUT_LEFS="$(layout_lefs) $(LP_REPLICA_DIR)/final/mts_replica.lef" LAYOUT_DEF=$(LP_TOP_DIR)/final/mts_top.def \

@@ -1,4 +1,4 @@
-# Partition of release 1.4: the grade's partition with gated SRAM clocks and
+# Partition of release 1.4, which release 1.5 keeps: the grade's partition with gated SRAM clocks and
 # the flush of static entries, laid out with spare-cell islands as release
 # 1.3's, signed off alone and then as four instances of the top of release
 # 1.4. PARTITION names the build folder of the layout that is judged.

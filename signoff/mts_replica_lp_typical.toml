@@ -1,4 +1,4 @@
-# Release 1.4's partition at the typical workload, for the power check
+# Release 1.4's partition, which release 1.5 keeps, at the typical workload, for the power check
 # alone: the signed-off layout of mts_replica_lp, simulated with the typical
 # test.
 include = ["signoff/mts_replica_1100.limits.toml", "signoff/mts_replica_lp.limits.toml"]

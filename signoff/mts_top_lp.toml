@@ -1,7 +1,8 @@
-# Top of release 1.4: the grade's top with gated SRAM clocks in the shadow and
-# the flush of static entries, laid out with spare-cell islands as release
-# 1.3's, on the partition of release 1.4, in release 1.0's outline, ports and
-# pins. TOP and PARTITION name the build folders of the layouts that are
+# Top of the current base, release 1.5: release 1.4's top (the grade's top with
+# gated SRAM clocks in the shadow and the flush of static entries, laid out
+# with spare-cell islands as release 1.3's) with its register gates cloned by
+# cluster, on the partition of release 1.4, in release 1.0's outline, ports
+# and pins. TOP and PARTITION name the build folders of the layouts that are
 # judged.
 include = ["signoff/mts_top_1100.limits.toml", "signoff/mts_top_lp.limits.toml"]
 design = "designs/mts_top_lp.json"

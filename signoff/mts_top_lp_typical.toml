@@ -1,4 +1,4 @@
-# Release 1.4's top at the typical workload, for the power check alone:
+# The current base's top (release 1.5) at the typical workload, for the power check alone:
 # the signed-off layout of mts_top_lp, simulated with the typical test of
 # its bench, each partition counted at release 1.4's partition's own
 # typical figure.
