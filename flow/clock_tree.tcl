@@ -70,6 +70,101 @@ if {[info exists settings::macro_gate_master]} {
   puts "clock tree: [llength $macro_gates] SRAM gate clock pins taken off the clock net, $gated_memories SRAMs behind them"
 }
 
+# Register gates cloned by cluster
+# A gate whose registers spread along the die's edge (a request-queue entry
+# follows its 78 port pins over the whole width) gets a subtree that spans the
+# die, which clocks the gate far ahead of its registers and the far registers
+# late. Such a gate is cloned, one clone for each cluster of its registers, so
+# that each gated net stays local. A clone shares the gate's clock, enable and
+# test enable nets and stands at its cluster's centre.
+proc register_clusters {members} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $settings::gate_clone_span * $::units_per_micron
+      && [llength $members] <= $settings::gate_clone_fanout} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+    [register_clusters [lrange $sorted $half end]]]
+}
+
+if {[info exists settings::gate_clone_span]} {
+  set units_per_micron [$block getDbUnitsPerMicron]
+  set clones 0
+  set cloned_gates 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match ICG* [$master getName]] || [string match $settings::macro_gate_pattern $name]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set members {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list $iterm $x $y]
+    }
+    if {[llength $members] < 2} {
+      continue
+    }
+    set clusters [register_clusters $members]
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    incr cloned_gates
+    set index 0
+    foreach cluster $clusters {
+      set x_sum 0
+      set y_sum 0
+      foreach member $cluster {
+        incr x_sum [lindex $member 1]
+        incr y_sum [lindex $member 2]
+      }
+      set x [expr {$x_sum / [llength $cluster]}]
+      set y [expr {$y_sum / [llength $cluster]}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+        incr index
+        continue
+      }
+      set clone [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach member $cluster {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr index
+      incr clones
+    }
+  }
+  puts "clock tree: $cloned_gates register gates cloned into $clones more, at most $settings::gate_clone_fanout registers within $settings::gate_clone_span um each"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # tree
 clock_tree_synthesis -max_skew $settings::clock_max_skew \
   -root_buf $settings::clock_buffer -buf_list $settings::clock_buffer \

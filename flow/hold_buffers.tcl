@@ -69,6 +69,9 @@ proc sink_class {master pin} {
   if {[[[ord::get_db] findMaster $master] isBlock]} {
     return "partition pin"
   }
+  if {[string match ICG* $master]} {
+    return "clock gate $pin"
+  }
   if {[string match SDF* $master] || [string match DFF* $master]} {
     return [expr {$pin eq "SI" ? "register scan input" : "register $pin"}]
   }

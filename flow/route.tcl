@@ -21,9 +21,11 @@ report_figures global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $settings::setup_margin
-unset_dont_use $settings::hold_buffers
-repair_timing -hold -hold_margin $settings::hold_margin -max_buffer_percent $settings::hold_buffer_percent
-set_dont_use $settings::hold_buffers
+if {![info exists settings::global_route_hold_repair] || $settings::global_route_hold_repair} {
+  unset_dont_use $settings::hold_buffers
+  repair_timing -hold -hold_margin $settings::hold_margin -max_buffer_percent $settings::hold_buffer_percent
+  set_dont_use $settings::hold_buffers
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
