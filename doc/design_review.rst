@@ -20,6 +20,23 @@ of the top bench and the replica's unit bench passed with those models, and
 broken gates failed them. U1 and U4 changed the flow, U2 and U3 the
 specification, and U5 is a margin that the sign-off timing covers.
 
+For release 1.5 the top's new clock tree, with its register gates cloned by
+cluster before the tree is built and hold repaired only after routing, was
+searched for faults before the final layout (V1 to V7). We worked the cases on
+two trial layouts from release 1.4's placement, one that also repairs hold on
+the global routes (x1) and the candidate that does not (x5), with the sign-off
+timing, clock, equivalence, structure, frozen and power checks and the scan
+shift simulation. In x5 the port registers lie within 15.8 ps of their mean
+clock arrival, against 34.0 ps in release 1.4 and the grade's 30 ps, which
+was the aim of the change. No functional or timing fault was found. Every
+clone's test enable comes from ``scan_en``, the final netlist is equivalent
+to the synthesized one with each register's clock, and the chains shift
+through the clones. V1 and V2 correct the specification, V5 and V7 change
+the flow, and V3, V4 and V6 are margins and figures for the release's own
+sign-off. V5 was taken into the flow, V7's fix was tried on a trial layout
+and not taken (run 21), and the specification now carries V1, V2, V4 and
+V6.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 32 17
@@ -292,4 +309,99 @@ specification, and U5 is a margin that the sign-off timing covers.
      - No change: the sign-off timing passes. The final margin is in the
        macro clock report and the run record.
      - ``reports/macro_clocks_fast.txt``, sign-off timing
-
+   * - V1
+     - The draft says that release 1.4's top tree came out four levels deeper
+       than release 1.3's, and that the entry, request, stage and list gates
+       are the 38 cloned gates. The tree builder's logs give 10 and 13
+       levels, and those gates are 37. The 38th is
+       ``u_engine.u_config.g_counter[5].u_gate``, whose 32 registers reach
+       from y = 84.0 to 173.1 um at the tree stage, and it becomes six
+       gates.
+     - low
+     - "Three levels deeper", and the counter gate named among the cloned
+       gates.
+     - the tree stage's log line (38 register gates cloned into 325 more)
+       and the gate table of ``make lp-clock-report``
+   * - V2
+     - The draft blames hold repair on the global routes for 20 to 50 ps of
+       hold slack on most learn inputs at the fast corner. Sign-off gives
+       the same spread with and without it, a median of 43.3 ps in x1 and
+       41.4 ps in x5 (``learn0_key[33]`` into entry 1 of queue 0 has 56.8
+       and 32.5 ps, and the draft's 59 ps is the flow's figure). Leaving it
+       out saves 543 hold buffers (2,576 to 2,033, and 1,322 to 1,059 behind
+       the learn inputs) and adds 17.5 ps of setup slack from the learn
+       inputs at the slow corner (22.7 to 40.2 ps). With the switch at 0 the
+       setup repair on the global routes still inserts 64 hold buffers, and
+       the Hold section still says that the top repairs hold on the global
+       routes only.
+     - low
+     - The paragraph gives the measured effect, the buffers and the setup
+       slack of x1 and x5. The Hold section says that the top of release 1.5
+       repairs hold on the extracted wires after detailed routing, and that
+       setup repair on the global routes can still add a few hold buffers.
+     - sign-off timing of the candidate, ``make hold-buffers``
+   * - V3
+     - A clone's clock arrives 7 to 37 ps before the registers' mean at the
+       fast corner in x1, where an entry gate's arrived 60 to 80 ps before
+       it, so the enables gain setup and lose hold. The least enable hold
+       slack fell from 55.8 to 23.8 ps at the fast corner in every mode
+       (``learn2_valid`` into ``u_request_queue2.g_entry[6].u_gate.u_cell_clone2``),
+       and the least enable setup slack rose from 16.9 to 41.8 ps at the
+       slow corner in ``func`` and ``mbist``. The north list gate's enable
+       now reaches 20 gates.
+     - low
+     - No change: the sign-off timing passes in all nine views. The margins
+       go into the run record.
+     - sign-off timing of the candidate
+   * - V4
+     - The SRAM gates are fed at depth 7, four levels above the deepest leaf
+       at 11 (9 and 13 in release 1.4). The shadow's SRAMs are now clocked
+       6.1 and 13.4 ps before the registers' mean at the fast corner (10.4 ps
+       in release 1.4), and the least hold slack into a shadow SRAM input
+       fell from 31.6 to 24.7 ps
+       (``u_engine.u_shadow.g_way[0].u_result_bank.u_macro/addr_in[4]``).
+       The draft does not say where the SRAM gates now hang.
+     - low
+     - No change: the sign-off timing passes and no hold buffer stands on an
+       SRAM input. The specification gives the feed depth and the margin.
+     - ``reports/macro_clocks_fast.txt`` of the candidate, sign-off timing
+   * - V5
+     - ``flow/hold_buffers.tcl`` counts a clock gate's enable pin as logic,
+       so the report does not show the hold buffers that the clones'
+       enables took: 16 in x5 and 14 in x1, against none in release 1.4.
+     - low
+     - The ENA and SE pins of clock-gate cells get a class of their own
+       (clock gate enable).
+     - ``make hold-buffers`` on the candidate
+   * - V6
+     - The clones add 325 clock gates on the free clock, and repair makes
+       210 of the 449 gates ``ICGx8DC_ASAP7_75t_SL`` (53 of 124 in release
+       1.4), whose clock pin takes 6.4 fF against 2.3 fF for the RTL's
+       ``ICGx2``. The tree builder made 266 fewer buffers and 8,123 um less
+       wire, but the sign-off power check of x5 gives 123.09 mW at peak
+       against 121.32 mW, nearly all of it clock power (4.05 against
+       2.31 mW), and 77.48 against 75.84 mW at the typical workload, 49.4%
+       below release 1.3 instead of 50.5%. The specification's power
+       figures are release 1.4's.
+     - low
+     - No change to the flow: the block stays below its goal of 153.45 mW
+       and 20% below release 1.3 at the typical workload. The specification
+       and the release table give release 1.5's figures from the signed-off
+       layout.
+     - sign-off ``power`` of ``mts_top_lp`` and ``mts_top_lp_typical``
+   * - V7
+     - The clusters halve a gate's registers by count, so a register far
+       from the others splits its whole half again and again. The counter
+       gate of V1 has 31 registers within 27 by 5 um and one 85 um south of
+       them, and it becomes six gates of 16, 8, 4, 2, 1 and 1 registers where
+       two would do. Of the 363 gates, 20 drive a single register and 44
+       drive four or fewer, each with its clock pin on the free clock.
+     - low
+     - Tried and not taken: ``register_clusters`` cutting a cluster that is
+       too wide at the widest gap between neighbouring registers along the
+       longer side made 291 gates and saved 0.70 mW at peak, but the top's
+       setup fell from +40.2 to +25.9 ps in that trial (run 21). The median
+       cut stays, and the single-register gates are listed as a weakness of
+       release 1.5.
+     - trial C of run 21 (``--only slack,power``), the gate table of
+       ``make lp-clock-report``

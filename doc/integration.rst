@@ -442,3 +442,39 @@ shift the SRAMs are clocked in every cycle as before, and they lose their
 contents, which BIST and the sweep after reset rewrite. ``make views``
 writes the views into ``build/views/mts_replica_lp`` and
 ``build/views/mts_top_lp`` and checks them with the clock at 909 ps.
+
+
+Release 1.5: the top's clock tree
+---------------------------------
+
+Release 1.5 is release 1.4 with the top's register clock gates cloned by
+cluster before its clock tree is built, and hold repaired on the top's
+extracted routing alone (see the specification, Top clock tree of release
+1.5). The partition is release 1.4's, unchanged to the last bit, and so are
+the pins, pin order, outline, bumps, ports and constraints. Only the top's
+layout and its views change (``mts_top_lp``, runs 21 and 22).
+
+==================================  ==================================================
+view or figure                      release 1.5 against release 1.4
+==================================  ==================================================
+pins, LEF outline, pin order        unchanged (the sign-off frozen check)
+partition views                     unchanged
+top clock arrival at registers      354 / 267 / 218 ps mean (SS / TT / FF), against
+                                    352 / 265 / 217 ps
+port registers from the mean        15.8 ps at most (34.0 ps); the grade aims at 30
+clock skew across the top           45.0 ps (87.7 ps)
+setup, slow corner; hold            top +40.2 / +13.3 ps (+11.8 / +13.5 ps)
+top clock to output                 412 to 629 ps slow, 238 to 380 ps fast
+power at peak                       123.09 mW (121.32), partition 27.55 (27.55)
+power at the typical workload       77.48 mW (75.84), 49.4% below release 1.3
+static drop at peak                 top 1.25%, partition 0.18% (as release 1.4)
+==================================  ==================================================
+
+The chip's tree should therefore place the block's ``clk`` pin 354 ps ahead
+of the chip registers that talk to it at the slow corner, as for release
+1.4 within 2 ps, and the port registers' spread about that mean is half of
+release 1.4's. The clones cost 1.74 mW of clock power at peak (4.05 against
+2.31 mW). ``make lp-views`` writes the views into
+``build/views/mts_replica_lp`` and ``build/views/mts_top_lp``, and
+``flow/check_views.py`` passes 14 of 14 checks on each with the clock at
+909 ps (run 22).

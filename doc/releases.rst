@@ -556,10 +556,17 @@ configurations ``signoff/mts_{replica,top}_{spare,lp}_typical.toml`` with
 survivors (``tests/proofs/bist_write.sh``, ``read_valid.sh``,
 ``select.sh``). Its settings, designs and configurations carry ``_lp`` in
 their names, and the typical-workload configurations ``_typical``.
-Releases 1.0 to 1.3 build as they did. It is rebuilt by ``make
-signoff-release-1.4`` (configurations ``mts_replica_lp`` and ``mts_top_lp``,
-the four typical-workload power runs, which also build release 1.3's base,
-and own scripts ``lp-signoff-scripts``).
+Releases 1.0 to 1.3 build as they did. Release 1.5 took over its
+configurations, so ``make signoff-release-1.4`` now checks out release 1.4's
+last commit, 197306d, into ``build/release_1.4`` (a git worktree) and runs
+that commit's own ``make signoff-release-1.4`` there (configurations
+``mts_replica_lp`` and ``mts_top_lp``, the four typical-workload power runs,
+which also build release 1.3's base, and own scripts
+``lp-signoff-scripts``). The commits from b16b396 to 197306d change only the
+documents, the proofs, ``runs/`` and the typical-workload figure of release
+1.3's base, so the layouts are b16b396's. On that commit the own targets
+script holds the top to 30 ps, so the target still reports
+``lp-signoff-scripts`` for the port-register spread below.
 
 Run 20 rebuilt every layout from the committed files on a machine with an
 empty build folder and signed off all ten configurations again with the
@@ -691,12 +698,13 @@ Items that remain open or that a reader should know about release 1.4:
   (``tests/power/run.sh``). It leaves out the partition's bench and both
   levels' coverage and mutants for time, and ``make signoff`` runs them.
 
-.. image:: images/mts_top_lp.png
+.. image:: images/mts_top_lp_1_4.png
    :alt: routed top of release 1.4
    :width: 130px
    :align: right
 
-The picture (``make lp-picture``) shows release 1.4's routed top, drawn from
+The picture (``make lp-picture`` on release 1.4's commit, kept as
+``doc/images/mts_top_lp_1_4.png``) shows release 1.4's routed top, drawn from
 the final DEF of run 18.
 
 Release 1.4's own targets are ``make lp-layout`` (both levels to GDS in
@@ -712,3 +720,97 @@ partition's survivors 90, 92 and 101 on yices and z3, on the released
 sources and on release 1.4's, each into
 ``build/proofs_survivors_SOURCES_SOLVER``. It fails on 92, whose induction
 does not finish (``signoff/pending``), and is not run in CI.
+
+Release 1.5
+-----------
+
+Release 1.5 is the base that the chip's next tapeout takes: release 1.4 with
+the top's clock tree designed from its report. Each of the top's register
+clock gates whose registers span more than 50 um or number more than 32 is
+cloned before the tree is built, one clone for each cluster of its
+registers, at the cluster's centre and on the gate's clock, enable and
+``scan_en`` nets, and the top repairs hold on its extracted routing alone
+(see the specification, Top clock tree of release 1.5, and runs 21 and 22).
+The RTL, the bench, the partition and its views, the pins and the
+constraints are release 1.4's, unchanged. Release 1.5 carries the base's
+configurations, ``mts_replica_lp`` and ``mts_top_lp``, so that ``make
+signoff`` keeps its ten, and is rebuilt by ``make signoff-release-1.5``
+(those two configurations, the four typical-workload power runs and own
+scripts ``lp-signoff-scripts``). It adds ``flow/clock_report.tcl`` with
+``make lp-clock-report`` and ``make spare-clock-report``, the cloning in
+``flow/clock_tree.tcl`` with ``gate_clone_span`` and ``gate_clone_fanout``,
+the switch ``global_route_hold_repair`` in ``flow/route.tcl``, and a class of
+its own for clock-gate enables in ``flow/hold_buffers.tcl``. The other
+levels' layouts are unchanged to the last bit.
+
+The port registers now lie within 15.8 ps of their mean clock arrival,
+against 34.0 ps in release 1.4 and the grade's 30 ps, so the row that
+release 1.4 left in ``signoff/pending`` is closed, and the top's setup slack
+is +40.2 ps against +11.8 ps (release 1.3: +33.2 ps). The clones cost
+1.74 mW of clock power at peak: the block takes 123.09 mW at peak against
+121.32 mW and 77.48 mW at the typical workload against 75.84 mW, 49.4% below
+release 1.3's 153.13 mW (target 20%).
+
+- ``signoff run signoff/mts_top_lp.toml --record`` (run 22) on the top built
+  from commit 792f7c0's flow: ``SIGNOFF PASS mts_top_lp: 31 passed`` (not
+  applicable: antenna, rebuilt, record), with the partition's run of run 20,
+  whose files are unchanged. The typical-workload power run of the top gives
+  77.478 mW with each partition counted at its own run's 16.888 mW (checked
+  by ``scripts/partition_power.py``). Lines are in
+  ``runs/reports/release_1_5.txt``.
+- ``make lp-signoff-scripts`` passes: scan shift on both levels, the
+  four-state run, flat timing (setup +47.3 ps, hold +12.0 ps) and every
+  target, the port-register spread at 15.8 ps against the 30 ps bar
+  (``runs/reports/own_scripts_lp15.txt``).
+- ``make lp-views`` and the views check pass 14 of 14 at each level
+  (``runs/reports/views_1_5.txt``).
+
+==========================  ==============================  ==================================================
+figure                      target                          measured
+==========================  ==============================  ==================================================
+setup, slow corner          909 ps, 30 ps uncertainty, 5%   partition +87.9 ps, top +40.2 ps, flat +47.3 ps
+                            OCV
+hold, every mode, corner    8 ps uncertainty                partition +12.7 ps, top +13.3 ps, flat +12.0 ps
+scan shift                  100 MHz on clk                  setup +6.28 ns (partition), +0.55 ns (top)
+port budgets                in 400/550 ps, out 450/500 ps   sign-off sdc, slack and clocks pass
+                            from the mean arrival
+port-register spread        30 ps (own targets script);     15.8 ps
+                            sign-off bar 45.5 ps
+clock skew, top             sign-off ``clocks``             45.0 ps (release 1.4: 87.7 ps)
+SLVT share                  at most 28% of cells, each      top 16.3%, partition 2.2%, block 7.9%
+                            level
+outline                     release 1.0's                   the same outline, pins and pin order (frozen
+                                                            check)
+die area                    partition at most 13,400 um2,   12,452 um2, 86,021 um2
+                            top at most 93,000 um2
+partition utilization       54%                             54.3% with its 210 spares
+IR drop at peak, top        1.8%                            VDD 1.23%, VSS 1.25%
+IR drop, 1.25 times peak    3%, both levels                 1.79%
+peak power (TT)             below release 1.3's base:       partition 27.55 mW, block 123.09 mW
+                            153.45 mW
+typical power (TT)          at least 20% below release 1.3  block 77.48 mW (49.4% less)
+spare cells                 about 2% of each level's logic  as release 1.4
+                            cells
+placed cells                about 113,000                   77,268 (4 x 11,503 + 31,256)
+==========================  ==============================  ==================================================
+
+The test, coverage, mutant, BIST, crossing, DRC and LVS checks of the top
+pass as in release 1.4 (16 of 16 bench runs, lines 94.9%, branches 92.6%,
+mutants 93.3% and 95.0% in control logic).
+
+Items that remain open or that a reader should know about release 1.5:
+
+- The clones add 325 clock gates on the free clock, 20 of which drive a
+  single register because the clusters are cut at the median (design review
+  V7). A cut at the widest gap (trial x6 of run 21) made 291 gates and
+  0.70 mW less at peak, but the top's setup fell to +25.9 ps on two learn
+  inputs, so it was not kept.
+- The learn inputs keep about 41 ps of hold slack at the fast corner
+  (median), more than the 10 ps margin asks, and we have not found where it
+  comes from (design review V2). It is what now limits the top's setup.
+- The tree builder's own timing still makes the tree deeper than release
+  1.3's (leaves at 9 to 12 against 9 to 10), and the partitions' insertion
+  delay sets the top's latency (354 ps at the slow corner).
+- The power check leaves out the SRAMs' input bus pin energy and charges the
+  key bank addition to idle macros, as in release 1.4. The SRAM views are
+  typical only.

@@ -480,6 +480,88 @@ at depth 2 of 5 in the partition and 9 of 12 at the top. That clocks it about
 which was 441 ps on the address and 362 ps on the write data at the slow
 corner in the trial layout of runs 07 and 08.
 
+Top clock tree of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's top tree came out three levels deeper than release 1.3's
+(leaves at 12 to 13 against 9 to 10) from a placement that differs only by
+the flush logic and the shadow's SRAM gates.
+``make lp-clock-report`` (``flow/clock_report.tcl``) reads a stage's tree
+level by level, with every clock gate, where its registers lie, and the
+latency of each group of sinks. At the tree stage, by the placement estimate
+at the slow corner:
+
+============================================  ===========  ===========  ===========
+\                                             release 1.3  release 1.4  release 1.5
+============================================  ===========  ===========  ===========
+register leaves at depth                      9 to 10      12 to 13     9 to 12
+mean register arrival                         353 ps       393 ps       400 ps
+partition ``clk`` pins, against the mean      -181..-169   -182..-172   -194..-184
+request-queue entry gates, against the mean   -133..-95    -130..-96    -62..-17
+registers behind those gates                  -13..+12     -8..+15      -17..+11
+clock gates on the tree                       88 + 32      88 + 32      161 + 284
+clock wire                                    27,786 um    28,468 um    20,345 um
+============================================  ===========  ===========  ===========
+
+Three things set the tree's shape. The builder clocks each partition's
+``clk`` pin early by the partition's own insertion delay. Release 1.4's slow
+timing view gives the latest clock path behind the pin as 173 ps for a sharp
+edge, against 160 ps in release 1.3's, because release 1.4 puts the
+replica's wide registers behind gates of their own. The partition pins are the earliest sinks, so the top's
+registers come no earlier than the quickest way to a partition pin plus that
+delay. Second, the builder times the data paths while it builds. On release
+1.4's placement without that timing it built release 1.3's depth (3 to 10,
+and 5 to 6 for ``tck``) but missed setup by 47 ps at the tree stage, on the
+enables of the request-queue entry gates and of the engine's request gate,
+which come from the ``learn*_valid`` inputs with their 550 ps budget. With
+it, the tree is three levels and 40 ps later. Third, each request-queue entry
+gate drove 78 registers that follow the learn port pins along the whole
+south edge (x = 3 to 194 um), so the builder hung a subtree across the die
+behind it. Its registers arrived up to 34.0 ps after the mean at the fast
+corner in sign-off, and the gate sat about 100 ps ahead of them, out of its
+enable's time.
+
+Release 1.5 takes the third cause away. Before the tree is built, each
+register gate whose registers span more than 50 um or number more than 32 is
+cloned, one clone for each cluster of its registers (``gate_clone_span`` and
+``gate_clone_fanout``). The clusters come from halving the registers along
+the longer side of their box until each is within both limits, and each
+clone stands at its cluster's centre and shares the gate's clock, enable and
+test enable nets, so every clone's test enable is ``scan_en`` as the gate's
+was. All 32 entry gates, the engine's request and stage gates, the three
+list gates and one gate of the configuration counters
+(``u_engine.u_config.g_counter[5]``, one of whose 32 registers lies 85 um
+from the rest) are cloned, 38 gates into 363. Every gated net then spans at most
+50 um, the builder sees each clone as a sink with one level behind it, and a
+clone sits one gate delay ahead of its registers. The SRAM gates keep their
+place between their two macros and, like the SRAM clock pins and the spare
+flops, are off the net while the tree is built and hung on afterwards (see
+SRAM clock gates and Spare cells), so they do not shape it. They are now fed
+at depth 7 of 11 (release 1.4: 9 of 13), which clocks the shadow's SRAMs 3
+to 20 ps before the registers' mean at the fast corner. The builder is
+given ``BUFx12f`` alone, no inverters, a 30 ps skew limit and the partitions'
+timing views.
+
+The top of release 1.5 also repairs hold on the extracted routing alone
+(``global_route_hold_repair`` 0), not on the global routes first. In the
+trial with clones and both repairs, 2,576 hold buffers stood on the top,
+1,322 of them behind the learn inputs, and those inputs limited setup at
+22.7 ps. With the repair after routing alone, 2,033 remain (1,059 behind the
+learn inputs), and their setup slack is 40.2 ps. Their hold slack at the
+fast corner is about the same either way (median 43.3 and 41.4 ps in
+sign-off), so that surplus does not come from the repair on the global
+routes, and we have not found where it comes from. Setup repair
+on the global routes can still add a few hold buffers (64 here).
+
+On the signed-off top of release 1.5 (run 22) the port registers lie within
+15.8 ps of their mean clock arrival at every corner and mode (release 1.4:
+34.0 ps), the clock skew is 45.0 ps (87.7 ps), the mean arrival is 354 ps at
+the slow corner (352 ps), setup is +40.2 ps and hold +13.3 ps. The clones
+cost 1.74 mW of clock power at peak. Because the clusters are cut at the
+median, 20 of the 363 gates drive a single register. A cut at the widest gap
+made 291 gates and saved 0.70 mW, but the top's setup fell to +25.9 ps in
+that trial, so it was not taken (design review V7, run 21).
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
@@ -532,15 +614,15 @@ check of release 1.3's partition at peak showed the 350 list input flops at
 0.49 mW and the 68 lookup input flops at 0.20 mW, against 0.08 mW for the
 top's 350 broadcast flops, which sit behind a gate.
 
-==============================  ======  ===================  =========================
-registers                       flops   gate                 enable
-==============================  ======  ===================  =========================
-``in_list_data``                350     ``u_list_gate``      ``list_valid`` (port)
-``in_lookup_key``, ``_tag``     68      ``u_lookup_gate``    ``lookup_valid`` (port)
-``hash_key``, ``hash_tag``      68      ``u_hash_gate``      ``in_lookup_valid``
-``read_key``, ``read_tag``      68      ``u_read_gate``      ``hash_valid``
-``match_result``, ``match_tag`` 72      ``u_match_gate``     ``read_valid``
-==============================  ======  ===================  =========================
+================================  ======  ===================  =========================
+registers                         flops   gate                 enable
+================================  ======  ===================  =========================
+``in_list_data``                  350     ``u_list_gate``      ``list_valid`` (port)
+``in_lookup_key``, ``_tag``       68      ``u_lookup_gate``    ``lookup_valid`` (port)
+``hash_key``, ``hash_tag``        68      ``u_hash_gate``      ``in_lookup_valid``
+``read_key``, ``read_tag``        68      ``u_read_gate``      ``hash_valid``
+``match_result``, ``match_tag``   72      ``u_match_gate``     ``read_valid``
+================================  ======  ===================  =========================
 
 Each register now holds in the cycles without its valid bit instead of
 loading the idle value. Nothing reads it then: the compare and the result
@@ -554,7 +636,9 @@ Hold
 ~~~~
 
 Hold is repaired with a 10 ps margin, in the partition once the tree stands
-and at the top on the global routes only. The placement estimate of the top's
+and at the top on the global routes only, except in release 1.5's top, which
+repairs it on the extracted routing after detailed routing (see Top clock
+tree of release 1.5). The placement estimate of the top's
 tree set its registers up to twice as far apart as extraction does, so repair
 after the tree put up to 100 ps of hold delay on the top's port paths, out of
 their setup margin.
@@ -802,14 +886,18 @@ Release 1.4's SRAM and register clock gates take the block from 153.45 to
 (runs 19 and 20 of the run records). At the typical workload the SRAM clock pins are
 still 12.0 of a partition's 16.9 mW, because every lookup reads all four ways.
 
-=========================  =================  =================
-mW                         release 1.3 base   release 1.4
-=========================  =================  =================
-partition, peak            30.57              27.55
-block, peak                153.45             121.32
-partition, typical         30.46              16.89
-block, typical             153.13             75.84
-=========================  =================  =================
+=========================  =================  =================  =================
+mW                         release 1.3 base   release 1.4        release 1.5
+=========================  =================  =================  =================
+partition, peak            30.57              27.55              27.55
+block, peak                153.45             121.32             123.09
+partition, typical         30.46              16.89              16.89
+block, typical             153.13             75.84              77.48
+=========================  =================  =================  =================
+
+Release 1.5's cloned register gates add 1.74 mW of clock power at peak (4.05
+against 2.31 mW) and keep the block 49.4% below release 1.3 at the typical
+workload (run 22).
 
 Spare cells
 -----------
@@ -1446,14 +1534,22 @@ also seen to fail when applied by hand in a scratch copy of the RTL.
 The draw on these sources also lists mutant 8 in some runs, and sets it aside
 in others, since the tool gives each equivalence about a minute. It sets
 ``moved_from[1]`` to 1 instead of 0 in ``mts_commit_queue`` wherever way 1
-is not moved by the chain. ``moved`` and ``moved_from`` are assigned under
-the same condition, so the mutant changes ``moved_from[w]`` only where
-``moved[w]`` is 0. The queue stores the pair as ``hit_copy`` and
-``hit_source``, the replica carries both through the same two stages, and
-the only reader of ``hit_source`` picks it under ``match_hit_copy``. No
-output can differ. A scratch simulation of the queue on every list kind and
-all 64 chain codes found no difference at its head, and the whole bench
-passes with the mutant; neither is a proof.
+is not moved by the chain, which is the default ``moved_from = '0;`` that
+``moved_from.sh`` finds by a grep. ``moved`` and ``moved_from`` are assigned
+under the same condition, so the mutant changes the source of way 1 only
+where its copy bit is 0, and the only reader of ``hit_source`` picks it under
+``match_hit_copy``. ``moved_from.sh`` proves that no output can differ, in
+two parts. The first is an induction of the released queue beside the mutant
+one from one free power-up state. Their registers stay equal but for the
+source of way 1 in an entry that does not copy way 1, and their heads agree
+but for that source while the head does not copy way 1. The second is a
+miter of the partition whose flops, clock gates, macros and queue are cut
+into ports. Eight cases tie the copy bit of way 1 at the head and in the read
+and match stages, give the gate a source of way 1 of its own wherever that
+bit is 0, and show the outputs and every next state equal, but for that
+source in a stage whose copy bit loads 0. So the mutant has the RTL's outputs
+from any power-up state on. A mutant that also sets ``moved[1]``
+(``MOVED_FROM_MUTANT``) fails the queue induction at its first step.
 
 Mutants 90, 92 and 101 cannot be reached by a test, and ``make
 proofs-survivors`` runs a proof of each on yices and on z3, on the released
@@ -1498,14 +1594,50 @@ a lookup that matched in way 0 and in that way at once would return the OR of
 two results and set two hit bits. The engine keeps a key in one place at
 most, so a lookup matches in one way at most and the term never acts.
 ``select.sh`` proves that the partition's BIST mode pin rises only while its
-reset pin has been high for a cycle, and that every inversion of
+reset pin has been high for a cycle, that ``match_hit`` is zero or one-hot
+from the partition's first reset on, and that every inversion of
 ``match_hit[0]``, alone and all three together, is equivalent in the five
-cases of a zero or one-hot ``match_hit``. The induction that makes
-``match_hit`` one-hot (one free key tracked at one bucket of each way through
-the commit queue, the sweep and the macros, with the engine's side of the
-list port assumed) did not finish on either solver in up to 25 minutes, at
-depths 2 and 4 and with ABC's PDR, so ``select.sh`` fails on its time-out and
-survivor 92 stays open.
+cases of a zero or one-hot ``match_hit``.
+
+The one-hot part takes the rules of the list port as given, on the
+partition's input register, which holds the pins of the cycle before. Since
+the last reset, fewer than four lists are taken and not done when another
+arrives, and no list leaves a key valid in two ways, counting every list taken
+since the reset. It watches one free bucket in each way and proves seven
+layers, each by induction at depth 2 with the lower layers that it needs
+assumed:
+
+=====  ==============================================================
+layer  invariant
+=====  ==============================================================
+0      the queue turns a list into the writes that its bits name
+1      pointers, lists not done, the sweep, BIST mode and lookup reads
+2      each waiting entry writes what its list named
+3      the four places hold what the written lists left, after the sweep
+4      the harness's record of each waiting list and the table after it
+5      no key is valid in two ways after any written or waiting list
+6      ``entry_match`` and ``match_hit`` are zero or one-hot
+=====  ==============================================================
+
+Three earlier forms did not finish in 10 to 25 minutes: one free key followed
+through the queue and the macros (both solvers, depths 2 and 4, and ABC's
+PDR), the same with the waiting lists read from the queue's own entries, and a
+chain of prefixes of the waiting lists compared with a free key. What made it
+finish was to compare the places' keys with each other instead of with a free
+key, to keep each waiting list and the table after it as harness state, and to
+turn the clock gates into enables (``gate_enables.py``) so that a solver step
+is one cycle. Yices also needs the design as gates, since it stalled on the
+word-level form of the queue's key words. On both sources yices proves every
+layer in 2 to 95 s (about 5 minutes in all), and z3 proves layers 0 to 3 in up
+to 94 s. With ``SELECT_UNIQUE_LISTS=0`` layer 5 fails, and a copy of the RTL
+whose sweep stops at bucket 254 fails layer 3, since a key left in bucket 255
+from before the reset can then stand beside the same key in another way.
+
+The proof leaves one thing to the top, that the engine keeps these rules.
+``lp/tb_rules.patch`` adds a check of them to the bench, on every list that
+replica 0 takes in every test. The ``full`` test (975 entries, chains of up
+to three moves) and ``workload`` pass with it, and it fails at once on a copy
+of the engine whose delete lists write no way.
 
 These proofs pass on both solvers and both sources for 90 and 101, and each
 was seen to fail on a bad input: a copy of the RTL whose last March element

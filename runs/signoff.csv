@@ -124,20 +124,20 @@ mts_top_lp,bench_lookup_latency_cycles,5
 mts_top_lp,bench_lookups_per_kcycle,875
 mts_top_lp,bench_typical_end_ns,14089.1
 mts_top_lp,bench_typical_start_ns,10361.7
-mts_top_lp,cell_area_um2,4706.37
+mts_top_lp,cell_area_um2,4771.23
 mts_top_lp,core_area_um2,84658.5
 mts_top_lp,die_area_um2,86020.8
 mts_top_lp,excepted_endpoints,336
 mts_top_lp,exceptions,12
-mts_top_lp,hold_slack_ns,0.013502
+mts_top_lp,hold_slack_ns,0.013264
 mts_top_lp,max_delays_ns,5.909
 mts_top_lp,period_ns,0.909
-mts_top_lp,power_mw,121.318
-mts_top_lp,setup_slack_ns,0.011804
+mts_top_lp,power_mw,123.092
+mts_top_lp,setup_slack_ns,0.040249
 mts_top_lp,synth_cells,16688
-mts_top_lp,timed_endpoints,40843
-mts_top_lp,wire_length_um,398248
-mts_top_lp_typical,power_mw,75.8434
+mts_top_lp,timed_endpoints,41818
+mts_top_lp,wire_length_um,395102
+mts_top_lp_typical,power_mw,77.4776
 mts_top_metal,bench_cycles,14487
 mts_top_metal,bench_lists_per_kcycle,125
 mts_top_metal,bench_lookup_latency_cycles,5

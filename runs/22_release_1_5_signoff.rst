@@ -1,0 +1,61 @@
+Release 1.5 sign-off
+====================
+
+Release 1.5's top was built again from its floorplan with the flow of commit
+792f7c0 (``make lp-top``, 8 threads) on release 1.4's partition, whose files
+the rebuild left equal to the last bit (DEF, LEF, Liberty, netlist and GDS
+by md5 against the working build of run 20). Its final DEF equals trial B of
+run 21 (md5 240167bb...). The sign-off runs went one at a time on the
+working build::
+
+  signoff run signoff/mts_top_lp.toml --record
+  SIGNOFF PASS mts_top_lp: 31 passed; not applicable: antenna, rebuilt, record
+  signoff run signoff/mts_top_lp_typical.toml --only power --record
+  PASS  power        4 of 4 items passed      figures: power_mw=77.478
+  partition power: PASS: signoff/mts_top_lp_typical.toml counts a partition at 16.888 mW, as its run
+
+The whole run took 35 minutes beside a release 1.1 sign-off in a clean
+clone. ``--record`` and ``--release`` cannot go together, so the run with the
+release bars comes from ``make signoff-release-1.5`` below. The partition's
+whole run is run 20's, with the release bars, on the same files.
+
+=========================================  ============  ============
+top, sign-off figures                      release 1.4   release 1.5
+=========================================  ============  ============
+setup, slow corner                         +11.8 ps      +40.2 ps
+hold, fast corner                          +13.5 ps      +13.3 ps
+port registers from the mean (worst)       34.0 ps       15.8 ps
+clock skew                                 87.7 ps       45.0 ps
+mean clock arrival, SS / TT / FF           352/265/217   354/267/218
+placed cells                               32,049        31,256
+cell area                                  4,706 um2     4,771 um2
+wire length                                398,248 um    395,102 um
+power at peak (clock power)                121.32 mW     123.09 mW
+                                           (2.31)        (4.05)
+power at the typical workload              75.84 mW      77.48 mW
+static drop at peak                        1.25%         1.25%
+=========================================  ============  ============
+
+The own scripts (``make lp-signoff-scripts``) pass: scan shift on both
+levels, the four-state run, flat timing across the levels (setup +47.3 ps,
+hold +12.0 ps, every mode and corner) and the targets, among them the
+port-register spread at 15.8 ps against 30 ps, SLVT 16.3% of the top's cells
+and 7.9% of the block's, and 1.79% drop at 1.25 times peak. ``make
+lp-views`` wrote both levels' views, and the views check passes 14 of 14 at
+each. Lines are in ``reports/release_1_5.txt``, ``reports/own_scripts_lp15.txt``
+and ``reports/views_1_5.txt``.
+
+Release targets on a clean clone
+--------------------------------
+
+A clean clone of commit 197306d with an empty build folder built release
+1.1's layouts and ran ``make signoff-release-1.1 SIGNOFF_FLAGS=--release``
+(14:20 to 15:22)::
+
+  SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top_eco: 32 passed; not applicable: antenna, rebuilt
+  eco-signoff-scripts: scan shift PASS, four-state PASS, flat timing PASS, targets PASS
+
+So release 1.1's own scripts, last stopped with the whole run of run 20,
+pass again. The clone was then moved to commit 792f7c0 and every layout was
+built again with that commit's flow.

@@ -8,10 +8,12 @@ moves, and writes each change into all four copies as a move list in one idle
 lookup slot. It is built in ASAP7 as a top level (`mts_top`) that places a
 hardened replica partition (`mts_replica`) four times.
 
-The current base is release 1.4. It runs at 1.1 GHz (909 ps) in release 1.0's
+The current base is release 1.5. It runs at 1.1 GHz (909 ps) in release 1.0's
 outline, ports, pins and pin order, with spare cells in both levels, the flush
-of static entries in the RTL, and gated SRAM and register clocks that halve
-the block's power at the typical workload. The ports, operations, resets and
+of static entries in the RTL, gated SRAM and register clocks that halve the
+block's power at the typical workload (release 1.4), and a top clock tree
+whose register gates are cloned by cluster, which puts the port registers
+within 15.8 ps of their mean clock arrival. The ports, operations, resets and
 test access are in `doc/interface.rst`, where verification starts. What chip
 integration needs and the hand-off views are in `doc/integration.rst`, the
 design with its sizes, budgets, floorplan, power grid and clocking in
@@ -21,12 +23,12 @@ each in `doc/design_review.rst`. Every run that decided something has a record
 in `runs/` (table in `runs/index.rst`), and every release with its figures and
 open items is in `doc/releases.rst`.
 
-<img src="doc/images/mts_top_lp.png" alt="routed top of release 1.4" width="130" align="right">
+<img src="doc/images/mts_top_lp.png" alt="routed top of release 1.5" width="130" align="right">
 
-The picture shows release 1.4's routed top (`mts_top_lp`), from south to north
+The picture shows release 1.5's routed top (`mts_top_lp`), from south to north
 `u_replica0`, `u_replica1`, the middle strip with the engine's shadow macros,
 `u_replica2` and `u_replica3` (mirrored). It is drawn by `make lp-picture`
-from the final DEF of run 18.
+from the final DEF of run 22.
 
 ## Targets and results
 
@@ -34,48 +36,50 @@ The targets are the specification's and the locked limits of the 1.1 GHz
 grade (`signoff/mts_replica_1100.limits.toml`,
 `signoff/mts_top_1100.limits.toml`) and of release 1.4
 (`signoff/mts_replica_lp.limits.toml`, `signoff/mts_top_lp.limits.toml`).
-The results are release 1.4's, from the sign-off command unless a row says
+The results are release 1.5's, from the sign-off command unless a row says
 otherwise, judged at the slow corner (SS, 0.63 V, 100 C) and power at the
-typical one. Run 20 rebuilt both levels from the committed files and signed
-them off with every figure as first recorded.
+typical one. Release 1.5 keeps release 1.4's partition, whose figures come
+from runs 18 to 20; the top's come from run 22, on commit 792f7c0's layout.
 
 | target | specification or limit | measured | run |
 |---|---|---|---|
-| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +87.9 ps, top +11.8 ps, flat across the levels +19.9 ps (own script) | 18, 20 |
-| hold, every mode and corner | 8 ps uncertainty | partition +12.7 ps, top +13.5 ps, flat +12.7 ps | 18, 20 |
-| scan shift | 100 MHz on `clk` | setup +6.28 ns (partition), +0.55 ns (top) | 18, 20 |
-| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | 20 |
-| port budgets | in 400/550 ps, out 450/500 ps from the mean clock arrival | sign-off `sdc`, `slack` and `clocks` pass | 20 |
-| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 34.0 ps, open | 18, 20 |
-| SLVT share | at most 28% of cells, each level | top 14.8%, partition 2.2%, block 7.4% | 19, 20 |
-| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check) | 20 |
-| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | 20 |
+| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +87.9 ps, top +40.2 ps, flat across the levels +47.3 ps (own script) | 20, 22 |
+| hold, every mode and corner | 8 ps uncertainty | partition +12.7 ps, top +13.3 ps, flat +12.0 ps | 20, 22 |
+| scan shift | 100 MHz on `clk` | setup +6.28 ns (partition), +0.55 ns (top) | 20, 22 |
+| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | 22 |
+| port budgets | in 400/550 ps, out 450/500 ps from the mean clock arrival | sign-off `sdc`, `slack` and `clocks` pass | 22 |
+| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 15.8 ps (release 1.4: 34.0 ps) | 22 |
+| SLVT share | at most 28% of cells, each level | top 16.3%, partition 2.2%, block 7.9% | 22 |
+| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check) | 22 |
+| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | 20, 22 |
 | partition utilization | 54% | 54.33% with 210 spares | 18, 19 |
-| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes | 20 |
-| synthesized cells | at most 1.5 times the locked 48,000 (partition) and 34,000 (top) | 9,338 and 16,688 | 20 |
-| lookup latency, pin to pin | at most 6 cycles | 5 | 18, 20 |
-| list broadcast to replica write | at most 4 cycles | 3 | 20 |
-| list rate at peak | at least 125 a kcycle | 125 a kcycle | 18, 20 |
-| lookup rate | at least 875 a kcycle | 875 a kcycle | 18, 20 |
-| static IR drop at peak, top | 1.8% | VDD 1.23%, VSS 1.25% | 19 |
+| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes | 20, 22 |
+| synthesized cells | at most 1.5 times the locked 48,000 (partition) and 34,000 (top) | 9,338 and 16,688 | 20, 22 |
+| lookup latency, pin to pin | at most 6 cycles | 5 | 22 |
+| list broadcast to replica write | at most 4 cycles | 3 | 22 |
+| list rate at peak | at least 125 a kcycle | 125 a kcycle | 22 |
+| lookup rate | at least 875 a kcycle | 875 a kcycle | 22 |
+| static IR drop at peak, top | 1.8% | VDD 1.23%, VSS 1.25% | 22 |
 | static IR drop at peak, partition | 0.6% | VDD 0.18%, VSS 0.14% | 19 |
-| static IR drop, both levels at 1.25 times peak | 3% | 1.78% | 19, 20 |
-| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.55 mW, block 121.32 mW | 19, 20 |
-| power at the typical workload (TT) | at least 20% below release 1.3 | block 75.84 mW against 153.13 mW (50.5% less), partition 16.89 mW against 30.46 mW | 19, 20 |
-| memory BIST, final netlist | passes on every macro | passes, with the gates | 20 |
-| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 20 |
-| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 tests (partition), 16 of 16 (top), coverage and mutants pass | 20 |
-| DRC and LVS | clean | clean | 20 |
-| spare cells | about 2% of each level's logic cells | top 315 (1.9% of 16,680), partition 210 (2.2% of 9,333) | 19 |
-| placed cells | about 113,000 (plan's estimate) | 78,061 (4 x 11,503 + 32,049) | 18 |
-| hand-off views | every view, checked | 14 of 14 at each level | 18 |
+| static IR drop, both levels at 1.25 times peak | 3% | 1.79% | 22 |
+| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.55 mW, block 123.09 mW (release 1.4: 121.32 mW) | 20, 22 |
+| power at the typical workload (TT) | at least 20% below release 1.3 | block 77.48 mW against 153.13 mW (49.4% less; release 1.4: 75.84 mW), partition 16.89 mW against 30.46 mW | 20, 22 |
+| memory BIST, final netlist | passes on every macro | passes, with the gates | 22 |
+| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 |
+| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 tests (partition), 16 of 16 (top), coverage and mutants pass | 20, 22 |
+| DRC and LVS | clean | clean | 20, 22 |
+| spare cells | about 2% of each level's logic cells | top 315 (1.9% of 16,680), partition 210 (2.2% of 9,333) | 19, 22 |
+| placed cells | about 113,000 (plan's estimate) | 77,268 (4 x 11,503 + 31,256) | 22 |
+| hand-off views | every view, checked | 14 of 14 at each level | 22 |
 
 ## Releases
 
 Each release is rebuilt on today's tree by its make target with
 `SIGNOFF_FLAGS=--release`, which builds its layouts, runs its configurations
-and its tops' own scripts. Run 20 ran the targets of releases 1.2 to 1.4, and
-signed off releases 1.0 and 1.1 in the whole `make signoff`.
+and its tops' own scripts. Release 1.5 took over release 1.4's
+configurations, so `make signoff-release-1.4` checks out release 1.4's last
+commit (197306d) into `build/release_1.4` and runs that commit's own target
+there. Run 22 says which targets ran on which commit.
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
@@ -83,7 +87,8 @@ signed off releases 1.0 and 1.1 in the whole `make signoff`.
 | 1.1 | a459196 | read and clear of the status counters, an ECO on the routed top | 11 | `make signoff-release-1.1` |
 | 1.2 | 059c782 | 1.1 GHz speed grade of release 1.1 | 14 | `make signoff-release-1.2` |
 | 1.3 | 1ba2ba5 | spare-cell base and a metal-only ECO adding the flush of static entries | 17 | `make signoff-release-1.3` |
-| 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` |
+| 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` (from 197306d) |
+| 1.5 | see run 22 | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
 
 ## Building, testing and sign-off
 
@@ -97,8 +102,8 @@ Debian package rumur. Build results go to `build/`.
 | command | what it does | time |
 |---|---|---|
 | `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3: `scripts/ci.sh`, 23 steps of sign-off on the sources (lock, design, bench, coverage and mutants at both levels and on release 1.1's sources, lock and design of every later configuration, release 1.4's top bench), the ECO, metal and power breakdown tests, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels | 33 min (519a7c8, shared machine) |
-| `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and release 1.4 (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
-| `make signoff-release-1.0` to `make signoff-release-1.4` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, release 1.4's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N` | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20 |
+| `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
+| `make signoff-release-1.0` to `make signoff-release-1.5` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20 |
 | `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 2 min 41 s for five configurations (run 14) |
 | `make proofs-survivors` | the proofs of the partition's mutant survivors 90, 92 and 101 on yices and z3; fails on 92 (not in CI) | 92 stops on its time-out, having run up to 25 min (run 20) |
 
@@ -114,17 +119,18 @@ with their figures in `signoff/pending`.
 
 Open in `signoff/pending`:
 
-- The top's port registers lie up to 34.0 ps from their mean clock arrival
-  against the grade's 30 ps, so `make signoff` reports
-  `own-scripts(mts_top_lp)` and `make signoff-release-1.4` reports
-  `lp-signoff-scripts` (sign-off's own 45.5 ps bar passes).
 - Survivor 92 of the partition's mutant check is not proved equivalent,
   because the induction behind its case split did not finish, so `make
   proofs-survivors` fails on `select.sh`.
 
-Known weaknesses of release 1.4, with more in `doc/releases.rst`:
+Known weaknesses of release 1.5, with more in `doc/releases.rst`:
 
-- The top meets setup by 11.8 ps, against release 1.3's 33.2 ps.
+- The top's setup (+40.2 ps) is limited by the learn inputs, which keep
+  about 41 ps of hold slack at the fast corner, more than the 10 ps margin
+  asks, for a reason not found (design review V2).
+- The cloned gates cost 1.74 mW of clock power at peak, and 20 of them drive
+  a single register (design review V7); a cut at the widest gap saved
+  0.70 mW but lost setup, so it was not kept (run 21).
 - The power check leaves out the SRAMs' input bus pin energy, about 0.5 mW a
   partition at peak, and charges the configurations' key bank addition (0.19
   and 0.20 mW) to idle macros too. The SRAM views are typical only, so power
@@ -140,6 +146,3 @@ Known weaknesses of release 1.4, with more in `doc/releases.rst`:
   `result_valid` is low. The proofs are not run in CI.
 - CI leaves out the partition's bench and both levels' coverage and mutants
   for time, and `make signoff` runs them.
-- Run 20 did not finish the whole `make signoff`, so the own scripts on
-  release 1.1's ECO top were not run again, and release 1.4's views were not
-  written again after run 18.
