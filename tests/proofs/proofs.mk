@@ -49,10 +49,11 @@ proofs-eco: eco-sources
 	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco \
 	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"
 
-# The partition's mutant survivors 90, 92 and 101 on both SMT solvers, on the
-# released sources and on release 1.4's, each run into its own folder. Every
-# run goes ahead when another fails, and the failures are listed at the end.
-SURVIVOR_PROOFS ?= bist_write select read_valid
+# The partition's mutant survivors 8, 90, 92 and 101 on both SMT solvers, on
+# the released sources and on release 1.4's, each run into its own folder.
+# Every run goes ahead when another fails, and the failures are listed at the
+# end. SURVIVOR_PROOFS=select runs one of them.
+SURVIVOR_PROOFS ?= moved_from bist_write select read_valid
 
 .PHONY: proofs-survivors
 proofs-survivors: lp-sources

@@ -67,21 +67,75 @@ induction() {
   fi
 }
 
-# The reachable states come in two proofs. The first (select_pins_harness)
+# One layer of the replica's invariants (select_harness), proved by
+# induction with the layers below it that it needs assumed. The partition's
+# clock gates become enables first, so the solver takes one step a cycle.
+# Yices gets the design as gates, since it stalls on the word-level form of
+# the queue's key words, and z3 gets the word-level form, which it finishes
+# where the gates stall it.
+layer() {
+  local layer=$1 work="$out/layer$1" file form=""
+  if [ "$engine" = yices ]; then
+    form="--syn"
+  fi
+  mkdir -p "$work"
+  if ! yosys -q -p "read_slang --top select_harness -G UNIQUE_LISTS=$unique -G LAYER=$layer --blackboxed-module ICGx2_ASAP7_75t_L $(for file in $partition; do echo -n "$rtl/$file "; done) $proofs/replica_models.sv $proofs/select_harness.sv
+hierarchy -top select_harness
+proc
+flatten
+opt_clean -purge
+write_rtlil $work/gated.il" > "$work/front.log" 2>&1 \
+     || ! python3 "$proofs/gate_enables.py" "$work/gated.il" "$work/model.il" > "$work/gates.log" 2>&1; then
+    echo "select: layer $layer NOT proved, its model was not built, see $work"
+    failed=1
+    return
+  fi
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "depth 2"
+    echo "timeout $limit"
+    echo
+    echo "[engines]"
+    echo "smtbmc $form --nounroll $engine"
+    echo
+    echo "[script]"
+    echo "read_rtlil model.il"
+    echo "prep -top select_harness"
+    echo "setundef -undriven -anyseq"
+    echo "setundef -anyseq"
+    echo "chformal -lower"
+    echo
+    echo "[files]"
+    echo "$work/model.il"
+  } > "$work/layer$layer.sby"
+  sby -f -d "$work/work" "$work/layer$layer.sby" > "$work/sby.log" 2>&1 || true
+  if tail -n 1 "$work/sby.log" | grep -q "DONE (PASS, rc=0)"; then
+    echo "select: layer $layer proved on $engine by induction in $(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$/\1/p' "$work/sby.log") s"
+  else
+    grep "summary" "$work/sby.log" | sed "s/^SBY *[0-9:]* \[[^]]*\] summary: /select: layer $layer: /" || true
+    echo "select: layer $layer NOT proved on $engine, $(tail -n 1 "$work/sby.log"), see $work/sby.log"
+    failed=1
+  fi
+}
+
+# The reachable states come in two parts. The first (select_pins_harness)
 # shows from the top's ports, with the partitions cut out, that the
 # partition's BIST mode pin is high only with its reset pin. The second takes
-# that as the rule of the pins of a partition alone and tracks one key at
-# four places.
+# that as the rule of the pins of a partition alone and shows in seven layers
+# that the places of one bucket in each way never hold a key twice.
 partition="mts_pkg.sv mts_clock_gate.sv mts_hash.sv mts_key_bank.sv mts_result_bank.sv mts_commit_queue.sv
 mts_replica_hit_bits.sv mts_replica.sv"
 top="$partition mts_sync.sv mts_reset_sync.sv mts_request_queue.sv mts_engine_search.sv mts_engine_completion.sv
 mts_config.sv mts_shadow.sv mts_insert_engine.sv mts_tap.sv mts_mbist.sv mts_init_control.sv mts_top.sv"
 
 failed=0
-rm -rf "$out/pins" "$out/replica"
+rm -rf "$out/pins" "$out/replica" "$out"/layer*
 induction pins select_pins_proof select_pins_harness 12 "-G MIN_RESET=$reset_low" "$top" \
   "mts_insert_engine mts_request_queue mts_tap mts_replica"
-induction replica select_proof select_harness "${SELECT_DEPTH:-2}" "-G UNIQUE_LISTS=$unique" "$partition" ""
+for layer in 0 1 2 3 4 5 6; do
+  layer "$layer"
+done
 
 # the mutants, on a partition whose flops, clock gates and macros are cut into ports
 read="read_verilog -sv -lib tests/proofs/cells.v
@@ -147,4 +201,4 @@ if [ $failed -ne 0 ]; then
   echo "select: FAIL after $SECONDS s"
   exit 1
 fi
-echo "select: PASS on $engine and Yosys SAT in $SECONDS s, the inversions of match_hit[0] on line $line, each alone and all three together, held at 0 give the RTL's outputs in every state reachable from the top's ports"
+echo "select: PASS on $engine and Yosys SAT in $SECONDS s, the inversions of match_hit[0] on line $line, each alone and all three together, held at 0 give the RTL's outputs from the partition's first reset on, while its pins keep the top's rules and its lists the engine's"

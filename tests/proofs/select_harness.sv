@@ -1,9 +1,15 @@
-// Matches of one key at four places of a partition whose pins obey the top's rules
+// Keys at four places of a partition whose pins obey the top's rules
+
+// An invariant of this layer is asserted, one of a lower layer that this
+// layer needs is assumed, and any other is left out.
+`define LAYER_CHECK(layer, property) begin if (LAYER == layer) assert property; else if (NEEDS[LAYER][layer]) assume property; end
+
 module select_harness
   import mts_pkg::*;
 #(
   parameter bit UNIQUE_LISTS = 1,
-  parameter int STARTED = 4
+  parameter int STARTED = 4,
+  parameter int LAYER = 1
 ) (
   input logic         clk,
   input logic         reset,
@@ -22,6 +28,14 @@ module select_harness
   input logic [3:0]   scan_in
 );
 
+  // The layers that each layer assumes: 0 the queue's reading of a list,
+  // 1 bookkeeping, 2 the queue's entries, 3 the banks, 4 the waiting lists,
+  // 5 one way for each key, 6 the matches.
+  localparam logic [6:0] NEEDS [7] = '{7'b0000000, 7'b0000000, 7'b0000011, 7'b0000110, 7'b0000010,
+                                       7'b0010010, 7'b0101010};
+
+  logic list_done;
+
   mts_replica dut (
     .clk          (clk),
     .reset        (reset),
@@ -35,7 +49,7 @@ module select_harness
     .list_valid   (list_valid),
     .list_data    (list_data),
     .list_ack     (),
-    .list_done    (),
+    .list_done    (list_done),
     .age_hits     (),
     .parity_error (),
     .parity_way   (),
@@ -60,12 +74,17 @@ module select_harness
   logic       judged;
   logic       reset_pin_last;
   logic       mode_pin_last;
+  logic       reset_seen = 1'b0;
+  logic       settled = 1'b0;
 
   always_ff @(posedge clk) begin
     if (cycles != 4'd15)
       cycles <= cycles + 4'd1;
     reset_pin_last <= reset;
     mode_pin_last <= bist_mode;
+    if (judged && reset)
+      reset_seen <= 1'b1;
+    settled <= reset_seen;
   end
 
   assign judged = cycles >= 4'(STARTED);
@@ -74,42 +93,38 @@ module select_harness
     if (judged)
       assume (!bist_mode || (reset && reset_pin_last));
 
-  // The key and one bucket in each way are free and hold still; each way's
-  // banks keep their words at that bucket. A lookup of the key reads these
-  // four places when they are its buckets, and we need no hash here, since
-  // the engine keeps the key at most once in the whole table.
-  logic [59:0]      key;
+  // One bucket in each way is free and holds still, and each way's banks
+  // keep their words at that bucket. A place is the valid bit and key of
+  // such a word. We need no hash and no key of our own, since the rule below
+  // keeps every key out of two ways at any buckets.
+  typedef logic [KEY_BITS:0] place_t;
+
   logic [3:0][7:0]  bucket;
   logic [3:0][63:0] key_words;
-  logic [3:0][31:0] result_words;
-  logic [3:0]       holds;
+  place_t [3:0]     places;
 
-  always_ff @(posedge clk) begin
-    key <= key;
+  always_ff @(posedge clk)
     bucket <= bucket;
-  end
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     assign key_words[way] = dut.g_bank[way].u_key_bank.u_macro.tracked_word;
-    assign result_words[way] = dut.g_bank[way].u_result_bank.u_macro.tracked_word;
+    assign places[way] = key_words[way][KW_VALID:0];
 
     always_comb begin
       assume (dut.g_bank[way].u_key_bank.u_macro.tracked_address == bucket[way]);
       assume (dut.g_bank[way].u_result_bank.u_macro.tracked_address == bucket[way]);
     end
-
-    // valid with the key; parity is left out, since a bad entry never matches
-    assign holds[way] = key_words[way][KW_VALID] && key_words[way][KEY_BITS-1:0] == key;
   end
 
-  // What a list does to the four places, from its bits: which of them it
-  // writes, and which of those then hold the key.
+  // What a list or a queue entry does to the four places: which of them it
+  // writes, and with what. Parity is left out, since a bad entry never
+  // matches.
   typedef struct packed {
-    logic [3:0] write;
-    logic [3:0] hold;
+    logic [3:0]   write;
+    place_t [3:0] place;
   } effect_t;
 
-  function automatic effect_t list_effect(logic [LIST_BITS-1:0] list, logic [3:0][7:0] bucket, logic [59:0] key);
+  function automatic effect_t list_effect(logic [LIST_BITS-1:0] list, logic [3:0][7:0] bucket);
     logic [1:0]             kind;
     logic [7:0]             path;
     int                     length;
@@ -132,154 +147,216 @@ module select_harness
     for (int way = 0; way < 4; way++) begin
       record = list[LF_RECORD + RECORD_BITS*way +: RECORD_BITS];
       effect.write[way] = written[way] && record[RF_BUCKET +: 8] == bucket[way];
-      effect.hold[way] = effect.write[way] && kind != KIND_DELETE && record[RF_KEY +: KEY_BITS] == key;
+      effect.place[way] = effect.write[way] && kind != KIND_DELETE ? {1'b1, record[RF_KEY +: KEY_BITS]} : '0;
     end
     return effect;
   endfunction
 
-  function automatic logic [3:0] apply(logic [3:0] places, effect_t effect);
-    return (places & ~effect.write) | effect.hold;
+  function automatic effect_t entry_effect(logic [3:0] write, logic [3:0][7:0] entry_bucket,
+                                           logic [3:0][63:0] key_word, logic [3:0][7:0] bucket);
+    effect_t effect;
+    for (int way = 0; way < 4; way++) begin
+      effect.write[way] = write[way] && entry_bucket[way] == bucket[way];
+      effect.place[way] = effect.write[way] ? key_word[way][KW_VALID:0] : '0;
+    end
+    return effect;
   endfunction
 
-  function automatic logic one_at_most(logic [3:0] places);
-    return (places & (places - 4'd1)) == 4'd0;
+  function automatic place_t [3:0] apply(place_t [3:0] places, effect_t effect);
+    for (int way = 0; way < 4; way++)
+      if (effect.write[way])
+        places[way] = effect.place[way];
+    return places;
   endfunction
 
-  // The engine's view: the places as the lists written so far leave them,
-  // and the effect of each list waiting in the commit queue, in a queue of
-  // our own that takes and gives lists when the partition's does.
-  logic            reset_seen = 1'b0;
-  logic            in_reset;
-  logic            take;
-  logic            give;
-  logic [3:0]      written_view;
-  effect_t [3:0]   waiting;
-  logic [1:0]      first;
-  logic [1:0]      next;
-  logic [2:0]      count;
-  effect_t         arriving;
-  logic [4:0][3:0] view;
+  // no valid key in two ways
+  function automatic logic unique_keys(place_t [3:0] places);
+    for (int first = 0; first < 4; first++)
+      for (int second = first + 1; second < 4; second++)
+        if (places[first][KEY_BITS] && places[second][KEY_BITS]
+            && places[first][KEY_BITS-1:0] == places[second][KEY_BITS-1:0])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic one_at_most(logic [3:0] ways);
+    return (ways & (ways - 4'd1)) == 4'd0;
+  endfunction
+
+  // The list port's rules, on the partition's input register, which holds
+  // the pins of the cycle before. Since the last reset, the lists taken
+  // leave the places as view says, and outstanding counts those not yet done.
+  logic         in_reset;
+  logic         taken;
+  effect_t      listed;
+  place_t [3:0] view;
+  logic [2:0]   outstanding;
 
   assign in_reset = dut.in_reset;
-  assign take = dut.in_list_valid && !in_reset;
-  assign give = dut.commit_slot;
-  assign arriving = list_effect(dut.in_list_data, bucket, key);
+  assign taken = dut.in_list_valid && !in_reset;
+  assign listed = list_effect(dut.in_list_data, bucket);
 
-  // view[j]: after the first j waiting lists
-  always_comb begin
-    view[0] = written_view;
-    for (int j = 0; j < 4; j++)
-      view[j + 1] = j < count ? apply(view[j], waiting[2'(first + j)]) : view[j];
-  end
-
-  always_ff @(posedge clk) begin
-    if (judged && in_reset)
-      reset_seen <= 1'b1;
+  always_ff @(posedge clk)
     if (in_reset) begin
-      written_view <= '0;
-      first <= '0;
-      next <= '0;
-      count <= '0;
+      view <= '0;
+      outstanding <= '0;
     end else begin
-      if (give)
-        written_view <= view[1];
-      if (take)
-        waiting[next] <= arriving;
-      first <= first + 2'(give);
-      next <= next + 2'(take);
-      count <= count + 3'(take) - 3'(give);
+      if (taken)
+        view <= apply(view, listed);
+      outstanding <= outstanding + 3'(taken) - 3'(list_done);
     end
-  end
 
-  // Lists as the engine sends them: at most four wait in a partition, and
-  // every list leaves the key in one place at most.
+  // the same list as the queue turns it into macro words
+  effect_t incoming;
+
+  assign incoming = entry_effect(dut.u_commit_queue.incoming.write, dut.u_commit_queue.incoming.bucket,
+                                 dut.u_commit_queue.incoming.key_word, bucket);
+
   always_comb
-    if (reset_seen && take) begin
-      assume (count < 3'd4);
+    `LAYER_CHECK(0, (incoming == listed))
+
+  // The engine sends a list only while fewer than four are not done, and no
+  // list puts a key into a way while another way still holds it. A list
+  // done in the cycle that the next one is sent still counts here, which is
+  // what the engine sees as well.
+  always_comb
+    if (reset_seen && taken) begin
+      assume (outstanding < 3'd4);
       if (UNIQUE_LISTS)
-        assume (one_at_most(apply(view[count], arriving)));
+        assume (unique_keys(apply(view, listed)));
     end
 
-  // partition state
-  logic       sweep_active;
-  logic [7:0] sweep_bucket;
+  // Beside the queue's own entries we keep the effect of each waiting list
+  // and the places as that list leaves them, and the places as the lists
+  // written so far leave them.
+  logic               sweep_active;
+  logic [7:0]         sweep_bucket;
+  logic [2:0]         count;
+  logic [1:0]         read_pointer;
+  logic [1:0]         write_pointer;
+  effect_t [3:0]      waiting;
+  effect_t [3:0]      stored;
+  effect_t            head;
+  place_t [3:0][3:0]  after;
+  place_t [3:0]       written;
 
   assign sweep_active = dut.sweep_active;
   assign sweep_bucket = dut.sweep_bucket;
+  assign count = dut.u_commit_queue.count;
+  assign read_pointer = dut.u_commit_queue.read_pointer;
+  assign write_pointer = dut.u_commit_queue.write_pointer;
 
-  // each waiting list as the partition stored it
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    always_comb
-      if (reset_seen && !in_reset && 3'(2'(slot - first)) < count)
-        for (int way = 0; way < 4; way++) begin
-          assert ((dut.u_commit_queue.g_entry[slot].stored.write[way]
-                   && dut.u_commit_queue.g_entry[slot].stored.bucket[way] == bucket[way])
-                  == waiting[slot].write[way]);
-          if (waiting[slot].write[way])
-            assert ((dut.u_commit_queue.g_entry[slot].stored.key_word[way][KW_VALID]
-                     && dut.u_commit_queue.g_entry[slot].stored.key_word[way][KEY_BITS-1:0] == key)
-                    == waiting[slot].hold[way]);
-        end
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      waiting[write_pointer] <= listed;
+      after[write_pointer] <= apply(view, listed);
+    end
+    if (in_reset)
+      written <= '0;
+    else if (dut.commit_slot)
+      written <= apply(written, waiting[read_pointer]);
   end
 
+  // each slot holding a waiting list, and the places before that list
+  logic [3:0]         live;
+  logic [1:0]         last_pointer;
+  place_t [3:0][3:0]  earlier;
+
+  assign last_pointer = write_pointer - 2'd1;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [1:0] age;
+
+    assign age = 2'(slot) - read_pointer;
+    assign live[slot] = {1'b0, age} < count;
+    assign earlier[slot] = age == 2'd0 ? written : after[(slot + 3) % 4];
+    assign stored[slot] = entry_effect(dut.u_commit_queue.g_entry[slot].stored.write,
+                                       dut.u_commit_queue.g_entry[slot].stored.bucket,
+                                       dut.u_commit_queue.g_entry[slot].stored.key_word, bucket);
+  end
+
+  // the head of the queue, as the macros' write port sees it
+  assign head = entry_effect(dut.head_write, dut.head_bucket, dut.head_key_word, bucket);
+
   always_comb begin
-    // BIST mode reaches the partition only inside its reset
+    `LAYER_CHECK(1, (!settled || reset_seen))
+
+    // BIST mode reaches the partition only inside its reset and its sweep
     if (cycles >= 4'd1)
-      assert (in_reset == reset_pin_last && dut.in_bist_mode == mode_pin_last);
-    if (cycles >= 4'(STARTED + 1)) begin
-      assert (!dut.in_bist_mode || in_reset);
-      assert (!give || !dut.in_bist_mode);
-    end
+      `LAYER_CHECK(1, (in_reset == reset_pin_last && dut.in_bist_mode == mode_pin_last))
+    if (cycles >= 4'(STARTED + 1))
+      `LAYER_CHECK(1, (!dut.in_bist_mode || (in_reset && sweep_active)))
 
     if (reset_seen) begin
-      assert (cycles >= 4'(STARTED + 1));
+      `LAYER_CHECK(1, (cycles >= 4'(STARTED + 1)))
+      if (settled)
+        `LAYER_CHECK(1, (cycles >= 4'(STARTED + 2)))
+    end
 
-      // our queue against the partition's
-      assert (count <= 3'd4 && 2'(next - first) == count[1:0]);
-      if (!in_reset) begin
-        assert (first == dut.u_commit_queue.read_pointer);
-        assert (next == dut.u_commit_queue.write_pointer);
-        assert (count == dut.u_commit_queue.count);
-      end
+    if (reset_seen && !in_reset) begin
+      // lists taken and not done, by where they are
+      `LAYER_CHECK(1, (count <= 3'd4 && write_pointer - read_pointer == count[1:0]))
+      `LAYER_CHECK(1, (4'(outstanding) == 4'(count) + 4'(dut.read_slot) + 4'(dut.match_slot) + 4'(list_done)))
+      `LAYER_CHECK(1, (outstanding <= 3'd4))
+      `LAYER_CHECK(1, (!taken || !live[write_pointer]))
 
-      // every prefix of the waiting lists keeps the key in one place at most
-      if (UNIQUE_LISTS)
-        for (int j = 0; j <= 4; j++)
-          if (j <= count)
-            assert (one_at_most(view[j]));
-
-      // A list is written in an edge that neither sweeps nor reads for a
+      // A list is written in a slot that neither sweeps nor reads for a
       // lookup, and only when one waits.
-      assert (!give || (!sweep_active && !dut.hash_valid && count != 3'd0));
+      `LAYER_CHECK(1, (!dut.commit_slot || (!sweep_active && !dut.hash_valid && count != 3'd0)))
 
-      // the sweep clears the places before any lookup reads them
-      if (sweep_active)
-        assert (written_view == '0);
-      if (sweep_active && !in_reset)
-        for (int way = 0; way < 4; way++)
-          if (bucket[way] < sweep_bucket)
-            assert (key_words[way] == '0);
-      if (!sweep_active && !in_reset)
-        assert ((holds & ~written_view) == '0);
+      // the sweep clears the places before any lookup or list reaches them
+      for (int way = 0; way < 4; way++)
+        if (sweep_active && bucket[way] < sweep_bucket)
+          `LAYER_CHECK(1, (key_words[way] == 64'd0))
 
-      // a lookup that read the four places has their words as they still are
-      if (dut.read_lookup)
+      // a lookup reads the four places as they still are
+      if (dut.read_lookup) begin
+        `LAYER_CHECK(1, (!sweep_active))
         for (int way = 0; way < 4; way++)
           if (dut.read_bucket[way] == bucket[way])
-            assert (dut.key_read_data[way] == key_words[way]);
-
-      // a lookup of the key at these places matches in one way at most
-      if (dut.read_lookup && !in_reset && dut.read_key == key
-          && dut.read_bucket == bucket) begin
-        assert ((dut.entry_match & ~holds) == '0);
-        assert (one_at_most(dut.entry_match));
+            `LAYER_CHECK(1, (dut.key_read_data[way] == key_words[way]))
       end
+
+      // every waiting list as the queue stored it
+      for (int slot = 0; slot < 4; slot++)
+        if (live[slot])
+          `LAYER_CHECK(2, (stored[slot] == waiting[slot]))
+      if (count != 3'd0)
+        `LAYER_CHECK(2, (head == waiting[read_pointer]))
+
+      // the banks hold what the lists wrote, once the sweep has cleared them
+      if (sweep_active)
+        `LAYER_CHECK(3, (written == '0))
+      else
+        `LAYER_CHECK(3, (places == written))
+
+      // each waiting list after the one before it, and the last one as the
+      // engine sees the table
+      for (int slot = 0; slot < 4; slot++)
+        if (live[slot])
+          `LAYER_CHECK(4, (after[slot] == apply(earlier[slot], waiting[slot])))
+      `LAYER_CHECK(4, (view == (count == 3'd0 ? written : after[last_pointer])))
+
+      // the written places, and the places after every waiting list, keep
+      // each key in one way
+      `LAYER_CHECK(5, (unique_keys(written)))
+      for (int slot = 0; slot < 4; slot++)
+        if (live[slot])
+          `LAYER_CHECK(5, (unique_keys(after[slot])))
+
+      // so a lookup of these four places matches in one way at most
+      if (dut.read_lookup && dut.read_bucket == bucket)
+        `LAYER_CHECK(6, (one_at_most(dut.entry_match)))
     end
+
+    // and so does the match stage, once a lookup from before the first
+    // reset has left
+    if (settled && dut.match_bucket == bucket)
+      `LAYER_CHECK(6, (one_at_most(dut.match_hit)))
   end
 
 endmodule
 
-// The reset and BIST mode pins of u_replica0, from the top's ports with the partitions cut out
 module select_pins_harness #(
   parameter int MIN_RESET = 8,
   parameter int STARTED = 4
