@@ -1634,10 +1634,12 @@ whose sweep stops at bucket 254 fails layer 3, since a key left in bucket 255
 from before the reset can then stand beside the same key in another way.
 
 The proof leaves one thing to the top, that the engine keeps these rules.
-``lp/tb_rules.patch`` adds a check of them to the bench, on every list that
-replica 0 takes in every test. The ``full`` test (975 entries, chains of up
-to three moves) and ``workload`` pass with it, and it fails at once on a copy
-of the engine whose delete lists write no way.
+``lp/tb_rules.patch``, applied after ``lp/tb.patch``, adds a check of them to
+the bench, on every list that replica 0 takes in every test. With it ``full``
+(975 entries, chains of up to three moves, 1,668 lists) and ``workload``
+(1,760 lists) pass on release 1.4's sources, and ``full`` stops at its 30th
+list on a copy of the engine that writes the new key into every way of a
+chain.
 
 These proofs pass on both solvers and both sources for 90 and 101, and each
 was seen to fail on a bad input: a copy of the RTL whose last March element
