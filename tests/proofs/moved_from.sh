@@ -32,7 +32,11 @@ fi
 failed=0
 
 # The two queues side by side, by induction, with their clock gates made
-# enables as in select.sh.
+# enables and yices given the design as gates, as in select.sh.
+form=""
+if [ "$engine" = yices ]; then
+  form="--syn"
+fi
 yosys -q -p "read_slang --top moved_from_harness --blackboxed-module ICGx2_ASAP7_75t_L $rtl/mts_pkg.sv $rtl/mts_clock_gate.sv $rtl/mts_commit_queue.sv $out/mts_commit_queue_mutant.sv $proofs/replica_models.sv $proofs/moved_from_harness.sv
 hierarchy -top moved_from_harness
 proc
@@ -48,7 +52,7 @@ depth 2
 timeout $limit
 
 [engines]
-smtbmc --syn --nounroll $engine
+smtbmc $form --nounroll $engine
 
 [script]
 read_rtlil queues.il
