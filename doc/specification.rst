@@ -1548,8 +1548,10 @@ into ports. Eight cases tie the copy bit of way 1 at the head and in the read
 and match stages, give the gate a source of way 1 of its own wherever that
 bit is 0, and show the outputs and every next state equal, but for that
 source in a stage whose copy bit loads 0. So the mutant has the RTL's outputs
-from any power-up state on. A mutant that also sets ``moved[1]``
-(``MOVED_FROM_MUTANT``) fails the queue induction at its first step.
+from any power-up state on. ``make proofs-survivors`` runs it on yices and z3
+on both sources, and it passed on each in 7 to 8 minutes (the queue induction
+in 56 to 94 s). A mutant that also sets ``moved[1]`` (``MOVED_FROM_MUTANT``)
+fails the queue induction at its first step.
 
 Mutants 90, 92 and 101 cannot be reached by a test, and ``make
 proofs-survivors`` runs a proof of each on yices and on z3, on the released
@@ -1619,17 +1621,21 @@ layer  invariant
 6      ``entry_match`` and ``match_hit`` are zero or one-hot
 =====  ==============================================================
 
-Three earlier forms did not finish in 10 to 25 minutes: one free key followed
-through the queue and the macros (both solvers, depths 2 and 4, and ABC's
-PDR), the same with the waiting lists read from the queue's own entries, and a
-chain of prefixes of the waiting lists compared with a free key. What made it
+Three earlier forms did not finish, each stopped after 2 to 25 minutes: one
+free key followed through the queue and the macros (both solvers, depths 2
+and 4, and ABC's PDR), the same with the waiting lists read from the queue's
+own entries, and a chain of prefixes of the waiting lists compared with a free
+key. What made it
 finish was to compare the places' keys with each other instead of with a free
 key, to keep each waiting list and the table after it as harness state, and to
 turn the clock gates into enables (``gate_enables.py``) so that a solver step
 is one cycle. Yices also needs the design as gates, since it stalled on the
 word-level form of the queue's key words. On both sources yices proves every
-layer in 2 to 95 s (about 5 minutes in all), and z3 proves layers 0 to 3 in up
-to 94 s. With ``SELECT_UNIQUE_LISTS=0`` layer 5 fails, and a copy of the RTL
+layer in 4 to 93 s (about 5 minutes in all). z3 proves layers 0 to 4 on both
+sources (layer 4 in 521 and 751 s) and layer 6 on the released ones (49 s),
+but layer 5 did not finish in 15 minutes on either source, nor layer 6 on
+release 1.4's, so ``select.sh`` fails on z3 and survivor 92 stays open there.
+With ``SELECT_UNIQUE_LISTS=0`` layer 5 fails, and a copy of the RTL
 whose sweep stops at bucket 254 fails layer 3, since a key left in bucket 255
 from before the reset can then stand beside the same key in another way.
 
