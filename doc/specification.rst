@@ -1640,12 +1640,16 @@ whose sweep stops at bucket 254 fails layer 3, since a key left in bucket 255
 from before the reset can then stand beside the same key in another way.
 
 The proof leaves one thing to the top, that the engine keeps these rules.
-``lp/tb_rules.patch``, applied after ``lp/tb.patch``, adds a check of them to
-the bench, on every list that replica 0 takes in every test. With it ``full``
-(975 entries, chains of up to three moves, 1,668 lists) and ``workload``
-(1,760 lists) pass on release 1.4's sources, and ``full`` stops at its 30th
-list on a copy of the engine that writes the new key into every way of a
-chain.
+``lp/tb_rules.patch`` adds a check of them to the bench, on every list that
+replica 0 takes. It names four signals inside the design, which the sign-off
+command's bench may not (its ``design`` check failed on them), so it is not
+among the bench's patches. ``tests/proofs/list_rules.sh`` (``make
+list-rules``, also run by ``make proofs-survivors``) applies it to a copy of
+release 1.4's bench and runs every run of the base's top bench: all 12 pass,
+with 23,572 lists checked. With a copy of the engine that writes the new key
+into every way of a chain, 7 of the 12 runs stop on the rule (``full`` at its
+30th list). This is a check on the bench's traffic, not a proof for every
+input.
 
 These proofs pass on both solvers and both sources for 90 and 101, and each
 was seen to fail on a bad input: a copy of the RTL whose last March element

@@ -68,4 +68,11 @@ proofs-survivors: lp-sources
 	    done; \
 	  done; \
 	done; \
+	bash tests/proofs/list_rules.sh || failed="$$failed list_rules"; \
 	if [ -n "$$failed" ]; then echo "survivor proofs failed:$$failed"; exit 1; fi
+
+# The rules of the list port that select.sh assumes, checked on every list of
+# every run of the base's top bench
+.PHONY: list-rules
+list-rules: lp-sources
+	bash tests/proofs/list_rules.sh
