@@ -814,3 +814,11 @@ Items that remain open or that a reader should know about release 1.5:
 - The power check leaves out the SRAMs' input bus pin energy and charges the
   key bank addition to idle macros, as in release 1.4. The SRAM views are
   typical only.
+- Mutant 8 of the partition's draw is now proved equivalent on yices and z3
+  on both sources (``tests/proofs/moved_from.sh``). Survivor 92 is proved on
+  yices on both sources, in seven layers of induction under the list port's
+  rules, but on z3 its layer 5 did not finish, so ``make proofs-survivors``
+  fails and the row stays in ``signoff/pending``. The engine's side of those
+  rules is checked on every list of the 12 runs of the top bench (23,572
+  lists, ``make list-rules``) and not proved. The specification's
+  Verification section gives each proof, its bad inputs and its times.
