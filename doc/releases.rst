@@ -816,9 +816,10 @@ Items that remain open or that a reader should know about release 1.5:
   typical only.
 - Mutant 8 of the partition's draw is now proved equivalent on yices and z3
   on both sources (``tests/proofs/moved_from.sh``). Survivor 92 is proved on
-  yices on both sources, in seven layers of induction under the list port's
-  rules, but on z3 its layer 5 did not finish, so ``make proofs-survivors``
-  fails and the row stays in ``signoff/pending``. The engine's side of those
+  yices on both sources and on z3 on the released sources, in seven layers of
+  induction under the list port's rules, but on release 1.4's sources z3's
+  last layer did not finish in an hour, so ``make proofs-survivors`` fails
+  and the row stays in ``signoff/pending``. The engine's side of those
   rules is checked on every list of the 12 runs of the top bench (23,572
   lists, ``make list-rules``) and not proved. The specification's
   Verification section gives each proof, its bad inputs and its times.

@@ -1631,10 +1631,14 @@ key, to keep each waiting list and the table after it as harness state, and to
 turn the clock gates into enables (``gate_enables.py``) so that a solver step
 is one cycle. Yices also needs the design as gates, since it stalled on the
 word-level form of the queue's key words. On both sources yices proves every
-layer in 4 to 93 s (about 5 minutes in all). z3 proves layers 0 to 4 on both
-sources (layer 4 in 521 and 751 s) and layer 6 on the released ones (49 s),
-but layer 5 did not finish in 15 minutes on either source, nor layer 6 on
-release 1.4's, so ``select.sh`` fails on z3 and survivor 92 stays open there.
+layer in 4 to 93 s (about 5 minutes in all). With the make target's
+one-hour limit, z3 proves every layer on the released sources (layer 4 in
+467 s, layer 5 in 1,240 s, layer 6 in 26 s; the whole script in 2,638 s) and
+layers 0 to 5 on release 1.4's (layer 5 in 1,237 s), but there layer 6
+passed its base case and its induction step did not finish in the hour. So
+``select.sh`` fails on z3 on release 1.4's sources, and survivor 92 stays
+open there. A first z3 run with a 15-minute limit had stopped at layer 5 on
+both sources.
 With ``SELECT_UNIQUE_LISTS=0`` layer 5 fails, and a copy of the RTL
 whose sweep stops at bucket 254 fails layer 3, since a key left in bucket 255
 from before the reset can then stand beside the same key in another way.

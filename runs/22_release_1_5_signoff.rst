@@ -57,5 +57,45 @@ A clean clone of commit 197306d with an empty build folder built release
   eco-signoff-scripts: scan shift PASS, four-state PASS, flat timing PASS, targets PASS
 
 So release 1.1's own scripts, last stopped with the whole run of run 20,
-pass again. The clone was then moved to commit 792f7c0 and every layout was
-built again with that commit's flow.
+pass again. The clone was then moved to commit 792f7c0, whose flow changes the
+tree and routing stages, and ``make signoff-layouts`` built every layout
+again from its tree stage on (16:00 to 16:15). All 21 final DEF, GDS and netlist files of releases 1.0 to 1.3 came
+out equal by md5 to those that 197306d had built, and release 1.5's top and
+partition equal to the working build's above, so release 1.1's sign-off
+holds for the later commits' layouts as well.
+
+``make signoff-release-1.5 SIGNOFF_FLAGS=--release`` then ran on commit
+39fcb5d in the same clone, with every layout up to date (16:15 to 18:00,
+beside CI and the proofs)::
+
+  SIGNOFF PASS mts_replica_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top_lp: 32 passed; not applicable: antenna, rebuilt
+  partition power: PASS: signoff/mts_top_spare_typical.toml counts a partition at 30.459 mW, as its run
+  partition power: PASS: signoff/mts_top_lp_typical.toml counts a partition at 16.888 mW, as its run
+  lp-signoff-scripts: scan shift PASS, four-state PASS, flat timing PASS, targets PASS
+
+With the release bars the record check compared every figure with the one
+written above, and each was equal: setup +40.2 ps, hold +13.3 ps, 123.09 mW
+at peak, 77.478 mW typical (153.131 mW for release 1.3's base).
+
+``make ci`` passed in a fresh clone of 39fcb5d with an empty home folder:
+23 steps passed, 0 failed, in 36 minutes on a shared machine. The later
+commits change the proofs, the documents and ``runs/``.
+
+Survivors
+---------
+
+The proofs of mutant 8 (``tests/proofs/moved_from.sh``) and survivor 92
+(``tests/proofs/select.sh``) were run by their scripts, each solver and
+source set into its own folder, not by ``make proofs-survivors`` as a whole;
+``bist_write`` and ``read_valid`` were not run again. Mutant 8 passed on
+yices and z3 on both sources (7 to 8 minutes each), and ``select.sh`` passed
+on yices on both sources with a 15-minute limit. With the make target's
+one-hour limit z3 passed the whole of ``select.sh`` on the released sources
+in 2,638 s and proved layers 0 to 5 on release 1.4's, where layer 6 passed
+its base case but its induction step ran out the hour, so survivor 92 stays
+in ``signoff/pending``. ``make list-rules`` ran every one of the 12 runs of
+the top bench with the list port's rules checked at replica 0 (23,572 lists,
+3 minutes), and with a copy of the engine that writes the new key into every
+way of a chain 7 of the 12 runs stopped on the rule. Lines are in
+``reports/survivors_1_5.txt``.

@@ -105,7 +105,7 @@ Debian package rumur. Build results go to `build/`.
 | `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
 | `make signoff-release-1.0` to `make signoff-release-1.5` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20 |
 | `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 2 min 41 s for five configurations (run 14) |
-| `make proofs-survivors` | the proofs of the partition's mutant survivors 8, 90, 92 and 101 on yices and z3 on both sources, and the list-rule check on the top bench (`make list-rules`); fails on 92 on z3 (not in CI) | 92 takes about 30 min on yices; the list-rule check 3 min |
+| `make proofs-survivors` | the proofs of the partition's mutant survivors 8, 90, 92 and 101 on yices and z3 on both sources, and the list-rule check on the top bench (`make list-rules`); fails on 92 on z3 on release 1.4's sources (not in CI) | 92 takes about 30 min on yices and 44 min on z3 (released sources); the list-rule check 3 min |
 
 The own scripts are scan shift through every chain, a four-state run after
 reset, flat timing across the levels, and the targets that sign-off does not
@@ -120,8 +120,9 @@ with their figures in `signoff/pending`.
 Open in `signoff/pending`:
 
 - Survivor 92 of the partition's mutant check is proved equivalent on yices
-  only: on z3 one of its seven layers of induction did not finish, so `make
-  proofs-survivors` fails on `select.sh` on z3. The engine's side of the list
+  on both sources and on z3 on the released sources, but on release 1.4's
+  sources z3's last layer of induction did not finish in an hour, so `make
+  proofs-survivors` fails on `select.sh` there. The engine's side of the list
   rule that the proof assumes is checked on every list of every bench run
   (`make list-rules`), not proved.
 
