@@ -743,6 +743,11 @@ the switch ``global_route_hold_repair`` in ``flow/route.tcl``, and a class of
 its own for clock-gate enables in ``flow/hold_buffers.tcl``. The other
 levels' layouts are unchanged to the last bit.
 
+The release is the design, flow and sign-off configurations of commit
+39fcb5d, on which ``make signoff-release-1.5`` passed with the release bars.
+The commits after it change the proofs, the documents, ``runs/`` and the
+reason text of the open row in ``signoff/pending``.
+
 The port registers now lie within 15.8 ps of their mean clock arrival,
 against 34.0 ps in release 1.4 and the grade's 30 ps, so the row that
 release 1.4 left in ``signoff/pending`` is closed, and the top's setup slack
@@ -764,6 +769,11 @@ release 1.3's 153.13 mW (target 20%).
   (``runs/reports/own_scripts_lp15.txt``).
 - ``make lp-views`` and the views check pass 14 of 14 at each level
   (``runs/reports/views_1_5.txt``).
+- ``make signoff-release-1.5 SIGNOFF_FLAGS=--release`` (run 22) on a clean
+  clone of 39fcb5d: ``SIGNOFF PASS`` on ``mts_replica_lp`` (30 passed) and
+  ``mts_top_lp`` (32 passed), both typical-workload pairs pass, and the own
+  scripts pass, every figure as recorded. ``make ci`` passed on the same
+  commit (23 steps, 0 failed, 36 minutes).
 
 ==========================  ==============================  ==================================================
 figure                      target                          measured

@@ -88,7 +88,7 @@ there. Run 22 says which targets ran on which commit.
 | 1.2 | 059c782 | 1.1 GHz speed grade of release 1.1 | 14 | `make signoff-release-1.2` |
 | 1.3 | 1ba2ba5 | spare-cell base and a metal-only ECO adding the flush of static entries | 17 | `make signoff-release-1.3` |
 | 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` (from 197306d) |
-| 1.5 | see run 22 | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
+| 1.5 | 39fcb5d | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
 
 ## Building, testing and sign-off
 
