@@ -30,7 +30,9 @@ with run 09's figures, runs 14 and 17 signed it off again with them, and run
 20 rebuilt it on an empty build folder inside the whole ``make signoff`` with
 every figure as recorded. Today it is rebuilt by ``make signoff-release-1.0``
 (configurations ``mts_replica`` and ``mts_top``, own scripts
-``signoff-scripts``), although that target itself has not been run yet.
+``signoff-scripts``). Run 22 ran that target with the release bars on a
+clean clone of commit 2260a48: ``SIGNOFF PASS`` on both configurations (30
+and 31 passed) and every own script passing, exit 0.
 
 On a clean clone of 50366c6, in one build folder:
 
@@ -131,10 +133,13 @@ documents, ``runs/`` and the formal proofs in ``tests/proofs``, and release
 release 1.0 sources, applied as an ECO on the released top's routed database
 (``eco/``, ``eco/eco.mk``, run 10). Today it is rebuilt by ``make
 signoff-release-1.1`` (configurations ``mts_replica`` and ``mts_top_eco``,
-own scripts ``eco-signoff-scripts``), which has not been run itself. Run 20
-signed off ``mts_top_eco`` inside the whole ``make signoff`` with every
-figure as recorded, but the own scripts on the ECO top were stopped with that
-run and not run again.
+own scripts ``eco-signoff-scripts``). Run 20 signed off ``mts_top_eco``
+inside the whole ``make signoff`` with every figure as recorded, but stopped
+before the own scripts on the ECO top. Run 22 ran ``make
+signoff-release-1.1`` with the release bars on a clean clone of 197306d:
+``SIGNOFF PASS`` on ``mts_replica`` (30 passed) and ``mts_top_eco`` (32
+passed), and scan shift, four-state, flat timing and targets pass on the ECO
+top. The later commits' flow rebuilt the same layouts to the last bit.
 
 On a clean clone of a459196, in one build folder:
 

@@ -78,6 +78,14 @@ With the release bars the record check compared every figure with the one
 written above, and each was equal: setup +40.2 ps, hold +13.3 ps, 123.09 mW
 at peak, 77.478 mW typical (153.131 mW for release 1.3's base).
 
+The clone was then moved to commit 2260a48 (documents and proofs only) and
+ran ``make signoff-release-1.0 SIGNOFF_FLAGS=--release`` (18:00 to
+18:55)::
+
+  SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  signoff-scripts: scan shift PASS, four-state PASS, flat timing PASS, targets PASS
+
 ``make ci`` passed in a fresh clone of 39fcb5d with an empty home folder:
 23 steps passed, 0 failed, in 36 minutes on a shared machine. The later
 commits change the proofs, the documents and ``runs/``.
