@@ -1553,9 +1553,9 @@ on both sources, and it passed on each in 7 to 8 minutes (the queue induction
 in 56 to 94 s). A mutant that also sets ``moved[1]`` (``MOVED_FROM_MUTANT``)
 fails the queue induction at its first step.
 
-Mutants 90, 92 and 101 cannot be reached by a test, and ``make
-proofs-survivors`` runs a proof of each on yices and on z3, on the released
-sources and on release 1.4's. Each proof first shows an invariant by
+Mutants 90, 92 and 101 cannot be reached by a test either, and ``make
+proofs-survivors`` runs a proof of each, with that of mutant 8, on yices and
+on z3, on the released sources and on release 1.4's. Each proof first shows an invariant by
 induction from the top's ports (``rst_n`` low for at least 8 cycles,
 ``scan_en`` low), and then splits a miter of the partition, whose flops,
 clock gates and macros are cut into ports, into cases that the invariant
