@@ -567,7 +567,10 @@ last commit, 197306d, into ``build/release_1.4`` (a git worktree) and runs
 that commit's own ``make signoff-release-1.4`` there (configurations
 ``mts_replica_lp`` and ``mts_top_lp``, the four typical-workload power runs,
 which also build release 1.3's base, and own scripts
-``lp-signoff-scripts``). The commits from b16b396 to 197306d change only the
+``lp-signoff-scripts``). Run 22 ran it: both configurations passed there
+with the release bars (29 and 31 passed, the lock check having no locked
+copy beside the worktree), the typical-workload runs passed, and the own
+scripts were stopped unfinished. The commits from b16b396 to 197306d change only the
 documents, the proofs, ``runs/`` and the typical-workload figure of release
 1.3's base, so the layouts are b16b396's. On that commit the own targets
 script holds the top to 30 ps, so the target still reports

@@ -86,6 +86,27 @@ ran ``make signoff-release-1.0 SIGNOFF_FLAGS=--release`` (18:00 to
   SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
   signoff-scripts: scan shift PASS, four-state PASS, flat timing PASS, targets PASS
 
+Then ``make signoff-release-1.4 SIGNOFF_FLAGS=--release`` added a worktree
+of release 1.4's last commit, 197306d, at ``build/release_1.4`` and ran that
+commit's target there. The worktree's layouts had been built beforehand at a
+low priority, and release 1.4's top came out equal by md5 to run 20's
+(813a2a19...)::
+
+  SIGNOFF PASS mts_replica_lp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top_lp: 31 passed; not applicable: lock, antenna, rebuilt
+
+  partition power: PASS: signoff/mts_top_spare_typical.toml counts a partition at 30.459 mW, as its run
+  partition power: PASS: signoff/mts_top_lp_typical.toml counts a partition at 16.888 mW, as its run
+
+In the worktree the sign-off command finds no locked copy beside the
+project, so its lock check had nothing to compare. The target's own scripts
+were stopped at their first build (19:47) to close the session, so the
+release 1.4 target as a whole did not end; its own targets script would
+report the 34.0 ps spread of that commit, as in run 20.
+The release 1.2 and 1.3 targets were not run in this session. Their layouts
+are the ones they passed with in run 20, to the last bit as far as the md5
+comparison above goes.
+
 ``make ci`` passed in a fresh clone of 39fcb5d with an empty home folder:
 23 steps passed, 0 failed, in 36 minutes on a shared machine. The later
 commits change the proofs, the documents and ``runs/``.

@@ -79,7 +79,9 @@ Each release is rebuilt on today's tree by its make target with
 and its tops' own scripts. Release 1.5 took over release 1.4's
 configurations, so `make signoff-release-1.4` checks out release 1.4's last
 commit (197306d) into `build/release_1.4` and runs that commit's own target
-there. Run 22 says which targets ran on which commit.
+there. Run 22 ran the targets of releases 1.0, 1.1 and 1.5 to their end and
+passed, and release 1.4's configurations in its worktree; the release 1.2
+and 1.3 targets last ran in run 20.
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
