@@ -102,6 +102,9 @@ include flow/views.mk
 # formal proofs behind the mutant survivors
 include tests/proofs/proofs.mk
 
+# release targets that must run again
+include scripts/release_status.mk
+
 # release 1.1, the functional ECO on the released top
 include eco/eco.mk
 

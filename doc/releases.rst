@@ -14,6 +14,12 @@ corner (SS, 0.63 V, 100 C) and power at the typical one, and the sign-off
 command's figures are recorded in ``runs/signoff.csv``. Only ``SIGNOFF PASS``
 from ``signoff`` is a sign-off.
 
+Beside each release's section, ``doc/release_status.rst`` gives the run and
+commit of its target's last pass (recorded in ``runs/release_passes.csv``)
+and the inputs that have changed since, which call for the target to run
+again. ``make release-status`` writes it, and ``make release-status-check``
+fails when it is out of date.
+
 The RTL and bench of release 1.0 are frozen (see the specification's last
 section). Releases 1.1 and 1.3 change them only through the patches in
 ``eco/``, release 1.4 through those in ``lp/`` on top of release 1.3's, and
