@@ -2,7 +2,7 @@ Triangle-MTS design review
 ==========================
 
 The plan was reviewed against the statement of work before design started,
-by reviewers who worked concrete cases through it (R1 to R11). A second review
+by working concrete cases through it (R1 to R11). A second review
 of the fixed plan found three more cases (S1 to S3). Every finding was fixed,
 and the table gives the test or run that covers each one.
 
@@ -22,8 +22,8 @@ specification, and U5 is a margin that the sign-off timing covers.
 
 For release 1.5 the top's new clock tree, with its register gates cloned by
 cluster before the tree is built and hold repaired only after routing, was
-searched for faults before the final layout (V1 to V7). We worked the cases on
-two trial layouts from release 1.4's placement, one that also repairs hold on
+searched for faults before the final layout (V1 to V7). The cases were worked
+on two trial layouts from release 1.4's placement, one that also repairs hold on
 the global routes (x1) and the candidate that does not (x5), with the sign-off
 timing, clock, equivalence, structure, frozen and power checks and the scan
 shift simulation. In x5 the port registers lie within 15.8 ps of their mean

@@ -4,7 +4,7 @@ Releases
 A release is the design, flow and sign-off configurations of one commit,
 signed off by the sign-off command with the release bars, which compare
 ``lock`` and ``record`` and allow nothing open. Each release adds its own
-files and leaves the earlier builds as they were, so today's tree rebuilds
+files and leaves the earlier builds as they were, so the current tree rebuilds
 every one of them: ``make signoff-release-N SIGNOFF_FLAGS=--release`` builds
 the layouts that release N needs, runs its configurations one at a time and
 then its tops' own scripts, with logs in ``build/signoff_logs/release_N``.
@@ -34,7 +34,7 @@ documents, ``runs/`` and the pictures. Release 1.1's commits add the ECO and
 leave the release 1.0 build as it was: run 11 rebuilt it from the sources
 with run 09's figures, runs 14 and 17 signed it off again with them, and run
 20 rebuilt it on an empty build folder inside the whole ``make signoff`` with
-every figure as recorded. Today it is rebuilt by ``make signoff-release-1.0``
+every figure as recorded. It is now rebuilt by ``make signoff-release-1.0``
 (configurations ``mts_replica`` and ``mts_top``, own scripts
 ``signoff-scripts``). Run 22 ran that target with the release bars on a
 clean clone of commit 2260a48: ``SIGNOFF PASS`` on both configurations (30
@@ -137,7 +137,7 @@ documents, ``runs/`` and the formal proofs in ``tests/proofs``, and release
 (run 14 rebuilt them, and the record check held their figures to runs 09 and
 11). The change is ``eco/rtl.patch`` and ``eco/tb.patch`` on the locked
 release 1.0 sources, applied as an ECO on the released top's routed database
-(``eco/``, ``eco/eco.mk``, run 10). Today it is rebuilt by ``make
+(``eco/``, ``eco/eco.mk``, run 10). It is now rebuilt by ``make
 signoff-release-1.1`` (configurations ``mts_replica`` and ``mts_top_eco``,
 own scripts ``eco-signoff-scripts``). Run 20 signed off ``mts_top_eco``
 inside the whole ``make signoff`` with every figure as recorded, but stopped
@@ -244,7 +244,7 @@ their names. No RTL changes. The later commits up to 56cd8b0 touch only the
 README, the documents and ``runs/`` (among them the grade top's recorded
 power, renewed as run 14 says). Release 1.3's commits leave the release 1.2
 build as it was: run 17 rebuilt it, and the record check held its figures to
-run 14's. Today it is rebuilt by ``make signoff-release-1.2``
+run 14's. It is now rebuilt by ``make signoff-release-1.2``
 (configurations ``mts_replica_1100`` and ``mts_top_1100``, own scripts
 ``grade-signoff-scripts``), which passed in run 20 on the clean rebuild in 38
 minutes with every figure as recorded.
@@ -383,7 +383,7 @@ The release is the design, flow and sign-off configurations of commit
 ``signoff/mts_{replica_spare,top_spare,top_metal}.toml``, each including the
 grade's locked limits. The base's settings, designs and configurations carry
 ``_spare`` in their names. Releases 1.0, 1.1 and 1.2 build as they did.
-Today the release is rebuilt by ``make signoff-release-1.3``
+The release is now rebuilt by ``make signoff-release-1.3``
 (configurations ``mts_replica_spare``, ``mts_top_spare`` and
 ``mts_top_metal``, own scripts ``spare-signoff-scripts`` and
 ``metal-signoff-scripts``), which passed in run 20 on the clean rebuild in
@@ -830,8 +830,8 @@ Items that remain open or that a reader should know about release 1.5:
   0.70 mW less at peak, but the top's setup fell to +25.9 ps on two learn
   inputs, so it was not kept.
 - The learn inputs keep about 41 ps of hold slack at the fast corner
-  (median), more than the 10 ps margin asks, and we have not found where it
-  comes from (design review V2). It is what now limits the top's setup.
+  (median), more than the 10 ps margin asks, and where it comes from has not
+  been found (design review V2). It is what now limits the top's setup.
 - The tree builder's own timing still makes the tree deeper than release
   1.3's (leaves at 9 to 12 against 9 to 10), and the partitions' insertion
   delay sets the top's latency (354 ps at the slow corner).

@@ -550,7 +550,7 @@ trial with clones and both repairs, 2,576 hold buffers stood on the top,
 learn inputs), and their setup slack is 40.2 ps. Their hold slack at the
 fast corner is about the same either way (median 43.3 and 41.4 ps in
 sign-off), so that surplus does not come from the repair on the global
-routes, and we have not found where it comes from. Setup repair
+routes, and where it comes from has not been found. Setup repair
 on the global routes can still add a few hold buffers (64 here).
 
 On the signed-off top of release 1.5 (run 22) the port registers lie within
@@ -1166,9 +1166,9 @@ errors and updates in place. An age read counts every hit presented before it
 because lookups never stall, so a lookup presented earlier always passes E5
 earlier.
 
-Both models pass on the protocol and the pipeline as specified above. We
-also checked that their properties can fail, by running each model with one
-change at a time, and learned the following:
+Both models pass on the protocol and the pipeline as specified above. Each
+model was also run with one change at a time, to check that its properties
+can fail, which showed the following:
 
 * With the hit-bit work moved to the write edge, the pipeline model fails at
   once with the R1 case: a lookup of key A reads A in the cycle before an idle
@@ -1349,7 +1349,7 @@ tests of release 1.0, which makes the twelve runs that it allows.
 2^32 in a short run. It needs a build with ``MTS_BENCH_DEPOSIT`` defined, fails
 without it, and is not a sign-off run, since those must not reach inside the
 design. No test
-produces a commit stall in the clear cycle itself. In every run we tried, the
+produces a commit stall in the clear cycle itself. In every run tried, the
 read was acknowledged only after the write that ended the stall.
 
 That rule is proved instead. ``make proof-clear`` checks ``mts_config`` of the

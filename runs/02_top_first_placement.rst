@@ -11,7 +11,7 @@ south edge, through the CRC of the candidate read into
   u_engine.candidate_bucket[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  939.21 1074.33 -135.12 (VIOLATED)
   u_engine.candidate_bucket[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  939.62 1073.59 -133.97 (VIOLATED)
 
-We first tried holding the queues' registers in the strip, as the plan drew
+Run 02 first tried holding the queues' registers in the strip, as the plan drew
 them. That took WNS to -1,390 ps, because the learn inputs (550 ps of input
 delay) and the ready outputs then crossed 200 um of the block. The queues were
 left by the learn pins, and the cause was taken to the RTL instead (run 03).

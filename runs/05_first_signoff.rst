@@ -24,8 +24,8 @@ straps under each column and M7 and M8 straps at 5.4 um, it read::
 
 Sign-off places each partition's current (about 67 mA) at the centre of each
 of its M6 supply pins, and 8.4 mV of the 13.4 mV on VSS lies on the 2 um of
-the partition's M6 between that point and the nearest top via. We did not move
-a top strap onto the partition's centre, since that would change the check's
+the partition's M6 between that point and the nearest top via. No top strap
+was moved onto the partition's centre, since that would change the check's
 figure without changing the grid.
 
 That run fed the top over all of its M9 straps. The specification feeds it at

@@ -3,7 +3,7 @@ Hold buffers by endpoint class, and the partition outline
 
 The routed partition of run 05 stood at 58.3% utilization against 54%. About
 3,800 cells came in after placement, and nearly all of them were hold buffers
-(the repair cap had been raised to 40%). Before resizing the outline we
+(the repair cap had been raised to 40%). Before the outline was resized, run 07
 counted the hold buffers of each final database by the class of endpoint that
 they serve. ``flow/hold_buffers.tcl`` (``make hold-buffers``) follows each
 chain of hold buffers back to its source and on to its sinks;

@@ -6,7 +6,7 @@ Release 1.1 adds a clear flag to the counter read (the interface document,
 logic at the top, so the four partitions keep their released databases and
 the top is patched on its released routed database rather than laid out
 again. This run is the trial of the ECO stage in the working tree of commit
-7b907cd, on a build of release 1.0 made in this session from the committed
+7b907cd, on a build of release 1.0 that run 10 made from the committed
 sources, whose partition run passed the record check against run 09 (every
 figure within 2%). Run 11 repeats it from a clean clone.
 

@@ -3,7 +3,7 @@ Speed grade 1.1 GHz: the released layouts timed at 909 ps
 
 Release 1.1's routed top (the ECO top of run 11) and the released partition
 were timed at 909 ps with no new layout, in the working tree of commit
-2cbf642 on a build of releases 1.0 and 1.1 made in this session from the
+2cbf642 on a build of releases 1.0 and 1.1 that run 12 made from the
 committed sources. The 1.0 top, laid out again after this run's change to
 the floorplan stage (the pin copy below, which the released levels do not
 use), gave the same DEF byte for byte. The grade's constraints are release 1.0's with a 909 ps

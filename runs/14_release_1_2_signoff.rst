@@ -22,8 +22,8 @@ The release bars compare ``lock`` and ``record`` in every run: each run's
 main figures lie within 2% of ``signoff.csv``, so releases 1.0 and 1.1 came
 out with run 09's and run 11's figures, and the grade with run 13's. The
 grade's top ran its three fault entries, each caught. The layouts are those of
-this session's runs to the byte: the DEFs of the partition, the 1.0 top, the
-ECO top and the grade's top equal those of the working tree (runs 12 and 13).
+runs 12 and 13 to the byte: the DEFs of the partition, the 1.0 top, the ECO
+top and the grade's top equal those of the working tree of runs 12 and 13.
 
 A first clean run, on commit 994e63b, gave the same four passes and the same
 own-script tables, and failed the grade's top on ``faults`` alone: the

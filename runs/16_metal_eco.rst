@@ -30,7 +30,7 @@ inverted static outputs of ways 2 and 3, AO21s on the AND2s of ways 0 and
 rewire was not laid out or signed off; release 1.3 keeps the 11-gate one
 below, which ``make metal-layout`` proves and which run 17 signed off.
 
-We read the routed netlist around the flops ``valid_q``, ``static_q`` and
+Run 16 read the routed netlist around the flops ``valid_q``, ``static_q`` and
 ``current_key[0]``. Ways 0 and 1 form ``dynamic_q`` in an AND2 of the valid
 flop and the inverted static output; ways 2 and 3 have it folded into the
 AO and OA gates of the flush step, which read the static flops' outputs

@@ -18,8 +18,8 @@ A. The gate was hung on the tree where the SRAMs had been, two levels above
 the leaf buffers, with a clock buffer in front of it, and drove both SRAM
 clock pins itself. An ``ICGx2`` into two 25 fF pins 10 um apart took 149 ps
 at the slow corner, so the SRAMs were clocked 97 ps after the registers'
-mean, against 42 ps before it in release 1.3, and our report showed -13.7 ps
-of hold into them at the fast corner.
+mean, against 42 ps before it in release 1.3, and the SRAM clock report
+showed -13.7 ps of hold into them at the fast corner.
 
 B. A ``BUFx12f`` beside each SRAM pin behind the gate, and the gate fed one
 level higher. The gate to SRAM delay fell to 33 ps at the fast corner and 61
@@ -48,9 +48,9 @@ utilization                                  55.1%      54.7%      54.6%      54
 ===========================================  =========  =========  =========  ==========
 
 Trial D also carries the register gates of run 19, so its utilization is not
-comparable with the others'. Our report reads the fast corner without the
-sign-off command's derates; the sign-off timing of every trial that it ran
-(B and D) passed hold.
+comparable with the others'. The SRAM clock report reads the fast corner
+without the sign-off command's derates; the sign-off timing of every trial
+that it ran (B and D) passed hold.
 
 The enables have 300 ps or more of setup slack at the slow corner in every
 trial, so none had to move a stage earlier. The enable terms are register

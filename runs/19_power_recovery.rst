@@ -122,13 +122,12 @@ static drop at peak, top / partition     1.247% / 0.181%        1.384% / 0.248%
 both levels at 1.25 times peak           1.78%                  2.04%
 =======================================  =====================  =====================
 
-The SRAM row is our own report (``reports/macro_clocks_fast.txt``). The
-partition has 534 more placed cells than the base, about the same number of
+The SRAM row is the project's own report (``reports/macro_clocks_fast.txt``).
+The partition has 534 more placed cells than the base, about the same number of
 hold buffers (868 against 843, ``reports/hold_buffers.txt``: more on the scan
 paths, 279 against 160, fewer on the list inputs, and 15 against 103 on the
-SRAM write data), the gates, the SRAMs'
-buffers behind them and the register gates' subtrees. The port-register
-spread misses the grade's 30 ps (run 18).
+SRAM write data), the gates, the SRAMs' buffers behind them and the register
+gates' subtrees. The port-register spread misses the grade's 30 ps (run 18).
 
 What limits the rest
 --------------------

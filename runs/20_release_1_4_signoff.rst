@@ -8,9 +8,9 @@ clone. The layouts took 16 minutes (08:11 to 08:27) in the usual three steps
 of two makes side by side, and the SRAM clock reports followed. The sign-off
 runs then took 20 minutes for the partition, 32 for the top and 45 for the
 ECO top, because the mutant proofs and two bench runs shared the 15 cores, and
-a whole run would have ended after the session. We stopped it during the
-grade's partition and ran the new per-release targets on the same build
-instead, release 1.4 first::
+a whole run would not have ended in the time left for run 20. It was stopped
+during the grade's partition, and the new per-release targets ran on the same
+build instead, release 1.4 first::
 
   SIGNOFF PASS mts_replica: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS mts_top: 31 passed; not applicable: frozen, antenna, rebuilt
@@ -48,9 +48,9 @@ digit. The committed bench of commit 14c26c3 gives 30.459 mW on it as well,
 and the typical test prints the same lines with that bench and with b16b396's.
 Run 19's figure must therefore come from a state of the bench or the build
 before those commits, which its working build, now gone, no longer shows;
-we do not know which. We wrote the new figure into ``signoff/mts_top_spare_typical.toml``
-with ``scripts/partition_power.py`` and ran both base runs again with
-``--record``:
+which one is not known. Run 20 wrote the new figure into
+``signoff/mts_top_spare_typical.toml`` with ``scripts/partition_power.py`` and
+ran both base runs again with ``--record``:
 
 ==========================  ==========  ==========
 typical workload, mW        run 19      run 20
@@ -111,7 +111,7 @@ and 92's induction did not finish (``signoff/pending``).
 What was not run
 ----------------
 
-The whole ``make signoff`` was not run to its end in this session. All ten
+Run 20 did not run the whole ``make signoff`` to its end. All ten
 configurations were signed off with the release bars on builds of the same
 committed flow, releases 1.0 and 1.1 in the whole run and the others by
 their release targets, but the own scripts on release 1.1's ECO top were

@@ -48,7 +48,7 @@ With its timing off the builder makes release 1.3's depth again (and 5 to 6
 levels for ``tck`` instead of 7 to 8), but the whole tree stage then misses
 setup by 46.8 ps, on the enables of the request-queue entry gates and of the
 engine's request gate, which come from ``learn*_valid``. So the depth is
-what the builder spends on those enables, and we kept its timing. Ignoring
+what the builder spends on those enables, and run 21 kept its timing. Ignoring
 the insertion delays clocks the partitions 60 ps late, so that was not a way
 either. Neither probe is in the flow.
 
@@ -104,9 +104,9 @@ splits the rest again and again. On the same placement it made 291 gates
 instead of 363, 18,212 um of clock wire at the tree stage and 122.40 mW at
 peak against B's 123.09 mW (clock power 3.35 against 4.05 mW), but its
 setup at the slow corner fell to +25.9 ps, on ``learn3_key[33]`` and
-``learn2_key[2]`` into request-queue entries (``--only slack,power``). We
-kept B's median cut for release 1.5 and list the single-register gates as a
-weakness.
+``learn2_key[2]`` into request-queue entries (``--only slack,power``).
+Release 1.5 keeps B's median cut, and the single-register gates are listed as
+a weakness.
 
 Not done: no trial changed the partition, whose insertion delay sets the
 top's latency, and the surplus hold slack on the learn inputs (about 41 ps

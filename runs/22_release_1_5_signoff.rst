@@ -100,10 +100,10 @@ low priority, and release 1.4's top came out equal by md5 to run 20's
 
 In the worktree the sign-off command finds no locked copy beside the
 project, so its lock check had nothing to compare. The target's own scripts
-were stopped at their first build (19:47) to close the session, so the
+were stopped at their first build (19:47), where run 22 ended, so the
 release 1.4 target as a whole did not end; its own targets script would
 report the 34.0 ps spread of that commit, as in run 20.
-The release 1.2 and 1.3 targets were not run in this session. Their layouts
+Run 22 did not run the release 1.2 and 1.3 targets. Their layouts
 are the ones they passed with in run 20, to the last bit as far as the md5
 comparison above goes.
 

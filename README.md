@@ -74,7 +74,7 @@ from runs 18 to 20; the top's come from run 22, on commit 792f7c0's layout.
 
 ## Releases
 
-Each release is rebuilt on today's tree by its make target with
+Each release is rebuilt on the current tree by its make target with
 `SIGNOFF_FLAGS=--release`, which builds its layouts, runs its configurations
 and its tops' own scripts. Release 1.5 took over release 1.4's
 configurations, so `make signoff-release-1.4` checks out release 1.4's last
@@ -96,7 +96,8 @@ and 1.3 targets last ran in run 20.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD and sta, Yosys, Verilator, KLayout, the SMT solver z3, GNU make,
-Python 3, the team's tools listed in `tools/README.rst`, and the installed
+Python 3, the synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, and the installed
 sign-off command `signoff`, which is the project's sign-off. The proofs also
 need Yosys with slang, SymbiYosys and yices, and `make model` needs the
 Debian package rumur. Build results go to `build/`.
