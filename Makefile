@@ -119,6 +119,9 @@ include eco/metal.mk
 # on the grade with the flush in the RTL, and cloned register gates at the top
 include lp/lp.mk
 
+# release 1.6, the metal spin of release 1.5
+include spin/spin.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)

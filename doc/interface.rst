@@ -319,8 +319,59 @@ bits     meaning
 [11:8]   hit mask: bit w set if any pipe hit the entry of way w at this
          bucket since the bucket was last aged
 [15:12]  deleted mask: bit w set if the entry of way w was deleted
-[31:16]  zero
+[19:16]  valid mask: bit w set if way w holds a valid entry at the bucket
+         once the age's deletions are done (release 1.6)
+[23:20]  static mask: bit w set if way w holds a valid static entry at the
+         bucket (release 1.6)
+[31:24]  zero
 =======  ==================================================================
+
+Releases 1.0 to 1.5 give zero in [31:16], so a driver that reads only [15:0]
+sees no change. A driver tells the releases apart by the IDCODE version (see
+Test access port): version 2 and later give the two occupancy masks.
+
+Occupancy of an aged bucket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two masks of release 1.6 describe the bucket at one point in the order of
+the acknowledgements: after every change acknowledged before the age, after
+the age's own deletions, and before every change acknowledged after it. The
+engine serves one request at a time, so no change comes between. For each
+way, the hit, deleted, valid and static bits can only take these values:
+
+=============================  ===  =======  =====  ======
+way before the age             hit  deleted  valid  static
+=============================  ===  =======  =====  ======
+empty                          0    0        0      0
+dynamic, not hit               0    1        0      0
+dynamic, hit                   1    0        1      0
+static, not hit                0    0        1      1
+static, hit                    1    0        1      1
+=============================  ===  =======  =====  ======
+
+Here is how each request that can meet an age of the same bucket shows in
+its word:
+
+- A learn, static learn or delete, whether from the same pipe or queued on
+  another one, is in the masks if it is acknowledged before the age, and not
+  in them if it is acknowledged after it. Which of the two happens to a
+  request of another pipe that is queued while the age waits is free, since
+  the engine takes the pipes in turn.
+- An insert that moves an entry into or out of the bucket counts the same
+  way. A move acknowledged before the age shows the moved entry in its new
+  way, with the hit bit that it took along.
+- A flush acknowledged before the age has emptied the ways that it deleted,
+  so they read as empty in both masks, and a flush acknowledged after the age
+  does not show.
+- An inject and a counter read change no entry. A read is answered by its
+  own status word, in the order of the acknowledgements, and neither moves
+  the point at which the age's masks are taken.
+- A core reset in mid-age either lets the age's acknowledgement and status
+  word out whole, during the two edges after ``rst_n`` falls, or loses the
+  age, and a lost age gives no word. The status word keeps its last value
+  through the reset (see Status port). An age of the bucket acknowledged
+  after the reset shows the cleared table plus whatever was learned since,
+  starting with a learn taken in the first cycle of ``learn<p>_ready``.
 
 Aging
 -----
@@ -423,7 +474,8 @@ instruction register is 4 bits, captures 0001 and resets to IDCODE.
 ===========  ===========  =====  ==============================================
 instruction  name         width  data register
 ===========  ===========  =====  ==============================================
-0001         IDCODE       32     0x1A7C0001
+0001         IDCODE       32     0x2A7C0001 (version 2 from release 1.6;
+                                 releases 1.0 to 1.5 give 0x1A7C0001)
 0100         BIST_CTRL    2      bit 0 select, bit 1 start; captures its value
 0101         BIST_STATUS  42     bit 0 done, bit 1 any fail, bit 2+i fail of
                                  memory i; read only
