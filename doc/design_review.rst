@@ -37,6 +37,27 @@ sign-off. V5 was taken into the flow, V7's fix was tried on a trial layout
 and not taken (run 21), and the specification now carries V1, V2, V4 and
 V6.
 
+For release 1.6, the metal spin that puts the aged bucket's valid and static
+masks into the age status word and raises the IDCODE version to 2, the
+interface's status port section with its occupancy subsection, the test
+access port table, the specification's section on the spin and
+``spin/rtl.patch`` were searched for faults before the spin is laid out (W1
+to W8). The cases were worked on the patched sources, release 1.5's routed
+top and sign-off timing, and the rewire's spare map. The bench of
+``signoff/mts_top_lp_metal.toml`` was run once on the patched sources
+(``--only bench``), and 11 of its 12 runs passed, among them occupancy,
+occupancy_order, hit_bits and idcode. The patch gives the masks that the
+interface promises in every case that was worked (W5). The run that failed
+found a fault older than the spin: a read or age that a core reset discards
+still loads its word into ``status_data`` (W1). W2 to W4 correct or complete
+the interface. W6 is a fault in the mask plan for nets whose lost branch
+reaches above M4, W7 is a timing risk that only the spin's sign-off timing
+can settle, and W8 lists the layers and cells that were checked and need no
+change. W1, W6 and W7 are open, as is the shadow case of W3. No layout of the
+spin exists yet, so its routing, DRC, frozen, equivalence and timing checks
+were not run, and the solver's proof of the rewire was read from its log and
+not repeated.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 32 17
@@ -405,3 +426,138 @@ V6.
        release 1.5.
      - trial C of run 21 (``--only slack,power``), the gate table of
        ``make lp-clock-report``
+   * - W1
+     - Bucket 0x3C holds a dynamic entry, a hit dynamic entry, a static
+       entry and a hit static entry. Its age is taken on pipe 0, and
+       ``rst_n`` falls 17 cycles later, while the age waits at the head of
+       the completion queue. At edge 4, where the core enters reset, the
+       queue still pops the age, so ``status_load`` is high while the
+       acknowledge and ``status_valid`` registers are cleared.
+       ``status_data`` turns from 0x00CF0F3C to 0x00CE1A3C with
+       ``status_valid`` low and the age never acknowledged. The interface
+       says that a core reset leaves the word as it was and that a lost age
+       gives no word. A counter read at the head does the same, and so does
+       the BIST select, which holds the engine in the same reset (not
+       simulated). The load has had no reset term since release 1.0, so
+       every release has the fault. The bench of release 1.6 is the first to
+       reset the core in each cycle of an age.
+     - fault, medium
+     - Load ``status_data`` only while the engine's reset is low. In the
+       spin this is one spare gate in front of the net that enables the 32
+       status registers, and the rewire is proved again. If no spare can
+       take it, the interface says instead that a read or age discarded at
+       edge 4 may leave its word in ``status_data``, and the bench's check of
+       the held word allows it. Open.
+     - testbench test occupancy_reset (after reset_core), which now stops at
+       its first lost age (offset 17) before its later offsets. The runs
+       reset_core, reset_random and bist must pass again.
+   * - W2
+     - The occupancy subsection lets a mid-age reset out the age's
+       acknowledgement and word only in the two edges after ``rst_n``
+       falls, and the reset table names only edges 1 and 2. The engine's
+       registers take the reset at edge 4, so an age can also complete at
+       edge 3. The reset_core run shows acknowledgements 1, 2 and 3 cycles
+       after the fall.
+     - fault, low
+     - The subsection says the first three edges, and the reset table's row
+       for edge 3 says that an acknowledgement or status word issued there
+       is complete.
+     - testbench test occupancy_reset, once W1 is fixed, counting the ages
+       that finish at each edge
+   * - W3
+     - The occupancy table misses two cases. A bad word in the shadow at
+       the aged bucket is deleted from all four copies before the age goes
+       on (shadow error counter), so its way reads 0 in all four masks even
+       when it held a static entry, where the table gives valid and static.
+       The status table's hit row speaks of a pipe's hit only, while an
+       entry inserted or moved in since the last age with no lookup also
+       shows a hit and survives.
+     - weakness, low
+     - A row for the bad shadow word, and a note that the hit bit is also
+       set by an insert and carried by a move, pointing to Aging.
+     - testbench test occupancy for the insert (the age after the
+       inserts). The shadow case is open, because the engine unit bench
+       builds release 1.0's sources and expects zero in [31:16].
+   * - W4
+     - The interface tells a driver to tell release 1.6 apart by the IDCODE
+       version, but the IDCODE is read through the test access port, which a
+       switch's driver does not usually reach. The integration notes still
+       give 0x1A7C0001.
+     - weakness, low
+     - The interface adds that the first age word with a hit bit tells the
+       releases apart, because release 1.6 repeats every hit bit in
+       [19:16] and earlier releases give zero there. The integration notes
+       give 0x2A7C0001 for release 1.6.
+     - testbench tests idcode and occupancy
+   * - W5
+     - The valid mask is ``static | hit`` and relies on a set hit bit
+       meaning a valid shadow entry at the age's read. Worked cases: a
+       lookup sets a bit only on a match of a valid word with good parity,
+       and the replica does a list's bit work in list order behind the
+       lookups that read before it. An insert sets the new entry's bit, a
+       move carries the moved entry's bit, and every way that the path
+       writes is left valid. An update keeps the bits. Every delete clears
+       them (a request, a flush, an age, a bad shadow word, a repair of an
+       empty place), and a reset or a BIST session clears them all. A
+       damaged replica word never matches. The shadow read and the
+       replicas' age slot see the same lists.
+       ``valid_q`` and ``static_q`` hold the age's read at its completion,
+       because nothing reads the shadow after ``AGE_READ``, and a bad word
+       sends the age back there. The acknowledgement code, ``status_load``,
+       read and clear and the counters are unchanged for every request. The
+       specification's argument names hits, inserts and deletes only.
+     - no fault
+     - No change to the RTL. The specification's sentence also names moves,
+       the age's own clear, the list order and the bad shadow word.
+     - testbench tests occupancy (625 mixes), occupancy_order, hit_bits,
+       aging and parity, passed on the patched sources
+   * - W6
+     - A net that loses a pin loses its branch's pieces on V1 to V3 and M2
+       to M4 only, but two such branches reach above M4. The only load of
+       ``_14977_`` (``load_slew16330``) moves, and its route from
+       ``_25951_`` runs through V4 at (68.796, 186.924), 6.7 um of M6 and
+       10.3 um of M5 down to V4 at (62.076, 176.268), whose M4 landing is a
+       router patch. Both west loads of ``net6536`` move, and their branch
+       crosses an M5 jog between V4s at x = 70.812 um. Cutting by the rule
+       leaves the V4 at each cut without its M4 landing, at the end of a
+       stub of M5 (and M6 for ``_14977_``) that stays on the net. That is a
+       DRC fault, and taking the stub away would change V4 to M6.
+     - fault, medium
+     - Cut such a branch below the highest M4 that a kept V4 lands on, and
+       keep that landing with its patch, so the part above M4 stays on the
+       old net as a stub (17 um for ``_14977_``). Where the new gate sits
+       near the old load, as ``metal_gate_4`` does, join its pins at that
+       landing so that the old route stays in use. Open.
+     - the spin's routing and DRC checks, the frozen check of V4 to M9, and
+       a list of the nets cut above M4 from the routing stage
+   * - W7
+     - Release 1.5's slow-corner sign-off gives 168 to 207 ps of setup slack
+       into ``status_data[23:16]``, 108 to 148 ps into ``ack_code[11:3]``
+       and 194 ps into two code bits of the completion queue's entries.
+       The rewire puts up to four x1 spare gates in series before each mask
+       bit, with spare-to-spare
+       nets of up to 68.4 um (``metal_net_33``) on M2 to M4 alone, and
+       ``metal_net_10``, a NOR2x1, drives eight spare inputs spread over
+       63.7 um. No cell can be resized. The specification's "at most
+       41.9 um from the cells they join" is the distance to the centre of
+       those cells, and one spare lies 56.2 um from a cell it joins
+       (``metal_gate_22`` on ``spare_south_12``).
+     - weakness, medium
+     - The specification gives the distance as ``spare_map.py`` measures it
+       and the longest net. If the spin's timing falls short, the mask bits
+       are rebuilt with fewer gates in series on spares nearer the status
+       registers. Open.
+     - sign-off timing of the spin's layout in all three modes and corners
+   * - W8
+     - Other layers and cells were checked for a forced change. The base
+       has no M1 wire or patch, and M1 appears only as the 18 by 22 nm
+       bottom of V1 vias on pins. Every used spare leaves its tie net with
+       no input left on a tie, and each tie net keeps at least three loads.
+       No clock pin moves, and the IDCODE bits come from logic, so no new
+       tie is needed. ASAP7 states no antenna rules, and the top's fill is
+       filler and decap cells only.
+     - no fault
+     - No change. A new or removed V1 via must keep its M1 rectangle inside
+       the pin, or the M1 mask changes.
+     - the ECO report's layer comparison of the base and spin GDS (M1 and
+       V4 to M9), and the spin's frozen check
