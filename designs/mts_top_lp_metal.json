@@ -58,14 +58,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic +then=flush_all,idle_lookup",
+      "+test=basic +then=flush_all,idle_lookup,occupancy",
       "+test=full +then=flush_full,flush_lookups",
       "+test=aging +then=flush_keep,hit_bits",
       "+test=parity +then=flush_repair,idle_bist",
-      "+test=order +then=flush_queue,flush_backlog,flush_view,idle_search",
-      "+test=reset_core +then=flush_reset,hit_reset",
+      "+test=order +then=flush_queue,flush_backlog,flush_view,idle_search,occupancy_order",
+      "+test=reset_core +then=flush_reset,hit_reset,occupancy_reset",
       "+test=reset_random",
-      "+test=bist",
+      "+test=bist +then=idcode",
       "+test=clear_counters +then=typical",
       "+test=clear_race +then=idle_reset",
       "+test=clear_traffic +then=idle_list"
