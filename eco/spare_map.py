@@ -254,6 +254,7 @@ class Mapper:
         self.counter = 0
         self.gates = []
         self.loads = {}
+        self.near = {}
 
     def where(self, instance):
         if instance[0] == "AT":
@@ -374,6 +375,9 @@ class Mapper:
         joined = [source for source in (self.net_source(net) for net in inputs) if source]
         joined += [(instance,) for instance, _ in loads]
         place = self.target(joined)
+        # a gate on a late path is placed by the cell that its rewire names
+        if gate["name"] in self.near:
+            place = self.target([(self.near[gate["name"]],)])
 
         # the cheapest realization whose cells the reachable islands still hold
         chosen = None
@@ -440,6 +444,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the cells' sizes")
     parser.add_argument("--reach", type=float, default=60.0, help="farthest spare from the logic it joins, um")
+    parser.add_argument("--near", help="JSON rewire whose gates may name, under 'near', the cell to place them by")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mapping", required=True)
     arguments = parser.parse_args()
@@ -475,6 +480,13 @@ def main():
             raise MapError(f"net {net} exists in the DEF")
     mapper.gates = rewire["gates"]
     mapper.loads = loads_by_net
+    if arguments.near:
+        with open(arguments.near) as handle:
+            for gate in json.load(handle)["gates"]:
+                if "near" in gate:
+                    if center(placement, gate["near"]) is None:
+                        raise MapError(f"{gate['name']} is to be placed by {gate['near']}, which the DEF does not place")
+                    mapper.near[gate["name"]] = gate["near"]
 
     # gates that drive moved loads first, then those that feed other gates
     for gate in sorted(rewire["gates"], key=lambda gate: not loads_by_net.get(gate["output"])):

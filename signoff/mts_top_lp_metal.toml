@@ -38,7 +38,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# NETS_REROUTED_GOAL
+# The layout of run 23 routed 105 nets again: the rewire's 41 new nets, 60
+# touched nets wired on M2 to M4 alone, routed again whole, and 4 nets with
+# wiring above M4 that keep it and are joined to new pins, 2 of which also
+# lose a branch (spin/metal_wiring.py). The stage repeats exactly on the same
+# base.
+[[goal]]
+figure = "nets_rerouted"
+max = 105
 
 [[macro]]
 name = "fakeram_256x64"

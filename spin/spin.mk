@@ -39,3 +39,89 @@ $(SPIN_NETLIST): synth_sdc := $(GRADE_SDC_TOP)
 $(SPIN_NETLIST): $(SPIN_RTL_FILES) $(GRADE_SDC_TOP) tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
+
+# The rewire of the routed 1.5 top that gives the patched function, proved
+# by the solver against the resynthesized top before anything is mapped.
+SPIN_BASE_DIR := $(LP_TOP_DIR)
+SPIN_SOLVER ?= z3
+SPIN_REWIRE ?= spin/rewire.json
+spin_liberty = $(SLOW_LIBS) $(LP_REPLICA_DIR)/final/mts_replica_slow.lib
+
+$(SPIN_DIR)/difference/rewire.json: $(SPIN_REWIRE) $(SPIN_BASE_DIR)/final/mts_top.v $(SPIN_NETLIST) \
+  eco/metal_difference.py eco/netlist_difference.py scripts/signoff/netlist.py
+	@mkdir -p $(@D)
+	@echo "metal spin: proof of the rewire"
+	@$(LAYOUT_PYTHON) eco/metal_difference.py --routed $(SPIN_BASE_DIR)/final/mts_top.v --synthesized $(SPIN_NETLIST) \
+	  $(addprefix --liberty ,$(spin_liberty)) --hold scan_en=0 --inserted 'scan_out*' --solver $(SPIN_SOLVER) \
+	  --prove $(SPIN_REWIRE) --work $(@D)/solver --output $@ > $(@D)/difference.log 2>&1 \
+	  || { tail -n 20 $(@D)/difference.log; exit 1; }
+	@grep 'proved equal' $(@D)/difference.log
+
+# the rewire on free spares of the nearest islands
+$(SPIN_DIR)/map/patch.tcl: $(SPIN_DIR)/difference/rewire.json $(SPIN_BASE_DIR)/final/mts_top.def eco/spare_map.py $(SPIN_REWIRE)
+	@mkdir -p $(@D)
+	@echo "metal spin: spare mapping"
+	@$(LAYOUT_PYTHON) eco/spare_map.py --rewire $< --def $(SPIN_BASE_DIR)/final/mts_top.def --near $(SPIN_REWIRE) \
+	  $(addprefix --liberty ,$(spin_liberty)) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --tcl $@ --mapping $(@D)/mapping.json > $(@D)/map.log 2>&1 || { tail -n 20 $(@D)/map.log; exit 1; }
+	@tail -n 1 $(@D)/map.log
+
+# The spin's layout stages run in release 1.5's settings, on release 1.5's
+# partition views, in a folder of their own.
+spin_replica_views := $(LP_REPLICA_DIR)/final
+spin_lefs := $(layout_lefs) $(spin_replica_views)/mts_replica.lef
+spin_env = $(layout_env) LAYOUT_LEVEL=mts_top LAYOUT_DIR=$(SPIN_DIR) LAYOUT_SETTINGS=$(LP_SETTINGS_TOP) \
+  LAYOUT_NETLIST=$(SPIN_NETLIST) LAYOUT_SDC=$(GRADE_SDC_TOP) LAYOUT_PLAN=$(SPIN_BASE_DIR)/plan.tcl \
+  LAYOUT_LEFS="$(spin_lefs)" LAYOUT_LIBS="$(SLOW_LIBS) $(spin_replica_views)/mts_replica_slow.lib"
+spin_fast_libs := LAYOUT_FAST_LIBS="$(FAST_LIBS) $(spin_replica_views)/mts_replica_fast.lib"
+spin_inputs := $(LP_SETTINGS_TOP) $(GRADE_SDC_TOP) $(layout_scripts) $(spin_replica_views)/mts_replica.lef
+SPIN_START := $(SPIN_BASE_DIR)/final/mts_top.odb
+
+# netlist edit: pins moved, wires kept
+$(SPIN_DIR)/edit/edited.def: $(SPIN_DIR)/map/patch.tcl $(SPIN_START) spin/metal_edit.tcl $(spin_inputs)
+	@mkdir -p $(@D) $(SPIN_DIR)/logs
+	$(call layout_run,spin,$(SPIN_DIR)/logs/metal_edit.log,spin/metal_edit.tcl,\
+	  METAL_START=$(SPIN_START) METAL_PATCH=$(SPIN_DIR)/map/patch.tcl METAL_EDIT_DIR=$(@D))
+
+# Cut and join: the touched nets lose the branches of their removed pins, the
+# new wiring is routed on M2 to M4 in a scratch session where every other
+# wire is fixed, and spliced into the cut DEF. A join whose kept pin the
+# router finds shut in by the fixed wiring is joined to another kept pin, in
+# up to four attempts.
+SPIN_ROUTE_DIR := $(SPIN_DIR)/route
+
+$(SPIN_ROUTE_DIR)/routed.def: $(SPIN_DIR)/edit/edited.def spin/metal_wiring.py spin/metal_route.tcl
+	@mkdir -p $(@D)
+	@rm -f $(@D)/avoid.txt $(@D)/route_*.log $@ && touch $(@D)/avoid.txt
+	@for attempt in 1 2 3 4; do \
+	  $(LAYOUT_PYTHON) spin/metal_wiring.py cut --edited $(SPIN_DIR)/edit/edited.def --changes $(SPIN_DIR)/edit/changes.txt \
+	    --tech-lef $(TECH_LEF) --avoid $(@D)/avoid.txt --cut $(@D)/cut.def --scratch $(@D)/scratch.def --nets $(@D)/nets.json \
+	    > $(@D)/cut.log 2>&1 || { tail -n 5 $(@D)/cut.log; exit 1; }; \
+	  echo "metal spin: routing, attempt $$attempt: $$(tail -n 1 $(@D)/cut.log)"; \
+	  if LAYOUT_LEFS="$(spin_lefs)" METAL_SCRATCH=$(@D)/scratch.def METAL_ROUTE_DIR=$(@D) \
+	    $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) spin/metal_route.tcl > $(@D)/route_$$attempt.log 2>&1; then \
+	    break; \
+	  fi; \
+	  shut=$$(grep -o 'No access point for [^ ]*' $(@D)/route_$$attempt.log | sed 's/No access point for //; s/[.(]$$//'); \
+	  if [ -z "$$shut" ]; then tail -n 20 $(@D)/route_$$attempt.log; exit 1; fi; \
+	  echo "$$shut" >> $(@D)/avoid.txt; \
+	done
+	@test -s $@ || { echo "metal spin: routing did not finish in four attempts"; exit 1; }
+	@grep 'metal route:' $(@D)/route_*.log | tail -n 1
+
+$(SPIN_DIR)/final/spliced.def: $(SPIN_ROUTE_DIR)/routed.def
+	@mkdir -p $(@D)
+	@$(LAYOUT_PYTHON) spin/metal_wiring.py splice --cut $(SPIN_ROUTE_DIR)/cut.def --routed $< \
+	  --nets $(SPIN_ROUTE_DIR)/nets.json --output $@ > $(SPIN_ROUTE_DIR)/splice.log 2>&1 \
+	  || { tail -n 5 $(SPIN_ROUTE_DIR)/splice.log; exit 1; }
+	@tail -n 1 $(SPIN_ROUTE_DIR)/splice.log
+
+$(SPIN_DIR)/final/mts_top.odb: $(SPIN_DIR)/final/spliced.def spin/metal_final.tcl $(spin_inputs)
+	$(call layout_run,spin,$(SPIN_DIR)/logs/metal_final.log,spin/metal_final.tcl,\
+	  $(spin_fast_libs) METAL_SPLICED=$<)
+
+$(SPIN_DIR)/final/mts_top.gds: $(SPIN_DIR)/final/mts_top.odb $(LP_REPLICA_DIR)/final/mts_replica.gds flow/merge_gds.py
+	$(call layout_gds,mts_top,$(spin_lefs),mts_replica=$(LP_REPLICA_DIR)/final/mts_replica.gds)
+
+.PHONY: spin-layout
+spin-layout: $(SPIN_DIR)/final/mts_top.gds
