@@ -4,7 +4,7 @@ masks that changed, from the DEF and GDS of the base and of the spin.
 
 Masks are compared layer by layer on the GDS. The top cell's own wiring and
 vias are compared over the whole die; where a layer differs there, the layer
-is compared again with every cell flattened in a window around the
+is compared again with every cell flattened within 1 um of the
 differences, which tells a change of the mask from a via that lands inside a
 cell's own metal."""
 
@@ -88,14 +88,12 @@ def def_checks(base_path, final_path, touched):
 
 def top_region(layout, cell, layer_index):
     """The top cell's own shapes and its vias' shapes on one layer, flattened."""
-    region = kdb.Region(cell.shapes(layer_index))
-    for instance in cell.each_inst():
-        child = layout.cell(instance.cell_index)
-        if VIA_CELL.match(child.name):
-            iterator = layout.begin_shapes(child, layer_index)
-            child_region = kdb.Region(iterator)
-            region += child_region.transformed(instance.cplx_trans)
-    return region.merged()
+    vias = [child.cell_index() for child in layout.each_cell() if VIA_CELL.match(child.name)]
+    shapes = kdb.RecursiveShapeIterator(layout, cell, layer_index)
+    shapes.max_depth = 1
+    shapes.unselect_all_cells()
+    shapes.select_cells([cell.cell_index()] + vias)
+    return kdb.Region(shapes).merged()
 
 
 def instance_list(cell, layout):
@@ -126,11 +124,14 @@ def gds_compare(base_path, final_path, top):
         row = {"layer": name, "wiring_changes": difference.count(), "wiring_area_um2": round(area, 4),
                "mask_changes": 0, "mask_area_um2": 0.0}
         if not difference.is_empty():
-            window = difference.bbox().enlarged(int(WINDOW_MARGIN_UM / dbu))
+            window = difference.sized(int(WINDOW_MARGIN_UM / dbu)).merged()
             flat = []
             for layout, cell, index in zip(layouts, cells, indices):
-                flat.append(kdb.Region(layout.begin_shapes_touching(cell, index, window)).merged() & kdb.Region(window)
-                            if index is not None else kdb.Region())
+                if index is None:
+                    flat.append(kdb.Region())
+                    continue
+                shapes = kdb.RecursiveShapeIterator(layout, cell, index, window, False)
+                flat.append(kdb.Region(shapes).merged() & window)
             mask_difference = flat[0] ^ flat[1]
             row["mask_changes"] = mask_difference.count()
             row["mask_area_um2"] = round(mask_difference.area() * dbu * dbu, 4)

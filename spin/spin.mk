@@ -124,4 +124,23 @@ $(SPIN_DIR)/final/mts_top.gds: $(SPIN_DIR)/final/mts_top.odb $(LP_REPLICA_DIR)/f
 	$(call layout_gds,mts_top,$(spin_lefs),mts_replica=$(LP_REPLICA_DIR)/final/mts_replica.gds)
 
 .PHONY: spin-layout
-spin-layout: $(SPIN_DIR)/final/mts_top.gds
+spin-layout: $(SPIN_DIR)/final/mts_top.gds $(SPIN_DIR)/reports/metal_report.txt
+
+# spares used and left, nets routed again, and the masks that changed
+SPIN_FROZEN_LAYERS = $(shell sed -n 's/^layers = \[\(.*\)\]/\1/p' signoff/mts_top_lp_metal.toml | tr -d '" ')
+
+$(SPIN_DIR)/reports/metal_report.txt: $(SPIN_DIR)/final/mts_top.gds $(SPIN_BASE_DIR)/final/mts_top.gds spin/metal_report.py \
+  signoff/mts_top_lp_metal.toml
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) spin/metal_report.py --base-def $(SPIN_BASE_DIR)/final/mts_top.def --final-def $(SPIN_DIR)/final/mts_top.def \
+	  --base-gds $(SPIN_BASE_DIR)/final/mts_top.gds --final-gds $(SPIN_DIR)/final/mts_top.gds \
+	  --mapping $(SPIN_DIR)/map/mapping.json --nets $(SPIN_ROUTE_DIR)/nets.json --cut-log $(SPIN_ROUTE_DIR)/cut.log \
+	  --frozen-layers "$(SPIN_FROZEN_LAYERS)" --output $@ > $(SPIN_DIR)/logs/metal_report.log 2>&1 \
+	  || { tail -n 20 $(SPIN_DIR)/logs/metal_report.log; exit 1; }
+	@tail -n 1 $(SPIN_DIR)/logs/metal_report.log
+
+.PHONY: spin-report spin-test
+spin-report: $(SPIN_DIR)/reports/metal_report.txt
+
+spin-test:
+	bash tests/spin/run.sh
