@@ -201,9 +201,9 @@ Test access port and BIST
 -------------------------
 
 The TAP follows IEEE 1149.1 for its state machine, instruction register and
-bypass, with IDCODE 0x1A7C0001 and no boundary-scan register. It can be put on
-the chip's TAP chain like any other 1149.1 device, with a 4-bit instruction
-register. A memory BIST session runs March C- on all 40 macros at once:
+bypass, with IDCODE 0x1A7C0001 (0x2A7C0001, version 2, from release 1.6)
+and no boundary-scan register. It can be put on the chip's TAP chain like
+any other 1149.1 device, with a 4-bit instruction register. A memory BIST session runs March C- on all 40 macros at once:
 
 1. Write BIST_CTRL (0100) with select set. Within 4 ``clk`` cycles of the
    falling edge of ``tck`` in Update-DR the core drops lookups, lowers every

@@ -336,8 +336,11 @@ Occupancy of an aged bucket
 The two masks of release 1.6 describe the bucket at one point in the order of
 the acknowledgements: after every change acknowledged before the age, after
 the age's own deletions, and before every change acknowledged after it. The
-engine serves one request at a time, so no change comes between. For each
-way, the hit, deleted, valid and static bits can only take these values:
+engine serves one request at a time, so no change comes between. A hit bit
+is set by a lookup that hits the entry or by its insert, travels with the
+entry when an insert moves it, and is cleared when the entry is deleted, so
+a way that is empty never shows a hit. For each way, the hit, deleted, valid
+and static bits can only take these values:
 
 =============================  ===  =======  =====  ======
 way before the age             hit  deleted  valid  static
@@ -367,11 +370,16 @@ its word:
   own status word, in the order of the acknowledgements, and neither moves
   the point at which the age's masks are taken.
 - A core reset in mid-age either lets the age's acknowledgement and status
-  word out whole, during the two edges after ``rst_n`` falls, or loses the
-  age, and a lost age gives no word. The status word keeps its last value
-  through the reset (see Status port). An age of the bucket acknowledged
-  after the reset shows the cleared table plus whatever was learned since,
-  starting with a learn taken in the first cycle of ``learn<p>_ready``.
+  word out whole before the core enters reset (see Resets), or loses the
+  age, and a lost age gives no word. ``status_data`` keeps its last value
+  through the reset (see Status port), from release 1.6 also when a word
+  would have left in the cycle that the core enters reset. An age of the
+  bucket acknowledged after the reset shows the cleared table plus whatever
+  was learned since, starting with a learn taken in the first cycle of
+  ``learn<p>_ready``.
+- An entry whose copy in the engine fails its parity check when the age
+  reads it is deleted before the age goes on (see Parity repair), so its way
+  reads as empty in both masks, static or not.
 
 Aging
 -----

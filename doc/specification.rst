@@ -1035,6 +1035,57 @@ nets, but the detailed router still takes some of them up to M7, so the
 ECO's masks are V1 to M7 (``reports/metal_report.txt``); M8, M9 and the
 power grid's wiring on every layer are unchanged.
 
+Metal spin of release 1.6
+-------------------------
+
+Release 1.6 is a metal spin of release 1.5's routed top. It gives the aged
+bucket's valid and static masks in the age status word and raises the IDCODE
+version to 2 (see the interface), and it changes six masks only: V1, M2, V2,
+M3, V3 and M4. Cells, their places, the clock tree, the partition and every
+other layer are release 1.5's, and sign-off's frozen check holds V0, M1 and
+V4 to M9 to the base.
+
+The patch ``spin/rtl.patch`` needs no new register. An age's completion entry
+has no use for its code and read fields, since an age's code is always done
+and it is no counter read, so the entry carries the bucket's static mask
+there (code bits 2 to 0 for ways 2 to 0, the read bit for way 3), taken from
+``valid_q & static_q`` when the age completes. At the head of the queue the
+acknowledgement gets the code done back, and a popped age loads the static
+mask into ``status_data[23:20]`` and the static mask or the hit mask into
+``[19:16]``. The valid mask is exact because a set hit bit always belongs to
+a valid entry. A replica sets the bit on a lookup's match or with an insert,
+a move carries it with the entry, and every delete list clears it, all in
+list order, and the age reads the bits in its own list slot, after every
+earlier list, so at that point each replica's set bits lie on entries that
+the engine's copy also holds. The ways left valid after the age are thus
+the static ones and those that were hit (design review W5). The status
+word's load is also blocked in the cycle that the core enters reset, so a
+word whose acknowledgement the reset discards no longer reaches
+``status_data`` (design review W1; every earlier release loads it). The TAP's
+``data_shift[28]`` and ``[29]`` capture 0 and 1 for IDCODE.
+
+The rewire is ``spin/rewire.json``, in the routed netlist's names: 40 gates
+and 18 moved load pins. Where synthesis folded the queue's read multiplexer
+into the acknowledgement logic, the head's code and read bits are rebuilt
+from the two halves of the multiplexer that the routed netlist has (a NAND2
+each). Each moved pin is a buffer's input, a flop's D or one gate input, so a
+change reaches the eight entries through the buffer that already drives
+them. ``eco/metal_difference.py --prove`` shows with the SMT solver that the
+rewired netlist equals the resynthesized patched top at all 14,010
+endpoints. The 325 register gates that release 1.5 cloned by cluster are
+read as their gates once the solver has proved each clone's enable and scan
+enable equal to the gate's.
+
+``eco/spare_map.py`` puts the 40 gates on the nearest free spares of their
+kinds, at most 41.9 um from the cells they join. The routing stage keeps the
+mask bound by construction. Every net whose pins do not change keeps its
+wiring as it is. A net that loses a pin loses only the branch that served
+that pin, and only its pieces on V1 to V3 and M2 to M4. A net that gains pins
+keeps its wiring, and the new pins are joined to it by new wiring on M2 to
+M4. New nets are routed on M2 to M4 alone. The router sees every held shape
+as fixed, and the new wiring is spliced into the final DEF. The ECO's report
+compares the base and ECO GDS layer by layer.
+
 Timing budgets
 --------------
 

@@ -374,7 +374,13 @@ release_configs_1.5 := mts_replica_lp mts_top_lp
 release_pairs_1.5 := $(typical_pairs)
 release_scripts_1.5 := lp-signoff-scripts
 
-releases := 1.0 1.1 1.2 1.3 1.5
+release_partitions_1.6 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica \
+  spin-sources spin-synth
+release_tops_1.6 := final-top spare-top lp-top spin-layout
+release_configs_1.6 := mts_replica_lp mts_top_lp_metal
+release_scripts_1.6 := spin-signoff-scripts
+
+releases := 1.0 1.1 1.2 1.3 1.5 1.6
 
 .PHONY: $(addprefix signoff-release-,$(releases))
 $(addprefix signoff-release-,$(releases)): signoff-release-%:

@@ -97,7 +97,7 @@ views-top-files: $(top_views_files)
 # the metal ECO's in eco/metal.mk and the base's in lp/lp.mk.
 .PHONY: views
 
-views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-views metal-views lp-views flow/check_views.py
+views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-views metal-views lp-views spin-views flow/check_views.py
 	@failed=""; \
 	for folder in mts_replica:mts_replica mts_top:mts_top mts_top_eco:mts_top; do \
 	  level=$${folder#*:}; folder=$${folder%:*}; \
@@ -105,7 +105,7 @@ views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-vie
 	  status=$$?; cat $(VIEWS_DIR)/$$folder/check.txt; [ $$status -eq 0 ] || failed="$$failed $$folder"; \
 	done; \
 	for folder in mts_replica_1100:mts_replica mts_top_1100:mts_top mts_replica_spare:mts_replica \
-	  mts_top_spare:mts_top mts_top_metal:mts_top mts_replica_lp:mts_replica mts_top_lp:mts_top; do \
+	  mts_top_spare:mts_top mts_top_metal:mts_top mts_replica_lp:mts_replica mts_top_lp:mts_top mts_top_lp_metal:mts_top; do \
 	  level=$${folder#*:}; folder=$${folder%:*}; \
 	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder --clk-period 909 \
 	    > $(VIEWS_DIR)/$$folder/check.txt; \

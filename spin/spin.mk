@@ -144,3 +144,56 @@ spin-report: $(SPIN_DIR)/reports/metal_report.txt
 
 spin-test:
 	bash tests/spin/run.sh
+
+# the project's own sign-off scripts on the spin's top
+SPIN_OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top_lp_metal
+SPIN_OWN_SIGNOFF = OWN_SIGNOFF=$(BUILD)/own_signoff_spin OWN_TOP_RUN=$(SPIN_OWN_TOP_RUN) \
+  OWN_PARTITION_RUN=$(LP_OWN_PARTITION_RUN) \
+  OWN_TOP_NETLIST=$(SPIN_DIR)/final/mts_top.v OWN_TOP_DEF=$(SPIN_DIR)/final/mts_top.def \
+  OWN_REPLICA_NETLIST=$(LP_REPLICA_DIR)/final/mts_replica.v OWN_REPLICA_DEF=$(LP_REPLICA_DIR)/final/mts_replica.def \
+  OWN_REPLICA_LEF=$(LP_REPLICA_DIR)/final/mts_replica.lef \
+  OWN_RTL_FILES="$(SPIN_RTL_FILES)" OWN_TOP_SDC=$(GRADE_SDC_TOP) OWN_TOP_SETTINGS=$(LP_SETTINGS_TOP) \
+  TARGETS_PORT_SPREAD=30
+
+.PHONY: spin-signoff-scripts
+spin-signoff-scripts: $(SPIN_SRC)/patched
+	@for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target $(SPIN_OWN_SIGNOFF) || exit 1; done
+
+spin-signoff-%: $(SPIN_SRC)/patched
+	@$(MAKE) --no-print-directory signoff-$* $(SPIN_OWN_SIGNOFF)
+
+# hand-off views of the spin's top, written as release 1.5's top from the
+# spin's own final database
+spin_views_dir := $(VIEWS_DIR)/mts_top_lp_metal
+spin_views_files := $(call views_files,$(spin_views_dir),mts_top)
+spin_final := $(SPIN_DIR)/final/mts_top
+spin_views_inputs := $(spin_final).odb $(spin_inputs) $(views_scripts)
+lp_views_dir := $(VIEWS_DIR)/mts_replica_lp
+spin_views_libs = $($(1)_libs) $(lp_views_dir)/mts_replica_$(1).lib
+
+$(spin_views_dir)/mts_top.gds: $(spin_final).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(spin_views_dir)/mts_top.v: $(spin_final).odb
+	@mkdir -p $(@D)
+	cp $(spin_final).v $@
+
+$(spin_views_dir)/mts_top.lef: $(spin_views_inputs)
+	$(call views_run,spin,$(spin_views_dir)/logs/abstract.log,VIEWS_STEP=abstract VIEWS_DIR=$(spin_views_dir))
+
+$(spin_views_dir)/mts_top_%.lib: $(spin_views_inputs) $(lp_views_dir)/mts_replica_%.lib
+	$(call views_run,spin,$(spin_views_dir)/logs/liberty_$*.log,\
+	  VIEWS_STEP=liberty VIEWS_CORNER=$* VIEWS_DIR=$(spin_views_dir) LAYOUT_LIBS="$(call spin_views_libs,$*)")
+
+$(addprefix $(spin_views_dir)/mts_top_,$(views_corners:%=%.spef)) &: $(spin_views_inputs)
+	$(call views_run,spin,$(spin_views_dir)/logs/parasitics.log,VIEWS_STEP=parasitics VIEWS_DIR=$(spin_views_dir))
+
+$(spin_views_dir)/mts_top_%.sdc: $(spin_views_inputs) $(addprefix $(lp_views_dir)/mts_replica_,$(views_corners:%=%.lib))
+	$(call views_run,spin,$(spin_views_dir)/logs/constraints_$*.log,\
+	  VIEWS_STEP=constraints SIGNOFF_MODE=$* VIEWS_DIR=$(spin_views_dir) \
+	  VIEWS_LIBS_slow="$(call spin_views_libs,slow)" VIEWS_LIBS_typical="$(call spin_views_libs,typical)" \
+	  VIEWS_LIBS_fast="$(call spin_views_libs,fast)")
+
+.PHONY: spin-views
+spin-views: $(spin_views_files)
