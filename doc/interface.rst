@@ -327,8 +327,11 @@ bits     meaning
 =======  ==================================================================
 
 Releases 1.0 to 1.5 give zero in [31:16], so a driver that reads only [15:0]
-sees no change. A driver tells the releases apart by the IDCODE version (see
-Test access port): version 2 and later give the two occupancy masks.
+sees no change. The IDCODE version tells the releases apart (see Test access
+port): version 2 and later give the two occupancy masks. A driver that
+cannot reach the test access port can tell them apart by the first age word
+with a bit set in its hit mask, since from release 1.6 on every way that was
+hit also shows in the valid mask.
 
 Occupancy of an aged bucket
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -197,3 +197,11 @@ $(spin_views_dir)/mts_top_%.sdc: $(spin_views_inputs) $(addprefix $(lp_views_dir
 
 .PHONY: spin-views
 spin-views: $(spin_views_files)
+
+# the document picture of the spin's top, islands framed in green and the
+# spares that the spin uses in red, drawn from its final DEF
+.PHONY: spin-picture
+spin-picture: $(SPIN_DIR)/final/mts_top.odb
+	@$(PYTHON_EXE) eco/spare_picture.py --def $(SPIN_DIR)/final/mts_top.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LP_REPLICA_DIR)/final/mts_replica.lef) \
+	  --output doc/images/mts_top_lp_metal.png --width 260
