@@ -60,10 +60,11 @@ step top_synthesis make synth-top
     --out "$out/replica_early"
 } &
 
-# Release lane, 4 cores. The grade's and the spare base's bench and mutants
-# are release 1.1's. Those of the metal ECO and of release 1.5's partition,
-# and the coverage and mutants of the tops of releases 1.5 and 1.6, are left
-# out for time (make signoff runs them).
+# Release lane, 4 cores. The grade's and the spare base's tops have release
+# 1.1's sources and bench, checked above. The bench, coverage and mutants of
+# the partition on those sources, of the metal ECO and of release 1.5's
+# partition, and the coverage and mutants of the tops of releases 1.5 and
+# 1.6, are left out for time (make signoff runs them).
 {
   # release 1.1: netlist difference and counter wrap
   step eco_difference bash tests/eco/run.sh

@@ -104,7 +104,7 @@ Debian package rumur. Build results go to `build/`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3: `scripts/ci.sh`, 23 steps of sign-off on the sources (lock, design, bench, coverage and mutants at both levels and on release 1.1's sources, lock and design of every later configuration, release 1.4's top bench), the ECO, metal and power breakdown tests, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels | 33 min (519a7c8, shared machine) |
+| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 28 steps: lock, design, bench, coverage and mutants at both levels and on release 1.1's top, lock and design of every later configuration, the benches of release 1.5's and 1.6's tops, the ECO, metal, spin and power breakdown tests, the release status check, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels. The function checks of the top and of release 1.1 start beside the layout steps, then the partition's function and early checks and the other releases' steps run beside them, at 3 or 4 cores a run and 14 cores in all. Left out for time, and run by `make signoff`, are the bench, coverage and mutants of the partition on release 1.1's sources, of release 1.3's metal ECO and of release 1.5's partition, and the coverage and mutants of release 1.5's and 1.6's tops | 15 min (91d1491, with other work on the machine), against 36 min one step at a time |
 | `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
 | `make signoff-release-1.0` to `make signoff-release-1.5` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20 |
 | `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 2 min 41 s for five configurations (run 14) |
