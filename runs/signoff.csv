@@ -137,6 +137,25 @@ mts_top_lp,setup_slack_ns,0.040249
 mts_top_lp,synth_cells,16688
 mts_top_lp,timed_endpoints,41818
 mts_top_lp,wire_length_um,395102
+mts_top_lp_metal,bench_cycles,14487
+mts_top_lp_metal,bench_lists_per_kcycle,125
+mts_top_lp_metal,bench_lookup_latency_cycles,5
+mts_top_lp_metal,bench_lookups_per_kcycle,875
+mts_top_lp_metal,bench_typical_end_ns,14089.1
+mts_top_lp_metal,bench_typical_start_ns,10361.7
+mts_top_lp_metal,cell_area_um2,4771.23
+mts_top_lp_metal,core_area_um2,84658.5
+mts_top_lp_metal,die_area_um2,86020.8
+mts_top_lp_metal,excepted_endpoints,336
+mts_top_lp_metal,exceptions,12
+mts_top_lp_metal,hold_slack_ns,0.013266
+mts_top_lp_metal,max_delays_ns,5.909
+mts_top_lp_metal,period_ns,0.909
+mts_top_lp_metal,power_mw,123.097
+mts_top_lp_metal,setup_slack_ns,0.039521
+mts_top_lp_metal,synth_cells,16820
+mts_top_lp_metal,timed_endpoints,41818
+mts_top_lp_metal,wire_length_um,396760
 mts_top_lp_typical,power_mw,77.4776
 mts_top_metal,bench_cycles,14487
 mts_top_metal,bench_lists_per_kcycle,125
