@@ -53,10 +53,12 @@ still loads its word into ``status_data`` (W1). W2 to W4 correct or complete
 the interface. W6 is a fault in the mask plan for nets whose lost branch
 reaches above M4, W7 is a timing risk that only the spin's sign-off timing
 can settle, and W8 lists the layers and cells that were checked and need no
-change. W1, W6 and W7 are open, as is the shadow case of W3. No layout of the
-spin exists yet, so its routing, DRC, frozen, equivalence and timing checks
-were not run, and the solver's proof of the rewire was read from its log and
-not repeated.
+change. Run 23 then fixed W1 in the patch and the rewire, W2 to W5 in the
+interface and specification, W6 in the routing stage and W7 in the spare
+mapping; the shadow case of W3 stays without a test. At the time of the
+review no layout of the spin existed, so its routing, DRC, frozen,
+equivalence and timing checks were not run, and the solver's proof of the
+rewire was read from its log and not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -447,10 +449,12 @@ not repeated.
        status registers, and the rewire is proved again. If no spare can
        take it, the interface says instead that a read or age discarded at
        edge 4 may leave its word in ``status_data``, and the bench's check of
-       the held word allows it. Open.
-     - testbench test occupancy_reset (after reset_core), which now stops at
-       its first lost age (offset 17) before its later offsets. The runs
-       reset_core, reset_random and bist must pass again.
+       the held word allows it. Done: ``spin/rtl.patch`` loads the word only
+       outside reset, and the rewire takes it with one NAND2 in front of the
+       OR that forms ``~status_load`` (run 23).
+     - testbench test occupancy_reset (after reset_core), which stopped at
+       its first lost age (offset 17) on the first patch and passes on the
+       fixed one with reset_core, reset_random and bist (run 23's bench)
    * - W2
      - The occupancy subsection lets a mid-age reset out the age's
        acknowledgement and word only in the two edges after ``rst_n``
@@ -459,9 +463,9 @@ not repeated.
        edge 3. The reset_core run shows acknowledgements 1, 2 and 3 cycles
        after the fall.
      - fault, low
-     - The subsection says the first three edges, and the reset table's row
-       for edge 3 says that an acknowledgement or status word issued there
-       is complete.
+     - The subsection says that the age comes out whole before the core
+       enters reset, pointing to the Resets section, and names no edge. The
+       reset table is release 1.0's and was left as it is.
      - testbench test occupancy_reset, once W1 is fixed, counting the ages
        that finish at each edge
    * - W3
@@ -473,8 +477,8 @@ not repeated.
        entry inserted or moved in since the last age with no lookup also
        shows a hit and survives.
      - weakness, low
-     - A row for the bad shadow word, and a note that the hit bit is also
-       set by an insert and carried by a move, pointing to Aging.
+     - Done in the interface: a case for the bad shadow word, and the hit
+       bit's insert, move and delete ahead of the table.
      - testbench test occupancy for the insert (the age after the
        inserts). The shadow case is open, because the engine unit bench
        builds release 1.0's sources and expects zero in [31:16].
@@ -487,7 +491,7 @@ not repeated.
      - The interface adds that the first age word with a hit bit tells the
        releases apart, because release 1.6 repeats every hit bit in
        [19:16] and earlier releases give zero there. The integration notes
-       give 0x2A7C0001 for release 1.6.
+       give 0x2A7C0001 for release 1.6. Done in both.
      - testbench tests idcode and occupancy
    * - W5
      - The valid mask is ``static | hit`` and relies on a set hit bit
@@ -507,8 +511,8 @@ not repeated.
        read and clear and the counters are unchanged for every request. The
        specification's argument names hits, inserts and deletes only.
      - no fault
-     - No change to the RTL. The specification's sentence also names moves,
-       the age's own clear, the list order and the bad shadow word.
+     - No change to the RTL. The specification's sentence now names moves,
+       the list order and the age's read in its own list slot.
      - testbench tests occupancy (625 mixes), occupancy_order, hit_bits,
        aging and parity, passed on the patched sources
    * - W6
@@ -527,9 +531,13 @@ not repeated.
        keep that landing with its patch, so the part above M4 stays on the
        old net as a stub (17 um for ``_14977_``). Where the new gate sits
        near the old load, as ``metal_gate_4`` does, join its pins at that
-       landing so that the old route stays in use. Open.
-     - the spin's routing and DRC checks, the frozen check of V4 to M9, and
-       a list of the nets cut above M4 from the routing stage
+       landing so that the old route stays in use. Done otherwise: a cut
+       keeps the M4 under any V4 that stays, and the new pins are joined to
+       a kept pin of the net on M2 to M4; nets wired on M2 to M4 alone are
+       routed again whole (``spin/metal_wiring.py``, run 23).
+     - the spin's routing (no violation on its nets), the frozen check of
+       V4 to M9 and the metal report's DEF check of the touched nets' wiring
+       above M4 (run 23); the drc check covers a fifth of the windows
    * - W7
      - Release 1.5's slow-corner sign-off gives 168 to 207 ps of setup slack
        into ``status_data[23:16]``, 108 to 148 ps into ``ack_code[11:3]``
@@ -546,7 +554,9 @@ not repeated.
      - The specification gives the distance as ``spare_map.py`` measures it
        and the longest net. If the spin's timing falls short, the mask bits
        are rebuilt with fewer gates in series on spares nearer the status
-       registers. Open.
+       registers. Done: the first map missed by 70.8 ps at
+       ``status_data[22]``, the status bits' gates are now placed by their
+       register, and sign-off gives setup +39.5 ps (run 23).
      - sign-off timing of the spin's layout in all three modes and corners
    * - W8
      - Other layers and cells were checked for a forced change. The base
