@@ -478,3 +478,34 @@ release 1.4's. The clones cost 1.74 mW of clock power at peak (4.05 against
 ``build/views/mts_replica_lp`` and ``build/views/mts_top_lp``, and
 ``flow/check_views.py`` passes 14 of 14 checks on each with the clock at
 909 ps (run 22).
+
+Release 1.6: metal spin
+-----------------------
+
+Release 1.6 is release 1.5 with the aged bucket's valid and static masks in
+the age status word ([19:16] and [23:20]) and the IDCODE version raised to 2
+(0x2A7C0001), wired onto release 1.5's spare cells as a metal spin (see the
+interface, Occupancy of an aged bucket, and the specification, Metal spin of
+release 1.6). A chip that has taped out release 1.5 takes it by changing six
+masks: V1, M2, V2, M3, V3 and M4. Every cell, the clock tree, the partition
+and the layers V0, M1 and V4 to M9 are release 1.5's (run 23).
+
+==================================  ==================================================
+view or figure                      release 1.6 against release 1.5
+==================================  ==================================================
+masks                               V1, M2, V2, M3, V3, M4 changed; base and spin GDS
+                                    compared layer by layer (``make spin-report``)
+pins, LEF outline, pin order        unchanged: the 805 pins and the obstructions of
+                                    the LEF are release 1.5's, and the frozen check
+                                    passes on ports, pins, pin order and outline
+partition views                     unchanged (``mts_replica_lp``)
+IDCODE                              0x2A7C0001 (release 1.5: 0x1A7C0001)
+setup, slow corner; hold            top +39.5 / +13.3 ps (+40.2 / +13.3 ps)
+power at peak                       123.10 mW (123.09 mW)
+==================================  ==================================================
+
+``make spin-views`` writes the top's views into
+``build/views/mts_top_lp_metal``, and ``flow/check_views.py`` passes 14 of 14
+checks on them with the clock at 909 ps (run 23). The Liberty, SPEF and
+netlist are written again from the spin's database; the partition's views
+are release 1.5's.

@@ -847,3 +847,70 @@ Items that remain open or that a reader should know about release 1.5:
   rules is checked on every list of the 12 runs of the top bench (23,572
   lists, ``make list-rules``) and not proved. The specification's
   Verification section gives each proof, its bad inputs and its times.
+
+Release 1.6
+-----------
+
+Release 1.6 is the first metal spin of the tapeout base, release 1.5. The age
+status word gives the aged bucket's valid mask in [19:16] and its static
+mask in [23:20], and the IDCODE version goes from 1 to 2 (0x2A7C0001), so a
+driver can size its aging sweep and tell the silicon apart (see the
+interface, Occupancy of an aged bucket). The function is ``spin/rtl.patch``
+on release 1.5's sources, its tests ``spin/tb.patch`` on release 1.5's bench,
+and the layout a metal spin of release 1.5's routed top that changes V1, M2,
+V2, M3, V3 and M4 alone (see the specification, Metal spin of release 1.6,
+and run 23). The partition, every cell and the clock tree are release
+1.5's. Its configuration is ``mts_top_lp_metal``, beside the partition's
+``mts_replica_lp``, and ``make signoff-release-1.6`` rebuilds it.
+
+The spin adds ``spin/`` (the patches, the rewire, the netlist edit, the cut
+and join of the wiring, the scratch route, the final database and the mask
+report), a clone check in ``eco/metal_difference.py`` for release 1.5's
+cloned clock gates, and placement by a named cell (``near``) in
+``eco/spare_map.py``. Release 1.3's metal layout rebuilds to the same DEF and
+GDS with both changes (run 23).
+
+- ``signoff run signoff/mts_top_lp_metal.toml --record`` (run 23): 29
+  passed; the frozen check's M1 item fails because it counts the M1
+  enclosures of the new and removed V1 vias as M1 changes, and stands in
+  ``signoff/pending`` with a tool reason, which makes the verdict OPEN. The
+  mask report (``make spin-report``) finds no change of the M1 mask, and
+  changes on V1 to M4 only. Lines are in ``runs/reports/release_1_6.txt``.
+- ``make spin-signoff-scripts`` passes: scan shift on both levels, the
+  four-state run, flat timing (func setup +44.3 ps at SS, hold +12.3 ps at FF)
+  and every target, the port-register spread at 15.9 ps
+  (``runs/reports/own_scripts_spin16.txt``).
+- ``make spin-views`` and the views check pass 14 of 14; the LEF's 805 pins
+  and obstructions are release 1.5's (``runs/reports/views_1_6.txt``).
+
+==========================  ==============================  ==================================================
+figure                      target                          measured
+==========================  ==============================  ==================================================
+masks changed               V1, M2, V2, M3, V3, M4 at most  V1, M2, V2, M3, V3, M4 (GDS compared layer by
+                                                            layer); V0, M1 and V4 to M9 unchanged
+cells                       none added, removed, moved or   0, 0, 0, 0 (frozen check); 41 spares used, 274
+                            resized                         left at the top
+nets routed again           bounded by the trial            105 (41 new, 60 wired on M2 to M4 alone routed
+                                                            again whole, 4 with wiring above M4 cut or joined)
+setup, slow corner          909 ps, 30 ps uncertainty, 5%   top +39.5 ps (release 1.5: +40.2), flat +44.3 ps
+                            OCV
+hold, every mode, corner    8 ps uncertainty                top +13.3 ps, flat +12.3 ps
+port registers              30 ps from the mean             15.9 ps
+power at peak               block at most 153.45 mW         123.10 mW (123.09)
+tests                       every test passes               16 of 16 bench items (12 runs with the new
+                                                            occupancy, occupancy_order, occupancy_reset and
+                                                            idcode tests), coverage, mutants 28 of 30 and 19
+                                                            of 20 (survivors 13, 26, 94 as release 1.5)
+==========================  ==============================  ==================================================
+
+Items that remain open or that a reader should know about release 1.6:
+
+- The frozen check's M1 item (above). With it open, the release bars cannot
+  pass on ``mts_top_lp_metal``, since they allow nothing open.
+- The drc check runs its deck on a fifth of the die's windows, drawn by the
+  run's seed, so not every window of the spin's wiring was checked.
+- The valid mask rests on the hit bits of valid entries alone (design review
+  W5). A bad shadow word in the aged bucket has no test of its own (W3).
+- A word whose acknowledgement a core reset discards no longer loads
+  ``status_data`` in release 1.6 (design review W1); releases 1.0 to 1.5
+  keep that fault, and their benches have no test that finds it.

@@ -13,7 +13,10 @@ outline, ports, pins and pin order, with spare cells in both levels, the flush
 of static entries in the RTL, gated SRAM and register clocks that halve the
 block's power at the typical workload (release 1.4), and a top clock tree
 whose register gates are cloned by cluster, which puts the port registers
-within 15.8 ps of their mean clock arrival. The ports, operations, resets and
+within 15.8 ps of their mean clock arrival. Release 1.6 is its first metal
+spin: the age status word gives the aged bucket's valid and static masks and
+the IDCODE version is 2, wired onto release 1.5's spare cells with only the
+masks V1, M2, V2, M3, V3 and M4 changed. The ports, operations, resets and
 test access are in `doc/interface.rst`, where verification starts. What chip
 integration needs and the hand-off views are in `doc/integration.rst`, the
 design with its sizes, budgets, floorplan, power grid and clocking in
@@ -23,12 +26,14 @@ each in `doc/design_review.rst`. Every run that decided something has a record
 in `runs/` (table in `runs/index.rst`), and every release with its figures and
 open items is in `doc/releases.rst`.
 
-<img src="doc/images/mts_top_lp.png" alt="routed top of release 1.5" width="130" align="right">
+<img src="doc/images/mts_top_lp_metal.png" alt="top of release 1.6 with the spares it uses" width="130" align="right">
 
-The picture shows release 1.5's routed top (`mts_top_lp`), from south to north
+The picture shows release 1.6's top (`mts_top_lp_metal`), from south to north
 `u_replica0`, `u_replica1`, the middle strip with the engine's shadow macros,
-`u_replica2` and `u_replica3` (mirrored). It is drawn by `make lp-picture`
-from the final DEF of run 22.
+`u_replica2` and `u_replica3`, with the spare islands framed in green and the
+41 spares that the spin uses in red. It is drawn by `make spin-picture` from
+the final DEF of run 23. Release 1.5's routed top is in
+`doc/images/mts_top_lp.png` (`make lp-picture`, run 22).
 
 ## Targets and results
 
@@ -36,21 +41,25 @@ The targets are the specification's and the locked limits of the 1.1 GHz
 grade (`signoff/mts_replica_1100.limits.toml`,
 `signoff/mts_top_1100.limits.toml`) and of release 1.4
 (`signoff/mts_replica_lp.limits.toml`, `signoff/mts_top_lp.limits.toml`).
-The results are release 1.5's, from the sign-off command unless a row says
+The results are release 1.6's, from the sign-off command unless a row says
 otherwise, judged at the slow corner (SS, 0.63 V, 100 C) and power at the
-typical one. Release 1.5 keeps release 1.4's partition, whose figures come
-from runs 18 to 20; the top's come from run 22, on commit 792f7c0's layout.
+typical one. Release 1.6 keeps release 1.4's partition, whose figures come
+from runs 18 to 20, and its top is release 1.5's (run 22) with the spin's
+metal, whose figures come from run 23 on commit 589db2a's record. A row
+that gives run 22 alone holds release 1.5's figure, which run 23 did not
+measure again.
 
 | target | specification or limit | measured | run |
 |---|---|---|---|
-| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +87.9 ps, top +40.2 ps, flat across the levels +47.3 ps (own script) | 20, 22 |
-| hold, every mode and corner | 8 ps uncertainty | partition +12.7 ps, top +13.3 ps, flat +12.0 ps | 20, 22 |
+| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +87.9 ps, top +39.5 ps (release 1.5: +40.2 ps), flat across the levels +44.3 ps (own script) | 20, 23 |
+| hold, every mode and corner | 8 ps uncertainty | partition +12.7 ps, top +13.3 ps, flat +12.3 ps | 20, 23 |
 | scan shift | 100 MHz on `clk` | setup +6.28 ns (partition), +0.55 ns (top) | 20, 22 |
 | test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | 22 |
 | port budgets | in 400/550 ps, out 450/500 ps from the mean clock arrival | sign-off `sdc`, `slack` and `clocks` pass | 22 |
-| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 15.8 ps (release 1.4: 34.0 ps) | 22 |
+| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 15.9 ps (release 1.5: 15.8 ps, 1.4: 34.0 ps) | 23 |
 | SLVT share | at most 28% of cells, each level | top 16.3%, partition 2.2%, block 7.9% | 22 |
-| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check) | 22 |
+| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check) | 23 |
+| masks of the metal spin | V1, M2, V2, M3, V3 and M4 only | V1, M2, V2, M3, V3, M4 (base and spin GDS compared layer by layer); the frozen check passes V0 and V4 to M9, and its M1 item is open for a tool reason (see What is open) | 23 |
 | die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | 20, 22 |
 | partition utilization | 54% | 54.33% with 210 spares | 18, 19 |
 | layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes | 20, 22 |
@@ -62,15 +71,15 @@ from runs 18 to 20; the top's come from run 22, on commit 792f7c0's layout.
 | static IR drop at peak, top | 1.8% | VDD 1.23%, VSS 1.25% | 22 |
 | static IR drop at peak, partition | 0.6% | VDD 0.18%, VSS 0.14% | 19 |
 | static IR drop, both levels at 1.25 times peak | 3% | 1.79% | 22 |
-| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.55 mW, block 123.09 mW (release 1.4: 121.32 mW) | 20, 22 |
-| power at the typical workload (TT) | at least 20% below release 1.3 | block 77.48 mW against 153.13 mW (49.4% less; release 1.4: 75.84 mW), partition 16.89 mW against 30.46 mW | 20, 22 |
+| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.55 mW, block 123.10 mW (release 1.5: 123.09 mW, 1.4: 121.32 mW) | 20, 23 |
+| power at the typical workload (TT) | at least 20% below release 1.3 | release 1.5's block 77.48 mW against 153.13 mW (49.4% less; release 1.4: 75.84 mW), partition 16.89 mW against 30.46 mW; not measured on the spin, which adds 41 gates to the 31,256 placed cells of the top | 20, 22 |
 | memory BIST, final netlist | passes on every macro | passes, with the gates | 22 |
 | scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 |
-| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 tests (partition), 16 of 16 (top), coverage and mutants pass | 20, 22 |
+| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 tests (partition), 16 of 16 (top, with the spin's occupancy, occupancy_order, occupancy_reset and idcode tests), coverage and mutants pass | 20, 23 |
 | DRC and LVS | clean | clean | 20, 22 |
-| spare cells | about 2% of each level's logic cells | top 315 (1.9% of 16,680), partition 210 (2.2% of 9,333) | 19, 22 |
+| spare cells | about 2% of each level's logic cells | top 315 (1.9% of 16,680), 274 left after the spin's 41; partition 210 (2.2% of 9,333) | 19, 23 |
 | placed cells | about 113,000 (plan's estimate) | 77,268 (4 x 11,503 + 31,256) | 22 |
-| hand-off views | every view, checked | 14 of 14 at each level | 22 |
+| hand-off views | every view, checked | 14 of 14 at each level; the spin's top 14 of 14, with release 1.5's LEF pins | 22, 23 |
 
 ## Releases
 
