@@ -91,8 +91,9 @@ step top_synthesis make synth-top
   step spin_bench signoff run signoff/mts_top_lp_metal.toml --only bench -j 4 --out "$out/spin_bench"
   step spin_spare_mapping bash tests/spin/run.sh
 
-  # release status table
-  step release_status make release-status-check
+  # Release status table. It compares commits, so a shallow clone takes the
+  # rest of its history first, and the step fails if that cannot be had.
+  step release_status bash -c 'if [ "$(git rev-parse --is-shallow-repository)" = true ]; then git fetch --quiet --unshallow || exit 1; fi; make release-status-check'
 
   # constraints of the synthesized top
   step top_early signoff run signoff/mts_top.toml --early build/mts_top/synth/mts_top.v -j 4 --out "$out/top_early"
