@@ -882,6 +882,17 @@ GDS with both changes (run 23).
   (``runs/reports/own_scripts_spin16.txt``).
 - ``make spin-views`` and the views check pass 14 of 14; the LEF's 805 pins
   and obstructions are release 1.5's (``runs/reports/views_1_6.txt``).
+  ``make views`` built and checked all eleven view sets, each 14 of 14.
+- ``make signoff-release-1.6 SIGNOFF_FLAGS=--release`` (run 23) in a clean
+  clone of 31a4655, with the locked copy beside it: the spin's layout came
+  out equal to the working build's (DEF and GDS by md5), ``mts_replica_lp``
+  gives ``SIGNOFF PASS`` (30 passed), and ``mts_top_lp_metal`` passes 30
+  checks, lock and record among them, and fails only the frozen M1 item,
+  which the release bars do not allow open. So release 1.6 is not signed off
+  with the release bars while that tool row stands.
+- ``make signoff-release-1.3 SIGNOFF_FLAGS=--release`` passed again in run
+  23 (commit 390db8f's inputs), its metal layout rebuilt to the same DEF and
+  GDS by the changed scripts.
 
 ==========================  ==============================  ==================================================
 figure                      target                          measured

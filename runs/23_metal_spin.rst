@@ -159,10 +159,42 @@ every window of the spin's wiring was checked. ``tests/spin/run.sh`` runs
 the mapping, the cut and the splice on small cases, each with a bad input
 that stops it.
 
+Release targets and views
+-------------------------
+
+Run 23 ran these after the spin's inputs were committed (390db8f and
+31a4655 hold the same inputs):
+
+- ``make signoff-release-1.3 SIGNOFF_FLAGS=--release`` in the working build
+  (22:38 to 00:24): the metal layout rebuilt with the changed
+  ``eco/metal_difference.py`` and ``eco/spare_map.py`` to the same patch,
+  DEF and GDS (md5), ``mts_replica_spare`` 30, ``mts_top_spare`` 32 and
+  ``mts_top_metal`` 31 passed, and both own scripts passed.
+- Release 1.4's own scripts (``make lp-signoff-scripts`` in the worktree of
+  197306d, the part of its target that run 22 did not reach): scan shift,
+  four-state and flat timing pass, and the targets fail on the port
+  registers' 34.0 ps spread, release 1.4's known open item.
+- ``make signoff-release-1.6 SIGNOFF_FLAGS=--release`` in a clean clone of
+  31a4655 with the locked copy beside it: the spin's layout came out equal
+  to the working build's by md5, ``mts_replica_lp`` passed (30), and
+  ``mts_top_lp_metal`` passed 30 checks, lock and record among them, and
+  failed the frozen M1 item, which the release bars do not allow open.
+- ``make signoff-release-1.2 SIGNOFF_FLAGS=--release`` was started last, in the
+  working build; ``runs/release_passes.csv`` holds its result once it ends.
+- ``make views`` built and checked every view set, each 14 of 14.
+- ``signoff run ... --only drc --seed 2`` checked 176 other windows of the
+  spin's top, and passed.
+
+The metal report stops on a final DEF in which one untouched net's patch was
+widened by 2 nm (``FAIL: 1 untouched nets changed, first _14978_``).
+
 Not run or open
 ---------------
 
 - The frozen check's M1 item (above).
-- The drc check's other windows.
-- The metal report's own checks were not run on a bad input in CI; they read
-  the full-size base and spin, which CI does not build.
+- The drc check's windows that neither seed drew.
+- The metal report reads the full-size base and spin, which CI does not
+  build, so CI runs only the small cases of ``tests/spin/run.sh``.
+- The targets of releases 1.0, 1.1 and 1.5, whose inputs changed only in the
+  Makefile, the release table and the pending and record rows, were not run
+  again.

@@ -88,9 +88,12 @@ Each release is rebuilt on the current tree by its make target with
 and its tops' own scripts. Release 1.5 took over release 1.4's
 configurations, so `make signoff-release-1.4` checks out release 1.4's last
 commit (197306d) into `build/release_1.4` and runs that commit's own target
-there. Run 22 ran the targets of releases 1.0, 1.1 and 1.5 to their end and
-passed, and release 1.4's configurations in its worktree; the release 1.2
-and 1.3 targets last ran in run 20.
+there. `doc/release_status.rst`, written by `make release-status` from
+`runs/release_passes.csv` and `scripts/release_inputs.txt`, gives each
+target's last pass and the inputs whose content has changed since, which
+call for the target to run again. Run 23 ran release 1.3's target
+(passed), release 1.6's (in a clean clone of 31a4655: the partition passed the release bars with 30 checks, and the top passed 30 checks with lock and record compared but failed on the open frozen M1 item, which the release bars do not allow; its own scripts passed) and release 1.4's own scripts
+(failed on its known 34.0 ps port-register spread).
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
@@ -100,6 +103,7 @@ and 1.3 targets last ran in run 20.
 | 1.3 | 1ba2ba5 | spare-cell base and a metal-only ECO adding the flush of static entries | 17 | `make signoff-release-1.3` |
 | 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` (from 197306d) |
 | 1.5 | 39fcb5d | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
+| 1.6 | 31a4655 | metal spin of 1.5: occupancy masks in the age status word, IDCODE version 2, masks V1 to M4 only | 23 | `make signoff-release-1.6` |
 
 ## Building, testing and sign-off
 
@@ -115,8 +119,8 @@ Debian package rumur. Build results go to `build/`.
 |---|---|---|
 | `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 28 steps: lock, design, bench, coverage and mutants at both levels and on release 1.1's top, lock and design of every later configuration, the benches of release 1.5's and 1.6's tops, the ECO, metal, spin and power breakdown tests, the release status check, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels. The function checks of the top and of release 1.1 start beside the layout steps, then the partition's function and early checks and the other releases' steps run beside them, at 3 or 4 cores a run and 14 cores in all. Left out for time, and run by `make signoff`, are the bench, coverage and mutants of the partition on release 1.1's sources, of release 1.3's metal ECO and of release 1.5's partition, and the coverage and mutants of release 1.5's and 1.6's tops | 15 min (91d1491, with other work on the machine), against 36 min one step at a time |
 | `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
-| `make signoff-release-1.0` to `make signoff-release-1.5` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20 |
-| `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 2 min 41 s for five configurations (run 14) |
+| `make signoff-release-1.0` to `make signoff-release-1.6` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20; 106 min (1.3, with its metal layout rebuilt) in run 23 |
+| `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 21 min for eleven configurations, each 14 of 14 (run 23, two threads, beside a sign-off run) |
 | `make proofs-survivors` | the proofs of the partition's mutant survivors 8, 90, 92 and 101 on yices and z3 on both sources, and the list-rule check on the top bench (`make list-rules`); fails on 92 on z3 on release 1.4's sources (not in CI) | 92 takes about 30 min on yices and 44 min on z3 (released sources); the list-rule check 3 min |
 
 The own scripts are scan shift through every chain, a four-state run after
@@ -131,12 +135,42 @@ with their figures in `signoff/pending`.
 
 Open in `signoff/pending`:
 
+- Release 1.6's top (`mts_top_lp_metal`) gives SIGNOFF OPEN, not PASS: the
+  frozen check's M1 item counts the M1 enclosure of every new or removed V1
+  via as an M1 change, so a spin that joins spare pins through V1 cannot
+  hold M1 in that check. The row's reason starts with `tool:`, and the
+  spin's own mask report (`make spin-report`), which compares the base and
+  spin GDS layer by layer with every cell flattened around each change,
+  stands in for it: the M1 mask does not change, and only V1, M2, V2, M3, V3
+  and M4 do (run 23). With the row open, the release bars cannot pass on
+  that configuration. Every other check of it passes.
 - Survivor 92 of the partition's mutant check is proved equivalent on yices
   on both sources and on z3 on the released sources, but on release 1.4's
   sources z3's last layer of induction did not finish in an hour, so `make
   proofs-survivors` fails on `select.sh` there. The engine's side of the list
   rule that the proof assumes is checked on every list of every bench run
   (`make list-rules`), not proved.
+
+Release targets not run again: release 1.2's target was started last in run 23, after release 1.6's, and `runs/release_passes.csv` holds its result once it ends. The targets of releases 1.0,
+1.1 and 1.5 have changed inputs (the Makefile's include lines,
+`flow/layout.mk`'s release table, and the rows of `signoff/pending` and
+`runs/signoff.csv`) and were not run again in run 23, for time
+(`doc/release_status.rst`).
+
+Known weaknesses of release 1.6:
+
+- The drc check runs its deck on a fifth of the die's windows; run 23 ran it
+  with two seeds on the spin's top (the sign-off run and `--seed 2`), so not
+  every window of the spin's wiring was checked. The router left no
+  violation on the spin's nets.
+- The valid mask rests on the rule that a set hit bit always belongs to a
+  valid entry (design review W5), and a bad shadow word in the aged bucket
+  has no test of its own (W3).
+- The rewire is written by hand (`spin/rewire.json`) and proved by the
+  solver, and the status bits' gates are placed by their register (`near`),
+  since the first spare map missed setup by 70.8 ps.
+- The typical-workload power was not measured on the spin; it adds 41 gates
+  to release 1.5's top.
 
 Known weaknesses of release 1.5, with more in `doc/releases.rst`:
 
