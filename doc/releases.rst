@@ -892,7 +892,9 @@ GDS with both changes (run 23).
   with the release bars while that tool row stands.
 - ``make signoff-release-1.3 SIGNOFF_FLAGS=--release`` passed again in run
   23 (commit 390db8f's inputs), its metal layout rebuilt to the same DEF and
-  GDS by the changed scripts.
+  GDS by the changed scripts. ``make signoff-release-1.2 SIGNOFF_FLAGS=--release``
+  passed again in run 23 (0a5dfe5), and ``make ci`` passed on ad509ce (28
+  steps, 0 failed, 10 min 42 s).
 
 ==========================  ==============================  ==================================================
 figure                      target                          measured

@@ -179,8 +179,9 @@ Run 23 ran these after the spin's inputs were committed (390db8f and
   to the working build's by md5, ``mts_replica_lp`` passed (30), and
   ``mts_top_lp_metal`` passed 30 checks, lock and record among them, and
   failed the frozen M1 item, which the release bars do not allow open.
-- ``make signoff-release-1.2 SIGNOFF_FLAGS=--release`` was started last, in the
-  working build; ``runs/release_passes.csv`` holds its result once it ends.
+- ``make signoff-release-1.2 SIGNOFF_FLAGS=--release`` in the working build
+  (00:35 to 01:29): ``mts_replica_1100`` 30 and ``mts_top_1100`` 32 passed,
+  and the grade's own scripts passed.
 - ``make views`` built and checked every view set, each 14 of 14.
 - ``signoff run ... --only drc --seed 2`` checked 176 other windows of the
   spin's top, and passed.

@@ -91,8 +91,8 @@ commit (197306d) into `build/release_1.4` and runs that commit's own target
 there. `doc/release_status.rst`, written by `make release-status` from
 `runs/release_passes.csv` and `scripts/release_inputs.txt`, gives each
 target's last pass and the inputs whose content has changed since, which
-call for the target to run again. Run 23 ran release 1.3's target
-(passed), release 1.6's (in a clean clone of 31a4655: the partition passed the release bars with 30 checks, and the top passed 30 checks with lock and record compared but failed on the open frozen M1 item, which the release bars do not allow; its own scripts passed) and release 1.4's own scripts
+call for the target to run again. Run 23 ran release 1.3's and 1.2's targets
+(both passed), release 1.6's (in a clean clone of 31a4655: the partition passed the release bars with 30 checks, and the top passed 30 checks with lock and record compared but failed on the open frozen M1 item, which the release bars do not allow; its own scripts passed) and release 1.4's own scripts
 (failed on its known 34.0 ps port-register spread).
 
 | release | commit | what it is | sign-off run | rebuilt by |
@@ -117,7 +117,7 @@ Debian package rumur. Build results go to `build/`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 28 steps: lock, design, bench, coverage and mutants at both levels and on release 1.1's top, lock and design of every later configuration, the benches of release 1.5's and 1.6's tops, the ECO, metal, spin and power breakdown tests, the release status check, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels. The function checks of the top and of release 1.1 start beside the layout steps, then the partition's function and early checks and the other releases' steps run beside them, at 3 or 4 cores a run and 14 cores in all. Left out for time, and run by `make signoff`, are the bench, coverage and mutants of the partition on release 1.1's sources, of release 1.3's metal ECO and of release 1.5's partition, and the coverage and mutants of release 1.5's and 1.6's tops | 15 min (91d1491, with other work on the machine), against 36 min one step at a time |
+| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 28 steps: lock, design, bench, coverage and mutants at both levels and on release 1.1's top, lock and design of every later configuration, the benches of release 1.5's and 1.6's tops, the ECO, metal, spin and power breakdown tests, the release status check, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels. The function checks of the top and of release 1.1 start beside the layout steps, then the partition's function and early checks and the other releases' steps run beside them, at 3 or 4 cores a run and 14 cores in all. Left out for time, and run by `make signoff`, are the bench, coverage and mutants of the partition on release 1.1's sources, of release 1.3's metal ECO and of release 1.5's partition, and the coverage and mutants of release 1.5's and 1.6's tops | 15 min (91d1491, with other work on the machine) and 10 min 42 s (ad509ce, 28 passed, beside the grade's own scripts), against 36 min one step at a time |
 | `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
 | `make signoff-release-1.0` to `make signoff-release-1.6` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20; 106 min (1.3, with its metal layout rebuilt) in run 23 |
 | `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 21 min for eleven configurations, each 14 of 14 (run 23, two threads, beside a sign-off run) |
@@ -151,8 +151,8 @@ Open in `signoff/pending`:
   rule that the proof assumes is checked on every list of every bench run
   (`make list-rules`), not proved.
 
-Release targets not run again: release 1.2's target was started last in run 23, after release 1.6's, and `runs/release_passes.csv` holds its result once it ends. The targets of releases 1.0,
-1.1 and 1.5 have changed inputs (the Makefile's include lines,
+Release targets not run again: the targets of releases 1.0, 1.1 and 1.5
+have changed inputs (the Makefile's include lines,
 `flow/layout.mk`'s release table, and the rows of `signoff/pending` and
 `runs/signoff.csv`) and were not run again in run 23, for time
 (`doc/release_status.rst`).
