@@ -122,6 +122,10 @@ include lp/lp.mk
 # release 1.6, the metal spin of release 1.5
 include spin/spin.mk
 
+# the current base, release 1.7: release 1.6's function with the parity
+# reports kept until repaired, laid out again
+include repair/repair.mk
+
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)

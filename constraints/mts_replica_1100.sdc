@@ -45,18 +45,6 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# BIST mode
-# The partition has no BIST select of its own. Its registered bist_mode input
-# plays that part, so we hold that register's output as the top holds the
-# synchronized select. The flop has only QN, so the value is inverted.
-if {$mode eq "func"} {
-  # functional mode keeps every macro on the lookup and commit paths
-  set_case_analysis 1 [get_pins {in_bist_mode$*/QN}]
-} elseif {$mode eq "mbist"} {
-  # BIST mode keeps every macro on the BIST command bus
-  set_case_analysis 0 [get_pins {in_bist_mode$*/QN}]
-}
-
 # port drivers and loads
 # Timing views are written without the driving cells, because the top's own
 # buffers drive these pins and a driver here would be counted twice there.

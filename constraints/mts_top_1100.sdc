@@ -50,18 +50,6 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# BIST select
-# The synchronized select decides between functional use and BIST, so we hold
-# its register. The flop has only QN, so the value is inverted.
-set select_pin [get_pins {u_init_control.u_select_sync.data_out*/QN}]
-if {$mode eq "func"} {
-  # functional mode has the select low
-  set_case_analysis 1 $select_pin
-} elseif {$mode eq "mbist"} {
-  # BIST mode has the select high
-  set_case_analysis 0 $select_pin
-}
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

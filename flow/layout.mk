@@ -253,7 +253,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
   --settings $(top_settings)
 bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml \
-  signoff/mts_top_spare.toml signoff/mts_top_metal.toml signoff/mts_top_lp.toml
+  signoff/mts_top_spare.toml signoff/mts_top_metal.toml signoff/mts_top_lp.toml signoff/mts_top_repair.toml
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
@@ -380,7 +380,13 @@ release_tops_1.6 := final-top spare-top lp-top spin-layout
 release_configs_1.6 := mts_replica_lp mts_top_lp_metal
 release_scripts_1.6 := spin-signoff-scripts
 
-releases := 1.0 1.1 1.2 1.3 1.5 1.6
+release_partitions_1.7 := final-replica views-replica grade-synth repair-sources repair-synth repair-replica
+release_tops_1.7 := final-top repair-top repair-macro-clocks
+release_configs_1.7 := mts_replica_repair mts_top_repair
+release_pairs_1.7 := mts_replica_repair_typical:mts_top_repair_typical
+release_scripts_1.7 := repair-signoff-scripts
+
+releases := 1.0 1.1 1.2 1.3 1.5 1.6 1.7
 
 .PHONY: $(addprefix signoff-release-,$(releases))
 $(addprefix signoff-release-,$(releases)): signoff-release-%:
