@@ -103,7 +103,7 @@ set control_inputs [get_ports {reset bist_mode bist_write bist_read bist_addr* b
 set_input_delay {*}$outside -max 600 $control_inputs
 set_input_delay {*}$outside -min 20 $control_inputs
 
-set top_outputs [get_ports {list_ack list_done age_hits* parity_error parity_way* parity_bucket* bist_fail*}]
+set top_outputs [get_ports {list_ack list_done age_hits* parity_error* parity_bucket* bist_fail*}]
 set_output_delay {*}$outside -max 550 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 

@@ -50,6 +50,24 @@ mts_replica_lp,synth_cells,9338
 mts_replica_lp,timed_endpoints,22298
 mts_replica_lp,wire_length_um,96418.9
 mts_replica_lp_typical,power_mw,16.8881
+mts_replica_repair,bench_cycles,14487
+mts_replica_repair,bench_lists_per_kcycle,125
+mts_replica_repair,bench_lookup_latency_cycles,5
+mts_replica_repair,bench_lookups_per_kcycle,875
+mts_replica_repair,bench_typical_end_ns,14089.1
+mts_replica_repair,bench_typical_start_ns,10361.7
+mts_replica_repair,cell_area_um2,2193.21
+mts_replica_repair,core_area_um2,11925.3
+mts_replica_repair,die_area_um2,12451.9
+mts_replica_repair,excepted_endpoints,0
+mts_replica_repair,exceptions,2
+mts_replica_repair,hold_slack_ns,0.012207
+mts_replica_repair,period_ns,0.909
+mts_replica_repair,power_mw,27.6615
+mts_replica_repair,setup_slack_ns,0.072412
+mts_replica_repair,synth_cells,9677
+mts_replica_repair,timed_endpoints,22593
+mts_replica_repair,wire_length_um,96343.2
 mts_replica_spare,bench_cycles,14487
 mts_replica_spare,bench_lists_per_kcycle,125
 mts_replica_spare,bench_lookup_latency_cycles,5
