@@ -343,90 +343,70 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-# Each release alone, for a shorter run than make signoff: its partitions in
+# Release 1.7 alone, for a shorter run than make signoff: its partitions in
 # one make and its tops in the next, its configurations one at a time, the
-# base's typical-workload pairs, then its tops' own scripts in turn. Release
-# 1.5 also builds release 1.3's base, since its typical figure is measured
-# against that base's.
-release_partitions_1.0 := final-replica views-replica
-release_tops_1.0 := final-top
-release_configs_1.0 := mts_replica mts_top
-release_scripts_1.0 := signoff-scripts
-
-release_partitions_1.1 := final-replica views-replica eco-sources
-release_tops_1.1 := final-top eco-layout
-release_configs_1.1 := mts_replica mts_top_eco
-release_scripts_1.1 := eco-signoff-scripts
-
-release_partitions_1.2 := final-replica views-replica eco-sources grade-synth
-release_tops_1.2 := final-top grade-layout
-release_configs_1.2 := mts_replica_1100 mts_top_1100
-release_scripts_1.2 := grade-signoff-scripts
-
-release_partitions_1.3 := final-replica views-replica spare-replica eco-sources metal-sources grade-synth metal-synth
-release_tops_1.3 := final-top spare-top metal-layout
-release_configs_1.3 := mts_replica_spare mts_top_spare mts_top_metal
-release_scripts_1.3 := spare-signoff-scripts metal-signoff-scripts
-
-release_partitions_1.5 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica
-release_tops_1.5 := final-top spare-top lp-top lp-macro-clocks
-release_configs_1.5 := mts_replica_lp mts_top_lp
-release_pairs_1.5 := $(typical_pairs)
-release_scripts_1.5 := lp-signoff-scripts
-
-release_partitions_1.6 := final-replica views-replica spare-replica eco-sources grade-synth lp-sources lp-synth lp-replica \
-  spin-sources spin-synth
-release_tops_1.6 := final-top spare-top lp-top spin-layout
-release_configs_1.6 := mts_replica_lp mts_top_lp_metal
-release_scripts_1.6 := spin-signoff-scripts
-
+# typical-workload pair, then its top's own scripts.
 release_partitions_1.7 := final-replica views-replica grade-synth repair-sources repair-synth repair-replica
 release_tops_1.7 := final-top repair-top repair-macro-clocks
 release_configs_1.7 := mts_replica_repair mts_top_repair
 release_pairs_1.7 := mts_replica_repair_typical:mts_top_repair_typical
 release_scripts_1.7 := repair-signoff-scripts
 
-releases := 1.0 1.1 1.2 1.3 1.5 1.6 1.7
-
-.PHONY: $(addprefix signoff-release-,$(releases))
-$(addprefix signoff-release-,$(releases)): signoff-release-%:
-	@rm -rf $(SIGNOFF_LOGS)/release_$* && mkdir -p $(SIGNOFF_LOGS)/release_$*
+.PHONY: signoff-release-1.7
+signoff-release-1.7:
+	@rm -rf $(SIGNOFF_LOGS)/release_1.7 && mkdir -p $(SIGNOFF_LOGS)/release_1.7
 	$(MAKE) synth-replica
-	$(MAKE) $(release_partitions_$*)
-	$(MAKE) $(release_tops_$*)
-	@for config in $(filter $(bump_configs),$(patsubst %,signoff/%.toml,$(release_configs_$*))); do \
+	$(MAKE) $(release_partitions_1.7)
+	$(MAKE) $(release_tops_1.7)
+	@for config in $(filter $(bump_configs),$(patsubst %,signoff/%.toml,$(release_configs_1.7))); do \
 	  $(BUMP_SOURCES) --config $$config --check || exit 1; \
 	done
 	@failed=""; \
-	for config in $(release_configs_$*); do \
+	for config in $(release_configs_1.7); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
-	for pair in $(release_pairs_$*); do \
+	for pair in $(release_pairs_1.7); do \
 	  partition=$${pair%:*}; top=$${pair#*:}; \
 	  $(SIGNOFF) run signoff/$$partition.toml --only power || failed="$$failed $$partition"; \
 	  $(PARTITION_POWER) --report $(BUILD)/signoff/$$partition/report.json --config signoff/$$top.toml --check \
 	    || failed="$$failed $$top"; \
 	  $(SIGNOFF) run signoff/$$top.toml --only power || failed="$$failed $$top"; \
 	done; \
-	for target in $(release_scripts_$*); do \
-	  log=$(SIGNOFF_LOGS)/release_$*/$$target.log; \
+	for target in $(release_scripts_1.7); do \
+	  log=$(SIGNOFF_LOGS)/release_1.7/$$target.log; \
 	  $(MAKE) $$target > $$log 2>&1 || failed="$$failed $$target"; \
 	  echo "$$target:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $$log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off of release $* failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "sign-off of release 1.7 failed:$$failed"; exit 1; fi
 
-# Release 1.5 took over release 1.4's configurations, so release 1.4 is built
-# and signed off from its last commit, by that commit's own target, in a
-# worktree of its own under the build folder.
+# Releases 1.0 to 1.6 are built and signed off from a commit that holds their
+# released inputs, by that commit's own target, in a worktree of it under the
+# build folder. Release 1.4 keeps its last commit, since release 1.5 took
+# over its configurations; the others run at the last commit before release
+# 1.7, whose grade constraints time the BIST select.
+RELEASES_COMMIT := 4169d9b
 RELEASE_1_4_COMMIT := 197306d
-release_1_4_dir := $(BUILD)/release_1.4
+pinned_releases := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+release_commit = $(if $(filter 1.4,$(1)),$(RELEASE_1_4_COMMIT),$(RELEASES_COMMIT))
+release_tree = $(BUILD)/release_$(call release_commit,$(1))
+releases := $(pinned_releases) 1.7
 
-.PHONY: signoff-release-1.4
-signoff-release-1.4:
-	@test -d $(release_1_4_dir) || git worktree add --detach $(release_1_4_dir) $(RELEASE_1_4_COMMIT)
-	@test "$$(git -C $(release_1_4_dir) rev-parse --short=7 HEAD)" = $(RELEASE_1_4_COMMIT) \
-	  || { echo "$(release_1_4_dir) is not at $(RELEASE_1_4_COMMIT)"; exit 1; }
-	$(MAKE) -C $(release_1_4_dir) signoff-release-1.4 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+# The sign-off command compares the project with the locked copy beside it
+# (../shared/lock) and only notes a missing copy, so each worktree gets a link
+# beside it to the copy that this checkout sees, and the target stops if there
+# is none. make release-tree-N sets up a release's worktree alone.
+.PHONY: $(addprefix release-tree-,$(pinned_releases)) $(addprefix signoff-release-,$(pinned_releases))
+$(addprefix release-tree-,$(pinned_releases)): release-tree-%:
+	@test -d ../shared/lock || { echo "no locked copy beside $(CURDIR)"; exit 1; }
+	@mkdir -p $(BUILD)
+	@test -d $(call release_tree,$*) || git worktree add --detach $(call release_tree,$*) $(call release_commit,$*)
+	@test "$$(git -C $(call release_tree,$*) rev-parse HEAD)" = "$$(git rev-parse $(call release_commit,$*)^{commit})" \
+	  || { echo "$(call release_tree,$*) is not at $(call release_commit,$*)"; exit 1; }
+	@ln -sfn "$$(realpath ../shared)" $(BUILD)/shared
+	@echo "release $* builds in $(call release_tree,$*)"
+
+$(addprefix signoff-release-,$(pinned_releases)): signoff-release-%: release-tree-%
+	$(MAKE) -C $(call release_tree,$*) signoff-release-$* SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	  THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 # spare islands of a final layout, for levels whose settings have them
