@@ -89,6 +89,25 @@ $(TOP_NETLIST): $(RTL_FILES) constraints/mts_top.sdc tools/synth.tcl
 	$(call synthesize,mts_top,mts_replica,rst_n trst_n)
 	@test $$(grep -c '^ *mts_replica u_replica[0-3] ' $@) -eq 4 || { echo "$@ lacks the four partitions"; exit 1; }
 
+# Patched copy of the sources: $(1) folder, $(2) patches, and the rule's
+# target is the copy's stamp file. A file is replaced only when its content
+# changes, so that a change of the bench alone leaves the synthesis and layout
+# of the copy as they are.
+define patch_sources
+	@rm -rf $(1).new
+	@mkdir -p $(1).new $(1)
+	@cp -r rtl tb model $(1).new/
+	@for patch in $(2); do \
+	  patch -d $(1).new -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(1).new && for file in $$(find rtl tb model -type f -not -name '*.pyc'); do \
+	  cmp -s $$file $(abspath $(1))/$$file || { mkdir -p $(abspath $(1))/$$(dirname $$file); cp $$file $(abspath $(1))/$$file; }; \
+	done
+	@rm -rf $(1).new
+	@touch $@
+	@echo "patched sources in $(1)"
+endef
+
 # reference model
 -include model/model.mk
 
@@ -99,44 +118,29 @@ include scripts/signoff/signoff.mk
 -include flow/layout.mk
 include flow/views.mk
 
+# the current base, release 1.7: release 1.6's function with the parity
+# reports kept until repaired, laid out again
+include repair/repair.mk
+
 # formal proofs behind the mutant survivors
 include tests/proofs/proofs.mk
 
 # release targets that must run again
 include scripts/release_status.mk
 
-# release 1.1, the functional ECO on the released top
-include eco/eco.mk
-
-# the 1.1 GHz speed grade
-include grade/grade.mk
-
-# release 1.3, the spare-cell base and its metal-only ECO
-include spare/spare.mk
-include eco/metal.mk
-
-# the current base, release 1.5 on release 1.4's sources: gated SRAM clocks
-# on the grade with the flush in the RTL, and cloned register gates at the top
-include lp/lp.mk
-
-# release 1.6, the metal spin of release 1.5
-include spin/spin.mk
-
-# the current base, release 1.7: release 1.6's function with the parity
-# reports kept until repaired, laid out again
-include repair/repair.mk
-
 # equivalence of the partition with its RTL, with scan held off once the
 # netlist has stitched chains
 EQUIV_REPLICA_NETLIST ?= $(REPLICA_NETLIST)
 EQUIV_REPLICA_STAGES ?= $(REPLICA_SYNTH)/stages
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_REPLICA_DIR ?= $(BUILD)/mts_replica/equivalence
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 3600
 
 equivalence-replica: $(EQUIV_REPLICA_NETLIST)
 	@echo "equivalence of $(EQUIV_REPLICA_NETLIST) with the RTL"
-	@EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQUIV_SCAN) EQ_WALL=$(EQUIV_WALL) EQ_THREADS=$(THREADS) \
-	$(EQUIV_RUN) mts_replica $(EQUIV_REPLICA_NETLIST) $(EQUIV_REPLICA_STAGES) $(BUILD)/mts_replica/equivalence
+	@EQ_RTL="$(EQUIV_RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" EQ_SCAN=$(EQUIV_SCAN) EQ_WALL=$(EQUIV_WALL) EQ_THREADS=$(THREADS) \
+	$(EQUIV_RUN) mts_replica $(EQUIV_REPLICA_NETLIST) $(EQUIV_REPLICA_STAGES) $(EQUIV_REPLICA_DIR)
 
 # continuous integration: the test command of the README
 ci:

@@ -232,71 +232,49 @@ place-top: $(top_dir)/place.png $(top_dir)/place.checked
 route-top: $(top_dir)/route.png
 final-top: $(top_dir)/final/mts_top.gds $(top_dir)/final/mts_top.png
 
-# Sign-off of both levels from the sources, of release 1.1's ECO top, of the
-# 1.1 GHz grade's two levels, of release 1.3's spare base and its metal ECO,
-# and of the current base's two levels (release 1.5), with the power check at
-# the typical workload on release 1.3's base and on the current base. Each level is built in a
-# make of its own, so that a top is laid out on its routed partition's views,
-# and the ECO, the grade, the spare top and the base's top start from the
-# routed released top. The released chain and the spare chain are
-# independent and are built side by side, each at LAYOUT_THREADS. The sign-off
-# runs go one at a time; each top's own scripts (SIGNOFF_SCRIPTS, the make
-# targets of the project's own sign-off scripts) start beside the next run as
-# soon as that top's run is over, each at OWN_THREADS. Every run and script
-# goes ahead when an earlier one fails, and the target fails at the end.
+# Sign-off of the current base, release 1.7, from the sources. Its partition
+# takes its outline from release 1.0's partition netlist and its top copies
+# the pins of release 1.0's routed top, so release 1.0's levels are laid out
+# too: release 1.0's partition beside release 1.7's, each at LAYOUT_THREADS,
+# then release 1.0's top, then release 1.7's. Each level is built in a make
+# of its own, so that a top is laid out on its routed partition's views. The
+# sign-off runs go one at a time, and the top's own scripts (SIGNOFF_SCRIPTS,
+# the make targets of the project's own sign-off scripts) start beside the
+# typical-workload runs, each at OWN_THREADS. Every run and script goes ahead
+# when an earlier one fails, and the target fails at the end.
 SIGNOFF ?= signoff
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# The top's drop analysis is fed at its bumps, whose places follow the die.
+# The top's drop analysis is fed at its bumps, whose places follow the die,
+# which is release 1.0's.
 BUMP_SOURCES = $(LAYOUT_PYTHON) scripts/bump_sources.py --bumps $(top_dir)/reports/bumps.txt \
   --settings $(top_settings)
-bump_configs := signoff/mts_top.toml signoff/mts_top_eco.toml signoff/mts_top_1100.toml \
-  signoff/mts_top_spare.toml signoff/mts_top_metal.toml signoff/mts_top_lp.toml signoff/mts_top_repair.toml
+bump_configs := signoff/mts_top_repair.toml
 
 .PHONY: bump-sources
 bump-sources: $(top_dir)/floorplan.odb
 	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config || exit 1; done
 
-# $(1) label, $(2) make arguments: a top's own scripts in the background,
-# each logged, with a file that says whether they all passed
-define own_scripts_background
-( status=0; for target in $(SIGNOFF_SCRIPTS); do \
-    $(MAKE) $$target $(2) >> $(SIGNOFF_LOGS)/own_$(1).log 2>&1 || { status=1; echo "$$target failed" >> $(SIGNOFF_LOGS)/own_$(1).log; }; \
-  done; echo $$status > $(SIGNOFF_LOGS)/own_$(1).status ) &
-endef
-
-# Layouts in three steps after the partition's synthesis, which the released
-# and the spare partitions share, each step of two makes side by side on
-# disjoint targets: the released partition beside the spare partition, the
-# patched sources, the grade's and the metal ECO's synthesis and the base's
-# synthesis and partition; then the released top, on which the rest
-# start; then release 1.1's ECO, the grade's top and the base's top beside
-# the spare top and its metal ECO.
-# $(1) log label, $(2) targets of the first make, $(3) of the second
-define layouts_side_by_side
-	@$(MAKE) $(2) > $(SIGNOFF_LOGS)/layouts_$(1)_a.log 2>&1 & first=$$!; \
-	$(if $(3),$(MAKE) $(3) > $(SIGNOFF_LOGS)/layouts_$(1)_b.log 2>&1 & second=$$!;,second=;) \
-	status=0; wait $$first || { tail -n 30 $(SIGNOFF_LOGS)/layouts_$(1)_a.log; status=1; }; \
-	[ -z "$$second" ] || wait $$second || { tail -n 30 $(SIGNOFF_LOGS)/layouts_$(1)_b.log; status=1; }; \
-	[ $$status -eq 0 ] || { echo "sign-off: a layout failed, see $(SIGNOFF_LOGS)"; exit 1; }
-endef
-
 .PHONY: signoff-layouts
 signoff-layouts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) synth-replica
-	$(call layouts_side_by_side,partitions,final-replica views-replica,spare-replica eco-sources metal-sources grade-synth metal-synth lp-sources lp-synth lp-replica)
-	$(call layouts_side_by_side,top,final-top,)
-	$(call layouts_side_by_side,tops,eco-layout grade-layout lp-top,spare-top metal-layout)
-	$(MAKE) lp-macro-clocks
+	@$(MAKE) final-replica views-replica > $(SIGNOFF_LOGS)/layouts_released.log 2>&1 & released=$$!; \
+	status=0; \
+	$(MAKE) repair-sources repair-synth repair-replica > $(SIGNOFF_LOGS)/layouts_repair.log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_LOGS)/layouts_repair.log; status=1; }; \
+	wait $$released || { tail -n 30 $(SIGNOFF_LOGS)/layouts_released.log; status=1; }; \
+	[ $$status -eq 0 ] || { echo "sign-off: a layout failed, see $(SIGNOFF_LOGS)"; exit 1; }
+	$(MAKE) final-top
+	$(MAKE) repair-top repair-macro-clocks
 
-# The typical workload's power of release 1.3's base and of the current base, each
-# partition before its top, which counts it at that figure. make typical-power
-# runs them alone and writes the partitions' figures into the tops'
-# configurations, which make signoff only checks.
-typical_pairs := mts_replica_spare_typical:mts_top_spare_typical mts_replica_lp_typical:mts_top_lp_typical
+# The typical workload's power of the current base, the partition before its
+# top, which counts it at that figure. make typical-power runs them alone and
+# writes the partition's figure into the top's configuration, which make
+# signoff only checks.
+typical_pairs := mts_replica_repair_typical:mts_top_repair_typical
 PARTITION_POWER = $(LAYOUT_PYTHON) scripts/partition_power.py
 
 .PHONY: typical-power
@@ -313,22 +291,12 @@ signoff:
 	$(MAKE) signoff-layouts
 	@for config in $(bump_configs); do $(BUMP_SOURCES) --config $$config --check || exit 1; done
 	@failed=""; \
-	$(SIGNOFF) run signoff/mts_replica.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica"; \
-	$(SIGNOFF) run signoff/mts_top.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top"; \
-	$(call own_scripts_background,mts_top,) \
-	$(SIGNOFF) run signoff/mts_top_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_eco"; \
-	$(call own_scripts_background,mts_top_eco,$(ECO_OWN_SIGNOFF)) \
-	$(SIGNOFF) run signoff/mts_replica_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_1100"; \
-	$(SIGNOFF) run signoff/mts_top_1100.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_1100"; \
-	$(call own_scripts_background,mts_top_1100,$(GRADE_OWN_SIGNOFF)) \
-	$(SIGNOFF) run signoff/mts_replica_spare.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_spare"; \
-	$(SIGNOFF) run signoff/mts_top_spare.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_spare"; \
-	$(call own_scripts_background,mts_top_spare,$(SPARE_OWN_SIGNOFF)) \
-	$(SIGNOFF) run signoff/mts_top_metal.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_metal"; \
-	$(call own_scripts_background,mts_top_metal,$(METAL_OWN_SIGNOFF)) \
-	$(SIGNOFF) run signoff/mts_replica_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_lp"; \
-	$(SIGNOFF) run signoff/mts_top_lp.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_lp"; \
-	$(call own_scripts_background,mts_top_lp,$(LP_OWN_SIGNOFF)) \
+	$(SIGNOFF) run signoff/mts_replica_repair.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_replica_repair"; \
+	$(SIGNOFF) run signoff/mts_top_repair.toml $(SIGNOFF_FLAGS) || failed="$$failed mts_top_repair"; \
+	( status=0; for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) $$target $(REPAIR_OWN_SIGNOFF) >> $(SIGNOFF_LOGS)/own_scripts.log 2>&1 \
+	      || { status=1; echo "$$target failed" >> $(SIGNOFF_LOGS)/own_scripts.log; }; \
+	  done; echo $$status > $(SIGNOFF_LOGS)/own_scripts.status ) & \
 	for pair in $(typical_pairs); do \
 	  partition=$${pair%:*}; top=$${pair#*:}; \
 	  $(SIGNOFF) run signoff/$$partition.toml --only power || failed="$$failed $$partition"; \
@@ -337,47 +305,16 @@ signoff:
 	  $(SIGNOFF) run signoff/$$top.toml --only power || failed="$$failed $$top"; \
 	done; \
 	wait; \
-	for label in mts_top mts_top_eco mts_top_1100 mts_top_spare mts_top_metal mts_top_lp; do \
-	  echo "own scripts on $$label:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $(SIGNOFF_LOGS)/own_$$label.log; \
-	  [ "$$(cat $(SIGNOFF_LOGS)/own_$$label.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts($$label)"; \
-	done; \
+	echo "own scripts on mts_top_repair:"; \
+	grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $(SIGNOFF_LOGS)/own_scripts.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/own_scripts.status 2>/dev/null)" = 0 ] || failed="$$failed own-scripts"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-# Release 1.7 alone, for a shorter run than make signoff: its partitions in
-# one make and its tops in the next, its configurations one at a time, the
-# typical-workload pair, then its top's own scripts.
-release_partitions_1.7 := final-replica views-replica grade-synth repair-sources repair-synth repair-replica
-release_tops_1.7 := final-top repair-top repair-macro-clocks
-release_configs_1.7 := mts_replica_repair mts_top_repair
-release_pairs_1.7 := mts_replica_repair_typical:mts_top_repair_typical
-release_scripts_1.7 := repair-signoff-scripts
-
+# Release 1.7 is the current base, so its release target is make signoff with
+# its logs in a folder of their own.
 .PHONY: signoff-release-1.7
 signoff-release-1.7:
-	@rm -rf $(SIGNOFF_LOGS)/release_1.7 && mkdir -p $(SIGNOFF_LOGS)/release_1.7
-	$(MAKE) synth-replica
-	$(MAKE) $(release_partitions_1.7)
-	$(MAKE) $(release_tops_1.7)
-	@for config in $(filter $(bump_configs),$(patsubst %,signoff/%.toml,$(release_configs_1.7))); do \
-	  $(BUMP_SOURCES) --config $$config --check || exit 1; \
-	done
-	@failed=""; \
-	for config in $(release_configs_1.7); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
-	done; \
-	for pair in $(release_pairs_1.7); do \
-	  partition=$${pair%:*}; top=$${pair#*:}; \
-	  $(SIGNOFF) run signoff/$$partition.toml --only power || failed="$$failed $$partition"; \
-	  $(PARTITION_POWER) --report $(BUILD)/signoff/$$partition/report.json --config signoff/$$top.toml --check \
-	    || failed="$$failed $$top"; \
-	  $(SIGNOFF) run signoff/$$top.toml --only power || failed="$$failed $$top"; \
-	done; \
-	for target in $(release_scripts_1.7); do \
-	  log=$(SIGNOFF_LOGS)/release_1.7/$$target.log; \
-	  $(MAKE) $$target > $$log 2>&1 || failed="$$failed $$target"; \
-	  echo "$$target:"; grep -E '^(scan shift|four-state|flat timing|targets)[^ ]*: ' $$log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off of release 1.7 failed:$$failed"; exit 1; fi
+	$(MAKE) signoff SIGNOFF_LOGS=$(SIGNOFF_LOGS)/release_1.7
 
 # Releases 1.0 to 1.6 are built and signed off from a commit that holds their
 # released inputs, by that commit's own target, in a worktree of it under the
@@ -408,6 +345,18 @@ $(addprefix release-tree-,$(pinned_releases)): release-tree-%:
 $(addprefix signoff-release-,$(pinned_releases)): signoff-release-%: release-tree-%
 	$(MAKE) -C $(call release_tree,$*) signoff-release-$* SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	  THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# Clock arrival at the SRAMs and their gates against the registers, and the
+# slack of their paths, one corner a session, in the level's own layout
+# variables
+macro_clock_reports = $(foreach corner,slow fast,$(1)/reports/macro_clocks_$(corner).txt)
+
+macro-clocks-replica-%:
+	$(call layout_run,replica,$(replica_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs)")
+
+macro-clocks-top-%:
+	$(call layout_run,top,$(top_dir)/logs/macro_clocks_$*.log,flow/macro_clocks.tcl,\
+	  LAYOUT_CORNER=$* LAYOUT_LIBS="$($*_libs) $(replica_views)/mts_replica_$*.lib")
 
 # spare islands of a final layout, for levels whose settings have them
 $(replica_dir)/reports/spares_final.txt: $(replica_dir)/final/mts_replica.odb flow/spare_report.tcl flow/spares_common.tcl

@@ -90,22 +90,13 @@ $(top_views_dir)/mts_top_%.sdc: $(top_views_inputs) $(addprefix $(replica_views_
 views-replica-files: $(replica_views_files)
 views-top-files: $(top_views_files)
 
-# Both levels, release 1.1's ECO top, the speed grade's two levels, release
-# 1.3's spare base and its metal ECO top, and the current base's two levels are
-# checked, and the target fails at the end if any fails. The ECO's rules are
-# in eco/eco.mk, the grade's in grade/grade.mk, the base's in spare/spare.mk,
-# the metal ECO's in eco/metal.mk and the base's in lp/lp.mk.
+# The current base's two levels, written by repair-views and checked at the
+# grade's cycle. The target fails at the end if either fails.
 .PHONY: views
 
-views: $(replica_views_files) $(top_views_files) eco-views grade-views spare-views metal-views lp-views spin-views flow/check_views.py
+views: repair-views flow/check_views.py
 	@failed=""; \
-	for folder in mts_replica:mts_replica mts_top:mts_top mts_top_eco:mts_top; do \
-	  level=$${folder#*:}; folder=$${folder%:*}; \
-	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder > $(VIEWS_DIR)/$$folder/check.txt; \
-	  status=$$?; cat $(VIEWS_DIR)/$$folder/check.txt; [ $$status -eq 0 ] || failed="$$failed $$folder"; \
-	done; \
-	for folder in mts_replica_1100:mts_replica mts_top_1100:mts_top mts_replica_spare:mts_replica \
-	  mts_top_spare:mts_top mts_top_metal:mts_top mts_replica_lp:mts_replica mts_top_lp:mts_top mts_top_lp_metal:mts_top; do \
+	for folder in mts_replica_repair:mts_replica mts_top_repair:mts_top; do \
 	  level=$${folder#*:}; folder=$${folder%:*}; \
 	  $(VIEWS_PYTHON) flow/check_views.py --level $$level --views $(VIEWS_DIR)/$$folder --clk-period 909 \
 	    > $(VIEWS_DIR)/$$folder/check.txt; \

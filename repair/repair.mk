@@ -2,6 +2,16 @@
 # place is repaired, laid out again in release 1.5's settings. Release 1.6's
 # sources with the mend's patches go into $(REPAIR_SRC).
 
+# Settings borrowed from earlier releases: the 1.1 GHz grade's constraints
+# (release 1.2), the patches of release 1.4's sources and release 1.5's
+# layout settings, which source the spare base's.
+GRADE_SDC_TOP := constraints/mts_top_1100.sdc
+GRADE_SDC_REPLICA := constraints/mts_replica_1100.sdc
+LP_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) eco/metal_rtl.patch $(wildcard eco/metal_tb.patch) \
+  lp/rtl.patch $(wildcard lp/tb.patch)
+LP_SETTINGS_REPLICA := flow/config/mts_replica_lp.tcl
+LP_SETTINGS_TOP := flow/config/mts_top_lp.tcl
+
 REPAIR_SRC := $(BUILD)/repair/src
 REPAIR_PATCHES := $(LP_PATCHES) spin/rtl.patch $(wildcard spin/tb.patch) repair/rtl.patch $(wildcard repair/tb.patch)
 REPAIR_RTL_FILES := $(patsubst rtl/%,$(REPAIR_SRC)/rtl/%,$(RTL_FILES))
@@ -9,20 +19,8 @@ REPAIR_RTL_FILES := $(patsubst rtl/%,$(REPAIR_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: repair-sources
 repair-sources: $(REPAIR_SRC)/patched
 
-# As for release 1.1, a file is replaced only when its content changes.
 $(REPAIR_SRC)/patched: $(REPAIR_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
-	@rm -rf $(REPAIR_SRC).new
-	@mkdir -p $(REPAIR_SRC).new $(REPAIR_SRC)
-	@cp -r rtl tb model $(REPAIR_SRC).new/
-	@for patch in $(REPAIR_PATCHES); do \
-	  patch -d $(REPAIR_SRC).new -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@cd $(REPAIR_SRC).new && for file in $$(find rtl tb model -type f -not -name '*.pyc'); do \
-	  cmp -s $$file $(abspath $(REPAIR_SRC))/$$file || { mkdir -p $(abspath $(REPAIR_SRC))/$$(dirname $$file); cp $$file $(abspath $(REPAIR_SRC))/$$file; }; \
-	done
-	@rm -rf $(REPAIR_SRC).new
-	@touch $@
-	@echo "patched sources in $(REPAIR_SRC)"
+	$(call patch_sources,$(REPAIR_SRC),$(REPAIR_PATCHES))
 
 $(REPAIR_RTL_FILES): $(REPAIR_SRC)/patched
 	@:
@@ -34,8 +32,9 @@ REPAIR_TOP_DIR := $(BUILD)/mts_top_repair
 REPAIR_REPLICA_NETLIST := $(REPAIR_REPLICA_DIR)/synth/mts_replica.v
 REPAIR_TOP_NETLIST := $(REPAIR_TOP_DIR)/synth/mts_top.v
 
-.PHONY: repair-synth
+.PHONY: repair-synth repair-synth-top
 repair-synth: $(REPAIR_REPLICA_NETLIST) $(REPAIR_TOP_NETLIST)
+repair-synth-top: $(REPAIR_TOP_NETLIST)
 
 $(REPAIR_REPLICA_NETLIST): RTL_FILES := $(REPAIR_RTL_FILES)
 $(REPAIR_REPLICA_NETLIST): synth_sdc := $(GRADE_SDC_REPLICA)
@@ -67,6 +66,17 @@ repair-top: $(REPAIR_TOP_NETLIST) $(top_dir)/final/mts_top.odb
 repair-layout:
 	$(MAKE) repair-replica
 	$(MAKE) repair-top
+
+# CI's partition: through global placement with the stop and floorplan
+# checks, then the placed netlist, whose chains are stitched, against the RTL
+.PHONY: repair-ci-place repair-equivalence
+repair-ci-place: $(REPAIR_REPLICA_NETLIST) $(REPLICA_NETLIST)
+	$(MAKE) ci-place-replica $(REPAIR_REPLICA_LAYOUT)
+
+repair-equivalence: $(REPAIR_SRC)/patched
+	$(MAKE) equivalence-replica EQUIV_REPLICA_NETLIST=$(REPAIR_REPLICA_DIR)/global_place.v \
+	  EQUIV_REPLICA_STAGES=$(REPAIR_REPLICA_DIR)/synth/stages EQUIV_RTL_FILES="$(REPAIR_RTL_FILES)" \
+	  EQUIV_REPLICA_DIR=$(REPAIR_REPLICA_DIR)/equivalence EQUIV_SCAN=1
 
 # SRAM clock reports, one corner a session
 $(REPAIR_REPLICA_DIR)/reports/macro_clocks_%.txt: $(REPAIR_REPLICA_DIR)/final/mts_replica.odb flow/macro_clocks.tcl

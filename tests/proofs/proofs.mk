@@ -10,6 +10,22 @@ REPAIR_BIT ?= 1
 PROOF_RTL ?= rtl
 PROOF_TARGETS ?= proof-head-done proof-repair-reach proof-repair-done
 
+# The proofs also run on release 1.1's sources and on release 1.4's, each a
+# patched copy of its own.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+LP_SRC := $(BUILD)/lp/src
+
+.PHONY: eco-sources lp-sources
+eco-sources: $(ECO_SRC)/patched
+lp-sources: $(LP_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+	$(call patch_sources,$(ECO_SRC),$(ECO_PATCHES))
+
+$(LP_SRC)/patched: $(LP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
+	$(call patch_sources,$(LP_SRC),$(LP_PATCHES))
+
 proof_env = PROOF_ENGINE=$(PROOF_ENGINE) PROOF_DIR=$(PROOF_DIR) PROOF_RTL=$(PROOF_RTL) PROOF_TIMEOUT=$(PROOF_TIMEOUT)
 
 .PHONY: proofs proofs-both proofs-eco proof-head-done proof-repair-reach proof-repair-done proof-clear
@@ -47,6 +63,15 @@ ECO_REPAIR_LINE := 674
 
 proofs-eco: eco-sources
 	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(ECO_SRC)/rtl REPAIR_LINE=$(ECO_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_eco \
+	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"
+
+# The same on release 1.4's sources, where the metal patch adds seven lines
+# above the BAD_WAIT case, so the compare moves to line 681.
+LP_REPAIR_LINE := 681
+
+.PHONY: proofs-lp
+proofs-lp: lp-sources
+	$(MAKE) --no-print-directory proofs-both PROOF_RTL=$(LP_SRC)/rtl REPAIR_LINE=$(LP_REPAIR_LINE) PROOF_BASE=$(BUILD)/proofs_lp \
 	  PROOF_TARGETS="$(PROOF_TARGETS) proof-clear"
 
 # The partition's mutant survivors 8, 90, 92 and 101 on both SMT solvers, on
