@@ -326,7 +326,6 @@ RELEASE_1_4_COMMIT := 197306d
 pinned_releases := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 release_commit = $(if $(filter 1.4,$(1)),$(RELEASE_1_4_COMMIT),$(RELEASES_COMMIT))
 release_tree = $(BUILD)/release_$(call release_commit,$(1))
-releases := $(pinned_releases) 1.7
 
 # The sign-off command compares the project with the locked copy beside it
 # (../shared/lock) and only notes a missing copy, so each worktree gets a link

@@ -4,7 +4,8 @@
 # and signoff-release-N is the release target. scripts/release_status.py takes
 # the last pass of signoff-release-N as that target's last pass.
 # commit: the commit that the make ran on, in a clean clone unless the note says
-# otherwise. date: the date of the commit that recorded the result.
+# otherwise; for a release target that runs at a pinned commit in a worktree,
+# the worktree's commit. date: the date of the commit that recorded the result.
 # result: pass (exit 0), fail (ended with a failure), stopped (ended by hand).
 release,target,commit,run,date,result,note
 1.0,signoff,50366c6,09,2026-12-25,pass,"SIGNOFF_FLAGS=--record; signoff run --release then passed on the same build"

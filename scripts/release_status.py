@@ -4,8 +4,10 @@
 Each release target's last pass comes from runs/release_passes.csv and its
 inputs from scripts/release_inputs.txt. A release counts as changed when git
 finds a content difference in any input between the commit of that pass and
-HEAD. The table goes to doc/release_status.rst, and --check compares a fresh
-table with the file instead of writing it.
+HEAD. A release that runs at a pinned commit is compared with that commit
+instead, over the inputs that the commit's own inputs file lists for it. The
+table goes to doc/release_status.rst, and --check compares a fresh table with
+the file instead of writing it.
 """
 
 import argparse
@@ -43,9 +45,11 @@ def full_commit(name):
     return result.stdout.strip()
 
 
-def show(commit, path):
+def show(commit, path, missing_ok=False):
     result = git("show", f"{commit}:{path}")
     if result.returncode:
+        if missing_ok:
+            return None
         raise InputError(f"{path} is not in {commit}")
     return result.stdout
 
@@ -94,10 +98,13 @@ def glob_pattern(glob):
 
 
 def read_inputs(path):
-    label = shown(path)
+    return parse_inputs(read_text(path), shown(path))
+
+
+def parse_inputs(text, label):
     sections = {}
     current = None
-    for number, line in enumerate(read_text(path).splitlines(), 1):
+    for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
@@ -179,9 +186,8 @@ def read_passes(path):
 def defined_targets():
     names = set()
     layout = show("HEAD", "flow/layout.mk")
-    listed = re.search(r"^releases\s*:=(.*)$", layout, re.M)
-    if listed:
-        names.update(f"signoff-release-{release}" for release in listed.group(1).split())
+    for listed in re.finditer(r"^(?:pinned_)?releases\s*:=(.*)$", layout, re.M):
+        names.update(f"signoff-release-{release}" for release in listed.group(1).split() if RELEASE.fullmatch(release))
     rules = git("grep", "-h", "-E", r"^signoff-release-[0-9.]+:", "HEAD", "--", "*.mk", "Makefile")
     if rules.returncode not in (0, 1):
         raise InputError(f"git grep failed: {rules.stderr.strip()}")
@@ -201,14 +207,22 @@ def files_in(commit):
     return files_of[commit]
 
 
-def changed_paths(commit, globs):
+def check_globs(release, globs, commits):
+    files = [name for commit in commits for name in files_in(commit)]
+    for glob in globs:
+        pattern = glob_pattern(glob)
+        if not any(pattern.match(name) for name in files):
+            raise InputError(f"input {glob} of release {release} matches no file in {' or '.join(commits)}")
+
+
+def changed_paths(commit, globs, later="HEAD"):
     pathspecs = [f":(glob){glob}" for glob in globs]
-    quiet = git("diff", "--quiet", commit, "HEAD", "--", *pathspecs)
+    quiet = git("diff", "--quiet", commit, later, "--", *pathspecs)
     if quiet.returncode not in (0, 1):
         raise InputError(f"git diff failed: {quiet.stderr.strip()}")
     if quiet.returncode == 0:
         return []
-    names = git("diff", "--name-only", commit, "HEAD", "--", *pathspecs)
+    names = git("diff", "--name-only", commit, later, "--", *pathspecs)
     if names.returncode:
         raise InputError(f"git diff failed: {names.stderr.strip()}")
     return names.stdout.split()
@@ -220,6 +234,25 @@ def worktree_commit(variable, makefile):
     if not found:
         raise InputError(f"{variable} is not set in {makefile} at HEAD")
     return found.group(1)
+
+
+# A pinned release runs its pinned commit's own target, so its pass holds as
+# long as the inputs that that commit lists for it are as they were at the
+# pass. Without such a list only a pass on the pinned commit itself holds.
+def pinned_status(release, variable, makefile, last, notes):
+    named = worktree_commit(variable, makefile)
+    pinned = full_commit(named)
+    if pinned == last["full"]:
+        return "no", notes + [f"{variable} is still {named}."]
+    text = show(pinned, "scripts/release_inputs.txt", missing_ok=True)
+    own = parse_inputs(text, f"scripts/release_inputs.txt at {named}").get(release) if text else None
+    if not own or own["worktree"]:
+        return "yes", notes + [f"The pass was on {last['commit']}, and {variable} is now {named}."]
+    check_globs(release, own["globs"], [named, last["commit"]])
+    paths = changed_paths(last["full"], own["globs"], pinned)
+    if paths:
+        return "yes", notes + [f"At {variable} {named}: " + ", ".join(paths)]
+    return "no", notes + [f"Runs at {variable} {named}, whose inputs for it are as at the pass."]
 
 
 def status(release, inputs, rows, targets):
@@ -242,21 +275,16 @@ def status(release, inputs, rows, targets):
         if inputs["worktree"] and target in targets:
             variable, makefile = inputs["worktree"]
             notes.append(f"{variable} is {worktree_commit(variable, makefile)}.")
+        if inputs["globs"]:
+            check_globs(release, inputs["globs"], ["HEAD"])
         return [release, "none", "n/a", " ".join(notes)]
 
     where = f"run {int(last['run']):02d}, {last['commit']}"
     if inputs["worktree"]:
-        variable, makefile = inputs["worktree"]
-        named = worktree_commit(variable, makefile)
-        if full_commit(named) == last["full"]:
-            return [release, where, "no", " ".join(notes + [f"{variable} is still {named}."])]
-        return [release, where, "yes", " ".join(notes + [f"{variable} is now {named}."])]
+        changed, notes = pinned_status(release, *inputs["worktree"], last, notes)
+        return [release, where, changed, " ".join(notes)]
 
-    files = files_in("HEAD") + files_in(last["full"])
-    for glob in inputs["globs"]:
-        pattern = glob_pattern(glob)
-        if not any(pattern.match(name) for name in files):
-            raise InputError(f"input {glob} of release {release} matches no file in HEAD or {last['commit']}")
+    check_globs(release, inputs["globs"], ["HEAD", last["commit"]])
     paths = changed_paths(last["full"], inputs["globs"])
     if paths:
         return [release, where, "yes", " ".join(notes + [", ".join(paths)])]
@@ -303,13 +331,24 @@ def render(releases, rows):
         "and each target's inputs are the files that ``scripts/release_inputs.txt`` lists, "
         "compared between that commit and HEAD."
     )
+    pinned = {}
     for name in names:
         if releases.get(name) and releases[name]["worktree"]:
-            variable, makefile = releases[name]["worktree"]
+            pinned.setdefault(tuple(releases[name]["worktree"]), []).append(name)
+    for (variable, makefile), group in pinned.items():
+        if len(group) == 1:
+            subject = f"Release {group[0]} runs its"
+        else:
+            subject = f"Releases {', '.join(group[:-1])} and {group[-1]} run their"
+        intro += f" {subject} own target at the commit that ``{variable}`` in ``{makefile}`` names, in a worktree"
+        named = worktree_commit(variable, makefile)
+        if show(full_commit(named), "scripts/release_inputs.txt", missing_ok=True):
             intro += (
-                f" Release {name} is signed off from its own commit in a worktree, so its inputs "
-                f"change only when ``{variable}`` in ``{makefile}`` does."
+                ", with the inputs that that commit's own inputs file lists, compared between the pass "
+                "and that commit."
             )
+        else:
+            intro += f". Commit {named} has no inputs file, so only a pass on it counts."
 
     lines = [
         ".. Generated by scripts/release_status.py (make release-status). Do not edit by hand.",
