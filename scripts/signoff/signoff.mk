@@ -8,8 +8,8 @@ OWN_THREADS ?= 2
 FOUR_STATE_RUN ?= bash tools/four_state.sh
 
 # The top's and the partition's runs of the sign-off command, the RTL of the
-# four-state run, and the top's constraints and settings. The ECO's top and
-# the speed grade set them to their own.
+# four-state run, and the top's constraints and settings. The defaults are
+# release 1.0's, and release 1.7 sets them to its own.
 OWN_TOP_RUN ?= $(BUILD)/signoff/mts_top
 OWN_PARTITION_RUN ?= $(BUILD)/signoff/mts_replica
 OWN_RTL_FILES ?= $(RTL_FILES)
