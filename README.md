@@ -93,7 +93,7 @@ there. `doc/release_status.rst`, written by `make release-status` from
 target's last pass and the inputs whose content has changed since, which
 call for the target to run again. Run 23 ran release 1.3's and 1.2's targets
 (both passed), release 1.6's (in a clean clone of 31a4655: the partition passed the release bars with 30 checks, and the top passed 30 checks with lock and record compared but failed on the open frozen M1 item, which the release bars do not allow; its own scripts passed) and release 1.4's own scripts
-(failed on its known 34.0 ps port-register spread).
+(failed on its known 34.0 ps port-register spread). The ECO and metal-change flows that release 1.7 no longer needs (`eco/eco.mk`, `eco/metal.mk` and `spin/spin.mk` with their scripts and tests) stay in the tree outside the build and CI, and run at commit 4169d9b (release 1.4's own target at 197306d).
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
@@ -117,10 +117,10 @@ Debian package rumur. Build results go to `build/`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 28 steps: lock, design, bench, coverage and mutants at both levels and on release 1.1's top, lock and design of every later configuration, the benches of release 1.5's and 1.6's tops, the ECO, metal, spin and power breakdown tests, the release status check, the partition through global placement with its stop and floorplan checks, equivalence of that netlist with the RTL, and early sign-off of both levels. The function checks of the top and of release 1.1 start beside the layout steps, then the partition's function and early checks and the other releases' steps run beside them, at 3 or 4 cores a run and 14 cores in all. Left out for time, and run by `make signoff`, are the bench, coverage and mutants of the partition on release 1.1's sources, of release 1.3's metal ECO and of release 1.5's partition, and the coverage and mutants of release 1.5's and 1.6's tops | 15 min (91d1491, with other work on the machine) and 10 min 42 s (ad509ce, 28 passed, beside the grade's own scripts), against 36 min one step at a time |
-| `make signoff` | every release from the sources to GDS (the released and the other chains side by side, each at `LAYOUT_THREADS`) with the SRAM clock reports, `signoff run` one at a time on all ten configurations, the typical-workload power check (`signoff/mts_*_typical.toml`) on release 1.3's base and the current base (each top checked to count its partition at that partition's figure), and the own scripts on the six tops beside the next sign-off run; logs in `build/signoff_logs` | layouts 16 min (run 20); 111 min for eight configurations in run 17; stopped for time in run 20 |
-| `make signoff-release-1.0` to `make signoff-release-1.6` | one release alone: the layouts it needs (partitions in one make, then tops), its configurations one at a time, the base's typical-workload runs, then its tops' own scripts; logs in `build/signoff_logs/release_N`. Release 1.4 runs in a worktree of its last commit | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20; 106 min (1.3, with its metal layout rebuilt) in run 23 |
-| `make views` | the hand-off views of every configuration from the final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/`, checked by `flow/check_views.py` | 21 min for eleven configurations, each 14 of 14 (run 23, two threads, beside a sign-off run) |
+| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 10 steps on the current base, release 1.7 (`mts_replica_repair` and `mts_top_repair`): its patched sources, lock, design, bench, coverage and mutants at both levels, the partition through global placement in release 1.0's outline with its stop and floorplan checks, equivalence of that placed netlist with release 1.7's RTL, synthesis of the top, early sign-off of the placed partition and of the synthesized top, the power breakdown's test and the release status check. The function checks of both levels start beside the layout steps at 3 cores each, and the early checks follow at 4, 14 cores in all. Earlier releases and the ECO, metal and spin tests are checked at their own commits, not in CI | 12 min 34 s (e31e759, 10 passed, from an empty build folder, with other sign-off runs on the machine), most of it the top's mutants |
+| `make signoff` | the current base, release 1.7, from the sources to GDS. Release 1.0's partition is laid out beside release 1.7's (each at `LAYOUT_THREADS`), then release 1.0's top and release 1.7's, which takes its outline and pins, with the SRAM clock reports. Then `signoff run` on `mts_replica_repair` and `mts_top_repair`, the typical-workload power check on `mts_replica_repair_typical` and `mts_top_repair_typical` (the top checked to count its partition at that partition's figure), and the own scripts on the top beside it; logs in `build/signoff_logs` | not yet timed in this form |
+| `make signoff-release-1.0` to `make signoff-release-1.7` | one release alone. Releases 1.0 to 1.6 run the own `make signoff-release-N` of the commit that holds their released inputs, in a git worktree of it under `build/` (`build/release_4169d9b`, and `build/release_197306d` for release 1.4), with `SIGNOFF_FLAGS`, `THREADS` and `LAYOUT_THREADS` passed on and a link `build/shared` to the locked copy that this checkout sees beside it. `make release-tree-N` sets up a release's worktree alone. Release 1.7 is `make signoff` with its logs in `build/signoff_logs/release_1.7` | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20; 106 min (1.3, with its metal layout rebuilt) in run 23 |
+| `make views` | the hand-off views of the current base's two levels from their final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/mts_replica_repair` and `build/views/mts_top_repair`, checked by `flow/check_views.py` at 909 ps | not yet timed in this form; 21 min for eleven configurations in run 23 |
 | `make proofs-survivors` | the proofs of the partition's mutant survivors 8, 90, 92 and 101 on yices and z3 on both sources, and the list-rule check on the top bench (`make list-rules`); fails on 92 on z3 on release 1.4's sources (not in CI) | 92 takes about 30 min on yices and 44 min on z3 (released sources); the list-rule check 3 min |
 
 The own scripts are scan shift through every chain, a four-state run after
