@@ -317,28 +317,23 @@ signoff-release-1.7:
 	$(MAKE) signoff SIGNOFF_LOGS=$(SIGNOFF_LOGS)/release_1.7
 
 # Releases 1.0 to 1.6 are built and signed off from a commit that holds their
-# released inputs, by that commit's own target, in a worktree of it under the
-# build folder. Release 1.4 keeps its last commit, since release 1.5 took
-# over its configurations; the others run at the last commit before release
-# 1.7, whose grade constraints time the BIST select.
+# released inputs, by that commit's own target, in a worktree of it. Release
+# 1.4 keeps its last commit, since release 1.5 took over its configurations;
+# the others run at the last commit before release 1.7, whose grade
+# constraints time the BIST select. Each worktree is placed beside this
+# checkout, so that the sign-off command finds beside it the same locked copy
+# as here. make release-tree-N sets up a release's worktree alone.
 RELEASES_COMMIT := 4169d9b
 RELEASE_1_4_COMMIT := 197306d
 pinned_releases := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 release_commit = $(if $(filter 1.4,$(1)),$(RELEASE_1_4_COMMIT),$(RELEASES_COMMIT))
-release_tree = $(BUILD)/release_$(call release_commit,$(1))
+release_tree = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))_release_$(call release_commit,$(1))
 
-# The sign-off command compares the project with the locked copy beside it
-# (../shared/lock) and only notes a missing copy, so each worktree gets a link
-# beside it to the copy that this checkout sees, and the target stops if there
-# is none. make release-tree-N sets up a release's worktree alone.
 .PHONY: $(addprefix release-tree-,$(pinned_releases)) $(addprefix signoff-release-,$(pinned_releases))
 $(addprefix release-tree-,$(pinned_releases)): release-tree-%:
-	@test -d ../shared/lock || { echo "no locked copy beside $(CURDIR)"; exit 1; }
-	@mkdir -p $(BUILD)
 	@test -d $(call release_tree,$*) || git worktree add --detach $(call release_tree,$*) $(call release_commit,$*)
 	@test "$$(git -C $(call release_tree,$*) rev-parse HEAD)" = "$$(git rev-parse $(call release_commit,$*)^{commit})" \
 	  || { echo "$(call release_tree,$*) is not at $(call release_commit,$*)"; exit 1; }
-	@ln -sfn "$$(realpath ../shared)" $(BUILD)/shared
 	@echo "release $* builds in $(call release_tree,$*)"
 
 $(addprefix signoff-release-,$(pinned_releases)): signoff-release-%: release-tree-%
