@@ -60,8 +60,19 @@ REPAIR_TOP_LAYOUT = $(REPAIR_REPLICA_LAYOUT) top_dir=$(REPAIR_TOP_DIR) top_netli
 repair-replica: $(REPAIR_REPLICA_NETLIST) $(REPLICA_NETLIST)
 	$(MAKE) final-replica views-replica $(REPAIR_REPLICA_DIR)/reports/spares_final.txt $(REPAIR_REPLICA_LAYOUT)
 
-repair-top: $(REPAIR_TOP_NETLIST) $(top_dir)/final/mts_top.odb
+repair-top: $(REPAIR_TOP_NETLIST) $(top_dir)/final/mts_top.odb $(REPAIR_TOP_DIR)/start/mts_top.def
 	$(MAKE) final-top $(REPAIR_TOP_DIR)/reports/spares_final.txt $(REPAIR_TOP_LAYOUT)
+
+# The frozen check holds the top to release 1.0's outline, ports and pins. It
+# reads its start with this configuration's partition view, whose parity pins
+# differ from release 1.0's, so it starts from release 1.0's routed top with
+# the four partitions taken out.
+$(REPAIR_TOP_DIR)/start/mts_top.def: $(top_dir)/final/mts_top.odb flow/outline_def.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_LEFS="$(layout_lefs) $(replica_dir)/final/mts_replica.lef" LAYOUT_DEF=$(top_dir)/final/mts_top.def \
+	  LAYOUT_OUTPUT=$@ $(PNR) -exit -no_splash -threads 1 flow/outline_def.tcl > $(@D)/outline.log 2>&1 \
+	  || { tail -n 20 $(@D)/outline.log; exit 1; }
+	@echo "release 1.0's outline, ports and pins in $@"
 
 repair-layout:
 	$(MAKE) repair-replica

@@ -18,7 +18,10 @@ gds = "$top/final/mts_top.gds"
 
 # A drop-in for release 1.0: the same outline, ports, pins and pin order.
 [frozen]
-start = "build/mts_top/final/mts_top.def"
+# release 1.0's routed top with its partitions taken out (make repair-top), since
+# the check reads its start with this partition's view, whose parity pins
+# differ from release 1.0's
+start = "build/mts_top_repair/start/mts_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
