@@ -59,9 +59,9 @@
     "plusargs": [
       "+test=workload",
       "+test=basic +then=flush_all,idle_lookup,occupancy",
-      "+test=full +then=flush_full,flush_lookups",
-      "+test=aging +then=flush_keep,hit_bits",
-      "+test=parity +then=flush_repair,idle_bist",
+      "+test=full +then=flush_full,flush_lookups,repair_flush",
+      "+test=aging +then=flush_keep,hit_bits,repair_age",
+      "+test=parity +then=flush_repair,idle_bist,repair_pair,repair_load,repair_ways,repair_sweep",
       "+test=order +then=flush_queue,flush_backlog,flush_view,idle_search,occupancy_order",
       "+test=reset_core +then=flush_reset,hit_reset,occupancy_reset",
       "+test=reset_random",
