@@ -60,6 +60,11 @@ review no layout of the spin existed, so its routing, DRC, frozen,
 equivalence and timing checks were not run, and the solver's proof of the
 rewire was read from its log and not repeated.
 
+Release 1.7 answers three findings against release 1.6 (X1 to X3): two
+faults that leave a bad place unrepaired, and a BIST select that sign-off
+did not time at speed. The failing cases of X1 and X2 were run on release
+1.6's sources in a scratch bench and pass on release 1.7's.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 32 17
@@ -571,3 +576,37 @@ rewire was read from its log and not repeated.
        the pin, or the M1 mask changes.
      - the ECO report's layer comparison of the base and spin GDS (M1 and
        V4 to M9), and the spin's frozen check
+   * - X1
+     - Replica 1 holds damaged entries at buckets 20 and 45, and pipe 1 looks
+       each up once, two cycles apart. The engine keeps one report of each
+       replica until its repair is done and drops the second, so bucket 45
+       still misses 300 cycles later and stays bad until a lookup meets it
+       again. A flush or an age in service stretches that window to as much
+       as 2,828 cycles.
+     - fault, medium
+     - The engine keeps a map of reported buckets, set by every report and
+       cleared when the bucket's repair starts. A repair rewrites all four
+       ways of the bucket in all four copies, the valid ways in an update
+       list and the empty ways in a delete list.
+     - tests repair_pair, repair_load, repair_flush, repair_age and
+       repair_sweep of the top bench
+   * - X2
+     - One lookup of pipe 1 reads damaged entries at (0, 60) and (1, 61).
+       The replica reports way 0 alone and its error counter counts one, so
+       (1, 61) stays bad.
+     - fault, medium
+     - The replica reports every bad entry of a lookup, one bit a way with
+       that way's bucket, and the counter adds the number reported.
+     - test repair_ways of the top bench, with the error counter's count
+   * - X3
+     - The grade's constraints held the synchronized BIST select
+       (``u_init_control.u_select_sync``) and the partition's registered
+       ``bist_mode`` by case analysis in ``func`` and ``mbist``, so no mode
+       timed the paths from those registers, although the select can change
+       while the core runs.
+     - fault, low
+     - Only ``scan_en`` is held by case analysis, which already sets the
+       modes, and ``func`` and ``mbist`` time the select's cone at 909 ps.
+       The specification's modes table says so.
+     - sign-off timing of ``mts_replica_repair`` and ``mts_top_repair`` in
+       ``func`` and ``mbist``

@@ -10,9 +10,12 @@ of the replica partition (``mts_replica``, 174.69 x 71.28 um) are stacked
 with the shared logic in a strip across the middle. The integrator sees only
 the block's own pins and views. The port behaviour is specified in the
 interface document, and the figures below are those of the released layout
-(run 09 of the run records) unless stated otherwise. Release 1.1 changes
-one function of the block as an ECO on the released top and leaves its pins,
-outline, clock trees and partitions as they were (see Release 1.1 below).
+(run 09 of the run records) unless stated otherwise. Setup and hold figures
+at the slow and fast corners rest on the kit's typical-only SRAM views,
+derated by 10% with the macros' own setup and hold checks not derated, and
+are estimates. Release 1.1 changes one function of the block as an ECO on
+the released top and leaves its pins, outline, clock trees and partitions as
+they were (see Release 1.1 below).
 Release 1.2 adds a speed grade at 1.1 GHz with release 1.1's function, in
 the same outline and pins, with views of its own (see Release 1.2 below).
 Release 1.3 is that grade laid out again with spare cells in its base layers,
@@ -145,8 +148,9 @@ At power-up:
 2. Release both, ``trst_n`` with ``tms`` high. The block clears its table in
    the next 256 cycles, and ``learn<p>_ready`` rises within 270 ``clk`` cycles
    of ``rst_n`` rising.
-3. Lookups may be sent from the eighth cycle after ``rst_n`` rises. Before
-   that they are dropped or answered as misses.
+3. Lookups may be sent from the eighth cycle after ``rst_n`` rises, the
+   first being the cycle that begins at the first rising edge of ``clk``
+   after ``rst_n`` rises. Before that they are dropped or answered as misses.
 
 The core reset may be applied again at any time. After a scan test the flops
 and memories hold no defined state, so functional use starts with a core
@@ -208,16 +212,22 @@ any other 1149.1 device, with a 4-bit instruction register. A memory BIST sessio
 1. Write BIST_CTRL (0100) with select set. Within 4 ``clk`` cycles of the
    falling edge of ``tck`` in Update-DR the core drops lookups, lowers every
    ``learn<p>_ready`` and hands the memories to the BIST controller once any
-   clearing sweep has finished.
+   clearing sweep has finished. A result can still leave in the cycle after
+   ``learn<p>_ready`` falls, and is correct.
 2. Write BIST_CTRL with select and start set.
 3. Poll BIST_STATUS (0101) until done is set (about 2,600 ``clk`` cycles),
    then read the 40 fail bits.
 4. Write BIST_CTRL with zero. The core clears the table, the counters and the
    hit bits and resumes, with ``learn<p>_ready`` high again within 280 ``clk``
-   cycles.
+   cycles. From the eighth cycle after the update every lookup is answered,
+   as a miss until the sweep ends.
 
-``clk`` must run throughout, since the BIST controller runs on it. The
-register layouts and the memory numbering are in the interface document.
+Cycles after an update count as after ``rst_n`` rises, from the first rising
+edge of ``clk`` after the falling edge of ``tck``. A core reset during a
+session runs the clearing sweep first, with lookups answered as misses, and
+the session then goes on. ``clk`` must run throughout, since the BIST
+controller runs on it. The register layouts and the memory numbering are in
+the interface document.
 
 Scan
 ----
@@ -296,9 +306,13 @@ SPEF       extracted parasitics of the top and of the partition for each
 SDC        constraints for each mode: ``func``, ``shift`` and ``mbist``
 =========  ===================================================================
 
-The three modes differ only in case analysis: ``func`` holds ``scan_en`` and
-the BIST select low, ``shift`` holds ``scan_en`` high and clocks ``clk`` at
-10 ns, and ``mbist`` holds the BIST select high. Timing at the chip level
+The modes differ in their case analysis and clock. ``func`` and ``mbist``
+hold ``scan_en`` low, and ``shift`` holds it high and clocks ``clk`` at
+10 ns. The 1.0 GHz constraints of releases 1.0 and 1.1 also hold the BIST
+select, low in ``func`` and high in ``mbist``. The grade's constraints
+(``constraints/*_1100.sdc``), which release 1.7 uses, hold nothing else, so
+``func`` and ``mbist`` time the paths from the synchronized select and from
+the partition's registered ``bist_mode`` at 909 ps. Timing at the chip level
 should use the SDC of each mode against the same views.
 
 Release 1.1

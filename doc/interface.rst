@@ -276,7 +276,8 @@ index  counter          counts
 5      not found        acknowledgements "not found"
 6      table full       acknowledgements "table full"
 7      shadow errors    parity errors found in the engine's own copy
-8-11   replica errors   parity and list order errors reported by replica 0-3
+8-11   replica errors   bad places met by lookups in replica 0-3, each one
+                        counted, and lists out of order
 12-15  commit stalls    cycles in which a change waited for room in replica 0-3
 =====  ===============  ======================================================
 
@@ -298,10 +299,11 @@ once, either in the word read or in the counter after the clear:
   counted in the restarted counter. An acknowledgement in the cycle just
   before the read's own is therefore in the word, and the counter starts
   from zero.
-- Error counters (7 to 11) and commit-stall counters (12 to 15). An error or
-  a stall cycle counted in the cycle before the status word (the cycle of the
-  clear) is not in the word; it is the first count of the restarted counter,
-  which then reads 1. Earlier ones are in the word.
+- Error counters (7 to 11) and commit-stall counters (12 to 15). Errors or a
+  stall cycle counted in the cycle before the status word (the cycle of the
+  clear) are not in the word. The restarted counter starts from their number,
+  which is 1 for a shadow error or a stall cycle and 1 to 4 for the bad places
+  that one lookup meets in a replica. Earlier ones are in the word.
 - The entries counter (index 0) counts the table's content and is never
   cleared: a read of it with the flag is a plain read.
 
@@ -402,35 +404,68 @@ inserted since then, survives.
 Which hits count. A hit of a lookup presented before the age request was
 transferred counts for it. A hit of a lookup presented in the cycle of its
 acknowledgement or later counts for the next age of that bucket. Between the
-two the order is free.
+two the order is free. A hit counts for one age only: with several ages of a
+bucket queued, a hit that this rule gives to an age may instead count for
+another age of the bucket acknowledged before it.
 
 Parity repair
 -------------
 
+This section describes release 1.7. The release notes list, under known
+issues, where releases 1.0 to 1.6 fall short of it.
+
 Each entry is stored with parity. An entry with bad parity never matches, so a
 lookup of its key is answered as a miss, while a lookup of another key that
-passes over it is answered as usual. Either way the replica reports the way
-and bucket to the engine, which rewrites that place in all four copies from
-its own copy. The
-lookup is not retried: the pipe sees a miss for that entry until the repair is
-written. With every pipe keeping the idle-slot rule, no other request
-waiting and no flush or age in service, the repair is visible to a lookup
-presented 64 cycles after the missed one. A flush or age in service holds the
-repair back until its acknowledgement, and the repair is then visible to a
-lookup presented 64 cycles after that acknowledgement. A flush can therefore
-add up to its own duration, 780 + 8\ *n* cycles (see Flush of static
-entries). Several lookups that meet the bad entry before its repair may each
-report it, and the engine may then rewrite it more than once.
+passes over it is answered as usual. A place with bad parity is reported and
+rewritten whether or not it holds an entry. A replica reports every bad place
+that a lookup reads among its four candidates, and its error counter counts
+each one, so a lookup over two bad places adds 2. The engine keeps every
+reported bucket until it repairs it, however many reports arrive together and
+whether it is idle, serving a request or holding repairs back for a flush or
+an age. A repair rewrites all four ways of the bucket in all four copies from
+the engine's own copy. The ways that hold an entry go in one list and the empty
+ways in a second, so a bucket that holds both takes two lists and any other
+bucket one. The lookup is not retried: the pipe sees a miss for that entry
+until the repair is written.
+
+The bound counts from the lookup that met the bad place, whether it missed
+the place or passed over it. With every pipe keeping the idle-slot rule, no
+other request waiting and no flush or age in service, the repair is visible
+to a lookup presented 64 cycles after that lookup. A flush or age
+transferred up to 4 cycles after that lookup may still be served first, and
+then holds the repair back too. From 5 cycles on, the repair goes first. A
+flush or age in service holds the repair back until its acknowledgement, and
+the repair is then visible to a lookup presented 64 cycles after that
+acknowledgement. A flush can therefore add up to its own duration,
+780 + 8\ *n* cycles (see Flush of static entries).
+
+Places that wait together are repaired one bucket at a time, lowest bucket
+first, and every repair list served before a place's own adds up to 8 cycles
+to its bound. A report that arrives after its bucket's repair has started
+marks the bucket again. Lookups that keep meeting a bad place until its
+rewrite reaches their replica therefore make the engine rewrite the bucket
+more than once, and each of those lists adds to the bound of the places
+behind it. For example, when one pipe looked up eight damaged keys of eight
+buckets in turn, in seven cycles of eight, each bucket was repaired two to six
+times, and the slowest place was visible 339 cycles after the first lookup
+that met it, or 403 cycles while the other pipes kept the engine busy with
+learns.
 
 The inject command plants such an error for test. It is acknowledged only
 after every earlier change is visible. The first list written after the
-acknowledgement that writes a key (an insert, move, update or delete) is
-stored in replica r with the key parity of its lowest-numbered written way
-inverted. Only pipe r sees the damaged entry, and only until its repair.
+acknowledgement that writes a key (an insert, move, update, delete or parity
+repair) is stored in replica r with the key parity of its lowest-numbered
+written way inverted. Every list but an age list can take it. When a delete,
+an age's deletions or a flush takes it, the place is left as an empty word
+with bad parity, which is reported and rewritten like any other bad place. A
+second inject for the same replica before that list has no further effect,
+so one error is planted. Only pipe r meets the damaged place, and only until
+its repair.
 
 The engine checks parity on every read of its own copy. An entry found bad
 there is deleted from all four copies, the shadow error counter counts it, and
-the request that read it is served again from the start.
+the request that read it is served again from the start. A repair that reads
+such an entry deletes it the same way and then goes on with the bucket.
 
 Resets
 ------
@@ -459,10 +494,11 @@ counters and the hit bits are cleared.
 After ``rst_n`` rises the core leaves reset at the fourth edge, then clears
 all valid bits in 256 cycles. During this sweep every lookup is answered as a
 miss and ``learn<p>_ready`` stays low. A lookup presented while ``rst_n`` is
-low, or in the first seven cycles after it rises, is either dropped or
-answered as a miss, and which one is free. From the eighth cycle after
-``rst_n`` rises every lookup is answered. ``learn<p>_ready`` rises at the latest 270 cycles
-after ``rst_n`` rises.
+low, or in the first seven cycles after it rises (the first being the cycle
+that begins at the first rising edge of ``clk`` after ``rst_n`` rises), is
+either dropped or answered as a miss, and which one is free. From the eighth
+cycle after ``rst_n`` rises every lookup is answered. ``learn<p>_ready`` rises
+at the latest 270 cycles after ``rst_n`` rises.
 
 ``trst_n`` resets only the test access port. It is asynchronous, must stay
 low for at least one ``tck`` period, and must be released with ``tms`` high,
@@ -508,10 +544,13 @@ A BIST session:
 3. Read BIST_STATUS until done is 1. The fail bits are then valid.
 4. Write BIST_CTRL with zero. The core clears the table, the counters and the
    hit bits as after a reset and resumes, with ``learn<p>_ready`` high again
-   within 280 ``clk`` cycles of the update.
+   within 280 ``clk`` cycles of the update. From the eighth cycle after that
+   update every lookup is answered, as a miss until the sweep ends.
 
 A BIST_CTRL update takes effect in the core at most 4 ``clk`` cycles after
-the falling edge of ``tck`` in Update-DR.
+the falling edge of ``tck`` in Update-DR. Cycles after an update are counted
+as after ``rst_n`` rises, the first being the cycle that begins at the first
+rising edge of ``clk`` after that falling edge.
 
 A start is taken only while the select is in effect, and a new run starts only
 after start has been written to 0 and back to 1; done and the fail bits clear
@@ -521,9 +560,12 @@ one finishes. A core reset during a session clears done and the fail bits, and
 the session continues once the reset ends.
 
 While the select is in effect, lookups are dropped and ``learn<p>_ready`` is
-low. Requests that are queued, or transferred at the edge where the select
-takes effect, are dropped without an acknowledgement, as at a core reset, so
-the collector must let every pipe's requests complete before a BIST session.
+low. A result can still leave in the cycle after ``learn<p>_ready`` falls, and
+is correct. A core reset during a session runs the clearing sweep first, and
+lookups are answered as misses during it. Requests that are queued, or
+transferred at the edge where the select takes effect, are dropped without an
+acknowledgement, as at a core reset, so the collector must let every pipe's
+requests complete before a BIST session.
 After the select falls the core stays held for four more cycles, until every
 memory has left the BIST bus, and then clears the table.
 

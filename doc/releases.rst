@@ -22,8 +22,9 @@ fails when it is out of date.
 
 The RTL and bench of release 1.0 are frozen (see the specification's last
 section). Releases 1.1 and 1.3 change them only through the patches in
-``eco/``, release 1.4 through those in ``lp/`` on top of release 1.3's, and
-the grade of release 1.2 changes no RTL.
+``eco/``, release 1.4 through those in ``lp/`` on top of release 1.3's,
+release 1.6 through ``spin/`` and release 1.7 through ``repair/``, each on
+top of the release before, and the grade of release 1.2 changes no RTL.
 
 Release 1.0
 -----------
@@ -927,3 +928,26 @@ Items that remain open or that a reader should know about release 1.6:
 - A word whose acknowledgement a core reset discards no longer loads
   ``status_data`` in release 1.6 (design review W1); releases 1.0 to 1.5
   keep that fault, and their benches have no test that finds it.
+- Releases 1.0 to 1.6 lose parity reports. The engine keeps one report of
+  each replica until its repair is done and drops that replica's other
+  reports in the meantime, which a flush or an age can stretch to 2,828
+  cycles, and a lookup over several bad entries reports and counts only the
+  lowest-numbered way. A dropped place stays bad until a lookup meets it
+  again after that repair. Release 1.7 mends both (design review X1 and X2).
+
+Release 1.7
+-----------
+
+Release 1.7 keeps every parity report until its place is repaired. Each
+replica reports every bad entry that a lookup meets, one bit a way with that
+way's bucket, and counts each one in its error counter. The engine keeps
+every reported bucket in a map until it repairs it, and a repair rewrites all
+four ways of the bucket in all four copies, so no report is lost however many
+arrive at once or wait behind a flush or an age (see the interface, Parity
+repair, and the specification, Parity repair of release 1.7). The grade's
+constraints, which release 1.7 uses, hold only ``scan_en`` by case analysis,
+so ``func`` and ``mbist`` time the BIST select's paths. The function is
+``repair/rtl.patch`` on release 1.6's sources. Its configurations are
+``mts_replica_repair`` and ``mts_top_repair``, with their typical-workload
+twins, laid out by ``repair/repair.mk`` in release 1.5's settings and
+outlines. The block's ports and the IDCODE (0x2A7C0001) are release 1.6's.

@@ -78,10 +78,9 @@ port                    dir  width  meaning
 ``list_done``           out  1      pulse: a list was written and its hit-bit work done
 ``age_hits``            out  4      with ``list_done`` of an age list: the bucket's
                                     hit bits, bit w for way w; zero otherwise
-``parity_error``        out  1      pulse: a lookup read a bad entry, or a list came
-                                    out of sequence
-``parity_way``          out  2      with ``parity_error``
-``parity_bucket``       out  8      with ``parity_error``
+``parity_error``        out  4      pulse, bit w for way w: a lookup read a bad entry
+                                    in way w, or a list came out of sequence
+``parity_bucket``       out  32     bits 8w + 7 to 8w: the bucket of way w's report
 ``bist_mode``           in   1      macros belong to the BIST bus
 ``bist_write``          in   1      write ``bist_addr`` with the background
 ``bist_read``           in   1      read ``bist_addr`` and compare with the background
@@ -116,7 +115,9 @@ E5    result              one of four results, hit-bit set, result and error out
 The result leaves five cycles after the lookup, so one cycle of the six
 allowed stays in reserve for the floorplan. A lookup is never stalled,
 reordered or dropped in normal operation. A bad entry reads as a miss for its
-own key, and the replica reports its way and bucket on ``parity_error``.
+own key. The replica reports every bad entry that the lookup read, each on
+its way's bit of ``parity_error`` with its bucket, so one lookup can report
+four.
 
 Commit port
 ~~~~~~~~~~~
@@ -151,8 +152,9 @@ bucket 0 to 255, in 256 cycles. A lookup whose E3 falls in the sweep is
 answered as a miss. The hit bits are flops and are cleared by ``reset``.
 
 A list whose number is not the one expected is still written, and raises
-``parity_error`` with way and bucket of its lowest written record (bucket 0,
-way 0 for an age list).
+the ``parity_error`` bit of its lowest written way with that record's bucket
+(way 0 and bucket 0 for an age list). The report goes out in the list's own
+slot, which holds no lookup, so it never meets a lookup's report.
 
 Move lists
 ----------
@@ -194,7 +196,9 @@ kind    macro write                         hit bits, at the slot's E5 edge
 ======  ==================================  ===============================================
 chain   every way on the path, at its       position 0's bit set; position i takes the old
         record's bucket, from its record    bit of position i-1
-update  the one way in the mask             unchanged
+update  every way in the mask, from its     unchanged
+        record (one way, or the valid ways
+        of a repaired bucket)
 delete  every way in the mask, with a       cleared
         zero word
 age     none                                the four bits of record 0's bucket are put on
@@ -226,8 +230,8 @@ parent of each node, then rereads the winning path in one cycle (its ways are
 distinct) to build the records. The engine writes the shadow at the same edge
 as it loads the broadcast register and starts the next request only after
 that, so no search reads a stale shadow. A search that finds nothing answers
-"table full" and changes nothing. Deletes, updates and repairs are one-record
-lists.
+"table full" and changes nothing. Deletes and updates are one-record lists,
+and a repair writes the ways of one bucket in one or two lists (see Parity).
 
 List cost
 ~~~~~~~~~
@@ -338,12 +342,41 @@ changed.
 Parity
 ~~~~~~
 
-A replica that reads a bad entry reports its way and bucket, and the engine
-rewrites that place in all four copies from the shadow with a one-record list
-(review finding R4). Without this a flipped bit would make one pipe miss the
-entry until the next reset, and a static entry would never age out. The inject
-command plants the error in one replica's next written list, so that the
-repair can be tested.
+A replica that reads a bad entry reports it, and the engine rewrites the
+entry's bucket in all four copies from the shadow (review finding R4).
+Without this a flipped bit would make one pipe miss the entry until the next
+reset, and a static entry would never age out. The inject command plants the
+error in one replica's next written list, so that the repair can be tested.
+
+The engine keeps the reported buckets in a map of 256 flops, one bit a bucket,
+shared by the four replicas. Every report sets its bucket's bit, and the bit
+is cleared when that bucket's repair starts. A report in that same cycle sets
+it again, and the bucket is rewritten once more. The lowest marked bucket is
+found by groups of sixteen and registered as the next to repair. Repairs go
+ahead of new requests, one at a time, and start only between requests, so a
+flush or age in service holds them back. Nothing in this path can drop a
+report, however many arrive in one cycle or wait behind a flush (up to 2,828
+cycles). We keep buckets rather than places because a repair rewrites all four
+ways, so one bit stands for every bad place of the bucket in every replica.
+
+A repair reads the bucket's four ways from the shadow and sends one update
+list that rewrites the valid ways. It then reads the bucket again and sends
+one delete list that writes an empty word into the empty ways. A bucket that
+holds both takes two lists, and a bucket with one kind takes one. The empty
+ways are rewritten too, because an empty word can carry bad parity (an
+inject that a delete takes, for example), and every lookup that passes over
+it would report it again. A shadow entry that fails its parity check during
+a repair is deleted first, as below, and the repair then goes on with the
+bucket.
+
+Each repair list takes an idle slot in every replica, as any list does. The
+map and its registered candidate put two register stages between a report
+and the start of its repair, so a flush or age transferred up to 4 cycles
+after the lookup can still be served first. A bucket is cleared from the map
+when its repair starts, long before its lists reach a replica that has other
+lists queued, so a pipe that keeps looking up a damaged key marks the bucket
+again and has it rewritten several times. In our runs at seven lookups in
+eight that was two to six times. The interface gives the resulting bounds.
 
 The shadow has no second copy to repair from. The engine checks parity on
 every shadow read, and an entry found bad is deleted from all four copies with
@@ -443,15 +476,27 @@ two-flop synchronizers.
 =========  ====================  ===========  ======================================
 mode       ``clk``               ``tck``      held by case analysis
 =========  ====================  ===========  ======================================
-``func``   1.0 ns                20 ns        ``scan_en`` = 0, BIST select = 0
+``func``   1.0 ns                20 ns        ``scan_en`` = 0
 ``shift``  10 ns (100 MHz)       not timed    ``scan_en`` = 1
-``mbist``  1.0 ns                20 ns        ``scan_en`` = 0, BIST select = 1
+``mbist``  1.0 ns                20 ns        ``scan_en`` = 0
 =========  ====================  ===========  ======================================
 
+The case analysis on ``scan_en`` sets the modes. The BIST select is held in
+no mode, so ``func`` and ``mbist`` time every path from the synchronized
+select (``u_init_control.u_select_sync``) and from the partition's
+registered ``bist_mode`` input, as for any other register. The select can
+change while the core runs, and its cone must then meet the clock. The
+1.0 GHz constraints of releases 1.0 and 1.1 (``constraints/mts_top.sdc`` and
+``mts_replica.sdc``) still hold both at 0 in ``func`` and at 1 in ``mbist``,
+as they were released.
+
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5% OCV.
-The macros have only a typical view, so they are derated by 10% either way.
-The 1.1 GHz speed grade (release 1.2) runs ``clk`` at 909 ps in ``func`` and
-``mbist``, with ``shift`` and ``tck`` as above (see Timing budgets).
+The macros have only a typical view, so at the slow and fast corners they are
+timed from it derated by 10% either way, while their own setup and hold
+checks are not derated. Every setup and hold figure at those corners in this
+document therefore rests on that view and is an estimate. The 1.1 GHz speed
+grade (release 1.2) runs ``clk`` at 909 ps in ``func`` and ``mbist``, with
+``shift`` and ``tck`` as above (see Timing budgets).
 
 Clock trees
 ~~~~~~~~~~~
@@ -477,8 +522,8 @@ SRAM now has a clock buffer of its own beside its pin, fed two tree levels
 above the flops' leaf buffers (``memory_clock_levels``), from the nearest net
 at depth 2 of 5 in the partition and 9 of 12 at the top. That clocks it about
 25 ps earlier at the fast corner, out of the setup margin of the SRAM paths,
-which was 441 ps on the address and 362 ps on the write data at the slow
-corner in the trial layout of runs 07 and 08.
+which was an estimated 441 ps on the address and 362 ps on the write data at
+the slow corner in the trial layout of runs 07 and 08.
 
 Top clock tree of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,23 +548,23 @@ clock gates on the tree                       88 + 32      88 + 32      161 + 28
 clock wire                                    27,786 um    28,468 um    20,345 um
 ============================================  ===========  ===========  ===========
 
-Three things set the tree's shape. The builder clocks each partition's
-``clk`` pin early by the partition's own insertion delay. Release 1.4's slow
-timing view gives the latest clock path behind the pin as 173 ps for a sharp
-edge, against 160 ps in release 1.3's, because release 1.4 puts the
-replica's wide registers behind gates of their own. The partition pins are the earliest sinks, so the top's
-registers come no earlier than the quickest way to a partition pin plus that
-delay. Second, the builder times the data paths while it builds. On release
-1.4's placement without that timing it built release 1.3's depth (3 to 10,
-and 5 to 6 for ``tck``) but missed setup by 47 ps at the tree stage, on the
-enables of the request-queue entry gates and of the engine's request gate,
-which come from the ``learn*_valid`` inputs with their 550 ps budget. With
-it, the tree is three levels and 40 ps later. Third, each request-queue entry
-gate drove 78 registers that follow the learn port pins along the whole
-south edge (x = 3 to 194 um), so the builder hung a subtree across the die
-behind it. Its registers arrived up to 34.0 ps after the mean at the fast
-corner in sign-off, and the gate sat about 100 ps ahead of them, out of its
-enable's time.
+Three things set the tree's shape. The builder clocks each partition's ``clk``
+pin early by the partition's own insertion delay. Release 1.4's slow timing
+view gives the latest clock path behind the pin as 173 ps for a sharp edge,
+against 160 ps in release 1.3's, because release 1.4 puts the replica's wide
+registers behind gates of their own. The partition pins are the earliest
+sinks, so the top's registers come no earlier than the quickest way to a
+partition pin plus that delay. Second, the builder times the data paths while
+it builds. On release 1.4's placement without that timing it built release
+1.3's depth (3 to 10, and 5 to 6 for ``tck``) but missed setup by an estimated
+47 ps at the tree stage, on the enables of the request-queue entry gates and
+of the engine's request gate, which come from the ``learn*_valid`` inputs with
+their 550 ps budget. With it, the tree is three levels and 40 ps later. Third,
+each request-queue entry gate drove 78 registers that follow the learn port
+pins along the whole south edge (x = 3 to 194 um), so the builder hung a
+subtree across the die behind it. Its registers arrived up to 34.0 ps after
+the mean at the fast corner in sign-off, and the gate sat about 100 ps ahead
+of them, out of its enable's time.
 
 Release 1.5 takes the third cause away. Before the tree is built, each
 register gate whose registers span more than 50 um or number more than 32 is
@@ -543,24 +588,25 @@ given ``BUFx12f`` alone, no inverters, a 30 ps skew limit and the partitions'
 timing views.
 
 The top of release 1.5 also repairs hold on the extracted routing alone
-(``global_route_hold_repair`` 0), not on the global routes first. In the
-trial with clones and both repairs, 2,576 hold buffers stood on the top,
-1,322 of them behind the learn inputs, and those inputs limited setup at
-22.7 ps. With the repair after routing alone, 2,033 remain (1,059 behind the
-learn inputs), and their setup slack is 40.2 ps. Their hold slack at the
-fast corner is about the same either way (median 43.3 and 41.4 ps in
-sign-off), so that surplus does not come from the repair on the global
-routes, and where it comes from has not been found. Setup repair
-on the global routes can still add a few hold buffers (64 here).
+(``global_route_hold_repair`` 0), not on the global routes first. In the trial
+with clones and both repairs, 2,576 hold buffers stood on the top, 1,322 of
+them behind the learn inputs, and those inputs limited setup at 22.7 ps. With
+the repair after routing alone, 2,033 remain (1,059 behind the learn inputs),
+and their setup slack is 40.2 ps. Their hold slack at the fast corner is about
+the same either way (median 43.3 and 41.4 ps in sign-off, all four slacks
+estimates), so that surplus does not come from the repair on the global
+routes, and where it comes from has not been found. Setup repair on the global routes
+can still add a few hold buffers (64 here).
 
 On the signed-off top of release 1.5 (run 22) the port registers lie within
 15.8 ps of their mean clock arrival at every corner and mode (release 1.4:
 34.0 ps), the clock skew is 45.0 ps (87.7 ps), the mean arrival is 354 ps at
-the slow corner (352 ps), setup is +40.2 ps and hold +13.3 ps. The clones
-cost 1.74 mW of clock power at peak. Because the clusters are cut at the
-median, 20 of the 363 gates drive a single register. A cut at the widest gap
-made 291 gates and saved 0.70 mW, but the top's setup fell to +25.9 ps in
-that trial, so it was not taken (design review V7, run 21).
+the slow corner (352 ps), and setup is an estimated +40.2 ps and hold
++13.3 ps. The clones cost 1.74 mW of clock power at peak. Because the
+clusters are cut at the median, 20 of the 363 gates drive a single register.
+A cut at the widest gap made 291 gates and saved 0.70 mW, but the top's setup
+fell to an estimated +25.9 ps in that trial, so it was not taken (design
+review V7, run 21).
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -646,14 +692,15 @@ their setup margin.
 A partition's inputs that a top register launches have a hold budget, the
 earliest arrival after the mean clock arrival at the partition's input
 registers: 30 ps for ``list_valid`` and ``list_data``, 20 ps for ``reset`` and
-the ``bist_*`` inputs. A top register's clock to output alone is at least
-30 ps at the fast corner, and in flat timing of run 05's layout at the fast
+the ``bist_*`` inputs. A top register's clock to output alone is at least 30
+ps at the fast corner, and in flat timing of run 05's layout at the fast
 corner the earliest list bit reached its partition pin 48 ps after that mean,
-the earliest BIST bit 38 ps and the reset 154 ps. With a budget of 0 about
-520 hold buffers stood behind these inputs in run 05, and with the budgets
-about 410 in the trial layout of runs 07 and 08. The lookup and scan inputs
-come from the top's own pins and keep 0. Flat timing across the levels checks
-the hold paths that the budgets leave out.
+the earliest BIST bit 38 ps and the reset 154 ps (estimates, like every timing
+figure at that corner). With a budget of 0 about 520 hold buffers stood behind these
+inputs in run 05, and with the budgets about 410 in the trial layout of runs
+07 and 08. The lookup and scan inputs come from the top's own pins and keep 0.
+Flat timing across the levels checks the hold paths that the budgets leave
+out.
 
 Scan
 ~~~~
@@ -666,11 +713,11 @@ would each pass 1,000, and the top has six. ASAP7's scan flop has only QN, so
 a chain with an odd number of flops inverts, and no chain ends on a
 synchronizer's first stage. Every chain runs straight to top ports.
 
-The chains are stitched by location after the first placement and cut again
-in clock-leaf order once the tree stands (``flow/scan_reorder.tcl``). Flops
-are taken leaf by leaf, nearest first, and each chain keeps its length, so its
-inversion does not change. A shift path inside one leaf has about 20 ps of
-hold slack (clock to output 36 ps at the fast corner, against 8 ps of
+The chains are stitched by location after the first placement and cut again in
+clock-leaf order once the tree stands (``flow/scan_reorder.tcl``). Flops are
+taken leaf by leaf, nearest first, and each chain keeps its length, so its
+inversion does not change. A shift path inside one leaf has an estimated 20 ps
+of hold slack (clock to output 36 ps at the fast corner, against 8 ps of
 uncertainty and 6 ps of hold), and a chain stitched by location alone crossed
 between leaves at random, where 15 to 20 ps of skew used that up. Each scan
 output has a buffer of its own, because repair had hung logic on the old
@@ -962,24 +1009,24 @@ registers it serves in the final layout, and how many of its spares are
 free.
 
 Every input of a spare gate is tied low by a TIELOx1 of its island, at most 16
-pins a tie cell, and every output is open. The islands are made after the
-scan chains are stitched, so no spare is in a chain. Spare gates and ties are
-kept from repair. After the tree is built, the clock tree stage gives each
-spare flop a leaf buffer of its own beside it, fed from the nearest net one
-level above the register leaves, as it does for the SRAMs' clock pins. The
-flop is thus a sink of the base, clocked with the registers, and can be used
-while the tree is kept. At the top the spare flops stay off the clock net
-until then, so that they do not shape the tree. In the partition they are on
-it through placement and the tree build and are moved behind their buffers
-afterwards: a partition built the other way gave views on which the top
-missed setup by 47.5 ps on the global routes, in the learn ports' clock-gate
-enables, which are the top's most sensitive paths (run 17). Its data is tied low and its output
-is open. A flop that the tree does not reach could not be used in a
-metal-only change, because the clock tree is part of the base. The spare flop
-has no scan, no reset and only an inverted output, so a register that an ECO
-adds costs the flop and two to four gates (a clear from ``reset`` through a
-NOR2, an enable through an AO22 and an inverter), and it stays out of the
-scan chains.
+pins a tie cell, and every output is open. The islands are made after the scan
+chains are stitched, so no spare is in a chain. Spare gates and ties are kept
+from repair. After the tree is built, the clock tree stage gives each spare
+flop a leaf buffer of its own beside it, fed from the nearest net one level
+above the register leaves, as it does for the SRAMs' clock pins. The flop is
+thus a sink of the base, clocked with the registers, and can be used while the
+tree is kept. At the top the spare flops stay off the clock net until then, so
+that they do not shape the tree. In the partition they are on it through
+placement and the tree build and are moved behind their buffers afterwards: a
+partition built the other way gave views on which the top missed setup by an
+estimated 47.5 ps on the global routes, in the learn ports' clock-gate
+enables, which are the top's most sensitive paths (run 17). Its data is tied
+low and its output is open. A flop that the tree does not reach could not be
+used in a metal-only change, because the clock tree is part of the base. The
+spare flop has no scan, no reset and only an inverted output, so a register
+that an ECO adds costs the flop and two to four gates (a clear from ``reset``
+through a NOR2, an enable through an AO22 and an inverter), and it stays out
+of the scan chains.
 
 The top's engine rows (the strip south of the way slices) held cells at 55%
 to 65% of their area in release 1.2, which is the placement's target density,
@@ -1086,6 +1133,37 @@ M4. New nets are routed on M2 to M4 alone. The router sees every held shape
 as fixed, and the new wiring is spliced into the final DEF. The ECO's report
 compares the base and ECO GDS layer by layer.
 
+Parity repair of release 1.7
+----------------------------
+
+Release 1.7 keeps every parity report until its bucket is repaired, as the
+Parity section describes. Its function is ``repair/rtl.patch`` on release
+1.6's sources, and both levels are laid out again in release 1.5's settings
+and outlines (``repair/repair.mk``). The partition's ``parity_way`` port is
+gone, and ``parity_error`` and ``parity_bucket`` carry a bit and a bucket for
+each way. A replica error counter adds the number of bad entries that one
+step reports, up to four, and a read and clear at that step restarts the
+counter from that number.
+
+The new registers are all scanned. The top has 219 flops more and each
+partition 25 more, so the block has 19,507 scan flops against release 1.6's
+19,188:
+
+=========  ===================================================  ======  =====
+level      registers                                            flops   total
+=========  ===================================================  ======  =====
+top        bucket map (256), candidate with its bucket (9),     +219    5,687
+           repair started and second list (2), less the
+           pending reports with their ways and buckets (48)
+partition  four report bits and buckets (36), less one bit,     +25     3,455
+           a way and a bucket (11)
+=========  ===================================================  ======  =====
+
+The grade's constraints hold neither the synchronized BIST select nor the
+partition's registered ``bist_mode`` by case analysis (see Clocks, modes and
+scan), so release 1.7's levels are timed with the select's cone in ``func``
+and ``mbist`` at 909 ps.
+
 Timing budgets
 --------------
 
@@ -1094,7 +1172,7 @@ the mean clock arrival at the port registers, so insertion delay cancels as
 long as those registers stay near the mean (review finding R7 assumed 30 ps).
 In run 09 the top's port registers lie up to 45.7 ps from the mean at the slow
 corner, against the sign-off bar of 50 ps, and every port path still meets
-setup (the top's worst path has 28.5 ps to spare).
+setup (the top's worst path has an estimated 28.5 ps to spare).
 
 =====================================  =======  ========================================
 path                                   budget   made of
@@ -1162,13 +1240,13 @@ list, parity and BIST out      550 ps               329 ps for clock to output a
 
 Every partition input is registered at the edge and every output leaves a
 register, so those 279 ps and more are ample: the released partition meets
-909 ps with 96.5 ps of setup to spare and is reused by the grade as it is
-(run 12). The learn paths bind at the top: their 329 ps hold the port buffer,
-the wire across the south channel and the hold delay that the entries of the
-request queues need at the fast corner, and the released top missed them by
-64.7 ps at 909 ps (run 12). The grade's top is laid out again from the 1.1
-sources with the grade's constraints, in the released outline and pins
-(run 13).
+909 ps with an estimated 96.5 ps of setup to spare and is reused by the grade
+as it is (run 12). The learn paths bind at the top: their 329 ps hold the port
+buffer, the wire across the south channel and the hold delay that the entries
+of the request queues need at the fast corner, and the released top missed
+them by an estimated 64.7 ps at 909 ps (run 12). The grade's top is laid out
+again from the 1.1 sources with the grade's constraints, in the released
+outline and pins (run 13).
 
 Protocol models
 ---------------
