@@ -29,10 +29,9 @@ MODE_CLOCKS = {
     },
 }
 
-# values held by case analysis
+# Values held by case analysis. Only scan_en is held: the BIST select and
+# every other register are timed in each mode.
 SCAN_ENABLE = {"func": "0", "shift": "1", "mbist": "0"}
-SELECT_REGISTER = {"mts_replica": "in_bist_mode", "mts_top": "u_init_control.u_select_sync.data_out"}
-SELECT_QN = {"func": "1", "shift": None, "mbist": "0"}
 
 
 class Unread(Exception):
@@ -214,8 +213,9 @@ def netlist_nets(module):
     return (ports | set(pins)) - dangling, dangling
 
 
-# SDC: clocks with their periods, the value on scan_en and the ports named
-def read_sdc(path, select):
+# SDC: clocks with their periods, the value on scan_en, any other case
+# analysis and the ports named
+def read_sdc(path):
     text = read_text(path)
     clocks = {}
     for line in text.splitlines():
@@ -225,11 +225,12 @@ def read_sdc(path, select):
             if name and period:
                 clocks[name.group(1)] = float(period.group(1))
     scan = re.search(r"^set_case_analysis\s+(\S+)\s+\[get_ports \{?scan_en\}?\]", text, re.M)
-    held = re.search(rf"^set_case_analysis\s+(\S+)\s+\[get_pins \{{{re.escape(select)}\$\S*/QN\}}\]", text, re.M)
+    held = [line.strip() for line in text.splitlines()
+            if line.startswith("set_case_analysis") and not re.search(r"\[get_ports \{?scan_en\}?\]", line)]
     ports = set()
     for match in re.finditer(r"\[get_ports \{([^}]*)\}\]", text):
         ports.update(plain(name) for name in match.group(1).split())
-    return clocks, (scan.group(1) if scan else None), (held.group(1) if held else None), ports, \
+    return clocks, (scan.group(1) if scan else None), held, ports, \
         "set_propagated_clock" in text
 
 
@@ -368,7 +369,7 @@ def check(level, folder, report, clk_period=None):
     for mode in MODES:
         path = Path(f"{base}_{mode}.sdc")
         try:
-            clocks, scan_value, select_value, ports, propagated = read_sdc(path, SELECT_REGISTER[level])
+            clocks, scan_value, held, ports, propagated = read_sdc(path)
         except Unread as error:
             report.result(f"sdc {mode}", False, str(error))
             continue
@@ -380,15 +381,15 @@ def check(level, folder, report, clk_period=None):
             problems.append(f"clocks {clocks}, expected {want}")
         if scan_value != SCAN_ENABLE[mode]:
             problems.append(f"scan_en held at {scan_value}, expected {SCAN_ENABLE[mode]}")
-        if select_value != SELECT_QN[mode]:
-            problems.append(f"BIST select QN held at {select_value}, expected {SELECT_QN[mode]}")
+        if held:
+            problems.append(f"{len(held)} case analyses beyond scan_en, the first: {held[0]}")
         if not propagated:
             problems.append("no propagated clock")
         if lef_pins is not None and ports - set(lef_pins):
             problems.append(f"ports not in the LEF: {' '.join(sorted(ports - set(lef_pins))[:5])}")
         report.result(f"sdc {mode}", not problems, "; ".join(problems) if problems else
                       ", ".join(f"{name} {period:g} ps" for name, period in sorted(clocks.items()))
-                      + f", scan_en {scan_value}, select QN {select_value}, {len(ports)} ports")
+                      + f", scan_en {scan_value} and nothing else held, {len(ports)} ports")
 
 
 def main():
