@@ -54,4 +54,4 @@ workload = "+test=typical"
 from_ns = "typical_start_ns"
 to_ns = "typical_end_ns"
 macro_mw.fakeram_256x64 = 0.20
-macro_mw.mts_replica = 16.888
+macro_mw.mts_replica = 16.979
