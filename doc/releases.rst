@@ -951,3 +951,24 @@ so ``func`` and ``mbist`` time the BIST select's paths. The function is
 ``mts_replica_repair`` and ``mts_top_repair``, with their typical-workload
 twins, laid out by ``repair/repair.mk`` in release 1.5's settings and
 outlines. The block's ports and the IDCODE (0x2A7C0001) are release 1.6's.
+
+Run 24 signed off both levels with ``signoff run --record`` on the sources
+and bench of commit ad23f6f (``runs/24_release_1_7.rst``):
+
+=================================  ==================  ==================
+figure                             mts_replica_repair  mts_top_repair
+=================================  ==================  ==================
+verdict                            PASS, 29 checks     PASS, 31 checks
+setup, slow corner (estimate)      +72.4 ps            +43.2 ps
+hold, fast corner (estimate)       +12.2 ps            +12.2 ps
+power at peak                      27.66 mW            123.39 mW
+power at the typical workload      16.98 mW            77.64 mW
+static drop at peak, VDD / VSS     0.20 / 0.16%        1.24 / 1.26%
+=================================  ==================  ==================
+
+The own scripts pass: scan shift through all 22 chains (longest 948 flops),
+the four-state run, flat timing across the levels (setup +45.6 ps, hold
++6.8 ps at the fast corner, both estimates) and the targets (port registers
+12.1 ps from their mean, SLVT 15.9% of the top, drop of both levels 1.82% at
+1.25 times peak). The views pass 14 of 14 at each level. The README lists
+what stays open.

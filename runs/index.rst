@@ -4,7 +4,7 @@ Run table
 Slow corner, 1.0 GHz up to run 11 and in run 20's release 1.0 rows, and 909 ps (the
 1.1 GHz grade) from run 12. Setup and
 hold in ps. Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
-and 08 to 23 are the sign-off command's, except run 18's trial at global route and
+and 08 to 24 are the sign-off command's, except run 18's trial at global route and
 run 23's first spare map, which are the flow's. Cells are the placed cells of one level (the
 top's count leaves out the partitions' cells).
 
@@ -52,6 +52,9 @@ run  level and stage                 WNS          TNS              hold    overf
 22   lp top, 1.5 sign-off            +40.2        0                +13.3   0         0    31,256, 69.8%
 23   spin top, first spare map       -70.8        -70.8            +13.7   --        0    31,256, 69.8%
 23   spin top, 1.6 sign-off          +39.5        0                +13.3   0         0    31,256, 69.8%
+24   repair top, per-place map       --           --               --      --        --   no chain fits
+24   repair partition, 1.7           +72.4        0                +12.2   0         0    11,813, 54.6%
+24   repair top, 1.7 sign-off        +43.2        0                +12.2   0         0    35,906, 70.5%
 ===  ==============================  ===========  ===============  ======  ========  ===  ===============
 
 Run 05 counts placed cells as the sign-off command does (no tap, fill or
@@ -72,7 +75,9 @@ signed off releases 1.0 to 1.2 again with their recorded figures),
 workloads, from the sign-off power check), ``20_release_1_4_signoff.rst`` (the clean
 rebuild and release 1.4's sign-off), ``21_top_clock_tree.rst`` (the top's tree read
 and its register gates cloned; trial B became release 1.5), ``22_release_1_5_signoff.rst``, ``23_metal_spin.rst`` (release 1.6, the metal spin of release 1.5, with
-the release targets run on its commit). Run 06 counted
+the release targets run on its commit), ``24_release_1_7.rst`` (release 1.7,
+parity reports kept until repaired, laid out again; its first top stopped at
+scan stitching, where no chain of six could take its flops). Run 06 counted
 the partitions with no power (see run 08), so its drop understates the
 top's. The sign-off command's
 recorded figures are in ``signoff.csv``, written by ``signoff run --record``.

@@ -192,6 +192,25 @@ mts_top_metal,setup_slack_ns,0.031148
 mts_top_metal,synth_cells,16683
 mts_top_metal,timed_endpoints,40831
 mts_top_metal,wire_length_um,390532
+mts_top_repair,bench_cycles,14487
+mts_top_repair,bench_lists_per_kcycle,125
+mts_top_repair,bench_lookup_latency_cycles,5
+mts_top_repair,bench_lookups_per_kcycle,875
+mts_top_repair,bench_typical_end_ns,14089.1
+mts_top_repair,bench_typical_start_ns,10361.7
+mts_top_repair,cell_area_um2,5391.25
+mts_top_repair,core_area_um2,84658.5
+mts_top_repair,die_area_um2,86020.8
+mts_top_repair,excepted_endpoints,336
+mts_top_repair,exceptions,10
+mts_top_repair,hold_slack_ns,0.012204
+mts_top_repair,max_delays_ns,5.909
+mts_top_repair,period_ns,0.909
+mts_top_repair,power_mw,123.394
+mts_top_repair,setup_slack_ns,0.043198
+mts_top_repair,synth_cells,19822
+mts_top_repair,timed_endpoints,43218
+mts_top_repair,wire_length_um,443637
 mts_top_spare,bench_cycles,14487
 mts_top_spare,bench_lists_per_kcycle,125
 mts_top_spare,bench_lookup_latency_cycles,5

@@ -52,7 +52,6 @@ module select_harness
     .list_done    (list_done),
     .age_hits     (),
     .parity_error (),
-    .parity_way   (),
     .parity_bucket(),
     .bist_mode    (bist_mode),
     .bist_write   (bist_write),

@@ -8,32 +8,34 @@ moves, and writes each change into all four copies as a move list in one idle
 lookup slot. It is built in ASAP7 as a top level (`mts_top`) that places a
 hardened replica partition (`mts_replica`) four times.
 
-The current base is release 1.5. It runs at 1.1 GHz (909 ps) in release 1.0's
-outline, ports, pins and pin order, with spare cells in both levels, the flush
-of static entries in the RTL, gated SRAM and register clocks that halve the
-block's power at the typical workload (release 1.4), and a top clock tree
-whose register gates are cloned by cluster, which puts the port registers
-within 15.8 ps of their mean clock arrival. Release 1.6 is its first metal
-spin: the age status word gives the aged bucket's valid and static masks and
-the IDCODE version is 2, wired onto release 1.5's spare cells with only the
-masks V1, M2, V2, M3, V3 and M4 changed. The ports, operations, resets and
-test access are in `doc/interface.rst`, where verification starts. What chip
+The current base is release 1.7. It runs at 1.1 GHz (909 ps) in release
+1.0's outline, ports, pins and pin order, with spare cells in both levels,
+the flush of static entries in the RTL, gated SRAM and register clocks that
+halve the block's power at the typical workload (release 1.4), a top clock
+tree whose register gates are cloned by cluster (release 1.5), the aged
+bucket's valid and static masks in the age status word (release 1.6), and
+parity repair that loses no report (release 1.7): each replica reports every
+bad entry that a lookup meets, and the engine keeps every reported bucket
+until it has rewritten it in all four copies. Release 1.7 is laid out again
+from its sources in release 1.5's settings, and the grade's constraints now
+time the BIST select in every mode. The ports, operations, resets and test
+access are in `doc/interface.rst`, where verification starts. What chip
 integration needs and the hand-off views are in `doc/integration.rst`, the
 design with its sizes, budgets, floorplan, power grid and clocking in
 `doc/specification.rst`, the peak-workload power and drop of both levels in
 `doc/ir_report.rst`, and the review findings with the test or run that covers
 each in `doc/design_review.rst`. Every run that decided something has a record
 in `runs/` (table in `runs/index.rst`), and every release with its figures and
-open items is in `doc/releases.rst`.
+open items is in `doc/releases.rst`. The synthesis, layout, simulation and
+equivalence tools and which step each runs are in `tools/README.rst`.
 
-<img src="doc/images/mts_top_lp_metal.png" alt="top of release 1.6 with the spares it uses" width="130" align="right">
+<img src="doc/images/mts_top_repair.png" alt="routed top of release 1.7" width="130" align="right">
 
-The picture shows release 1.6's top (`mts_top_lp_metal`), from south to north
-`u_replica0`, `u_replica1`, the middle strip with the engine's shadow macros,
-`u_replica2` and `u_replica3`, with the spare islands framed in green and the
-41 spares that the spin uses in red. It is drawn by `make spin-picture` from
-the final DEF of run 23. Release 1.5's routed top is in
-`doc/images/mts_top_lp.png` (`make lp-picture`, run 22).
+The picture shows release 1.7's routed top (`mts_top_repair`), from south to
+north `u_replica0`, `u_replica1`, the middle strip with the engine's shadow
+macros, `u_replica2` and `u_replica3`. It is drawn by `make repair-picture`
+from the final DEF of run 24. Release 1.6's top with the spares that its
+metal spin uses is in `doc/images/mts_top_lp_metal.png` (run 23).
 
 ## Targets and results
 
@@ -41,59 +43,64 @@ The targets are the specification's and the locked limits of the 1.1 GHz
 grade (`signoff/mts_replica_1100.limits.toml`,
 `signoff/mts_top_1100.limits.toml`) and of release 1.4
 (`signoff/mts_replica_lp.limits.toml`, `signoff/mts_top_lp.limits.toml`).
-The results are release 1.6's, from the sign-off command unless a row says
-otherwise, judged at the slow corner (SS, 0.63 V, 100 C) and power at the
-typical one. Release 1.6 keeps release 1.4's partition, whose figures come
-from runs 18 to 20, and its top is release 1.5's (run 22) with the spin's
-metal, whose figures come from run 23 on commit 589db2a's record. A row
-that gives run 22 alone holds release 1.5's figure, which run 23 did not
-measure again.
+The results are release 1.7's, from run 24's sign-off runs
+(`signoff/mts_replica_repair.toml` and `signoff/mts_top_repair.toml`, both
+SIGNOFF PASS, recorded in `runs/signoff.csv`) and its own scripts, on the
+sources and bench of commit ad23f6f, judged at the slow corner (SS, 0.63 V,
+100 C) and power at the typical one. The SRAMs have typical views only, so
+every setup and hold figure at the slow and fast corners, like power and
+drop, is an estimate: the macros are timed from that view derated by 10%,
+and their own setup and hold checks are not derated.
 
-| target | specification or limit | measured | run |
-|---|---|---|---|
-| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +87.9 ps, top +39.5 ps (release 1.5: +40.2 ps), flat across the levels +44.3 ps (own script) | 20, 23 |
-| hold, every mode and corner | 8 ps uncertainty | partition +12.7 ps, top +13.3 ps, flat +12.3 ps | 20, 23 |
-| scan shift | 100 MHz on `clk` | setup +6.28 ns (partition), +0.55 ns (top) | 20, 22 |
-| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers | 22 |
-| port budgets | in 400/550 ps, out 450/500 ps from the mean clock arrival | sign-off `sdc`, `slack` and `clocks` pass | 22 |
-| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 15.9 ps (release 1.5: 15.8 ps, 1.4: 34.0 ps) | 23 |
-| SLVT share | at most 28% of cells, each level | top 16.3%, partition 2.2%, block 7.9% | 22 |
-| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check) | 23 |
-| masks of the metal spin | V1, M2, V2, M3, V3 and M4 only | V1, M2, V2, M3, V3, M4 (base and spin GDS compared layer by layer); the frozen check passes V0 and V4 to M9, and its M1 item is open for a tool reason (see What is open) | 23 |
-| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 | 20, 22 |
-| partition utilization | 54% | 54.33% with 210 spares | 18, 19 |
-| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes | 20, 22 |
-| synthesized cells | at most 1.5 times the locked 48,000 (partition) and 34,000 (top) | 9,338 and 16,688 | 20, 22 |
-| lookup latency, pin to pin | at most 6 cycles | 5 | 22 |
-| list broadcast to replica write | at most 4 cycles | 3 | 22 |
-| list rate at peak | at least 125 a kcycle | 125 a kcycle | 22 |
-| lookup rate | at least 875 a kcycle | 875 a kcycle | 22 |
-| static IR drop at peak, top | 1.8% | VDD 1.23%, VSS 1.25% | 22 |
-| static IR drop at peak, partition | 0.6% | VDD 0.18%, VSS 0.14% | 19 |
-| static IR drop, both levels at 1.25 times peak | 3% | 1.79% | 22 |
-| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.55 mW, block 123.10 mW (release 1.5: 123.09 mW, 1.4: 121.32 mW) | 20, 23 |
-| power at the typical workload (TT) | at least 20% below release 1.3 | release 1.5's block 77.48 mW against 153.13 mW (49.4% less; release 1.4: 75.84 mW), partition 16.89 mW against 30.46 mW; not measured on the spin, which adds 41 gates to the 31,256 placed cells of the top | 20, 22 |
-| memory BIST, final netlist | passes on every macro | passes, with the gates | 22 |
-| scan shift through every chain, final netlist | passes | 22 chains, longest 912 flops | 22 |
-| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 tests (partition), 16 of 16 (top, with the spin's occupancy, occupancy_order, occupancy_reset and idcode tests), coverage and mutants pass | 20, 23 |
-| DRC and LVS | clean | clean | 20, 22 |
-| spare cells | about 2% of each level's logic cells | top 315 (1.9% of 16,680), 274 left after the spin's 41; partition 210 (2.2% of 9,333) | 19, 23 |
-| placed cells | about 113,000 (plan's estimate) | 77,268 (4 x 11,503 + 31,256) | 22 |
-| hand-off views | every view, checked | 14 of 14 at each level; the spin's top 14 of 14, with release 1.5's LEF pins | 22, 23 |
+| target | specification or limit | measured (run 24) |
+|---|---|---|
+| setup, core clock | 909 ps, 30 ps uncertainty, 5% OCV | partition +72.4 ps, top +43.2 ps, flat across the levels +45.6 ps (own script), estimates |
+| hold, every mode and corner | 8 ps uncertainty | partition +12.2 ps, top +12.2 ps, flat +6.8 ps at the fast corner, estimates |
+| BIST select timed | every path timed in every mode, exceptions with reasons | only `scan_en` is held by case analysis; `func` and `mbist` time the select's cone (sign-off `sdc`, `exceptions`, `slack` pass) |
+| scan shift | 100 MHz on `clk` | setup +6.27 ns (partition), +0.61 ns (top) |
+| test clock | 50 MHz, asynchronous | timed, crossings through synchronizers |
+| port budgets | in 400/550 ps, out 450/500 ps from the mean clock arrival | sign-off `sdc`, `slack` and `clocks` pass |
+| port-register spread | 30 ps (own targets script), sign-off bar 45.5 ps | 12.1 ps |
+| SLVT share | at most 28% of cells, each level | top 15.9%, partition 1.3%, block 7.6% |
+| outline, pins | release 1.0's outline (197.64 x 435.24 um), ports, pins and pin order | unchanged (frozen check, from release 1.0's routed top without its partitions) |
+| die area | partition at most 13,400 um2, top at most 93,000 um2 | 12,452 um2, 86,021 um2 |
+| partition utilization | 54% | 54.6% with 210 spares |
+| layers | partitions M1-M6, top M1-M7, M8 and M9 power only | sign-off `routing` passes |
+| synthesized cells | at most 1.5 times the locked 48,000 (partition) and 34,000 (top) | 9,677 and 19,822 |
+| scan chains | at most 1,000 flops each | partition 4 x 864, top's own six 947 and 948 |
+| lookup latency, pin to pin | at most 6 cycles | 5 |
+| list broadcast to replica write | at most 4 cycles | 3 |
+| list rate at peak | at least 125 a kcycle | 125 a kcycle |
+| lookup rate | at least 875 a kcycle | 875 a kcycle |
+| parity repair | every report of a bad place repaired; bound as in the interface | six bench tests (repair_pair, repair_load, repair_flush, repair_age, repair_ways, repair_sweep) fail on release 1.6 and pass |
+| static IR drop at peak, top | 1.8% | VDD 1.24%, VSS 1.26% |
+| static IR drop at peak, partition | 0.6% | VDD 0.20%, VSS 0.16% |
+| static IR drop, both levels at 1.25 times peak | 3% | 1.82% |
+| peak power (TT) | partition at most 30.57 mW, block at most 153.45 mW (release 1.3's base) | partition 27.66 mW, block 123.39 mW (release 1.6: 123.10 mW) |
+| power at the typical workload (TT) | at least 20% below release 1.3 | block 77.64 mW against 153.13 mW (49.3% less), partition 16.98 mW |
+| memory BIST, final netlist | passes on every macro | passes (sign-off `gatesim`) |
+| scan shift through every chain, final netlist | passes | 22 chains, longest 948 flops |
+| tests, coverage and mutants | every test passes, 90% of lines and branches, the sign-off mutant bars | 15 of 15 runs (partition), 16 of 16 (top); lines and branches 96.9/95.8% and 94.8/92.4%; mutants 30/30 and 17/20 (partition), 29/30 and 20/20 (top) |
+| DRC and LVS | clean | clean (`drc` on the windows that the check draws, `lvs`) |
+| spare cells | about 2% of each level's logic cells | top 315 in 15 islands, partition 210 in 12 |
+| placed cells | about 113,000 (plan's estimate) | 83,158 (4 x 11,813 + 35,906) |
+| hand-off views | every view, checked | 14 of 14 at each level (`make views`) |
 
 ## Releases
 
-Each release is rebuilt on the current tree by its make target with
-`SIGNOFF_FLAGS=--release`, which builds its layouts, runs its configurations
-and its tops' own scripts. Release 1.5 took over release 1.4's
-configurations, so `make signoff-release-1.4` checks out release 1.4's last
-commit (197306d) into `build/release_1.4` and runs that commit's own target
-there. `doc/release_status.rst`, written by `make release-status` from
-`runs/release_passes.csv` and `scripts/release_inputs.txt`, gives each
-target's last pass and the inputs whose content has changed since, which
-call for the target to run again. Run 23 ran release 1.3's and 1.2's targets
-(both passed), release 1.6's (in a clean clone of 31a4655: the partition passed the release bars with 30 checks, and the top passed 30 checks with lock and record compared but failed on the open frozen M1 item, which the release bars do not allow; its own scripts passed) and release 1.4's own scripts
-(failed on its known 34.0 ps port-register spread). The ECO and metal-change flows that release 1.7 no longer needs (`eco/eco.mk`, `eco/metal.mk` and `spin/spin.mk` with their scripts and tests) stay in the tree outside the build and CI, and run at commit 4169d9b (release 1.4's own target at 197306d).
+Each release is rebuilt by its make target with `SIGNOFF_FLAGS=--release`,
+which builds its layouts, runs its configurations and its tops' own scripts.
+Release 1.7 is the tree itself (`make signoff-release-1.7` is `make
+signoff`). Releases 1.0 to 1.6 run the own target of the commit that holds
+their released inputs, in a git worktree beside this checkout: 4169d9b, the
+last commit before release 1.7, and 197306d for release 1.4. The ECO and
+metal-change flows that release 1.7 no longer needs (`eco/eco.mk`,
+`eco/metal.mk` and `spin/spin.mk` with their scripts and tests) stay in the
+tree outside the build and CI, and run at 4169d9b. `doc/release_status.rst`,
+written by `make release-status` from `runs/release_passes.csv` and
+`scripts/release_inputs.txt`, gives each target's last pass and whether its
+inputs have changed since. Releases 1.0 to 1.6 keep the parity fault that
+release 1.7 mends (release notes, known issues of release 1.6).
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
@@ -104,6 +111,7 @@ call for the target to run again. Run 23 ran release 1.3's and 1.2's targets
 | 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` (from 197306d) |
 | 1.5 | 39fcb5d | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
 | 1.6 | 31a4655 | metal spin of 1.5: occupancy masks in the age status word, IDCODE version 2, masks V1 to M4 only | 23 | `make signoff-release-1.6` |
+| 1.7 | RELEASE17 | every parity report kept until repaired, the BIST select timed, laid out again from the sources | 24 | `make signoff-release-1.7` |
 
 ## Building, testing and sign-off
 
@@ -139,23 +147,47 @@ Open in `signoff/pending`:
   frozen check's M1 item counts the M1 enclosure of every new or removed V1
   via as an M1 change, so a spin that joins spare pins through V1 cannot
   hold M1 in that check. The row's reason starts with `tool:`, and the
-  spin's own mask report (`make spin-report`), which compares the base and
-  spin GDS layer by layer with every cell flattened around each change,
-  stands in for it: the M1 mask does not change, and only V1, M2, V2, M3, V3
-  and M4 do (run 23). With the row open, the release bars cannot pass on
-  that configuration. Every other check of it passes.
+  spin's own mask report (`make spin-report` at 4169d9b), which compares the
+  base and spin GDS layer by layer with every cell flattened around each
+  change, stands in for it: the M1 mask does not change, and only V1, M2,
+  V2, M3, V3 and M4 do (run 23). Run 24 tried the item again with sign-off
+  version 1.6d on release 1.6's layout rebuilt from 4169d9b, with the same
+  97 V1 vias failing. With the row open, the release bars cannot pass on
+  that configuration.
 - Survivor 92 of the partition's mutant check is proved equivalent on yices
-  on both sources and on z3 on the released sources, but on release 1.4's
-  sources z3's last layer of induction did not finish in an hour, so `make
-  proofs-survivors` fails on `select.sh` there. The engine's side of the list
-  rule that the proof assumes is checked on every list of every bench run
-  (`make list-rules`), not proved.
+  on release 1.0's, release 1.4's and release 1.7's sources and on z3 on
+  release 1.0's, but on release 1.4's sources z3's last layer of induction
+  did not finish in an hour, so `make proofs-survivors` fails on `select.sh`
+  there. The engine's side of the list rule that the proof assumes is
+  checked on every list of every bench run (`make list-rules`), not proved.
 
-Release targets not run again: the targets of releases 1.0, 1.1 and 1.5
-have changed inputs (the Makefile's include lines,
-`flow/layout.mk`'s release table, and the rows of `signoff/pending` and
-`runs/signoff.csv`) and were not run again in run 23, for time
-(`doc/release_status.rst`).
+RELEASE_STATUS
+
+Known weaknesses of release 1.7:
+
+- A bucket's bit is cleared from the repair map when its repair starts,
+  long before its lists reach a replica with other lists queued, so a pipe
+  that keeps looking up a damaged key marks the bucket again. When one pipe
+  looked up eight damaged keys in turn, each bucket was rewritten two to six
+  times, and the slowest place was visible 339 cycles after the lookup that
+  met it (403 with the other pipes learning). No report is lost, and the
+  interface gives the bound per repair list served first, but a filter of
+  reports whose bucket still has a repair list on its way would cut the
+  repeats. It was not built (run 24).
+- A bucket that holds both valid and empty ways takes two repair lists.
+- Four new lines are not covered by the bench and look unreachable from the
+  ports: the list-order report in the replica, a bad shadow word met during
+  a repair, a repair with nothing to write, and the not-ready arm of a
+  repair's commit.
+- Flat timing across the levels gives +6.8 ps of hold at the fast corner,
+  against +12.2 ps for each level alone.
+- The partition's survivors 90, 92 and 101 are proved on release 1.7's
+  sources on yices only, and the top's survivor 13 is the one that releases
+  1.1 to 1.6 have.
+- The IDCODE is release 1.6's (0x2A7C0001), so software cannot tell release
+  1.7 from 1.6 by it.
+- The drc check runs its deck on a fifth of the die's windows (176 of 880 at
+  the top, 36 of 144 in the partition), one seed each.
 
 Known weaknesses of release 1.6:
 
@@ -193,5 +225,3 @@ Known weaknesses of release 1.5, with more in `doc/releases.rst`:
 - Mutant 101 is proved only under the interface rule that `result_tag`
   means nothing while `result_valid` is low. Mutant 8 is proved equivalent
   on both solvers. The proofs are not run in CI.
-- CI leaves out the partition's bench and both levels' coverage and mutants
-  for time, and `make signoff` runs them.
