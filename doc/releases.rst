@@ -3,15 +3,19 @@ Releases
 
 A release is the design, flow and sign-off configurations of one commit,
 signed off by the sign-off command with the release bars, which compare
-``lock`` and ``record`` and allow nothing open. Each release adds its own
-files and leaves the earlier builds as they were, so the current tree rebuilds
-every one of them: ``make signoff-release-N SIGNOFF_FLAGS=--release`` builds
-the layouts that release N needs, runs its configurations one at a time and
-then its tops' own scripts, with logs in ``build/signoff_logs/release_N``.
-On each release's own commit the whole ``make signoff`` was its sign-off
-run, as its section tells. Every figure is judged at the slow
-corner (SS, 0.63 V, 100 C) and power at the typical one, and the sign-off
-command's figures are recorded in ``runs/signoff.csv``. Only ``SIGNOFF PASS``
+``lock`` and ``record`` and allow nothing open. ``make signoff-release-N
+SIGNOFF_FLAGS=--release`` builds the layouts that release N needs, runs its
+configurations one at a time and then its tops' own scripts. Release 1.7 is
+the current tree. Releases 1.0 to 1.6 are rebuilt by the own target of the
+commit that holds their released inputs (4169d9b, and 197306d for release
+1.4), in a git worktree beside the checkout. On each release's own commit
+the whole ``make signoff`` was its sign-off run, as its section tells. Every
+figure is judged at the slow corner (SS, 0.63 V, 100 C) and power at the
+typical one, and the sign-off command's figures are recorded in
+``runs/signoff.csv``. The SRAMs have typical views only, so every setup and
+hold figure at the slow and fast corners below, like every power and drop
+figure, is an estimate: the macros are timed from that view derated by 10%,
+and their own setup and hold checks are not derated. Only ``SIGNOFF PASS``
 from ``signoff`` is a sign-off.
 
 Beside each release's section, ``doc/release_status.rst`` gives the run and

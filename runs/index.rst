@@ -3,7 +3,8 @@ Run table
 
 Slow corner, 1.0 GHz up to run 11 and in run 20's release 1.0 rows, and 909 ps (the
 1.1 GHz grade) from run 12. Setup and
-hold in ps. Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
+hold in ps, estimates at the slow and fast corners since the SRAMs have
+typical views only (derated by 10%). Figures up to run 04 and of run 07 are the flow's own timing; runs 05, 06
 and 08 to 24 are the sign-off command's, except run 18's trial at global route and
 run 23's first spare map, which are the flow's. Cells are the placed cells of one level (the
 top's count leaves out the partitions' cells).
