@@ -1368,6 +1368,11 @@ read. Only a faulty memory bit leads there, and the unit bench's planted
 shadow errors do not reach this path either, since that bench passes on the
 mutant too.
 
+Release 1.7's engine has no ``repair_done``: a repair ends with the
+engine's own finish, and the map bit is cleared at its start. Mutant 25 and
+its proofs therefore belong to releases 1.0 to 1.6. The sign-off mutant
+check of release 1.7's top leaves survivor 13 alone.
+
 The reachability proof covers functional use as the interface describes it,
 with ``scan_en`` low and every core reset at least 8 cycles long. The
 partitions, the request queues and the test access port are replaced by free
