@@ -143,6 +143,23 @@ for an empty place rewritten by the second list), a flush or age transferred
 up to 4 cycles after that lookup was still served first, and eight damaged
 keys looked up in turn by one pipe were repaired two to six times each.
 
+Release target
+--------------
+
+``make signoff-release-1.7 SIGNOFF_FLAGS=--release`` (``make signoff``) ran
+in a clean clone of d2e3d3d with an empty build folder and the locked copy
+beside it, from 10:30 to 11:16, and exited 0::
+
+  SIGNOFF PASS mts_replica_repair: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS mts_top_repair: 32 passed; not applicable: antenna, rebuilt
+  partition power: PASS: signoff/mts_top_repair_typical.toml counts a partition at 16.979 mW, as its run
+  scan shift: PASS / four-state: PASS / flat timing: PASS / targets: PASS
+
+Its final DEF and GDS of both levels equal the working build's by md5
+(``runs/reports/release_1_7.txt``). ``make ci`` passed in a fresh clone of
+ad2feb3 with an empty home (10 passed, 0 failed, 15 min beside a sign-off
+run).
+
 Other runs
 ----------
 
@@ -168,7 +185,10 @@ Not done
 - Four new lines stay uncovered and look unreachable from the ports: the
   list-order report in the replica, a bad shadow word met during a repair,
   a repair with nothing to write, and the not-ready arm of a repair's commit.
-- The partition's survivors 90, 92 and 101 were proved on release 1.4's
-  sources; on release 1.7's they were run on one solver only (see below).
+- The partition's survivors 90 (``bist_write.sh``), 92 (``select.sh``) and
+  101 (``read_valid.sh``) were proved again on release 1.7's sources: all
+  three on yices, 90 and 101 on z3. The select harness first failed to
+  elaborate on release 1.7's partition, since it named the ``parity_way``
+  port; it now leaves the parity outputs unconnected by name.
 - The IDCODE is release 1.6's (0x2A7C0001), so software cannot tell release
   1.7 from 1.6 by it.

@@ -31,3 +31,4 @@ release,target,commit,run,date,result,note
 1.3,signoff-release-1.3,390db8f,23,2026-12-26,pass,"working build (22:38 to 00:24): the metal layout rebuilt with the changed eco/metal_difference.py and eco/spare_map.py to the same DEF and GDS; mts_replica_spare 30, mts_top_spare 32 and mts_top_metal 31 passed with the release bars, and the spare and metal own scripts passed"
 1.6,signoff-release-1.6,31a4655,23,2026-12-27,fail,"clean clone with the locked copy beside it (23:53 to 00:49): the spin's layout equal to the working build's by md5; mts_replica_lp passed (30); mts_top_lp_metal passed 30 checks, lock and record among them, and failed only the frozen M1 item that signoff/pending holds with a tool reason, since the release bars allow nothing open; the own scripts passed"
 1.2,signoff-release-1.2,0a5dfe5,23,2026-12-27,pass,"working build (00:35 to 01:29): mts_replica_1100 30 and mts_top_1100 32 passed with the release bars, and the grade's own scripts passed"
+1.7,signoff-release-1.7,d2e3d3d,24,2026-12-27,pass,"clean clone with the locked copy beside it (10:30 to 11:16): the final DEF and GDS of both levels equal to the working build's by md5; mts_replica_repair 30 and mts_top_repair 32 passed with the release bars, lock and record compared; the typical-workload pair and the own scripts passed"

@@ -43,10 +43,10 @@ The targets are the specification's and the locked limits of the 1.1 GHz
 grade (`signoff/mts_replica_1100.limits.toml`,
 `signoff/mts_top_1100.limits.toml`) and of release 1.4
 (`signoff/mts_replica_lp.limits.toml`, `signoff/mts_top_lp.limits.toml`).
-The results are release 1.7's, from run 24's sign-off runs
+The results are release 1.7's (commit d2e3d3d), from run 24's sign-off runs
 (`signoff/mts_replica_repair.toml` and `signoff/mts_top_repair.toml`, both
-SIGNOFF PASS, recorded in `runs/signoff.csv`) and its own scripts, on the
-sources and bench of commit ad23f6f, judged at the slow corner (SS, 0.63 V,
+SIGNOFF PASS, recorded in `runs/signoff.csv`, and again with the release
+bars in a clean clone) and its own scripts, judged at the slow corner (SS, 0.63 V,
 100 C) and power at the typical one. The SRAMs have typical views only, so
 every setup and hold figure at the slow and fast corners, like power and
 drop, is an estimate: the macros are timed from that view derated by 10%,
@@ -99,8 +99,7 @@ metal-change flows that release 1.7 no longer needs (`eco/eco.mk`,
 tree outside the build and CI, and run at 4169d9b. `doc/release_status.rst`,
 written by `make release-status` from `runs/release_passes.csv` and
 `scripts/release_inputs.txt`, gives each target's last pass and whether its
-inputs have changed since. Releases 1.0 to 1.6 keep the parity fault that
-release 1.7 mends (release notes, known issues of release 1.6).
+inputs have changed since.
 
 | release | commit | what it is | sign-off run | rebuilt by |
 |---|---|---|---|---|
@@ -111,7 +110,7 @@ release 1.7 mends (release notes, known issues of release 1.6).
 | 1.4 | b16b396 | gated SRAM and register clocks, flush in the RTL | 20 | `make signoff-release-1.4` (from 197306d) |
 | 1.5 | 39fcb5d | the top's register clock gates cloned by cluster, hold repaired after routing | 22 | `make signoff-release-1.5` |
 | 1.6 | 31a4655 | metal spin of 1.5: occupancy masks in the age status word, IDCODE version 2, masks V1 to M4 only | 23 | `make signoff-release-1.6` |
-| 1.7 | RELEASE17 | every parity report kept until repaired, the BIST select timed, laid out again from the sources | 24 | `make signoff-release-1.7` |
+| 1.7 | d2e3d3d | every parity report kept until repaired, the BIST select timed, laid out again from the sources | 24 | `make signoff-release-1.7` |
 
 ## Building, testing and sign-off
 
@@ -161,7 +160,14 @@ Open in `signoff/pending`:
   there. The engine's side of the list rule that the proof assumes is
   checked on every list of every bench run (`make list-rules`), not proved.
 
-RELEASE_STATUS
+Release targets (`doc/release_status.rst`): release 1.7's passed with the
+release bars in a clean clone of d2e3d3d in run 24 (both configurations, the
+typical-workload pair and the own scripts, with the clean build's DEF and
+GDS equal to the working build's by md5). Releases 1.2 and 1.3 are current
+at 4169d9b. Releases 1.0, 1.1 and 1.5 are being run again at 4169d9b.
+Release 1.4 has no pass at 197306d, since its own scripts fail on the
+34.0 ps port-register spread that release 1.5 closed, and release 1.6's
+target fails on the open tool row above.
 
 Known weaknesses of release 1.7:
 
