@@ -160,6 +160,17 @@ Its final DEF and GDS of both levels equal the working build's by md5
 ad2feb3 with an empty home (10 passed, 0 failed, 15 min beside a sign-off
 run).
 
+Survivor proofs
+---------------
+
+The partition's survivors 90 (``bist_write.sh``), 92 (``select.sh``) and 101
+(``read_valid.sh``) were proved equivalent again on release 1.7's sources,
+on yices and on z3 (``select.sh`` on z3 in 3,554 s, against its limit of
+3,600 s). The select harness first failed to elaborate on release 1.7's
+partition, since it named the ``parity_way`` port; it now leaves the parity
+outputs unconnected by name. These runs called the scripts directly, since
+``make proofs-survivors`` covers release 1.0's and release 1.4's sources.
+
 Other runs
 ----------
 
@@ -185,10 +196,5 @@ Not done
 - Four new lines stay uncovered and look unreachable from the ports: the
   list-order report in the replica, a bad shadow word met during a repair,
   a repair with nothing to write, and the not-ready arm of a repair's commit.
-- The partition's survivors 90 (``bist_write.sh``), 92 (``select.sh``) and
-  101 (``read_valid.sh``) were proved again on release 1.7's sources: all
-  three on yices, 90 and 101 on z3. The select harness first failed to
-  elaborate on release 1.7's partition, since it named the ``parity_way``
-  port; it now leaves the parity outputs unconnected by name.
 - The IDCODE is release 1.6's (0x2A7C0001), so software cannot tell release
   1.7 from 1.6 by it.

@@ -155,7 +155,7 @@ Open in `signoff/pending`:
   that configuration.
 - Survivor 92 of the partition's mutant check is proved equivalent on yices
   on release 1.0's, release 1.4's and release 1.7's sources and on z3 on
-  release 1.0's, but on release 1.4's sources z3's last layer of induction
+  release 1.0's and release 1.7's, but on release 1.4's sources z3's last layer of induction
   did not finish in an hour, so `make proofs-survivors` fails on `select.sh`
   there. The engine's side of the list rule that the proof assumes is
   checked on every list of every bench run (`make list-rules`), not proved.
@@ -187,9 +187,11 @@ Known weaknesses of release 1.7:
   repair's commit.
 - Flat timing across the levels gives +6.8 ps of hold at the fast corner,
   against +12.2 ps for each level alone.
-- The partition's survivors 90, 92 and 101 are proved on release 1.7's
-  sources on yices only, and the top's survivor 13 is the one that releases
-  1.1 to 1.6 have.
+- The top's survivor 13 is the one that releases 1.1 to 1.6 have. The
+  partition's survivors 90, 92 and 101 are proved equivalent on release
+  1.7's sources on yices and z3 (92 on z3 in 3,554 s of its 3,600 s limit),
+  by runs of their scripts outside `make proofs-survivors`, which covers
+  release 1.0's and release 1.4's sources only.
 - The IDCODE is release 1.6's (0x2A7C0001), so software cannot tell release
   1.7 from 1.6 by it.
 - The drc check runs its deck on a fifth of the die's windows (176 of 880 at
