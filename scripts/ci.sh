@@ -14,7 +14,7 @@ checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 # Every step, in the order of the summary. A step that leaves no result, as
 # when its lane dies, counts as failed.
 steps=(
-  repair_sources replica_function top_function
+  repair_sources replica_function engine_repair top_function
   replica_place replica_equivalence replica_early top_synthesis top_early
   power_breakdown release_status
 )
@@ -37,9 +37,13 @@ step repair_sources make repair-sources
 # Lanes are sized to stay within 14 cores. The layout's stages take 8
 # threads, so the last lane starts only once they are done.
 
-# function checks of both levels, 3 cores each
+# function checks of both levels, 3 cores each, and the engine's repair bench
+# (about 2 min on 2 cores) after the partition's in the same lane
 step top_function signoff run signoff/mts_top_repair.toml --only "$checks" -j 3 --out "$out/top_function" &
-step replica_function signoff run signoff/mts_replica_repair.toml --only "$checks" -j 3 --out "$out/replica_function" &
+{
+  step replica_function signoff run signoff/mts_replica_repair.toml --only "$checks" -j 3 --out "$out/replica_function"
+  step engine_repair sh tests/engine_repair/run.sh
+} &
 
 # Partition through global placement with the stop and floorplan checks, in
 # release 1.0's outline, equivalence of its netlist with the RTL, and top
