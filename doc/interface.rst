@@ -434,9 +434,9 @@ other request waiting and no flush or age in service, the repair is visible
 to a lookup presented 64 cycles after that lookup. A flush or age
 transferred up to 4 cycles after that lookup may still be served first, and
 then holds the repair back too. From 5 cycles on, the repair goes first. A
-flush or age in service holds the repair back until its acknowledgement, and
-the repair is then visible to a lookup presented 64 cycles after that
-acknowledgement. A flush can therefore add up to its own duration,
+flush or age in service holds the repair back until its last list, a few
+cycles before its acknowledgement, and the repair is then visible to a lookup
+presented 64 cycles after that acknowledgement. A flush can therefore add up to its own duration,
 780 + 8\ *n* cycles (see Flush of static entries).
 
 Places that wait together are repaired one bucket at a time, lowest bucket

@@ -160,6 +160,20 @@ Its final DEF and GDS of both levels equal the working build's by md5
 ad2feb3 with an empty home (10 passed, 0 failed, 15 min beside a sign-off
 run).
 
+Engine unit bench
+-----------------
+
+``tests/engine_repair`` drives release 1.7's engine alone, with four replica
+models, and checks the repair lists list by list: a bucket of valid and empty
+ways, 16 reports in one cycle (lowest bucket first, each once), a report
+behind a flush, a report in the cycle a repair starts, bad shadow entries in
+the bucket under repair, and repairs ahead of queued learns. It passes on
+seeds 1 to 40, and each of nine broken copies of the engine fails at least
+one case (for example, a bad entry that ends the repair, as release 1.6's
+engine did, stalls case 4). A scratch case showed that an empty shadow word
+whose valid bit flips is deleted and lowers the entries counter by one,
+which is older than release 1.7 and was not mended.
+
 Survivor proofs
 ---------------
 

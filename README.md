@@ -181,6 +181,14 @@ Known weaknesses of release 1.7:
   reports whose bucket still has a repair list on its way would cut the
   repeats. It was not built (run 24).
 - A bucket that holds both valid and empty ways takes two repair lists.
+- A shadow word that fails parity is deleted and lowers the entries counter
+  when its valid bit reads 1, so an empty word whose valid bit flipped makes
+  the count one too low, and the reverse flip one too high. This predates
+  release 1.7, whose repairs meet it more often since they read every way
+  of the bucket (engine unit bench, scratch case, run 24).
+- A replica memory bit that stays bad after every rewrite is reported by
+  every lookup that reads it, so a pipe that keeps looking up that bucket
+  keeps the engine repairing it ahead of requests, as in earlier releases.
 - Four new lines are not covered by the bench and look unreachable from the
   ports: the list-order report in the replica, a bad shadow word met during
   a repair, a repair with nothing to write, and the not-ready arm of a
