@@ -20,7 +20,8 @@ Release 1.2 adds a speed grade at 1.1 GHz with release 1.1's function, in
 the same outline and pins, with views of its own (see Release 1.2 below).
 Release 1.3 is that grade laid out again with spare cells in its base layers,
 and a metal-only ECO on it that adds the flush of static entries (see Release
-1.3 below).
+1.3 below). Releases 1.4 to 1.7 follow, each with a section of its own below, and
+release 1.7 is the current base.
 
 Block and partitions
 --------------------
@@ -523,3 +524,33 @@ power at peak                       123.10 mW (123.09 mW)
 checks on them with the clock at 909 ps (run 23). The Liberty, SPEF and
 netlist are written again from the spin's database; the partition's views
 are release 1.5's.
+
+Release 1.7: parity repair
+--------------------------
+
+Release 1.7 is release 1.6's function with every parity report kept until
+its place is repaired (see the interface, Parity repair), laid out again
+from its sources in release 1.5's settings, outline, pins and pin order
+(run 24). It is a new layout, so a chip takes it as a full mask set. The
+block's ports and their behaviour are release 1.6's except for parity
+repair: a lookup over several bad entries now reports and counts each one
+in the replica error counter (indices 8 to 11), and no report is lost. The
+IDCODE stays 0x2A7C0001, so software cannot tell release 1.7 from 1.6 by it.
+
+==================================  ==================================================
+view or figure                      release 1.7 (release 1.6)
+==================================  ==================================================
+pins, LEF outline, pin order        release 1.0's, as every release: the frozen check
+                                    passes on ports, pins, pin order and outline
+partition views                     new (``mts_replica_repair``): the partition's
+                                    parity outputs carry a bit and a bucket a way
+setup, slow corner; hold            top +43.2 / +12.2 ps (+39.5 / +13.3 ps), estimates
+power at peak                       123.39 mW (123.10 mW)
+power at the typical workload       77.64 mW (release 1.5: 77.48 mW)
+==================================  ==================================================
+
+``make views`` writes both levels' views into
+``build/views/mts_replica_repair`` and ``build/views/mts_top_repair``, and
+``flow/check_views.py`` passes 14 of 14 checks on each with the clock at
+909 ps (run 24). Their mode SDC files hold only ``scan_en`` by case
+analysis.
