@@ -32,3 +32,5 @@ release,target,commit,run,date,result,note
 1.6,signoff-release-1.6,31a4655,23,2026-12-27,fail,"clean clone with the locked copy beside it (23:53 to 00:49): the spin's layout equal to the working build's by md5; mts_replica_lp passed (30); mts_top_lp_metal passed 30 checks, lock and record among them, and failed only the frozen M1 item that signoff/pending holds with a tool reason, since the release bars allow nothing open; the own scripts passed"
 1.2,signoff-release-1.2,0a5dfe5,23,2026-12-27,pass,"working build (00:35 to 01:29): mts_replica_1100 30 and mts_top_1100 32 passed with the release bars, and the grade's own scripts passed"
 1.7,signoff-release-1.7,d2e3d3d,24,2026-12-27,pass,"clean clone with the locked copy beside it (10:30 to 11:16): the final DEF and GDS of both levels equal to the working build's by md5; mts_replica_repair 30 and mts_top_repair 32 passed with the release bars, lock and record compared; the typical-workload pair and the own scripts passed"
+1.0,signoff-release-1.0,4169d9b,24,2026-12-27,pass,"that commit's own target in its worktree beside the checkout, run from the checkout's make signoff-release-1.0 (flow/layout.mk of b37a8c5, 11:14 to 12:00), with the locked copy found beside the worktree: mts_replica 30 and mts_top 31 passed with the release bars, and the own scripts passed"
+1.1,signoff-release-1.1,4169d9b,24,2026-12-27,pass,"same worktree, on the builds of release 1.0's target (12:00 to 12:45): mts_replica 30 and mts_top_eco 32 passed with the release bars, and the ECO top's own scripts passed"
