@@ -188,6 +188,20 @@ outputs unconnected by name. These runs called the scripts directly, since
 Other runs
 ----------
 
+Releases 1.0, 1.1 and 1.5, whose inputs had changed since their last passes,
+ran their targets again with the release bars by commit 4169d9b's own
+targets in its worktree beside the checkout (11:14 to 13:40), which also
+tried the worktree scheme of release 1.7's tree end to end: mts_replica 30,
+mts_top 31, mts_top_eco 32, mts_replica_lp 30 and mts_top_lp 32 passed,
+with lock and record compared, and every top's own scripts passed
+(``runs/reports/release_1_0_1_1_1_5_run24.txt``).
+
+``signoff run --only drc --seed N`` passed on the top with seeds 2 and 3 and
+on the partition with seeds 2, 3 and 4, besides the sign-off runs' own
+seeds. A first seed-3 run on the top ended at the 40-minute limit given to
+it with no result, and passed when run again (1,923 s beside a release
+run).
+
 The frozen check's M1 item of release 1.6 (``mts_top_lp_metal``), open for a
 tool reason, was run again with sign-off version 1.6d on release 1.6's
 layout rebuilt from 4169d9b (release 1.5's top DEF equal to run 22's by md5,

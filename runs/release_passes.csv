@@ -34,3 +34,4 @@ release,target,commit,run,date,result,note
 1.7,signoff-release-1.7,d2e3d3d,24,2026-12-27,pass,"clean clone with the locked copy beside it (10:30 to 11:16): the final DEF and GDS of both levels equal to the working build's by md5; mts_replica_repair 30 and mts_top_repair 32 passed with the release bars, lock and record compared; the typical-workload pair and the own scripts passed"
 1.0,signoff-release-1.0,4169d9b,24,2026-12-27,pass,"that commit's own target in its worktree beside the checkout, run from the checkout's make signoff-release-1.0 (flow/layout.mk of b37a8c5, 11:14 to 12:00), with the locked copy found beside the worktree: mts_replica 30 and mts_top 31 passed with the release bars, and the own scripts passed"
 1.1,signoff-release-1.1,4169d9b,24,2026-12-27,pass,"same worktree, on the builds of release 1.0's target (12:00 to 12:45): mts_replica 30 and mts_top_eco 32 passed with the release bars, and the ECO top's own scripts passed"
+1.5,signoff-release-1.5,4169d9b,24,2026-12-27,pass,"same worktree, after release 1.1's target (12:45 to 13:40): mts_replica_lp 30 and mts_top_lp 32 passed with the release bars, both typical-workload pairs passed (the spare base's partition at 30.459 mW, the top at 77.478 mW), and release 1.5's own scripts passed"

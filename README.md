@@ -163,8 +163,9 @@ Open in `signoff/pending`:
 Release targets (`doc/release_status.rst`): release 1.7's passed with the
 release bars in a clean clone of d2e3d3d in run 24 (both configurations, the
 typical-workload pair and the own scripts, with the clean build's DEF and
-GDS equal to the working build's by md5). Releases 1.2 and 1.3 are current
-at 4169d9b. Releases 1.0, 1.1 and 1.5 are being run again at 4169d9b.
+GDS equal to the working build's by md5). Releases 1.0, 1.1 and 1.5
+passed again in run 24 by 4169d9b's own targets in the worktree beside the
+checkout, and releases 1.2 and 1.3 are current at 4169d9b.
 Release 1.4 has no pass at 197306d, since its own scripts fail on the
 34.0 ps port-register spread that release 1.5 closed, and release 1.6's
 target fails on the open tool row above.
@@ -202,8 +203,12 @@ Known weaknesses of release 1.7:
   release 1.0's and release 1.4's sources only.
 - The IDCODE is release 1.6's (0x2A7C0001), so software cannot tell release
   1.7 from 1.6 by it.
-- The drc check runs its deck on a fifth of the die's windows (176 of 880 at
-  the top, 36 of 144 in the partition), one seed each.
+- The drc check runs its deck on a fifth of the top's windows (176 of 880)
+  and a quarter of the partition's (36 of 144) a seed. Run 24 ran seeds 2
+  and 3 on the top and 2 to 4 on the partition besides the sign-off runs'
+  own, all passing, so at most 528 of the top's windows were checked, and
+  the windows that the seeds drew may overlap. A first seed-3 run on the
+  top hit its 40-minute limit with no result and was run again.
 
 Known weaknesses of release 1.6:
 
