@@ -124,7 +124,7 @@ Debian package rumur. Build results go to `build/`.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 11 steps on the current base, release 1.7 (`mts_replica_repair` and `mts_top_repair`): its patched sources, lock, design, bench, coverage and mutants at both levels, the partition through global placement in release 1.0's outline with its stop and floorplan checks, equivalence of that placed netlist with release 1.7's RTL, synthesis of the top, early sign-off of the placed partition and of the synthesized top, the engine's repair unit bench (`tests/engine_repair`), the power breakdown's test and the release status check. The function checks of both levels start beside the layout steps at 3 cores each, the repair bench after the partition's, and the early checks follow at 4, 14 cores in all. Earlier releases and the ECO, metal and spin tests are checked at their own commits, not in CI | 17 min 41 s on 62cfff5 (11 passed, 0 failed, fresh clone, empty home, beside a sign-off run), most of it the top's mutants; 12 min 34 s on e31e759 before the repair bench was added |
+| `make ci` | the test command that `.ci/run` calls after installing make, Python 3, git and z3. `scripts/ci.sh` runs 11 steps on the current base, release 1.7 (`mts_replica_repair` and `mts_top_repair`): its patched sources, lock, design, bench, coverage and mutants at both levels, the partition through global placement in release 1.0's outline with its stop and floorplan checks, equivalence of that placed netlist with release 1.7's RTL, synthesis of the top, early sign-off of the placed partition and of the synthesized top, the engine's repair unit bench (`tests/engine_repair`), the power breakdown's test and the release status check. The function checks of both levels start beside the layout steps at 3 cores each, the repair bench after the partition's, and the early checks follow at 4, 14 cores in all. Earlier releases and the ECO, metal and spin tests are checked at their own commits, not in CI | 14 min on f6d773e and 17 min 41 s on 62cfff5 (11 passed, 0 failed each, fresh clone, empty home; the second beside a sign-off run), most of it the top's mutants; 12 min 34 s on e31e759 before the repair bench was added |
 | `make signoff` | the current base, release 1.7, from the sources to GDS. Release 1.0's partition is laid out beside release 1.7's (each at `LAYOUT_THREADS`), then release 1.0's top and release 1.7's, which takes its outline and pins, with the SRAM clock reports. Then `signoff run` on `mts_replica_repair` and `mts_top_repair`, the typical-workload power check on `mts_replica_repair_typical` and `mts_top_repair_typical` (the top checked to count its partition at that partition's figure), and the own scripts on the top beside it; logs in `build/signoff_logs` | 46 min from an empty build folder (run 24, as `make signoff-release-1.7` with the release bars, 8 layout threads) |
 | `make signoff-release-1.0` to `make signoff-release-1.7` | one release alone. Releases 1.0 to 1.6 run the own `make signoff-release-N` of the commit that holds their released inputs, in a git worktree of it placed beside this checkout (`main_release_4169d9b`, and `main_release_197306d` for release 1.4, for a checkout named `main`), so that the sign-off command finds there the same locked copy as here, with `SIGNOFF_FLAGS`, `THREADS` and `LAYOUT_THREADS` passed on. `make release-tree-N` sets up a release's worktree alone. Release 1.7 is `make signoff` with its logs in `build/signoff_logs/release_1.7` | on built layouts 71 min (1.4), 75 min (1.3), 38 min (1.2) in run 20; 106 min (1.3, with its metal layout rebuilt) in run 23 |
 | `make views` | the hand-off views of the current base's two levels from their final databases (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for each mode) into `build/views/mts_replica_repair` and `build/views/mts_top_repair`, checked by `flow/check_views.py` at 909 ps | about 3 min (run 24, two threads, beside a sign-off run) |
